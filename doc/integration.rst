@@ -150,19 +150,18 @@ flop is a mux-D scan flop, and ``scan_en`` at 1 selects shift and enables
 every clock gate. ``scan_en`` must be held at 0 in functional operation.
 
 ========  =============  ==================================
-Chains    Level          Flops in each chain
+Chains    Partition      Partition flops in each chain
 ========  =============  ==================================
 0 to 2    ``u_slice0``   2,704 to 2,705
 3 to 5    ``u_slice1``   2,704 to 2,705
 6 to 8    ``u_slice2``   2,704 to 2,705
 9 to 11   ``u_slice3``   2,704 to 2,705
-12 to 14  ``u_release``  balanced within 10%
-15        top logic      every top flop, 5,673 in synthesis
+12 to 15  ``u_release``  balanced within 10%
 ========  =============  ==================================
 
-Each partition stitches its chains by location after global placement. The
-top chain is the longest, so it sets the shift time of about 57 us for one
-load at 100 MHz. ``make scan-shift-LEVEL`` shifts a pattern through every
+Each partition stitches its chains by location after global placement, and
+the top's own flops are shared out over all 16 chains so that they are
+balanced within 10%. ``make scan-shift-LEVEL`` shifts a pattern through every
 chain of a level's final netlist, and it has not run for the top.
 
 Open items

@@ -300,8 +300,8 @@ Clock, reset, scan, configuration
 Port                   Dir    Description
 =====================  =====  ===============================================
 clk, rst_n             in     as for the slice
-scan_en, scan_in[2:0]  in     scan
-scan_out[2:0]          out    scan (tied low in RTL)
+scan_en, scan_in[3:0]  in     scan
+scan_out[3:0]          out    scan (tied low in RTL)
 force_walk[3:0]        in     configuration: walk every tag on a release of scope s
 log_count[35:0]        out    fill level of each log, 9 bits a scope, scope 0 lowest
 log_overflow[3:0]      out    overflow bit of each log

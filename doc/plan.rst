@@ -597,24 +597,29 @@ cells at every level, and only the setup repair of the placement stage may
 bring them in.
 
 Every flop is a mux-D scan flop with a synchronous reset, because ASAP7 has
-no scan flop with an asynchronous reset. The top has 16 chains, assigned as
-follows.
+no scan flop with an asynchronous reset. The top has 16 chains, and each
+runs through one partition chain.
 
 ========  =============
-Chains    Level
+Chains    Partition
 ========  =============
 0 to 2    ``u_slice0``
 3 to 5    ``u_slice1``
 6 to 8    ``u_slice2``
 9 to 11   ``u_slice3``
-12 to 14  ``u_release``
-15        top logic
+12 to 15  ``u_release``
 ========  =============
 
-Each partition stitches its three chains by location after global placement,
-balanced within 10% of each other. The slice's chains hold 2,704 to 2,705
-flops each. The top chain holds every top flop (5,673 in the top's first
-synthesis) and is the longest chain, which sets the shift time.
+Each partition stitches its own chains by location after global placement,
+balanced within 10% of each other: three in the slice and four in the
+release partition, whose flops would make three chains about a quarter
+longer than the slice's. The top's own flops are shared out over all 16
+chains so that the whole chains are balanced within 10%. A top chain starts
+at its ``scan_in`` pin, runs through top flops to the partition's
+``scan_in`` pin, and leaves the partition's ``scan_out`` pin through top
+flops again, and its last flop stands next to its ``scan_out`` pin. Every
+link of a chain is a plain wire from a flop to the next SI pin, so the chains
+need no timing exception in func mode.
 
 Clock gates are instances of ``l1d_clock_gate``, with ``test_enable`` on
 ``scan_en``. Every register group that loads under one enable (queue

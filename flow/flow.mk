@@ -1,8 +1,11 @@
 FLOW_LEVELS := l1d_slice l1d_release l1d_top
 
-# the placer and router give the same result only at the same thread count, so it is fixed
-FLOW_THREADS := 8
-OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
+# the placer and router give the same result only at the same thread count, so it is fixed for
+# each level, and the three levels together fit the build machine's 15 cores
+FLOW_THREADS.l1d_slice := 6
+FLOW_THREADS.l1d_release := 4
+FLOW_THREADS.l1d_top := 4
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS.$*)
 YOSYS := TMPDIR=/tmp yosys
 
 # a trial depth of the store-merge buffer, for example make synth-l1d_slice SMB_DEPTH=3
@@ -10,7 +13,7 @@ SYNTH_PARAMS.l1d_slice := $(if $(SMB_DEPTH),SMB_DEPTH=$(SMB_DEPTH))
 
 rtl_lists = $(shell sed -n 's/^set rtl_lists {\(.*\)}/\1/p' flow/$(1)/setup.tcl)
 rtl_files = $(foreach list,$(call rtl_lists,$(1)),$(list) $(shell cat $(list)))
-stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_THREADS=$(FLOW_THREADS)
+stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_THREADS=$(FLOW_THREADS.$*)
 level_files = flow/lib/common.tcl flow/$*/setup.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so
@@ -137,15 +140,16 @@ check-floorplan-%: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb
 
 # each broken floorplan in tests/cases must fail the check with its own message
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+OPENROAD_SLICE := openroad -exit -no_init -threads $(FLOW_THREADS.l1d_slice)
 check-floorplan-bad: $(BUILD)/l1d_slice/2_floorplan.odb
 	@test -n "$(FLOORPLAN_CASES)" || { echo "no floorplan cases in tests/cases"; exit 1; }
 	@for case in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
-	  LEVEL=l1d_slice DB=$< CASE=$$case OUT=$(BUILD)/l1d_slice/$$name.odb $(OPENROAD) flow/lib/edit_case.tcl > $(BUILD)/l1d_slice/logs/$$name.log 2>&1 \
+	  LEVEL=l1d_slice DB=$< CASE=$$case OUT=$(BUILD)/l1d_slice/$$name.odb $(OPENROAD_SLICE) flow/lib/edit_case.tcl > $(BUILD)/l1d_slice/logs/$$name.log 2>&1 \
 	    || { echo "$$name: the case could not be built"; tail -20 $(BUILD)/l1d_slice/logs/$$name.log; exit 1; }; \
-	  if LEVEL=l1d_slice DB=$(BUILD)/l1d_slice/$$name.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/l1d_slice/logs/$$name.log 2>&1; then \
+	  if LEVEL=l1d_slice DB=$(BUILD)/l1d_slice/$$name.odb $(OPENROAD_SLICE) scripts/check_floorplan.tcl >> $(BUILD)/l1d_slice/logs/$$name.log 2>&1; then \
 	    echo "$$name: the check passed a broken floorplan"; exit 1; \
 	  fi; \
 	  grep -q "FAIL.*$$expect" $(BUILD)/l1d_slice/logs/$$name.log \

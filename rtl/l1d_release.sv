@@ -4,8 +4,8 @@ module l1d_release
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [2:0] scan_in,
-  output logic [2:0] scan_out,
+  input  logic [3:0] scan_in,
+  output logic [3:0] scan_out,
 
   // configuration
   input  logic [3:0] force_walk,
@@ -99,7 +99,7 @@ module l1d_release
   localparam int OPEN_COUNT = RESET_TO_READY - 4;
 
   // chains are stitched in the flow
-  assign scan_out = 3'd0;
+  assign scan_out = 4'd0;
 
   // reset, registered at the pin
   logic rst_q;

@@ -191,7 +191,7 @@ module l1d_top
   logic [3:0] slice_bubble_req;
   logic [3:0] slice_evq_nonempty;
   logic [3:0][2:0] slice_scan_out;
-  logic [2:0] release_scan_out;
+  logic [3:0] release_scan_out;
 
   logic [1:0] evt_kind;
   logic [1:0] evt_ports;
@@ -873,7 +873,7 @@ module l1d_top
     .clk(clk),
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[14:12]),
+    .scan_in(scan_in[15:12]),
     .scan_out(release_scan_out),
     .force_walk(force_walk),
     .log_count(log_count),

@@ -25,3 +25,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-20,l1d_slice,eco-hold5,eco,-63.7,-93.0,2.3,,121,5993.6,0.9,4511d76,incremental route left 121 spacing violations on clock nets; not used
 2026-12-20,l1d_slice,final-without-eco,final,-63.7,-93.0,2.3,0,0,5991.8,0.9,4511d76,extracted parasitics; 95 pins of one net over the 320 ps slew limit
 2026-12-20,l1d_slice,signoff-full,signoff,-71.2,-108.3,2.3,,0,5991.8,0.9,4511d76,SIGNOFF FAIL; RTL since changed at 038819f; an SRAM clock taken from a gated tree
+2026-12-20,l1d_slice,cts-clean-queue-dropped,cts,-63.3,-235.2,6.3,,,6104.2,0.7,ab855a1,RTL of 3ed20e2 (31608 cells); hold margin 15 ps; skew 82/61 ps at SS/FF; SRAM clocks 52 ps from the mean
+2026-12-20,l1d_slice,grt-hold15,grt,-52.8,-3160.8,-8.1,0,,6133.6,1.0,ab855a1,inputs into R2 short of setup after hold buffers; hold repair made no move; detailed routing stopped by hand
+2026-12-20,l1d_slice,cts-balanced-trial,cts,-143.5,-16378.3,-50.2,,,,,ab855a1,before repair in a scratch session; nine gate branches delayed by one BUFx12 each; port flops 43 ps from the mean at SS

@@ -50,4 +50,4 @@ set max_layer M6
 set clock_min_layer M4
 
 # scan
-set scan_chains 3
+set scan_chains 4
