@@ -110,8 +110,6 @@ module l1d_slice
   logic [WAY_W-1:0] r2_clean_way;
   logic [ROW_BYTES-1:0] r2_be;
   logic [ROW_W-1:0] r2_data;
-  logic r2_be_clk;
-  logic r2_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -143,29 +141,13 @@ module l1d_slice
     r2_clean_way <= cmd_clean_way;
   end
 
-  l1d_clock_gate u_gate_r2_be (
-    .clk(clk),
-    .enable(cmd_valid | ~rst_n_q),
-    .test_enable(scan_en),
-    .gated_clk(r2_be_clk)
-  );
-
-  logic cmd_carries_data;
-
-  assign cmd_carries_data = cmd_valid & (cmd_op == OP_STORE || cmd_op == OP_FILL);
-
-  l1d_clock_gate u_gate_r2_data (
-    .clk(clk),
-    .enable(cmd_carries_data | ~rst_n_q),
-    .test_enable(scan_en),
-    .gated_clk(r2_data_clk)
-  );
-
-  always_ff @(posedge r2_be_clk)
+  // r2_be and r2_data load on every edge, with no clock gate, because a gate's enable taken from
+  // cmd_valid gets only the slice's part of the cycle less the gate's clock lead; only commands
+  // that carry them read them
+  always_ff @(posedge clk) begin
     r2_be <= cmd_be;
-
-  always_ff @(posedge r2_data_clk)
     r2_data <= cmd_data;
+  end
 
   // R2 decode
   logic r2_load;
