@@ -23,9 +23,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # every slice input is captured next to its pin and every output leaves a flop, so each wire of the
-# top between a slice and its neighbour is a flop-to-flop path of its own. Inputs get 700 ps
-# outside, because the far slice lies 490 um from the input queues, and outputs 500 ps.
-set input_budget 700
+# top between a slice and its neighbour is a flop-to-flop path of its own. Inputs get 820 ps
+# outside, since the placed top needs more than 700 ps from its queues to the far slice, and the
+# slice keeps 150 ps. Outputs get 500 ps.
+set input_budget 820
 set output_budget 500
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -23,10 +23,15 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_32x46"
 
+# the bench builds the whole top, and the release partition's logs are register files
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 # partition budgets, derived in the specification's port budget section
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -34,5 +39,10 @@ load_ff = 5.0
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are mapped in synthesis and the chains are stitched in the flow; the RTL ties scan_out low"
+stage = "layout"
+reason = "scan flops are mapped in synthesis, but the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["res_status"]
+reason = "every slice result carries STATUS_OK, since only the top's configuration decoder returns STATUS_ERROR; the port is part of the partition interface"

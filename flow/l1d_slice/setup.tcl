@@ -48,10 +48,8 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 set routing_adjustment 0.25
-# detailed routing waits for setup within 100 ps at global route, which passes the one known miss:
-# the R2 clock gates' enables come from cmd_valid, and their clock runs ahead of the flops by the
-# gated subtree, which leaves them about 80 ps short whatever the tree
-set route_wns_floor -100
+# detailed routing waits for setup within 50 ps at global route
+set route_wns_floor -50
 
 # scan
 set scan_chains 3
