@@ -43,8 +43,13 @@ set_input_delay {*}$outside -min 0 [get_ports {l2_req_ready l2_rsp_valid l2_rsp_
 set_output_delay {*}$outside -max $l2_budget [get_ports {l2_req_valid l2_req_write l2_req_addr* l2_req_data* l2_req_mask* l2_rsp_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {l2_req_valid l2_req_write l2_req_addr* l2_req_data* l2_req_mask* l2_rsp_ready}]
 
-# reset from the top's pipeline, and scan
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+# reset from the top's pipeline
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan chains, with 5 ns of the shift period outside the partition
+set scan_budget 5000
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

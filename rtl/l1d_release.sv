@@ -132,7 +132,6 @@ module l1d_release
   logic evt_victim_q;
   logic [LTAG_W-1:0] evt_vtag_q;
   logic [1:0] evt_vdirty_q;
-  logic evt_clk;
   logic [1:0] app_valid_q;
   logic [3:0] app_scope_q;
   logic [17:0] app_entry_q;
@@ -197,14 +196,10 @@ module l1d_release
     relreq_rtag_q <= relreq_rtag;
   end
 
-  l1d_clock_gate u_evt_gate (
-    .clk(clk),
-    .enable(evt_valid | reset),
-    .test_enable(scan_en),
-    .gated_clk(evt_clk)
-  );
-
-  always_ff @(posedge evt_clk) begin
+  // The row and mask are loaded in every cycle like the other event fields, and read only under
+  // evt_valid_q. A clock gate enabled by evt_valid would be clocked ahead of its 576 flops by their
+  // own subtree, and the 190 ps that the input budget leaves would not cover that.
+  always_ff @(posedge clk) begin
     evt_data_q <= evt_data;
     evt_mask_q <= evt_mask;
   end

@@ -14,15 +14,36 @@ sdc = ["constraints/l1d_release.func.sdc"]
 name = "shift"
 sdc = ["constraints/l1d_release.shift.sdc"]
 
+# the regfiles of this level, and the SRAMs of the slices that the top's bench builds around it
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# partition budgets, derived in the specification's port budget section
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_32x46"
+
+# partition budgets, derived in the specification's port budget section; the scan ports get 5 ns
+# of the shift period outside the partition
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["l2_*"]
@@ -40,5 +61,5 @@ output_ns = [0.0, 0.6]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are mapped in synthesis and the chains are stitched in the flow; the RTL ties scan_out low"
+stage = "layout"
+reason = "scan flops are mapped in synthesis with SI looped to QN, and the four chains are stitched by location after global placement; the RTL ties scan_out low"

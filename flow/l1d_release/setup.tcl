@@ -44,10 +44,16 @@ set placed_utilization_max 70
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set slvt_max_share 32
 
+# repair margins after the tree, in ps
+set setup_margin 5
+set hold_margin 10
+
 # routing
 set min_layer M2
 set max_layer M6
 set clock_min_layer M4
+set routing_adjustment 0.25
+set route_wns_floor -50
 
 # scan
 set scan_chains 4
