@@ -66,6 +66,17 @@ module l1d_top
   logic [1:0] ahead1;
   logic pop0;
   logic pop1;
+  logic [1:0] head_load;
+  logic [1:0] head_from_second;
+  logic [1:0] second_store;
+  logic [1:0][47:0] second_addr;
+  logic incoming0_store;
+  logic incoming1_store;
+  logic [1:0][2:0] row_store;
+  logic [1:0][2:0][47:6] row_addr;
+  logic [1:0][1:0] row_choice;
+  logic [2:0][2:0] row_pair;
+  logic same_row;
   logic head0_valid;
   logic head0_first;
   logic [3:0] head0_target;
@@ -286,6 +297,10 @@ module l1d_top
     .pop(pop0),
     .other_pop(pop1),
     .other_ahead(ahead0),
+    .head_load(head_load[0]),
+    .head_from_second(head_from_second[0]),
+    .second_store(second_store[0]),
+    .second_addr(second_addr[0]),
     .head_valid(head0_valid),
     .head_first(head0_first),
     .head_target(head0_target),
@@ -317,6 +332,10 @@ module l1d_top
     .pop(pop1),
     .other_pop(pop0),
     .other_ahead(ahead1),
+    .head_load(head_load[1]),
+    .head_from_second(head_from_second[1]),
+    .second_store(second_store[1]),
+    .second_addr(second_addr[1]),
     .head_valid(head1_valid),
     .head_first(head1_first),
     .head_target(head1_target),
@@ -329,6 +348,31 @@ module l1d_top
     .head_be(head1_be),
     .head_tag(head1_tag)
   );
+
+  // two loads of one row at both heads share a read. the flag is loaded with the heads, from
+  // every pair that they can take (the head kept, the second entry or the request), so the
+  // arbiters start from a flop.
+  assign incoming0_store = req0_opcode[3:2] == KIND_STORE;
+  assign incoming1_store = req1_opcode[3:2] == KIND_STORE;
+  assign row_store = {incoming1_store, second_store[1], head1_store, incoming0_store, second_store[0], head0_store};
+  assign row_addr = {req1_addr[47:6], second_addr[1][47:6], head1_addr[47:6],
+                     req0_addr[47:6], second_addr[0][47:6], head0_addr[47:6]};
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      row_choice[port] = !head_load[port] ? 2'd0 : head_from_second[port] ? 2'd1 : 2'd2;
+    end
+    for (int first = 0; first < 3; first++) begin
+      for (int second = 0; second < 3; second++) begin
+        row_pair[first][second] = !row_store[0][first] & !row_store[1][second] & row_addr[0][first] == row_addr[1][second];
+      end
+    end
+    row_pair[0][0] = same_row;
+  end
+
+  always_ff @(posedge clk) begin
+    same_row <= row_pair[row_choice[0]][row_choice[1]];
+  end
 
   // requests of the other port accepted at the same edge count as older, so
   // a release waits for them. of two releases accepted together, port 0's
@@ -409,6 +453,7 @@ module l1d_top
       .slot_enable(slot_enable),
       .evq_block(evq_block[slice]),
       .port_free(port_free),
+      .same_row(same_row),
       .head0_target(head0_target[slice]),
       .head0_store(head0_store),
       .head0_scope(head0_scope),

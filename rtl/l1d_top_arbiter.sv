@@ -10,6 +10,7 @@ module l1d_top_arbiter
   input  logic slot_enable,
   input  logic evq_block,
   input  logic [1:0] port_free,
+  input  logic same_row,
 
   // port queue heads
   input  logic head0_target,
@@ -113,13 +114,16 @@ module l1d_top_arbiter
 
   logic want0;
   logic want1;
-  logic shared;
   logic slice_open;
   logic round_robin;
   logic use0;
   logic use1;
   logic use1_only;
   logic [2:0] port_op;
+  logic release_data;
+  logic port1_data;
+  logic both_loads;
+  logic [63:0] port_be;
   logic waiting;
   logic [2:0] holdoff_count;
   logic [2:0] holdoff_next;
@@ -165,12 +169,10 @@ module l1d_top_arbiter
   assign want0 = head0_target & port_free[0] & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head0_store | smb_count != 3'd0);
   assign want1 = head1_target & port_free[1] & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head1_store | smb_count != 3'd0);
 
-  // both ports loading the same row share one read
-  assign shared = !head0_store & !head1_store & head0_addr == head1_addr;
-
+  // both ports loading the same row share one read; the flag was set when the heads were loaded
   assign slice_open = !release_take & !bubble_q & !fence_valid & !starve_block & !evq_block;
-  assign grant[0] = slice_open & want0 & (!want1 | shared | !round_robin);
-  assign grant[1] = slice_open & want1 & (!want0 | shared | round_robin);
+  assign grant[0] = slice_open & want0 & (!want1 | same_row | !round_robin);
+  assign grant[1] = slice_open & want1 & (!want0 | same_row | round_robin);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -250,6 +252,7 @@ module l1d_top_arbiter
   assign promise_next = slot_enable & release_busy & tagwb_credit & !bubble_q &
                         !(waiting & holdoff_next + {1'b0, outstanding} >= 3'd4);
   assign promise_smb_next = promise_next & smb_request_q & smb_credit;
+
   // request crossbar
   assign use1_only = (grant[1] & !grant[0]) | (fence_valid & fence_port);
   assign use1 = grant[1] | (fence_valid & fence_port);
@@ -264,11 +267,21 @@ module l1d_top_arbiter
   assign cmd_rtag0 = release_take ? rel_cmd_rtag0 : head0_tag;
   assign cmd_rtag1 = release_take ? rel_cmd_rtag1 : head1_tag;
   assign cmd_scope = release_take ? rel_cmd_scope : use1_only ? head1_scope : head0_scope;
-  assign cmd_ltag = release_take ? rel_cmd_ltag : use1_only ? head1_addr[47:14] : head0_addr[47:14];
-  assign cmd_set = release_take ? rel_cmd_set : use1_only ? head1_addr[13:9] : head0_addr[13:9];
-  assign cmd_row = release_take ? rel_cmd_row : use1_only ? head1_addr[6] : head0_addr[6];
-  assign cmd_be = release_take ? rel_cmd_be : ({64{use0}} & head0_be) | ({64{use1}} & head1_be);
-  assign cmd_data = release_take ? rel_cmd_data : use1_only ? head1_data : head0_data;
+
+  // the wide fields are selected without the slot's openness and the fence, so that their 620
+  // multiplexers wait only for the release operation, the credits and the port slots. they differ
+  // from the grant's choice only where the slice reads them not at all (no command, a clean, a
+  // fence) or finds the same row (a shared load).
+  assign release_data = promise_q2 & release_operation;
+  assign port1_data = want1 & (!want0 | round_robin);
+  assign both_loads = want0 & want1 & same_row;
+  assign port_be = both_loads ? head0_be | head1_be : port1_data ? head1_be : head0_be;
+
+  assign cmd_ltag = release_data ? rel_cmd_ltag : port1_data ? head1_addr[47:14] : head0_addr[47:14];
+  assign cmd_set = release_data ? rel_cmd_set : port1_data ? head1_addr[13:9] : head0_addr[13:9];
+  assign cmd_row = release_data ? rel_cmd_row : port1_data ? head1_addr[6] : head0_addr[6];
+  assign cmd_be = release_data ? rel_cmd_be : port_be;
+  assign cmd_data = release_data ? rel_cmd_data : port1_data ? head1_data : head0_data;
   assign cmd_clean_valid = release_take & release_clean;
 
   // fields that the slice reads only for release commands

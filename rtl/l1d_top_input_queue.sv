@@ -18,6 +18,10 @@ module l1d_top_input_queue
   input  logic pop,
   input  logic other_pop,
   input  logic [1:0] other_ahead,
+  output logic head_load,
+  output logic head_from_second,
+  output logic second_store,
+  output logic [47:0] second_addr,
   output logic head_valid,
   output logic head_first,
   output logic [3:0] head_target,
@@ -45,6 +49,13 @@ module l1d_top_input_queue
   logic [QUEUE_ENTRY_W-1:0] incoming;
   logic [QUEUE_ENTRY_W-1:0] entry0_n;
   logic [QUEUE_ENTRY_W-1:0] entry1;
+  logic [3:0] second_target;
+  logic second_release;
+  logic second_config;
+  logic [1:0] second_scope;
+  logic [511:0] second_data;
+  logic [63:0] second_be;
+  logic [7:0] second_tag;
   logic [1:0] older0;
   logic [1:0] older1;
   logic [1:0] older0_aged;
@@ -112,6 +123,12 @@ module l1d_top_input_queue
   always_ff @(posedge entry1_clk) begin
     entry1 <= incoming;
   end
+
+  // the next head, for the same-row flag of both ports
+  assign head_load = load0 | reset;
+  assign head_from_second = valid1;
+  assign {second_target, second_store, second_release, second_config, second_scope, second_addr, second_data, second_be,
+          second_tag} = entry1;
 
   // requests of the other port that must be granted before each entry
   assign older0_aged = older0 - {1'b0, other_pop & (older0 != 2'd0)};
