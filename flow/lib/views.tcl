@@ -16,8 +16,19 @@ if {$view ne "lef"} {
   foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
+  foreach module $hard_modules {
+    read_liberty $views_dir/${module}_$view.lib
+  }
 }
 read_db $::env(DB)
+
+# a routed database is timed on the extracted SPEF that its stage wrote beside it, or on the one
+# named by SPEF; ASAP7 has one set of extraction rules, so that file serves every corner
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $::env(DB)].spef"}]
+set routed [file exists $spef]
+if {[info exists ::env(SPEF)] && !$routed} {
+  error "$spef is missing"
+}
 set block [ord::get_db_block]
 
 set signal_ports {}
@@ -76,10 +87,19 @@ if {$view eq "lef"} {
   set file [open $view_sdc w]
   puts $file [join $kept \n]
   close $file
+  if {$routed} {
+    set ::clock_tree_built 1
+  }
   read_sdc $view_sdc
 
-  set_wire_parasitics
-  estimate_parasitics -placement
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    puts "parasitics from $spef"
+  } else {
+    set_wire_parasitics
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${top}_$view -cell_name $top $output.tmp
 
