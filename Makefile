@@ -18,3 +18,4 @@ include flow/flow.mk
 
 clean:
 	rm -rf $(BUILD)/*
+include flow/handoff.mk

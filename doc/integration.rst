@@ -13,22 +13,41 @@ that these notes quote are derived in the specification.
 Hand-off views
 --------------
 
-The views of the table are built by ``make`` under ``build/l1d_top``,
-except the SDC files, which are kept in the repository. None of the routed
-views exists yet.
+Every level is handed off as a set of views of its own, because the top's
+GDS, netlist and SPEF hold ``l1d_slice`` and ``l1d_release`` as cells, and
+those of the partitions complete them. ``make handoff`` writes the views of
+all three levels into ``build/handoff`` from the final stage of each level as
+it stands, and it stops when a file of a final stage is missing. ``make
+signoff`` builds the final stages first.
 
-=======================  =================================  ============================  ================================
-View                     File under build/l1d_top           Make target                   State
-=======================  =================================  ============================  ================================
-netlist after synthesis  ``1_synth.v``                      ``make synth-l1d_top``        built, partitions as black boxes
-netlist after routing    ``6_final.v``                      ``make final-l1d_top``        not built yet
-GDS                      ``6_final.gds``                    ``make final-l1d_top``        not built yet
-SPEF                     ``6_final.spef``                   ``make final-l1d_top``        not built yet
-LEF abstract             none                               none                          no target yet
-Liberty for each corner  none                               none                          no target yet
-SDC, func mode           ``constraints/l1d_top.func.sdc``   none, kept in the repository  written
-SDC, shift mode          ``constraints/l1d_top.shift.sdc``  none, kept in the repository  written
-=======================  =================================  ============================  ================================
+============  =============================================================  =========================================
+View          File under build/handoff                                       Source
+============  =============================================================  =========================================
+GDS           ``LEVEL.gds``                                                  ``6_final.gds`` of the final stage
+netlist       ``LEVEL.v``                                                    ``6_final.v``
+SPEF          ``LEVEL.spef``                                                 ``6_final.spef``
+LEF abstract  ``LEVEL.lef``                                                  ``write_abstract_lef`` on ``6_final.odb``
+Liberty       ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``  ``write_timing_model`` on ``6_final.odb``
+SDC           ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``                        ``constraints/``
+============  =============================================================  =========================================
+
+The abstract blocks every routing layer up to the level's top layer apart
+from the pins. Each timing model is written in an OpenROAD session of its
+own with only its corner's Liberty loaded, because with several corners
+loaded every model gets the slow corner's clock-to-output. The session reads
+the func SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` would count the driver into every arc and the top
+would count it again. The clock is propagated through the level's own tree,
+so every arc includes the level's insertion delay. ASAP7 has one set of
+extraction rules, so the one SPEF of the final stage serves all three
+corners. The models of the top read the partitions' models of the same
+corner, so the partitions are handed off first. Every figure of a model
+rests on the typical-only views of the SRAMs and register files and is an
+estimate.
+
+Only the slice has been handed off so far, from the final database of its
+first routed run, whose RTL predates the current one. The release partition
+and the top have no final database yet.
 
 The stages of every level have make targets of their own, with ``LEVEL``
 one of ``l1d_slice``, ``l1d_release`` and ``l1d_top``. Each stage reruns
@@ -43,22 +62,84 @@ Target                                      Stage                               
 ``place-LEVEL``                             placement, scan stitching             ``3_place.odb``
 ``cts-LEVEL``                               clock tree and repair                 ``4_cts.odb``
 ``grt-LEVEL``                               global routing                        ``5_1_grt.odb``
-``route-LEVEL``                             detailed routing and fill             ``5_3_fill.odb``, ``5_3_fill.spef``
+``route-LEVEL``                             detailed routing                      ``5_2_route.odb``
+``fill-LEVEL``                              fill and extraction                   ``5_3_fill.odb``, ``5_3_fill.spef``
 ``eco-LEVEL``                               timing ECO on the routed layout       ``5_4_eco.odb``
 ``final-LEVEL``                             final database and views              ``6_final.v``, ``.gds``, ``.spef``, ``.def``
 ``views-l1d_slice``, ``views-l1d_release``  partition abstract and timing models  ``build/views``
+``handoff``, ``handoff-LEVEL``              hand-off views                        ``build/handoff``
 ``scan-shift-LEVEL``                        shift simulation through every chain  report under ``scan_shift``
 ``check-floorplan-LEVEL``                   floorplan and scan targets            check on the floorplan and placement
+``signoff``                                 every level to GDS, and every check   ``build/handoff/results.txt``
 ==========================================  ====================================  ============================================
 
-The top reads the partitions through their abstracts and timing models,
-which ``views-l1d_slice`` and ``views-l1d_release`` build from the placed
-partitions until the partitions are routed. The clock-tree stage has its
-level script for the slice only, and the scripts of detailed routing, the
-ECO and the final stage are not in the repository yet. From a checkout
-today, synthesis, floorplan, placement and the partition views can be built
-for every level, and the clock tree and global routing for the slice. There
-is no single target that builds the whole set of hand-off views.
+The top reads the partitions through their abstracts and timing models in
+``build/views``. ``views-l1d_slice`` and ``views-l1d_release`` build them
+from the placed partitions (``VIEW_STAGE`` 3_place) until the partitions are
+routed, and from the final stage with its SPEF when ``VIEW_STAGE`` is
+6_final, as ``make signoff`` sets it.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` builds the final stages of both partitions, their views
+from those stages, the top's final stage and the hand-off views, and stops
+at the first build step that fails. It then runs every check below, whatever
+the others give, and lists the result of each in
+``build/handoff/results.txt``. A check that cannot run fails.
+
+=============================  ============================================================  ====================================
+Check                          What passes                                                   Target
+=============================  ============================================================  ====================================
+``check-signoff-LEVEL``        ``signoff run signoff/LEVEL.toml`` ends ``SIGNOFF PASS``      ``build/signoff/LEVEL_full``
+``check-scan-LEVEL``           ``make scan-shift-LEVEL`` ends ``SCAN PASS``                  every chain of the final netlist
+``check-reset-LEVEL``          ``scripts/reset_sim.tcl`` ends ``RESET PASS``                 control outputs after reset
+``check-flat-MODE-CORNER``     ``scripts/flat_timing.tcl`` ends ``FLAT PASS``                setup and hold of all three levels
+``check-targets``              ``scripts/check_targets.tcl`` ends ``TARGETS PASS``           targets that sign-off does not measure
+=============================  ============================================================  ====================================
+
+The reset simulation runs the level's final netlist in Icarus, the top
+together with the partitions' final netlists, with four-state cell models
+that Yosys writes from the typical Liberty files at build time and the SRAM,
+register-file and clock-gate models of ``tb/models``. ``rst_n`` is held low
+for eight cycles and released, ``scan_en`` stays low, every valid input stays
+low, ``l2_req_ready`` stays high and every other input takes a random value
+each cycle. Counting the first edge at which ``rst_n`` is sampled high as
+edge 0, the control outputs must hold no x or z at any edge from 0 to 119.
+
+=================  ==========================================================================================
+Level              Control outputs
+=================  ==========================================================================================
+``l1d_top``        ``req0_ready``, ``req1_ready``, ``ret0_valid``, ``ret1_valid``, ``l2_req_valid``, ``l2_rsp_ready``
+``l1d_slice``      ``init_done``, ``res_valid``, ``crd_missq``, ``crd_smb``, ``crd_tagwb``, ``bubble_req``, ``evq_nonempty``
+``l1d_release``    ``cmd_valid``, ``cmd_clean_valid``, ``cmd_smb_request``, ``mt_credit``, ``done_valid``, ``l2_req_valid``, ``l2_rsp_ready``
+=================  ==========================================================================================
+
+Flat timing reads the top's final netlist with the partitions' final
+netlists in OpenSTA, links one hierarchy, and reads every level's SPEF, a
+partition's with ``-path`` for each of its instances. It runs in one session
+for each mode and corner, with the top's SDC of that mode and the 10% derate
+of the partitions' typical-only macros. Every net with a load must carry
+parasitics, and setup and hold slack must not be negative.
+
+The targets check reads each level's databases and sign-off report.
+
+=====================  ==================================================================  ===================================
+Target                 Measured                                                            Limit
+=====================  ==================================================================  ===================================
+utilization            cell and macro area over core area at the floorplan, partitions     54% slice, 55% release partition, within the tolerance of the level's setup
+SLVT share             SLVT cells over all cells of the level's own final database         at most 32%
+plain channel          a gap between two macros, or two partitions at the top, that no     at most 12 um
+                       other one enters and that no signal pin faces
+outline                die width over height of the top, wide west to east                 1.5 within 5%
+static IR drop         the top's drop plus the larger of the partitions' drops, from the   at most 3%
+                       ``ir`` figures of the three sign-off runs
+=====================  ==================================================================  ===================================
+
+Each level's own share of the drop (1.0% in a partition, 2.0% at the top)
+is a limit of its sign-off configuration, so the sign-off run judges it. A
+cell in a partition sees the top's drop and its own partition's, never that
+of the other partition.
 
 Outline and pins
 ----------------
