@@ -203,6 +203,10 @@ module l1d_top
   logic [3:0] slice_evq_nonempty;
   logic [3:0][2:0] slice_scan_out;
   logic [3:0] release_scan_out;
+  logic [3:0][3:0][1:0] return_record;
+  logic [3:0][3:0] release_record;
+  logic [3:0] return_source0;
+  logic [3:0] return_source1;
 
   logic [1:0] evt_kind;
   logic [1:0] evt_ports;
@@ -746,6 +750,26 @@ module l1d_top
   );
 
 
+  // ports and release operations of the commands in each slice's R2 to R5, which select the
+  // slice results for R6 and for the release partition
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      return_record[0][slice] <= slice_cmd_valid[slice] ? slice_cmd_ports[slice] : 2'd0;
+      release_record[0][slice] <= release_take[slice] & release_operation[slice];
+    end
+    for (int stage = 1; stage < 4; stage++) begin
+      return_record[stage] <= return_record[stage - 1];
+      release_record[stage] <= release_record[stage - 1];
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      return_source0[slice] = return_record[3][slice][0];
+      return_source1[slice] = return_record[3][slice][1];
+    end
+  end
+
   // configuration, completions and their delay line
   l1d_top_config u_config (
     .clk(clk),
@@ -781,6 +805,7 @@ module l1d_top
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .source(return_source0),
     .res_valid(slice_res_valid),
     .res_kind(slice_res_kind),
     .res_ports(slice_res_ports),
@@ -810,6 +835,7 @@ module l1d_top
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .source(return_source1),
     .res_valid(slice_res_valid),
     .res_kind(slice_res_kind),
     .res_ports(slice_res_ports),
@@ -863,6 +889,7 @@ module l1d_top
     .scan_en(scan_en),
     .sent(sent),
     .release_sent(release_take != 4'd0),
+    .release_record(release_record[3]),
     .res_valid(slice_res_valid),
     .res_kind(slice_res_kind),
     .res_ports(slice_res_ports),

@@ -9,6 +9,9 @@ module l1d_top_event
   input  logic [3:0] sent,
   input  logic release_sent,
 
+  // slices whose R5 holds a release command, from the top's record of the commands
+  input  logic [3:0] release_record,
+
   // slice result registers
   input  logic [3:0] res_valid,
   input  logic [3:0][1:0] res_kind,
@@ -67,6 +70,7 @@ module l1d_top_event
   localparam int EVENT_W = 2 + 2 + 2 + 8 + 8 + 2 + 3 + 3 + 1 + 3 + 512 + 64 + 34 + 5 + 1 + 2 + 2 + 1 + 1 + 34 + 2;
 
   logic [3:0] bound;
+  logic [3:0] source;
   logic [EVENT_W-1:0] event_next;
   logic [EVENT_W-1:0] event_q_n;
   logic event_clk;
@@ -84,12 +88,16 @@ module l1d_top_event
   logic [2:0] wait_count;
   logic [2:0] drop_q;
 
-  // at most one slice result goes to the release partition in a cycle
+  // at most one slice result goes to the release partition in a cycle. the row is selected by the
+  // top's record of release commands and asked miss-queue heads, and the result kind reaches only
+  // the register's clock gate, so the 700 multiplexers never wait for it.
+  assign source = release_record | asked_q2;
+
   always_comb begin
     event_next = '0;
     for (int slice = 0; slice < 4; slice++) begin
       bound[slice] = res_valid[slice] & (res_kind[slice] == RES_DRAIN | res_kind[slice] == RES_EVENT);
-      if (bound[slice]) begin
+      if (source[slice]) begin
         event_next = event_next | {2'(slice), res_kind[slice], res_ports[slice], res_rtag0[slice], res_rtag1[slice],
                                    res_status[slice], res_op[slice], res_ev_kind[slice], res_replay[slice], res_mid[slice],
                                    res_data[slice], res_mask[slice], res_ltag[slice], res_set[slice], res_row[slice],

@@ -7,6 +7,9 @@ module l1d_top_return
   input  logic reset,
   input  logic scan_en,
 
+  // slices whose R5 holds an access of this lane, from the top's record of the commands
+  input  logic [3:0] source,
+
   // slice result registers
   input  logic [3:0] res_valid,
   input  logic [3:0][1:0] res_kind,
@@ -55,7 +58,9 @@ module l1d_top_return
   logic [1:0] r7_status_n;
   logic [7:0] r7_tag_n;
 
-  // at most one source in a cycle
+  // at most one source in a cycle. the row is selected by the top's own record, which a slice
+  // output reaches only through R6's clock gate, so the 512 multiplexers of a lane never wait for
+  // a slice's result kind.
   always_comb begin
     lane_data = {480'd0, line_data};
     lane_status = line_valid ? line_status : 2'd0;
@@ -65,10 +70,12 @@ module l1d_top_return
     lane_entry = 9'd0;
     for (int slice = 0; slice < 4; slice++) begin
       select[slice] = res_valid[slice] & res_kind[slice] == RES_RETURN & (res_ports[slice] & 2'(1 << LANE)) != 2'd0;
-      if (select[slice]) begin
+      if (source[slice]) begin
         lane_data = lane_data | res_data[slice];
         lane_status = lane_status | res_status[slice];
         lane_tag = lane_tag | res_rtag[slice];
+      end
+      if (select[slice]) begin
         lane_append = lane_append | res_append[slice];
         lane_scope = lane_scope | res_scope[slice];
         lane_entry = lane_entry | {2'(slice), res_set[slice], res_way[slice]};
