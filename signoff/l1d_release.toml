@@ -63,3 +63,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are mapped in synthesis with SI looped to QN, and the four chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "every L2 request addresses a whole 64-byte row, so the byte bits of the address are zero; the port keeps the interface's 48 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_op[2]"]
+reason = "the release partition sends fills, drains and replayed loads and stores, never OP_FENCE, the only operation with bit 2 set; fences come from the top's arbiter"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_status", "evt_append"]
+reason = "the event bus carries every field of a slice result, but the status and the append flag belong to returns, which never reach the release partition; appends arrive on the app_ lanes"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rsp_addr", "l2_rsp_mask"]
+reason = "L2 answers the reads in the order in which they were sent, with the whole row, so the miss table pairs each response with its oldest read and never needs the address or the mask"

@@ -81,6 +81,12 @@ lappend names {*}[other_ports * {^(l2_|evt_data\[|evt_mask\[|cmd_data\[|cmd_be\[
 lappend names {*}[byte_lanes $top_buses 32 64]
 place_centred $names 0
 
+# tie cells
+# synthesis leaves one tie cell for every constant, whose net then ran from the L2 pins to the
+# south edge with 3 ns of slew, so each load gets a tie cell of its own that placement puts beside it
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 # power grid: followpins on M1 and M2, straps on M5 and M6, M6 as the partition's supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

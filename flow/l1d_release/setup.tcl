@@ -45,8 +45,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set slvt_max_share 32
 
 # repair margins after the tree, in ps
+# The inputs from the top keep 190 ps, and the 5% derates on clock paths that share nothing with the
+# reference register take 36 ps of it at SS and 24 ps of hold at FF. With a hold margin of 10 ps the
+# hold buffers of those inputs needed more delay than setup left (-19.7 ps setup and -24.6 ps hold
+# after the tree), so hold keeps 5 ps.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 5
 
 # routing
 set min_layer M2
