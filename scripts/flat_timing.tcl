@@ -46,8 +46,10 @@ foreach file $netlists {
 }
 link_design $top
 
-# every partition instance gets its own level's parasitics
-set parasitics {}
+# every partition instance gets its own level's parasitics, after the top's: a partition's SPEF
+# read after the top's joins each net that crosses its edge at the partition's pin, while the top's
+# read last would replace the partition's part of those nets
+set parasitics [list [list "" $levels_dir/$top/6_final.spef]]
 foreach module $hard_modules {
   set instances [get_cells -quiet -filter "ref_name == $module" *]
   if {![llength $instances]} {
@@ -57,7 +59,6 @@ foreach module $hard_modules {
     lappend parasitics [list [get_full_name $inst] $levels_dir/$module/6_final.spef]
   }
 }
-lappend parasitics [list "" $levels_dir/$top/6_final.spef]
 
 # constraints of the level
 set ::clock_tree_built 1
@@ -96,7 +97,7 @@ foreach entry $parasitics {
   if {$failed} {
     fail "read_spef [expr {$path eq "" ? "" : "-path $path "}]$file: $message"
   }
-  set warnings [regexp -all -inline -line {^Warning: .*$} $log]
+  set warnings [regexp -all -inline -line {^Warning(?: \d+)?: .*$} $log]
   if {[llength $warnings]} {
     fail "read_spef [expr {$path eq "" ? "" : "-path $path "}]$file:\n[join [lrange $warnings 0 9] \n]"
   }
