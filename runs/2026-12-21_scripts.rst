@@ -92,6 +92,11 @@ entry), against 129.3 ps and 62.6 ps in the placement views with an ideal
 clock. The sign-off run's SS, TT and FF parasitics of this layout are one and
 the same file, equal to the final stage's SPEF, so the models read that one.
 
+The top's views were tried on a copy of its placed database with the
+partitions' placement views, since its final database did not exist. The
+slow timing model was written with the partitions' models of that corner in
+36 s, and the abstract has 3,612 pins with obstructions up to M7.
+
 Bad inputs
 ----------
 
