@@ -120,8 +120,10 @@ module l1d_top_arbiter
   logic use1;
   logic use1_only;
   logic [2:0] port_op;
-  logic release_data;
-  logic port1_data;
+  // the two selects of the wide fields stay single nets, because folded into every multiplexer
+  // they left synthesis with 1,300 more cells
+  (* keep *) logic release_data;
+  (* keep *) logic port1_data;
   logic both_loads;
   logic [63:0] port_be;
   logic waiting;
