@@ -45,3 +45,12 @@ $(BUILD)/l1d_top/2_floorplan.sha: $(TOP_VIEWS)
 picture-%: $(BUILD)/%/3_place.odb
 	DB=$< PNG=$(BUILD)/$*/reports/3_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/lib/place_picture.tcl \
 	  > $(BUILD)/$*/logs/3_place_picture.log 2>&1
+
+# the top's placement stitches its chains through the partitions' own, with a script of its own
+$(BUILD)/l1d_top/3_place.sha: $(BUILD)/%/3_place.sha: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$< $(level_files) flow/$*/place.tcl flow/$*/scan.tcl)
+
+$(BUILD)/l1d_top/3_place.odb: $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sha
+	$(call run_stage,3_place,$(stage_env) $(OPENROAD) flow/$*/place.tcl)
+	$(call run_stage,3_place_shift,$(stage_env) MODE=shift DB=$@ $(OPENROAD) flow/lib/check_mode.tcl,rm -f $@;)
+	@cat $(BUILD)/$*/reports/3_place.metrics

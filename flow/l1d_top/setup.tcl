@@ -64,4 +64,9 @@ set max_layer M7
 set clock_min_layer M4
 
 # scan
+# chains 0 to 11 pass through the slices' three chains each and 12 to 15 through the release
+# partition's four; the partition chain lengths are those of the partitions' own stitching
 set scan_chains 16
+set scan_partitions {u_slice0 3 u_slice1 3 u_slice2 3 u_slice3 3 u_release 4}
+set partition_chain_length {l1d_slice 2694 l1d_release 2571}
+set scan_last_excluded {rst_n_q1*}
