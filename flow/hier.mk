@@ -13,7 +13,7 @@ TOP_VIEWS := $(foreach level,$(PARTITIONS),$(call view_files,$(level)))
 # partition views: an abstract, and a timing model for each corner in a session of its own,
 # because with several corners loaded every model gets the slow corner's clock-to-output
 $(VIEWS)/%.sha: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
-	$(call stamp,$< flow/lib/common.tcl flow/lib/views.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
+	$(call stamp,$< flow/lib/common.tcl flow/lib/views.tcl flow/hier.mk flow/$*/setup.tcl constraints/$*.func.sdc)
 
 define run_view
 	@echo "view $(1) $*"
@@ -24,14 +24,24 @@ endef
 $(VIEWS)/%.lef: $(VIEWS)/%.sha
 	$(call run_view,lef)
 
+# A placed partition has no clock tree, yet its timing model carries the delay of its unbuffered
+# clock net (1.4 to 2.0 ns at SS) as its clock tree path, which the top's ideal clock takes off every
+# output arrival. The path is set to zero in views of a stage before the tree.
+ideal_stages := 2_floorplan 3_place
+tree_path_zero := s/(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+(".*?cell_fall\(scalar\) \{\s*values\(")[0-9.]+/$${1}0.00000$${2}0.00000/s
+zero_tree_path = $(if $(filter $(ideal_stages),$(VIEW_STAGE)),@perl -0pi -e '$(tree_path_zero)' $@)
+
 $(VIEWS)/%_slow.lib: $(VIEWS)/%.sha
 	$(call run_view,slow)
+	$(zero_tree_path)
 
 $(VIEWS)/%_typical.lib: $(VIEWS)/%.sha
 	$(call run_view,typical)
+	$(zero_tree_path)
 
 $(VIEWS)/%_fast.lib: $(VIEWS)/%.sha
 	$(call run_view,fast)
+	$(zero_tree_path)
 
 views-l1d_slice: $(call view_files,l1d_slice) ;
 views-l1d_release: $(call view_files,l1d_release) ;
