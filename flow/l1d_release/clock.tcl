@@ -138,3 +138,46 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   detailed_placement
 }
+
+# hold delay at the inputs from the top
+# The input budget leaves these paths about 90 ps of setup at SS, while the derates put them about
+# 25 ps short of hold at FF. The resizer's hold cell (HB4xp67, 108 ps at SS) fits in none of them,
+# so it leaves them failing. Each such input gets BUFx2 stages behind its port buffer instead, which
+# are 2.2 times slower at SS than at FF against 2.6 for the HB cells, until hold at FF has 10 ps.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set input_loads {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set port_buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  dict set input_loads [$bterm getName] $loads
+}
+set hold_target 10
+set setup_floor 40
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set added 0
+  set index 0
+  dict for {port loads} $input_loads {
+    incr index
+    set hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+    set setup [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
+    if {$hold >= $hold_target || $setup < $setup_floor} continue
+    set net [get_nets -of_objects [lindex $loads 0]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins $loads \
+      -buffer_name hold_input_${pass}_$index -net_name hold_input_${pass}_$index
+    incr added
+  }
+  puts "input hold pass $pass: $added inputs delayed by one more BUFx2"
+  if {!$added} break
+}
