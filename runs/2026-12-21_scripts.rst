@@ -20,8 +20,8 @@ Results
 Check                            Database or netlist                         Result
 ===============================  ==========================================  ===========================================================
 reset, ``l1d_slice``             final netlist                               RESET PASS, 7 control outputs known at edges 0 to 119
-reset, ``l1d_release``           synthesized netlist                         RESET PASS, 7 control outputs
-reset, ``l1d_top``               synthesized top, slice and release          RESET PASS, 6 control outputs
+reset, ``l1d_release``           synthesized netlists of 19:12 and 23:22     RESET PASS, 7 control outputs
+reset, ``l1d_top``               synthesized top, slice and release          RESET PASS, 6 control outputs, on both sets
 flat, slice alone, func slow     final netlist and SPEF                      FAIL, setup -183.7 ps, hold +12.5 ps
 flat, slice alone, func fast     final netlist and SPEF                      FAIL, setup -28.7 ps, hold +2.3 ps
 flat, slice alone, shift slow    final netlist and SPEF                      PASS, setup +4620.6 ps, hold +28.2 ps
@@ -44,8 +44,9 @@ The reset simulation of the final slice shows every control output unknown
 before the first reset edge and known from the second, and ``init_done``
 rising at edge 32, as the tag clear takes. A partition's simulation took
 under half a minute in Icarus and the top's two and a half minutes. The top
-was simulated from the synthesized top of an older run, with the partitions
-synthesized from the current RTL, whose ports agree with it.
+was simulated twice: first from the synthesized top of an older run with
+partitions synthesized at 22:41, and again from the netlists that the
+synthesis stages had written by 23:35.
 
 The flat timing of the slice alone misses in func mode because the slice's
 input budget was raised from 700 to 820 ps after this layout was built. The
