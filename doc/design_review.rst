@@ -337,7 +337,8 @@ says so.
      - The event count of D26 keeps L pending until the replay that missed
        has completed, and replays of a line that miss again keep their
        original order.
-     - not covered yet
+     - bench run ``test=review``, case "D30 an access behind a replay that
+       missed again"
    * - D31
      - Access E leaves as ``EV_NO_WAY``. Access P to the same line then
        allocates a way and evicts dirty line V. E's replay ignores the
@@ -346,7 +347,8 @@ says so.
      - high
      - As D25. E's event makes its line pending, so P joins behind E instead
        of allocating.
-     - not covered yet
+     - bench run ``test=review``, case "D31 an access behind a load that
+       found every way pinned, with a dirty line in the way that frees"
    * - D32
      - Store Y dirties line V, which is logged. A release is fenced, and a
        load of A evicts V after the fence. The walk drains the way, finds
@@ -357,8 +359,9 @@ says so.
        such a way returns ``res_victim``, and the release waits for that
        victim write-back.
      - bench run ``test=release``, case "a walk of a line whose victim had
-       one dirty row", in which the victim is evicted before the release.
-       Eviction after the fence is not covered yet.
+       one dirty row", in which the victim is evicted before the release,
+       and bench run ``test=review``, case "D32 a logged line evicted after
+       the fence of its release"
    * - D33
      - A load of A evicts dirty line V, and a load of V misses in the next
        cycle. Its L2 read of V leaves before V's write-back, so the load
@@ -367,7 +370,8 @@ says so.
      - The release partition holds a miss whose line matches an owed victim
        until the victim's rows are queued to L2. D40 states the rule as the
        models require it.
-     - not covered yet
+     - bench run ``test=review``, case "D33 a load of a line in the cycle
+       after a load evicts it"
    * - D34
      - A clean riding on a fill needs two tag writes, but the command had
        taken one tag write credit.
@@ -377,7 +381,8 @@ says so.
        and a store-merge buffer credit (``slot_ok_smb``) when the release
        partition asks for one. The top returns what the command does not
        use.
-     - not covered yet
+     - bench run ``test=review``, case "D34 cleans and fills of one slice
+       under port traffic"
    * - D35
      - A release completion held in the top and a promised replay for the
        same port meet at R7.
@@ -385,7 +390,8 @@ says so.
      - A completion is returned only in a cycle with no replay for its port,
        and the release-queue counter is given back when the top returns the
        completion.
-     - not covered yet
+     - bench run ``test=review``, case "D35 a release completion and a
+       replay of the same port in one return slot"
    * - D36
      - With release commands at one per cycle, bubble requests starved, and
        misses and fences waited for a whole walk. Under L2 hold-off, drain
@@ -399,8 +405,13 @@ says so.
        free.
      - bench run ``test=l2hold``, case "L2 holds requests while its response
        waits", and bench run ``test=review``, case "D9 a victim way under
-       repeated stores, and L2 holding requests behind a response". The
-       hold-off bounds are not covered yet.
+       repeated stores, and L2 holding requests behind a response", and
+       bench run ``test=review``, cases "D36 misses during a walk, and L2
+       holding requests behind a response during a walk" and "D44 tag writes
+       and merged rows of a slice while a walk drains it". These bound the
+       wait of a miss, of an L2 response and of a port's loads far below the
+       length of a walk. The bound of four release slots is not measured at
+       the ports.
    * - D37
      - At the cut east of the release partition about 3,720 signals cross,
        against 3,840 usable tracks in the 120 um channel (97%).
@@ -433,7 +444,8 @@ says so.
      - An L2 read waits while any miss-table entry owes the victim
        write-back of that row. The RTL holds the read while a victim of its
        set is being drained, which includes this case.
-     - message model. Bench: not covered yet.
+     - message model, and bench run ``test=review``, case "D40 a load
+       allocates an evicted line again before its dirty row is written back"
    * - D41
      - A load of A misses into way 0, a store dirties and logs V in way 1,
        and a release follows. A store of B evicts V, and B's event waits
@@ -443,7 +455,9 @@ says so.
      - high
      - The sequence number is taken only once the rows of every way reported
        with ``res_victim`` are in the write-back buffer.
-     - message model. Bench: not covered yet.
+     - message model, and bench run ``test=review``, case "D41 a store
+       evicts a logged line after the fence and its event waits behind the
+       fence"
    * - D42
      - Stores dirty V in way 1 and X in way 0, and the log overflows. A load
        of B evicts V, and a release walks every tag. Row 0 of X fills the
@@ -453,7 +467,8 @@ says so.
      - high
      - A walk drain also counts as ``res_victim`` while the miss table has
        an unfinished victim entry for that way.
-     - message model. Bench: not covered yet.
+     - message model, and bench run ``test=review``, case "D42 a victim row
+       dropped at a full write-back buffer while the walk reaches its way"
    * - D43
      - A walk holds both ways of a set, and a load of B leaves as
        ``EV_NO_WAY``. Its one replay fails, both cleans land, and nothing
@@ -461,7 +476,8 @@ says so.
      - high
      - An ``EV_NO_WAY`` entry is retried after every clean as well as after
        an unpin.
-     - message model. Bench: not covered yet.
+     - message model, and bench run ``test=review``, case "D43 a load that
+       finds every way pinned or held by a walk, freed only by cleans"
    * - D44
      - A promised release command overrides the bubble request, so release
        commands in every cycle leave the slice no cycle for its tag writes,
@@ -469,8 +485,9 @@ says so.
      - high
      - No ``slot_ok`` while the registered ``bubble_req`` is high, as in
        D36.
-     - pipeline model (a bubble request is honoured within two cycles).
-       Bench: not covered yet.
+     - pipeline model (a bubble request is honoured within two cycles), and
+       bench run ``test=review``, case "D44 tag writes and merged rows of a
+       slice while a walk drains it"
    * - D45
      - The miss table picks the last replay of a line with ``cmd_last``. An
        ``EV_JOIN`` of the line arrives after that choice, and the last
@@ -485,7 +502,8 @@ says so.
      - high
      - The next replay of a line is sent only after the one before it has
        passed R5.
-     - pipeline model. Bench: not covered yet.
+     - pipeline model, and bench run ``test=review``, case "D46 a replay
+       that misses again ahead of the next replay of its line"
    * - D47
      - A load overtakes an older store of its port that left R5 as
        ``EV_HELD``.
@@ -500,7 +518,8 @@ says so.
      - high
      - ``EV_NO_WAY`` makes its line pending like every other event, as in
        D25.
-     - pipeline model. Bench: not covered yet.
+     - pipeline model, and bench run ``test=review``, case "D48 a store
+       behind a load that found every way pinned"
    * - D49
      - A line evicted with dirty rows is allocated again before its victim
        rows have been drained, so its L2 read goes ahead of the write-back,
@@ -513,9 +532,11 @@ says so.
        while no pending entry of its set owes rows of an evicted line.
        Otherwise it waits in the miss table until those rows have been
        drained.
-     - pipeline model. Bench: not covered yet by a directed case. Long
-       random runs showed the store case as stale write-backs before the
-       store rule.
+     - pipeline model, and bench run ``test=review``, cases "D40 a load
+       allocates an evicted line again before its dirty row is written back"
+       and "D49 a store allocates an evicted line again before its dirty rows
+       are written back". Long random runs showed the store case as stale
+       write-backs before the store rule.
    * - D50
      - A replayed store allocates a line without fetch and completes while
        loads of the same line are still joined behind it. Its way is left
@@ -525,7 +546,8 @@ says so.
      - The way of a line stays pending until the last counted access of the
        line has completed, replayed stores included.
      - bench runs ``test=random`` (found by a long narrow run, seed 42,
-       40,000 edges). Bench: no directed case yet.
+       40,000 edges), and bench run ``test=review``, case "D50 a replayed
+       store that allocates while loads of its line wait behind it"
    * - D51
      - Under L2 back-pressure a victim row is dropped by a full write-back
        buffer and read again after the slice has cleared the row from the
@@ -535,4 +557,7 @@ says so.
      - medium
      - None yet. Walk drains, and victim drains by age, would wait while
        the same set has a victim entry in the miss table.
-     - not covered yet
+     - bench run ``test=review``, case "D51 an evicted line stored again
+       while its dropped victim row waits to be read again", which drops the
+       victim row but finds no free way for the store until the row has been
+       read again, so it does not reach the failing window

@@ -1917,6 +1917,743 @@ module l1d_tb;
     end
   endtask
 
+  // a cache that holds no line, after every scope has been released and checked
+  task automatic empty_cache();
+    flush_and_check();
+    apply_reset(MIN_RESET_EDGES);
+    wait_reset_done();
+  endtask
+
+  // a case waits for the reads that it sets up, and fails when they do not leave
+  task automatic wait_reads(int count, string what);
+    int waited;
+    waited = 0;
+    while (l2.read_addresses.size() < count && waited < 200) begin
+      step(1);
+      waited++;
+    end
+    expect_true(l2.read_addresses.size() >= count,
+                $sformatf("%s: %0d L2 reads, not %0d", what, l2.read_addresses.size(), count));
+  endtask
+
+  task automatic wait_returned(l1d_tb_request request, int limit, string what);
+    int waited;
+    waited = 0;
+    while (request.returned < 0 && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    expect_true(request.returned >= 0, $sformatf("%s: %s has not returned after %0d cycles", what,
+                                                 request.describe(), limit));
+  endtask
+
+  function automatic void expect_order(l1d_tb_request first, l1d_tb_request second, string what);
+    expect_true(first.returned >= 0 && second.returned >= 0 && first.returned < second.returned,
+                $sformatf("%s: %s returned at edge %0d, not ahead of %s at edge %0d", what,
+                          first.describe(), first.returned, second.describe(), second.returned));
+  endfunction
+
+  // a read of a row that this cache wrote must follow the row's write-back, counted from marks
+  // of the read and write records
+  function automatic bit read_before_write(logic [47:0] address, int reads_since, int writes_since);
+    longint read_edge;
+    longint write_edge;
+    read_edge = NEVER;
+    write_edge = NEVER;
+    for (int i = reads_since; i < l2.read_addresses.size(); i++)
+      if (row_of(l2.read_addresses[i]) == row_of(address) && read_edge == NEVER)
+        read_edge = l2.read_edges[i];
+    for (int i = writes_since; i < l2.write_addresses.size(); i++)
+      if (row_of(l2.write_addresses[i]) == row_of(address) && write_edge == NEVER)
+        write_edge = l2.write_edges[i];
+    return read_edge != NEVER && read_edge < write_edge;
+  endfunction
+
+  // a replay that misses its row again, and the next replay of its line
+  task automatic review_d46();
+    logic [47:0] address;
+    l1d_tb_request older;
+    l1d_tb_request younger;
+    int mark;
+    announce("D46 a replay that misses again ahead of the next replay of its line");
+    for (int i = 0; i < 8; i++) begin
+      address = line_address(i % 4, 6, fresh_tag());
+      mark = l2.read_addresses.size();
+      l2.latency = 6;
+      void'(load(0, address));
+      older = load(0, address | 48'd64);
+      younger = store(0, address | 48'd64, random.row(), (i < 4) ? ALL_BYTES : 64'h00ff_ff00_0000_ffff, 0);
+      void'(load(0, address | 48'd64));
+      wait_reads(mark + 1, "D46");
+      l2.latency = 12 + 4 * i;
+      wait_idle();
+      expect_order(older, younger, "D46");
+      expect_true(l2_reads_of(address | 48'd64, mark) == 1,
+                  "D46: the replayed load of the absent row did not read it from L2");
+    end
+    l2.latency = 6;
+  endtask
+
+  // an access that arrives while a replay of its line waits for its row again
+  task automatic review_d30();
+    logic [47:0] address;
+    l1d_tb_request first;
+    l1d_tb_request older;
+    l1d_tb_request younger;
+    int mark;
+    announce("D30 an access behind a replay that missed again");
+    for (int i = 0; i < 12; i++) begin
+      address = line_address(i % 4, 7, fresh_tag());
+      mark = l2.read_addresses.size();
+      l2.latency = 6;
+      first = load(0, address);
+      older = load(0, address | 48'd64, random.byte_enables());
+      wait_reads(mark + 1, "D30");
+      l2.latency = 40;
+      wait_returned(first, 100, "D30");
+      step(2 * i);
+      younger = store(0, address | 48'd64, random.row(), (i % 2) ? ALL_BYTES : random.byte_enables(), 0);
+      void'(load(0, address | 48'd64));
+      wait_idle();
+      expect_order(older, younger, "D30");
+    end
+    l2.latency = 6;
+  endtask
+
+  // four lines of one set wait for L2, the first for a short time and the others for long,
+  // so that the set has no free way until the first fill
+  task automatic pin_set(int slice, int set, int first_latency, output logic [47:0] lines [4]);
+    int mark;
+    mark = l2.read_addresses.size();
+    l2.planned_latency = {first_latency, 150, 150, 150};
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = line_address(slice, set, fresh_tag(), way % 2);
+      void'(load(1, lines[way], random.byte_enables()));
+    end
+    wait_reads(mark + 4, "four pinned ways");
+  endtask
+
+  task automatic wait_response(logic [47:0] address, string what);
+    int waited;
+    waited = 0;
+    while (l2.outstanding.exists(row_of(address)) && waited < 300) begin
+      step(1);
+      waited++;
+    end
+    expect_true(!l2.outstanding.exists(row_of(address)),
+                $sformatf("%s: L2 has not answered the read of row %011h", what, row_of(address)));
+  endtask
+
+  // a load that found every way pinned, and a younger store of its port to the same row
+  task automatic review_d48();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    l1d_tb_request waiting;
+    l1d_tb_request younger;
+    announce("D48 a store behind a load that found every way pinned");
+    empty_cache();
+    for (int i = 0; i < 24; i++) begin
+      pin_set(i % 4, i, 30, lines);
+      address = line_address(i % 4, i, fresh_tag(), i % 2);
+      waiting = load(0, address);
+      wait_response(lines[0], "D48");
+      step(i);
+      younger = store(0, address, random.row(), (i % 2) ? ALL_BYTES : random.byte_enables(), 0);
+      void'(load(0, address));
+      wait_idle();
+      expect_order(waiting, younger, "D48");
+    end
+  endtask
+
+  // the way that frees first holds a dirty line, which an access behind the waiting load
+  // must not evict ahead of it
+  task automatic review_d31();
+    logic [47:0] victim;
+    logic [47:0] address;
+    logic [47:0] other;
+    l1d_tb_request waiting;
+    l1d_tb_request younger;
+    int mark;
+    int written;
+    announce("D31 an access behind a load that found every way pinned, with a dirty line in the way that frees");
+    empty_cache();
+    for (int i = 0; i < 24; i++) begin
+      victim = line_address(i % 4, i, fresh_tag());
+      void'(store(1, victim, random.row(), ALL_BYTES, 1));
+      wait_idle();
+      mark = l2.read_addresses.size();
+      written = l2.write_addresses.size();
+      l2.planned_latency = {30, 150, 150, 150};
+      void'(load(1, victim | 48'd64, random.byte_enables()));
+      for (int way = 1; way < 4; way++)
+        void'(load(1, line_address(i % 4, i, fresh_tag(), way % 2), random.byte_enables()));
+      wait_reads(mark + 4, "D31");
+      address = line_address(i % 4, i, fresh_tag());
+      waiting = load(0, address);
+      wait_response(victim | 48'd64, "D31");
+      step(i);
+      other = address | 48'((i % 2) * 64);
+      younger = store(0, other, random.row(), random.byte_enables(), 0);
+      void'(load(0, other));
+      wait_idle();
+      expect_order(waiting, younger, "D31");
+      void'(load(1, victim));
+      wait_idle();
+      expect_true(!read_before_write(victim, mark, written),
+                  "D31: the dirty row of the freed way was read from L2 ahead of its write-back");
+    end
+  endtask
+
+  // a replayed store allocates without fetch while loads of its line wait behind it
+  task automatic review_d50();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    l1d_tb_request requests [3];
+    bit full_row;
+    int mark;
+    int written;
+    announce("D50 a replayed store that allocates while loads of its line wait behind it");
+    empty_cache();
+    for (int i = 0; i < 8; i++) begin
+      mark = l2.read_addresses.size();
+      written = l2.write_addresses.size();
+      pin_set(i % 4, i, 30, lines);
+      address = line_address(i % 4, i, fresh_tag());
+      full_row = i % 2;
+      requests[0] = store(0, address, random.row(), full_row ? ALL_BYTES : random.byte_enables(), 2);
+      requests[1] = load(0, address | 48'd64);
+      requests[2] = load(0, address);
+      wait_returned(requests[0], 300, "D50");
+      step(4 * i);
+      void'(load(1, line_address(i % 4, i, fresh_tag())));
+      wait_idle();
+      expect_order(requests[0], requests[1], "D50");
+      expect_order(requests[1], requests[2], "D50");
+
+      // a partial row is read to fill its other bytes, so only a full row is held to this
+      expect_true(!full_row || !read_before_write(address, mark, written),
+                  "D50: the stored row was read from L2 ahead of its write-back");
+    end
+  endtask
+
+  // a load evicts a dirty line, and a load of that line follows in the next cycle
+  task automatic review_d33();
+    logic [47:0] lines [4];
+    logic [47:0] victim;
+    int reads;
+    int writes;
+    announce("D33 a load of a line in the cycle after a load evicts it");
+    empty_cache();
+    for (int i = 0; i < 16; i++) begin
+      dirty_set(i % 4, i, 0, lines);
+      victim = lines[(i / 4) % 4] | 48'((i % 2) * 64);
+      reads = l2.read_addresses.size();
+      writes = l2.write_addresses.size();
+      void'(load(0, line_address(i % 4, i, fresh_tag())));
+      void'(load(0, victim, random.byte_enables()));
+      wait_idle();
+      for (int k = 0; k < 4; k++) begin
+        expect_true(!read_before_write(lines[k], reads, writes) &&
+                    !read_before_write(lines[k] | 48'd64, reads, writes),
+                    $sformatf("D33: row %011h was read from L2 ahead of its write-back", row_of(lines[k])));
+        void'(load(k % 2, lines[k] | 48'(((i + 1) % 2) * 64)));
+      end
+      wait_idle();
+    end
+  endtask
+
+  // a dirty line is evicted while the other ways wait for L2, and is then allocated again by a
+  // load or a store once a way frees, with the write-back buffer full or not
+  task automatic victim_allocated_again(string label, bit again_by_store);
+    logic [47:0] lines [4];
+    logic [47:0] filler [4];
+    logic [47:0] victim;
+    logic [47:0] first;
+    int reads;
+    int writes;
+    for (int i = 0; i < 16; i++) begin
+      reads = l2.read_addresses.size();
+      writes = l2.write_addresses.size();
+      if (i % 2)
+        dirty_set((i + 1) % 4, 20 + i / 2, 3, filler);
+      l2.planned_latency = {40, 300, 300};
+      first = line_address(i % 4, i, fresh_tag());
+      void'(load(1, first, random.byte_enables()));
+      for (int way = 1; way < 3; way++)
+        void'(load(1, line_address(i % 4, i, fresh_tag(), way % 2), random.byte_enables()));
+      wait_reads(reads + 3, label);
+      victim = line_address(i % 4, i, fresh_tag());
+      write_line(1, victim, 1);
+      step(12);
+
+      // two dirty rows of another set fill the write-back buffer while L2 holds
+      if (i % 2) begin
+        l2.hold = 1;
+        void'(store(1, line_address((i + 1) % 4, 20 + i / 2, fresh_tag()), random.row(), ALL_BYTES, 3));
+        step(12);
+      end
+
+      wait_response(first, label);
+      void'(store(1, line_address(i % 4, i, fresh_tag()), random.row(), random.byte_enables(), 2));
+      step(10 + i);
+      if (again_by_store) begin
+        void'(store(0, victim | 48'd64, random.row(), ALL_BYTES, 1));
+        void'(release_scope(0, 1));
+      end else begin
+        void'(load(0, victim | 48'd64));
+      end
+      step(40);
+      l2.hold = 0;
+      wait_idle();
+      expect_true(!read_before_write(victim, reads, writes) && !read_before_write(victim | 48'd64, reads, writes),
+                  $sformatf("%s: the evicted line %012h was read from L2 ahead of its write-back", label, victim));
+      void'(load(0, victim));
+      void'(load(1, victim | 48'd64));
+      wait_idle();
+    end
+  endtask
+
+  task automatic review_d40();
+    announce("D40 a load allocates an evicted line again before its dirty row is written back");
+    empty_cache();
+    victim_allocated_again("D40", 1'b0);
+  endtask
+
+  task automatic review_d49();
+    announce("D49 a store allocates an evicted line again before its dirty rows are written back");
+    empty_cache();
+    victim_allocated_again("D49", 1'b1);
+  endtask
+
+  // a logged dirty line is the only way of its set that is not waiting for L2, and an access
+  // granted after a release's fence evicts it before the walk reaches its way
+  task automatic evicted_after_fence(string label, bit by_store, int round);
+    logic [47:0] victim;
+    logic [47:0] address;
+    l1d_tb_request request;
+    l1d_tb_request last;
+    int reads;
+    int writes;
+    int slice;
+    int set;
+    slice = round % 4;
+    set = round;
+    reads = l2.read_addresses.size();
+    writes = l2.write_addresses.size();
+    l2.planned_latency = {300, 300, 300};
+    for (int way = 0; way < 3; way++)
+      void'(load(1, line_address(slice, set, fresh_tag(), way % 2), random.byte_enables()));
+    wait_reads(reads + 3, label);
+    victim = line_address(slice, set, fresh_tag());
+    void'(store(1, victim, random.row(), ALL_BYTES, 1));
+    last = store(1, victim | 48'd64, random.row(), random.byte_enables(), 1);
+
+    // other logged lines keep the walk and the write-back buffer busy
+    if (!by_store)
+      for (int k = 0; k < round % 6; k++)
+        last = store(1, line_address((slice + 1 + k) % 4, set, fresh_tag(), k % 2), random.row(),
+                     ALL_BYTES, 1);
+    wait_returned(last, 100, label);
+    l2.ready_percent = (round % 3 == 0) ? 100 : 40;
+
+    request = release_scope(0, 1);
+    if (by_store) begin
+      // misses queue behind the fences, two of them in the victim's slice ahead of the
+      // evicting store
+      step(1);
+      for (int k = 0; k < 3 + round % 3; k++)
+        void'(load(1, line_address((slice + k / 2) % 4, (set + 8 + k) % 32, fresh_tag()), random.byte_enables()));
+      step(2 + round % 3);
+      address = line_address(slice, set, fresh_tag());
+      void'(store(0, address, random.row(), random.byte_enables(), 2));
+    end else begin
+      step(round % 8);
+      address = line_address(slice, set, fresh_tag(), round % 2);
+      void'(load(0, address, random.byte_enables()));
+    end
+    wait_returned(request, 400, label);
+    expect_true(l2_first_write_edge(victim, writes) < request.returned,
+                $sformatf("%s: the release returned at edge %0d without the evicted line %012h", label,
+                          request.returned, victim));
+    l2.ready_percent = 100;
+    wait_idle();
+    void'(load(1, victim));
+    void'(load(1, victim | 48'd64));
+    wait_idle();
+  endtask
+
+  function automatic longint l2_first_write_edge(logic [47:0] address, int since);
+    for (int i = since; i < l2.write_addresses.size(); i++)
+      if (row_of(l2.write_addresses[i]) == row_of(address))
+        return l2.write_edges[i];
+    return NEVER;
+  endfunction
+
+  task automatic review_d32();
+    announce("D32 a logged line evicted after the fence of its release");
+    empty_cache();
+    for (int round = 0; round < 16; round++)
+      evicted_after_fence("D32", 1'b0, round);
+  endtask
+
+  task automatic review_d41();
+    announce("D41 a store evicts a logged line after the fence and its event waits behind the fence");
+    empty_cache();
+    for (int round = 0; round < 12; round++)
+      evicted_after_fence("D41", 1'b1, round);
+  endtask
+
+  // dirty lines X and V share a set with two ways that wait for L2 and are logged after other
+  // dirty lines, and a load evicts one of them while the walk drains the others and L2 takes
+  // write-backs slowly, so that victim rows meet a full write-back buffer as the walk nears
+  // their way
+  task automatic review_d42();
+    logic [47:0] lines [2];
+    l1d_tb_request request;
+    l1d_tb_request last;
+    int reads;
+    int writes;
+    int slice;
+    announce("D42 a victim row dropped at a full write-back buffer while the walk reaches its way");
+    empty_cache();
+    for (int round = 0; round < 12; round++) begin
+      slice = round % 4;
+
+      // the first round overflows the log, and every third round walks every tag
+      if (round == 0) begin
+        for (int k = 0; k < 260; k++)
+          void'(store(k % 2, {34'(fresh_tag()), 5'(16 + k % 16), 2'(k / 16 % 4), 7'(0)}, random.row(),
+                      64'h1, 0));
+        wait_idle();
+        request = config_read(0, CFG_LOG_STATUS0);
+        expect_config(request, 32'h0001_0000, 32'h0001_0000);
+      end
+      void'(config_write(0, CFG_FORCE_WALK, (round % 3 == 2) ? 32'h1 : 32'h0));
+      for (int k = 0; k < 12; k++)
+        void'(store(k % 2, line_address(k % 4, 16 + k, fresh_tag(), k % 2), random.row(), ALL_BYTES, 0));
+      wait_idle();
+
+      reads = l2.read_addresses.size();
+      writes = l2.write_addresses.size();
+      l2.planned_latency = {400, 400};
+      for (int way = 0; way < 2; way++)
+        void'(load(1, line_address(slice, round, fresh_tag(), way), random.byte_enables()));
+      wait_reads(reads + 2, "D42");
+      for (int k = 0; k < 2; k++) begin
+        lines[k] = line_address(slice, round, fresh_tag());
+        void'(store(k, lines[k], random.row(), ALL_BYTES, 0));
+        last = store(k, lines[k] | 48'd64, random.row(), random.byte_enables(), 0);
+      end
+      wait_returned(last, 100, "D42");
+      step(4);
+
+      l2.ready_percent = 20 + 10 * (round % 2);
+      request = release_scope(1, 0);
+      step(3 * round);
+      void'(load(0, line_address(slice, round, fresh_tag())));
+      wait_returned(request, 4000, "D42");
+      l2.ready_percent = 100;
+      for (int k = 0; k < 2; k++)
+        expect_true(l2_first_write_edge(lines[k], writes) < request.returned &&
+                    l2_first_write_edge(lines[k] | 48'd64, writes) < request.returned,
+                    $sformatf("D42: the release returned at edge %0d without line %012h", request.returned,
+                              lines[k]));
+      wait_idle();
+    end
+    void'(config_write(0, CFG_FORCE_WALK, 32'h0));
+    wait_idle();
+  endtask
+
+  // every way of a set is waiting for L2 or held by a walk when a load arrives, and only the
+  // walk's cleans free a way before the fills come back
+  task automatic review_d43();
+    logic [47:0] pinned [4];
+    logic [47:0] address;
+    l1d_tb_request waiting;
+    l1d_tb_request last;
+    int reads;
+    int held;
+    int slice;
+    longint fill_edge;
+    announce("D43 a load that finds every way pinned or held by a walk, freed only by cleans");
+    empty_cache();
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      for (int way = 0; way < 4; way++)
+        void'(store(way % 2, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
+      wait_idle();
+      held = 1 + round % 2;
+      reads = l2.read_addresses.size();
+      for (int way = 0; way < 4 - held; way++)
+        l2.planned_latency.push_back(400);
+      for (int way = 0; way < 4 - held; way++) begin
+        pinned[way] = line_address(slice, round, fresh_tag(), way % 2);
+        void'(load(1, pinned[way], random.byte_enables()));
+      end
+      wait_reads(reads + 4 - held, "D43");
+      for (int k = 0; k < held; k++) begin
+        address = line_address(slice, round, fresh_tag());
+        void'(store(k, address, random.row(), ALL_BYTES, 3));
+        last = store(k, address | 48'd64, random.row(), random.byte_enables(), 3);
+      end
+      wait_returned(last, 100, "D43");
+
+      // a victim row of another set takes one write-back buffer entry while L2 holds, so the
+      // walk's first drain takes the other, its later drains are dropped and its lines stay held
+      l2.hold = 1;
+      void'(store(0, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
+      step(20);
+      void'(release_scope(1, 3));
+      step(28 + 2 * round);
+      address = line_address(slice, round, fresh_tag(), round % 2);
+      waiting = load(0, address);
+      step(30);
+      l2.hold = 0;
+      wait_returned(waiting, 600, "D43");
+      fill_edge = l2.read_edges[reads] + 400;
+      expect_true(l2_first_read_edge(address, reads) < fill_edge,
+                  $sformatf("D43: the load of %012h read L2 at edge %0d, only after the fills of the pinned ways",
+                            address, l2_first_read_edge(address, reads)));
+      wait_idle();
+    end
+  endtask
+
+  function automatic longint l2_first_read_edge(logic [47:0] address, int since);
+    for (int i = since; i < l2.read_addresses.size(); i++)
+      if (row_of(l2.read_addresses[i]) == row_of(address))
+        return l2.read_edges[i];
+    return NEVER;
+  endfunction
+
+  // a release completion and the replay of a load miss of the same port fall due together
+  task automatic review_d35();
+    l1d_tb_request miss;
+    l1d_tb_request request;
+    l1d_tb_request releases [6];
+    int closest;
+    announce("D35 a release completion and a replay of the same port in one return slot");
+    closest = 1000;
+    for (int round = 0; round < 24; round++) begin
+      l2.latency = round % 4;
+      miss = load(round % 2, line_address(round % 4, 20, fresh_tag(), round % 2), random.byte_enables());
+      step(round / 4);
+      request = release_scope(round % 2, 2);
+      wait_idle();
+      if (miss.returned - request.returned < closest && request.returned - miss.returned < closest)
+        closest = (miss.returned > request.returned) ? int'(miss.returned - request.returned) :
+                                                       int'(request.returned - miss.returned);
+    end
+    l2.latency = 6;
+    expect_true(closest <= 1, $sformatf("D35: no completion came within a cycle of a replay (closest %0d)", closest));
+
+    // every completion has given back its release-queue entry
+    for (int k = 0; k < 6; k++)
+      releases[k] = release_scope(0, k % 4);
+    for (int k = 0; k < 6; k++)
+      wait_returned(releases[k], 200, "D35");
+    wait_idle();
+  endtask
+
+  // hold-off bounds against release traffic. a request that is starved waits for a whole walk
+  // of several hundred cycles, so the bounds below are far above what the arbitration rules
+  // allow and far below the length of the walk.
+  task automatic review_d36();
+    l1d_tb_request request;
+    l1d_tb_request misses [4];
+    longint read_edge;
+    int reads;
+    announce("D36 misses during a walk, and L2 holding requests behind a response during a walk");
+    empty_cache();
+
+    // a walk over every slice sends a release command in almost every cycle, which keeps
+    // the miss queues from the release path until the top's pause after eight cycles
+    for (int i = 0; i < 128; i++)
+      write_line(i % 2, line_address(i % 4, i / 4, fresh_tag()), 1);
+    wait_idle();
+    step(10);
+    reads = l2.read_addresses.size();
+    request = release_scope(0, 1);
+    step(30);
+    for (int s = 0; s < 4; s++) begin
+      misses[s] = load(1, line_address(s, 31, fresh_tag(), s % 2), random.byte_enables());
+      step(12);
+    end
+    wait_idle();
+    for (int s = 0; s < 4; s++) begin
+      read_edge = l2_first_read_edge(misses[s].address, reads);
+      expect_true(read_edge - misses[s].accepted <= 48 && read_edge < request.returned,
+                  $sformatf("D36: a miss in slice %0d accepted at edge %0d read L2 at edge %0d, during a walk that returned at edge %0d",
+                            s, misses[s].accepted, read_edge, request.returned));
+    end
+
+    // L2 takes a request only while no response waits, and takes few, so drains are dropped
+    // and read again while fills come back
+    for (int i = 0; i < 48; i++)
+      write_line(i % 2, line_address(i % 4, i / 4, fresh_tag()), 2);
+    wait_idle();
+    l2.response_wait_max = 0;
+    l2.block_on_response = 1;
+    l2.ready_percent = 30;
+    l2.latency = 4;
+    request = release_scope(0, 2);
+    for (int i = 0; i < 16; i++) begin
+      void'(load(1, line_address(i % 4, 12 + i, fresh_tag(), i % 2), random.byte_enables()));
+      step(3);
+    end
+    wait_returned(request, 3000, "D36");
+    wait_idle();
+    $display("%0d responses waited at most %0d cycles while L2 held its requests", cycle, l2.response_wait_max);
+    expect_true(l2.response_wait_max <= 40,
+                $sformatf("D36: an L2 response waited %0d cycles for l2_rsp_ready while L2 held its requests",
+                          l2.response_wait_max));
+    l2.block_on_response = 0;
+    l2.ready_percent = 100;
+    l2.latency = 6;
+  endtask
+
+  // stores and loads on the slice that a walk drains, which need the slice's empty cycles for
+  // their tag writes and store-merge buffer write-backs
+  task automatic review_d44();
+    logic [47:0] warm;
+    logic [47:0] address;
+    l1d_tb_request request;
+    l1d_tb_request loads [$];
+    l1d_tb_request stores [$];
+    int worst;
+    announce("D44 tag writes and merged rows of a slice while a walk drains it");
+    empty_cache();
+    warm = line_address(0, 31, fresh_tag());
+    write_line(1, warm, 0);
+    for (int i = 0; i < 96; i++)
+      write_line(i % 2, line_address(0, i % 31, fresh_tag()), 1);
+    wait_idle();
+    step(10);
+    request = release_scope(0, 1);
+    step(30);
+    for (int i = 0; i < 150; i++) begin
+      loads.push_back(load(1, warm | 48'((i % 2) * 64), random.byte_enables()));
+      // three new lines fit beside the warm line in its set, so no store waits for a victim
+      if (i % 8 == 0) begin
+        address = (i % 64 == 0) ? line_address(0, 31, fresh_tag(), (i / 8) % 2) : warm | 48'((i / 8) % 2 * 64);
+        stores.push_back(store(0, address, random.row(), random.byte_enables(), 3));
+      end
+    end
+    wait_idle();
+    worst = 0;
+    for (int i = 1; i < loads.size(); i++)
+      if (loads[i].returned - loads[i - 1].returned > worst)
+        worst = int'(loads[i].returned - loads[i - 1].returned);
+    $display("%0d loads to a slice under a walk returned at most %0d cycles apart", cycle, worst);
+    expect_true(worst <= 24, $sformatf("D44: loads of one port to a slice under a walk were %0d cycles apart", worst));
+    foreach (stores[i])
+      expect_true(stores[i].returned - stores[i].accepted <= 100,
+                  $sformatf("D44: %s waited %0d cycles while a walk drained its slice", stores[i].describe(),
+                            stores[i].returned - stores[i].accepted));
+    expect_true(loads[$].returned < request.returned,
+                "D44: the loads to a slice under a walk returned only after the walk");
+  endtask
+
+  // cleans of a walk and fills land in one slice while a port takes its tag write credits,
+  // and every tag write must land: the lines stay clean, and the filled rows hit
+  task automatic review_d34();
+    logic [47:0] lines [24];
+    logic [47:0] filled [12];
+    logic [47:0] warm;
+    l1d_tb_request request;
+    int writes;
+    int written;
+    announce("D34 cleans and fills of one slice under port traffic");
+    empty_cache();
+    for (int round = 0; round < 2; round++) begin
+      warm = line_address(round, 31, fresh_tag());
+      write_line(1, warm, 0);
+      for (int i = 0; i < 24; i++) begin
+        lines[i] = line_address(round, i, fresh_tag());
+        write_line(i % 2, lines[i], 1);
+      end
+      wait_idle();
+      step(10);
+      l2.latency = 10;
+      request = release_scope(0, 1);
+      for (int i = 0; i < 48; i++) begin
+        void'(load(1, warm | 48'((i % 2) * 64), random.byte_enables()));
+        if (i % 4 == 0) begin
+          filled[i / 4] = line_address(round, 24 + i / 8, fresh_tag(), (i / 4) % 2);
+          void'(load(0, filled[i / 4], random.byte_enables()));
+        end
+      end
+      wait_idle();
+      l2.latency = 6;
+
+      // a second release finds nothing dirty
+      writes = l2.write_addresses.size();
+      void'(release_scope(1, 1));
+      wait_idle();
+      written = 0;
+      for (int i = 0; i < 24; i++)
+        written += l2_writes_of(lines[i], writes) + l2_writes_of(lines[i] | 48'd64, writes);
+      expect_true(written == 0, $sformatf("D34: %0d rows were written back again after their clean", written));
+      step(10);
+      for (int i = 0; i < 12; i++) begin
+        void'(hit_load(i % 2, filled[i]));
+        step(3);
+      end
+      for (int i = 0; i < 24; i += 5) begin
+        void'(hit_load(i % 2, lines[i] | 48'((i % 2) * 64)));
+        step(3);
+      end
+      wait_idle();
+    end
+  endtask
+
+  // a victim row is dropped at a full write-back buffer while L2 holds, a way frees, and the
+  // evicted line is stored again and released before the old row has been read again
+  task automatic review_d51();
+    logic [47:0] first;
+    logic [47:0] victim;
+    logic [511:0] data;
+    logic [511:0] memory;
+    l1d_tb_request last;
+    int reads;
+    int slice;
+    announce("D51 an evicted line stored again while its dropped victim row waits to be read again");
+    empty_cache();
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+
+      // lines with one dirty row each, so that one eviction takes one buffer entry
+      for (int way = 0; way < 4; way++)
+        void'(store(way % 2, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
+      reads = l2.read_addresses.size();
+      l2.planned_latency = {90 + 4 * round, 400, 400};
+      first = line_address(slice, round, fresh_tag());
+      void'(load(1, first, random.byte_enables()));
+      for (int way = 1; way < 3; way++)
+        void'(load(1, line_address(slice, round, fresh_tag(), way % 2), random.byte_enables()));
+      wait_reads(reads + 3, "D51");
+      victim = line_address(slice, round, fresh_tag());
+      void'(store(1, victim, random.row(), ALL_BYTES, 1));
+      last = store(1, victim | 48'd64, random.row(), ALL_BYTES, 1);
+      wait_returned(last, 100, "D51");
+
+      l2.hold = 1;
+      void'(store(0, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
+      step(15);
+      void'(store(1, line_address(slice, round, fresh_tag()), random.row(), random.byte_enables(), 2));
+      wait_response(first, "D51");
+      step(20);
+      data = random.row();
+      void'(store(0, victim | 48'd64, data, ALL_BYTES, 1));
+      void'(release_scope(0, 1));
+      step(30);
+      l2.hold = 0;
+      wait_idle();
+      memory = model.memory_row(row_of(victim | 48'd64));
+      expect_true(memory == data,
+                  $sformatf("D51: after the release L2 row %011h does not hold the newest store", row_of(victim | 48'd64)));
+    end
+  endtask
+
   task automatic run_review();
     review_d1();
     review_d2();
@@ -1943,6 +2680,23 @@ module l1d_tb;
     review_d26();
     review_d27();
     review_d28();
+    review_d30();
+    review_d31();
+    review_d32();
+    review_d33();
+    review_d34();
+    review_d35();
+    review_d36();
+    review_d40();
+    review_d41();
+    review_d42();
+    review_d43();
+    review_d44();
+    review_d46();
+    review_d48();
+    review_d49();
+    review_d50();
+    review_d51();
     review_d6();
   endtask
 
@@ -2080,7 +2834,7 @@ module l1d_tb;
     scan_in = '0;
     next_id = 1;
     cycle = 0;
-    max_cycles = 100000;
+    max_cycles = 200000;
     reset_low_edges = 0;
     since_reset = -1;
     reset_edge = 0;

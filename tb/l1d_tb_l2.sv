@@ -9,6 +9,7 @@ class l1d_tb_l2;
   bit block_on_response;
   int latency;
   int jitter;
+  int planned_latency[$];
   bit junk;
   bit trace;
 
@@ -31,6 +32,10 @@ class l1d_tb_l2;
   logic [47:0] waiting_addr;
   logic [511:0] waiting_data;
   logic [63:0] waiting_mask;
+
+  // edges that the response at the pins has waited for l2_rsp_ready, and the longest wait
+  longint response_presented;
+  int response_wait_max;
 
   // counts
   int reads;
@@ -63,6 +68,8 @@ class l1d_tb_l2;
     waiting_mask = '0;
     reads = 0;
     writes = 0;
+    response_presented = 0;
+    response_wait_max = 0;
   endfunction
 
   function void clear_counts();
@@ -132,7 +139,10 @@ class l1d_tb_l2;
         read_addresses.push_back(addr);
         queue_row.push_back(row);
         queue_data.push_back(model.memory_row(row));
-        queue_due.push_back(now + latency + ((jitter > 0) ? random.below(jitter + 1) : 0));
+        if (planned_latency.size() > 0)
+          queue_due.push_back(now + planned_latency.pop_front());
+        else
+          queue_due.push_back(now + latency + ((jitter > 0) ? random.below(jitter + 1) : 0));
       end
     end
 
@@ -140,6 +150,8 @@ class l1d_tb_l2;
     if (rsp_valid && rsp_ready === 1'b1) begin
       if (trace)
         $display("%0d L2 response %012h", now, rsp_addr);
+      if (now - response_presented > response_wait_max)
+        response_wait_max = int'(now - response_presented);
       outstanding.delete(queue_row[0]);
       void'(queue_row.pop_front());
       void'(queue_data.pop_front());
@@ -152,6 +164,7 @@ class l1d_tb_l2;
   function void drive(longint now);
     if (!rsp_valid && queue_row.size() > 0 && queue_due[0] <= now) begin
       rsp_valid = 1;
+      response_presented = now;
       rsp_addr = {queue_row[0], 6'd0};
       rsp_data = queue_data[0];
       rsp_mask = '1;
