@@ -37,6 +37,18 @@ proc repair_modes {setup_margin hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   scan_constant func
   set_dont_use HB*_ASAP7_75t_R
+
+  # whatever hold miss the margin left because setup had no room for a delay cell is repaired even
+  # at the cost of setup, because a hold miss fails at every frequency. Only LVT buffers are offered,
+  # since their delay grows least from the fast to the slow corner (about 2 times, against 2.8 for
+  # RVT buffers and 3 for the delay cells), so each ps of hold costs the least setup.
+  if {"LVT" in $flow_vts} {
+    set_dont_use BUF*_ASAP7_75t_R
+  }
+  repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 40
+  if {"LVT" in $flow_vts} {
+    unset_dont_use BUF*_ASAP7_75t_R
+  }
 }
 
 proc timing_figures {} {
