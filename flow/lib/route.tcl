@@ -14,17 +14,30 @@ foreach key {overflow wns_ps hold_ps shift_hold_ps electrical_violations} {
     error "$reports/5_1_grt.metrics has no $key"
   }
 }
+set misses {}
 if {[dict get $grt overflow] > 0} {
-  error "the global route overflows by [dict get $grt overflow]"
+  lappend misses "the global route overflows by [dict get $grt overflow]"
 }
 if {[dict get $grt electrical_violations] > 0} {
-  error "[dict get $grt electrical_violations] slew, capacitance or fanout limits are broken at global route"
+  lappend misses "[dict get $grt electrical_violations] slew, capacitance or fanout limits are broken at global route"
 }
 if {[dict get $grt hold_ps] < 0 || [dict get $grt shift_hold_ps] < 0} {
-  error "hold misses at global route, by [dict get $grt hold_ps] ps in func and [dict get $grt shift_hold_ps] ps in shift"
+  lappend misses "hold misses at global route, by [dict get $grt hold_ps] ps in func and [dict get $grt shift_hold_ps] ps in shift"
 }
 if {[dict get $grt wns_ps] < $route_wns_floor} {
-  error "setup misses by [dict get $grt wns_ps] ps at global route, beyond $route_wns_floor ps"
+  lappend misses "setup misses by [dict get $grt wns_ps] ps at global route, beyond $route_wns_floor ps"
+}
+
+# ROUTE_GATE=0 routes a layout whose misses are known and recorded, so that a sign-off run can
+# measure everything else; the misses are still printed
+if {[llength $misses]} {
+  if {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "0"} {
+    foreach miss $misses {
+      puts "routed despite the gate: $miss"
+    }
+  } else {
+    error [join $misses \n]
+  }
 }
 
 read_views
