@@ -28,3 +28,9 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-20,l1d_slice,cts-clean-queue-dropped,cts,-63.3,-235.2,6.3,,,6104.2,0.7,ab855a1,RTL of 3ed20e2 (31608 cells); hold margin 15 ps; skew 82/61 ps at SS/FF; SRAM clocks 52 ps from the mean
 2026-12-20,l1d_slice,grt-hold15,grt,-52.8,-3160.8,-8.1,0,,6133.6,1.0,ab855a1,inputs into R2 short of setup after hold buffers; hold repair made no move; detailed routing stopped by hand
 2026-12-20,l1d_slice,cts-balanced-trial,cts,-143.5,-16378.3,-50.2,,,,,ab855a1,before repair in a scratch session; nine gate branches delayed by one BUFx12 each; port flops 43 ps from the mean at SS
+2026-12-20,l1d_top,same-row-flag,place,-20.4,-157.8,4.4,,,6942.8,5.0,641e529,same-row flag and wide-field selects; chains through the partitions; slice and release views still carried a 2 ns clock tree path so paths after partition outputs went untimed; worst paths queue head to the configuration delay line and to slice byte enables
+2026-12-21,l1d_slice,budget-820,place,-3.9,-15.5,-9.0,,,5241.3,0.7,36ea094,R2 data and byte enables without clock gates; input budget 820 ps; 34099 cells
+2026-12-21,l1d_slice,budget-820,cts,5.8,0.0,-36.5,,,5975.0,1.2,36ea094,hold repair left 661 R2 input endpoints up to 36.4 ps short since setup had no room for a delay cell
+2026-12-21,l1d_slice,hold-rvt-buffers,cts,-101.7,-29227.7,0.7,,,6114.6,1.2,36ea094,trial of a zero-margin hold pass that allows setup misses; the resizer took RVT BUFx2; working tree only
+2026-12-21,l1d_slice,hold-lvt-buffers,cts,-75.7,-22871.0,1.4,,,6140.3,1.2,9bb63d6,the same pass with LVT buffers only; every setup miss is an R2 input
+2026-12-21,l1d_slice,budget-820,grt,-94.4,-26773.1,-3.6,0,,6210.9,2.3,9bb63d6,661 R2 input endpoints miss setup and a few miss hold; worst register path -16.6 ps at bubble_req; routed with ROUTE_GATE=0
