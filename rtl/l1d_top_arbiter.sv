@@ -112,6 +112,8 @@ module l1d_top_arbiter
   logic tagwb_return;
   logic release_tag_take;
 
+  logic ready0;
+  logic ready1;
   logic want0;
   logic want1;
   logic slice_open;
@@ -124,6 +126,8 @@ module l1d_top_arbiter
   // they left synthesis with 1,300 more cells
   (* keep *) logic release_data;
   (* keep *) logic port1_data;
+  (* keep *) logic port1_contended;
+  (* keep *) logic both_ready;
   logic both_loads;
   logic [63:0] port_be;
   logic waiting;
@@ -168,8 +172,10 @@ module l1d_top_arbiter
   assign release_take = promise_q2 & (release_operation | release_clean);
 
   // port requests
-  assign want0 = head0_target & port_free[0] & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head0_store | smb_count != 3'd0);
-  assign want1 = head1_target & port_free[1] & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head1_store | smb_count != 3'd0);
+  assign ready0 = head0_target & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head0_store | smb_count != 3'd0);
+  assign ready1 = head1_target & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head1_store | smb_count != 3'd0);
+  assign want0 = ready0 & port_free[0];
+  assign want1 = ready1 & port_free[1];
 
   // both ports loading the same row share one read; the flag was set when the heads were loaded
   assign slice_open = !release_take & !bubble_q & !fence_valid & !starve_block & !evq_block;
@@ -275,8 +281,12 @@ module l1d_top_arbiter
   // from the grant's choice only where the slice reads them not at all (no command, a clean, a
   // fence) or finds the same row (a shared load).
   assign release_data = promise_q2 & release_operation;
-  assign port1_data = want1 & (!want0 | round_robin);
-  assign both_loads = want0 & want1 & same_row;
+  // the port slots follow the release partition's command of this cycle, so they come in at the
+  // last gate and the rest is settled from flops
+  assign port1_contended = ready1 & (!ready0 | round_robin);
+  assign port1_data = port_free[1] & (port_free[0] ? port1_contended : ready1);
+  assign both_ready = ready0 & ready1 & same_row;
+  assign both_loads = both_ready & port_free[0] & port_free[1];
   assign port_be = both_loads ? head0_be | head1_be : port1_data ? head1_be : head0_be;
 
   assign cmd_ltag = release_data ? rel_cmd_ltag : port1_data ? head1_addr[47:14] : head0_addr[47:14];
