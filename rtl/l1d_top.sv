@@ -55,6 +55,7 @@ module l1d_top
   logic opening;
   logic accept_enable;
   logic [3:0] init_done;
+  logic init_done_q;
 
   logic push0;
   logic push1;
@@ -264,7 +265,17 @@ module l1d_top
 
   // the slices clear their tags after reset. the count makes the first
   // accepted transfer land exactly RESET_TO_READY edges after reset ends.
-  assign opening = !open_q & ready_count == 6'(OPEN_COUNT) & init_done == 4'hf;
+  assign opening = !open_q & ready_count == 6'(OPEN_COUNT) & init_done_q;
+
+  // the slices' init_done is registered before the count reads it, because it comes from the far
+  // slices; every slice raises it four edges before the count ends
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_done_q <= 1'b0;
+    end else begin
+      init_done_q <= init_done == 4'hf;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -54,6 +54,7 @@ module l1d_top_config
   logic done_take;
 
   logic [STAGES-1:0] valid0;
+  logic [STAGES-1:0] result0;
   logic [STAGES-1:0] error0;
   logic [7:0] tag0 [STAGES];
   logic [9:0] data0 [STAGES];
@@ -137,11 +138,12 @@ module l1d_top_config
   end
 
   always_ff @(posedge clk) begin
+    result0 <= {result0[STAGES-2:0], config_grant};
     error0 <= {error0[STAGES-2:0], config_grant & config_error};
     error1 <= {error1[STAGES-2:0], error_grant};
     tag0[0] <= done_withhold[0] ? done_tag : head0_tag;
     tag1[0] <= done_withhold[1] ? done_tag : head1_tag;
-    data0[0] <= config_grant ? read_value : 10'd0;
+    data0[0] <= read_value;
     for (int stage = 1; stage < STAGES; stage++) begin
       tag0[stage] <= tag0[stage-1];
       tag1[stage] <= tag1[stage-1];
@@ -152,7 +154,9 @@ module l1d_top_config
   assign line0_valid = valid0[STAGES-1];
   assign line0_status = error0[STAGES-1] ? STATUS_ERROR : STATUS_OK;
   assign line0_tag = tag0[STAGES-1];
-  assign line0_data = {15'd0, data0[STAGES-1][9], 7'd0, data0[STAGES-1][8:0]};
+  // the read value is loaded in every cycle and cleared at the end of the line, so that the grant,
+  // which waits for the release partition's command, does not reach the first stage's 10 flops
+  assign line0_data = result0[STAGES-1] ? {15'd0, data0[STAGES-1][9], 7'd0, data0[STAGES-1][8:0]} : 32'd0;
   assign line1_valid = valid1[STAGES-1];
   assign line1_status = error1[STAGES-1] ? STATUS_ERROR : STATUS_OK;
   assign line1_tag = tag1[STAGES-1];
