@@ -143,9 +143,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # The input budget leaves these paths about 90 ps of setup at SS, while the derates put them about
 # 25 ps short of hold at FF. The resizer's hold cell (HB4xp67, 108 ps at SS) fits in none of them,
 # so it leaves them failing. Each such input gets BUFx2 stages behind its port buffer instead, which
-# are 2.2 times slower at SS than at FF against 2.6 for the HB cells, until hold at FF has 12 ps or
-# setup at SS would keep less than one such stage. The stages are kept from later setup repair,
-# which at global route took 33 of them out again and left these inputs 7.5 ps short of hold.
+# are 2.2 times slower at SS than at FF against 2.6 for the HB cells, until hold at FF has 15 ps or
+# setup at SS has less than 20 ps. Hold goes first, because detailed routing waits for hold and lets
+# setup in within 50 ps. The stages are kept from later setup repair, which at global route took 33
+# of them out again and left these inputs 7.5 ps short of hold.
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -164,8 +165,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   dict set input_loads [$bterm getName] $loads
 }
-set hold_target 12
-set setup_floor 32
+set hold_target 15
+set setup_floor 20
 for {set pass 0} {$pass < 5} {incr pass} {
   estimate_parasitics -placement
   set added 0
@@ -183,4 +184,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
   puts "input hold pass $pass: $added inputs delayed by one more BUFx2"
   if {!$added} break
 }
+
+# supplies first, because global_connect passes over cells that are dont_touch
+global_connect
 set_dont_touch [get_cells hold_input_*]
