@@ -31,6 +31,8 @@ utilization, ``l1d_release``     floorplan of 22:42                          55.
 utilization, ``l1d_release``     floorplan of 23:23, a tie cell per load     56.1% (target 55% within 1.0), FAIL
 SLVT share, ``l1d_slice``        final database                              0.9% of 40,547 cells, PASS
 plain channels, ``l1d_slice``    final database                              widest 3.9 um, between the tag macros of ways 2 and 0, PASS
+plain channels, ``l1d_top``      floorplan, in place of the final database   widest 10.4 um, between ``u_slice2`` and ``u_slice3``, PASS
+outline, ``l1d_top``             floorplan, in place of the final database   544.3 x 362.9 um, 1.500 west to east, PASS
 IR drop                          sign-off report of the slice                FAIL, the ``ir`` check has no figure
 hand-off views, ``l1d_slice``    final database and SPEF                     GDS, netlist, SPEF, SDCs, LEF of 1,368 pins, three Liberty models
 ===============================  ==========================================  ===========================================================
@@ -39,6 +41,12 @@ The release partition's floorplan was rebuilt during these runs with a tie
 cell for each constant load, and the check then read 56.1%, just over the
 tolerance of its target. The flow's own floorplan report gives the same
 figure.
+
+The top's floorplan database was checked in place of its final one, to run
+the channel and outline checks on partitions. The gaps of 4.8 um on both
+sides of the release partition and of 10.4 um between slices 2 and 3 are
+plain channels, while the 121 um between the bands is faced by the slices'
+pin edges and is not judged as one.
 
 The reset simulation of the final slice shows every control output unknown
 before the first reset edge and known from the second, and ``init_done``
