@@ -2163,41 +2163,45 @@ module l1d_tb;
   endtask
 
   // a dirty line is evicted while the other ways wait for L2, and is then allocated again by a
-  // load or a store once a way frees, with the write-back buffer full or not
+  // load or a store once a way frees, with the write-back buffer full or not. the new copy of
+  // a stored line is released, or evicted by another store in the later rounds.
   task automatic victim_allocated_again(string label, bit again_by_store);
-    logic [47:0] lines [4];
     logic [47:0] filler [4];
     logic [47:0] victim;
     logic [47:0] first;
     int reads;
     int writes;
+    int slice;
     for (int i = 0; i < 16; i++) begin
+      slice = (i / 2) % 4;
       reads = l2.read_addresses.size();
       writes = l2.write_addresses.size();
       if (i % 2)
-        dirty_set((i + 1) % 4, 20 + i / 2, 3, filler);
+        dirty_set((slice + 1) % 4, 20 + i / 2, 3, filler);
       l2.planned_latency = {40, 300, 300};
-      first = line_address(i % 4, i, fresh_tag());
+      first = line_address(slice, i, fresh_tag());
       void'(load(1, first, random.byte_enables()));
       for (int way = 1; way < 3; way++)
-        void'(load(1, line_address(i % 4, i, fresh_tag(), way % 2), random.byte_enables()));
+        void'(load(1, line_address(slice, i, fresh_tag(), way % 2), random.byte_enables()));
       wait_reads(reads + 3, label);
-      victim = line_address(i % 4, i, fresh_tag());
+      victim = line_address(slice, i, fresh_tag());
       write_line(1, victim, 1);
       step(12);
 
       // two dirty rows of another set fill the write-back buffer while L2 holds
       if (i % 2) begin
         l2.hold = 1;
-        void'(store(1, line_address((i + 1) % 4, 20 + i / 2, fresh_tag()), random.row(), ALL_BYTES, 3));
+        void'(store(1, line_address((slice + 1) % 4, 20 + i / 2, fresh_tag()), random.row(), ALL_BYTES, 3));
         step(12);
       end
 
       wait_response(first, label);
-      void'(store(1, line_address(i % 4, i, fresh_tag()), random.row(), random.byte_enables(), 2));
-      step(10 + i);
+      void'(store(1, line_address(slice, i, fresh_tag()), random.row(), random.byte_enables(), 2));
+      step(10 + i % 8);
       if (again_by_store) begin
         void'(store(0, victim | 48'd64, random.row(), ALL_BYTES, 1));
+        if (i >= 8)
+          void'(store(0, line_address(slice, i, fresh_tag()), random.row(), ALL_BYTES, 2));
         void'(release_scope(0, 1));
       end else begin
         void'(load(0, victim | 48'd64));
@@ -2522,35 +2526,41 @@ module l1d_tb;
     int worst;
     announce("D44 tag writes and merged rows of a slice while a walk drains it");
     empty_cache();
-    warm = line_address(0, 31, fresh_tag());
-    write_line(1, warm, 0);
-    for (int i = 0; i < 96; i++)
-      write_line(i % 2, line_address(0, i % 31, fresh_tag()), 1);
-    wait_idle();
-    step(10);
-    request = release_scope(0, 1);
-    step(30);
-    for (int i = 0; i < 150; i++) begin
-      loads.push_back(load(1, warm | 48'((i % 2) * 64), random.byte_enables()));
-      // three new lines fit beside the warm line in its set, so no store waits for a victim
-      if (i % 8 == 0) begin
-        address = (i % 64 == 0) ? line_address(0, 31, fresh_tag(), (i / 8) % 2) : warm | 48'((i / 8) % 2 * 64);
-        stores.push_back(store(0, address, random.row(), random.byte_enables(), 3));
+    for (int slice = 0; slice < 4; slice++) begin
+      loads.delete();
+      stores.delete();
+      warm = line_address(slice, 31, fresh_tag());
+      write_line(1, warm, 0);
+      for (int i = 0; i < 96; i++)
+        write_line(i % 2, line_address(slice, i % 31, fresh_tag()), 1);
+      wait_idle();
+      step(10);
+      request = release_scope(0, 1);
+      step(30);
+      for (int i = 0; i < 150; i++) begin
+        loads.push_back(load(1, warm | 48'((i % 2) * 64), random.byte_enables()));
+
+        // three new lines fit beside the warm line in its set, so no store waits for a victim
+        if (i % 8 == 0) begin
+          address = (i % 64 == 0) ? line_address(slice, 31, fresh_tag(), (i / 8) % 2) : warm | 48'((i / 8) % 2 * 64);
+          stores.push_back(store(0, address, random.row(), random.byte_enables(), 3));
+        end
       end
+      wait_idle();
+      worst = 0;
+      for (int i = 1; i < loads.size(); i++)
+        if (loads[i].returned - loads[i - 1].returned > worst)
+          worst = int'(loads[i].returned - loads[i - 1].returned);
+      $display("%0d loads to slice %0d under a walk returned at most %0d cycles apart", cycle, slice, worst);
+      expect_true(worst <= 24, $sformatf("D44: loads of one port to slice %0d under a walk were %0d cycles apart",
+                                         slice, worst));
+      foreach (stores[i])
+        expect_true(stores[i].returned - stores[i].accepted <= 100,
+                    $sformatf("D44: %s waited %0d cycles while a walk drained its slice", stores[i].describe(),
+                              stores[i].returned - stores[i].accepted));
+      expect_true(loads[$].returned < request.returned,
+                  "D44: the loads to a slice under a walk returned only after the walk");
     end
-    wait_idle();
-    worst = 0;
-    for (int i = 1; i < loads.size(); i++)
-      if (loads[i].returned - loads[i - 1].returned > worst)
-        worst = int'(loads[i].returned - loads[i - 1].returned);
-    $display("%0d loads to a slice under a walk returned at most %0d cycles apart", cycle, worst);
-    expect_true(worst <= 24, $sformatf("D44: loads of one port to a slice under a walk were %0d cycles apart", worst));
-    foreach (stores[i])
-      expect_true(stores[i].returned - stores[i].accepted <= 100,
-                  $sformatf("D44: %s waited %0d cycles while a walk drained its slice", stores[i].describe(),
-                            stores[i].returned - stores[i].accepted));
-    expect_true(loads[$].returned < request.returned,
-                "D44: the loads to a slice under a walk returned only after the walk");
   endtask
 
   // cleans of a walk and fills land in one slice while a port takes its tag write credits,
