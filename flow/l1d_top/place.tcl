@@ -50,6 +50,19 @@ global_connect
 # legalization
 detailed_placement
 optimize_mirroring
+
+# setup repair once more on the legal placement, since the first pass saw cells that legalization
+# then moved, on the long wires of the channel most
+estimate_parasitics -placement
+if {$slvt} {
+  unset_dont_use *_SL
+}
+repair_timing -setup -setup_margin 0
+if {$slvt} {
+  set_dont_use *_SL
+}
+global_connect
+detailed_placement
 check_placement -verbose
 check_macros
 check_supplies

@@ -119,7 +119,50 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend legs [list $start $partition_in $west_count] [list $partition_out $end [expr {$share - $west_count}]]
 }
 
-# each flop to the nearest leg that still has room
+# each chain's first flop is the free one nearest its scan_in pin and its last flop the free one
+# nearest its scan_out pin, never the first stage of a synchronizer
+set taken [lrepeat $flop_count 0]
+set room [lmap leg $legs {lindex $leg 2}]
+proc nearest_free {point excluded} {
+  global flops taken
+  set best -1
+  set best_distance 1e12
+  set number 0
+  foreach flop $flops {
+    set distance [manhattan $point [lindex $flop 0]]
+    if {![lindex $taken $number] && $distance < $best_distance} {
+      set allowed 1
+      foreach pattern $excluded {
+        if {[string match $pattern [[lindex $flop 1] getName]]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        set best $number
+        set best_distance $distance
+      }
+    }
+    incr number
+  }
+  lset taken $best 1
+  return $best
+}
+set firsts {}
+set lasts {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [lindex $legs [expr {2 * $chain}]] start partition_in west_count
+  lassign [lindex $legs [expr {2 * $chain + 1}]] partition_out end east_count
+  lappend lasts [nearest_free $end $scan_last_excluded]
+  lset room [expr {2 * $chain + 1}] [expr {$east_count - 1}]
+  if {$west_count > 0} {
+    lappend firsts [nearest_free $start {}]
+    lset room [expr {2 * $chain}] [expr {$west_count - 1}]
+  } else {
+    lappend firsts -1
+  }
+}
+
+# each remaining flop to the nearest leg that still has room
 set candidates {}
 set number 0
 foreach flop $flops {
@@ -131,8 +174,6 @@ foreach flop $flops {
   }
   incr number
 }
-set room [lmap leg $legs {lindex $leg 2}]
-set taken [lrepeat $flop_count 0]
 foreach candidate [lsort -real -index 0 $candidates] {
   lassign $candidate distance number leg_number
   if {[lindex $taken $number] || [lindex $room $leg_number] == 0} continue
@@ -161,18 +202,13 @@ for {set leg_number 0} {$leg_number < [llength $legs]} {incr leg_number} {
   lappend orders [lmap item $keyed {lindex $item 2}]
 }
 
-# a chain never ends on the first stage of a synchronizer
+# the reserved ends of each chain
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [lindex $orders [expr {2 * $chain + 1}]]
-  if {[llength $order] < 2} {
-    error "scan: chain $chain has [llength $order] top flops after its partition"
+  set first [lindex $firsts $chain]
+  if {$first >= 0} {
+    lset orders [expr {2 * $chain}] [linsert [lindex $orders [expr {2 * $chain}]] 0 [lindex $flops $first 1]]
   }
-  foreach pattern $scan_last_excluded {
-    if {[string match $pattern [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
-    }
-  }
-  lset orders [expr {2 * $chain + 1}] $order
+  lset orders [expr {2 * $chain + 1}] [concat [lindex $orders [expr {2 * $chain + 1}]] [list [lindex $flops [lindex $lasts $chain] 1]]]
 }
 
 # stitching: each SI takes the net before it, and the partition pins and the scan_out buffer
