@@ -34,3 +34,14 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,hold-rvt-buffers,cts,-101.7,-29227.7,0.7,,,6114.6,1.2,36ea094,trial of a zero-margin hold pass that allows setup misses; the resizer took RVT BUFx2; working tree only
 2026-12-21,l1d_slice,hold-lvt-buffers,cts,-75.7,-22871.0,1.4,,,6140.3,1.2,9bb63d6,the same pass with LVT buffers only; every setup miss is an R2 input
 2026-12-21,l1d_slice,budget-820,grt,-94.4,-26773.1,-3.6,0,,6210.9,2.3,9bb63d6,661 R2 input endpoints miss setup and a few miss hold; worst register path -16.6 ps at bubble_req; routed with ROUTE_GATE=0
+2026-12-20,l1d_release,four-chains,place,17.7,0.0,1.2,,,6306.1,0.6,87df1ef,four chains of 2571 flops; event row and mask registers without clock gate; ideal clocks
+2026-12-20,l1d_release,tree-hold10,cts,-19.7,-184.0,-24.6,,,7131.1,0.8,2143c28,export with the library's macro clock pins patched; hold margin 10 ps; inputs 25 ps short of hold; one tie net at 3 ns of slew
+2026-12-20,l1d_release,tie-cells,place,29.6,0.0,1.3,,,6321.9,0.5,e7fe06c,a tie cell for each constant load; hold margin 5 ps
+2026-12-20,l1d_release,tree-hold5,cts,5.1,0.0,-26.8,,,6991.2,0.7,e7fe06c,the resizer inserts no hold cell on the inputs from the top (HB4 needs more than the 90 ps of setup left)
+2026-12-21,l1d_release,input-stages,cts,-1.5,-4.2,-4.4,,,7116.8,0.8,2bb8406,2481 BUFx2 behind the input port buffers; 12 inputs still short of hold
+2026-12-21,l1d_release,input-stages,grt,-2.0,-2.0,-7.5,0,,7138.6,1.2,2bb8406,setup repair took 33 input stages out again; hold -7.5 ps stops detailed routing
+2026-12-21,l1d_top,result-records,place,-137.6,-101401.7,1.6,,,7112.8,5.2,c0fd17a,R6 and event register selected from the top record of commands; views with a zero clock tree path so partition outputs are timed; worst paths release command to port slots to the wide-field selects (856 endpoints below -50 ps) and evq_nonempty to the fence
+2026-12-21,l1d_top,port-slots-last,place,-196.4,-202535.9,1.6,,,7207.2,3.6,cd9f9bf,port slots at the last gate of each wide-field select; init_done registered; configuration read value cleared at the end of its delay line; worst paths release command to the selects of slice 1 (fanout-64 buffer and 175 ps of wire to its far pins) and a chain end 620 um from scan_out[6]
+2026-12-21,l1d_release,stages-kept,cts,,,,,,,,012bd95,failed: global_connect left the 35 supply pins of dont_touch hold stages unconnected
+2026-12-21,l1d_release,stages-15ps,cts,-44.2,-1033.5,4.7,,,7180.1,1.9,55acefe,input hold stages to 15 ps at FF and dont_touch; setup now misses on the inputs with the longest wires
+2026-12-21,l1d_release,stages-15ps,grt,-93.5,-3184.7,1.0,0,,7216.8,2.2,55acefe,hold met; stages drive 7 fF wires (54 to 68 ps each at SS) to registers far from their pins; detailed routing refused (setup beyond -50 ps)
