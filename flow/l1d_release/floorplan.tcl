@@ -81,6 +81,31 @@ lappend names {*}[other_ports * {^(l2_|evt_data\[|evt_mask\[|cmd_data\[|cmd_be\[
 lappend names {*}[byte_lanes $top_buses 32 64]
 place_centred $names 0
 
+# input registers of the top's ports in a band along the south edge
+# Global placement drew them towards their loads, up to about 30 um from their pins, and that wire
+# took the setup room which the hold delay of these inputs needs. The band guides global placement
+# only, and holds about three hold stages and a port buffer beside each register.
+set band_height 8.64
+set block [ord::get_db_block]
+set band_flops {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|rst_n|scan_|l2_)} $name] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set band_flops [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set region [odb::dbRegion_create $block south_inputs]
+odb::dbBox_create $region [expr {round($core_left * 1000)}] [expr {round($core_bottom * 1000)}] \
+  [expr {round($core_right * 1000)}] [expr {round(($core_bottom + $band_height) * 1000)}]
+set group [odb::dbGroup_create $region south_inputs]
+foreach inst [dict values $band_flops] {
+  $group addInst $inst
+}
+puts "south input band: [dict size $band_flops] registers in [format %.1f $band_height] um"
+
 # tie cells
 # synthesis leaves one tie cell for every constant, whose net then ran from the L2 pins to the
 # south edge with 3 ns of slew, so each load gets a tie cell of its own that placement puts beside it
