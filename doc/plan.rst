@@ -598,28 +598,37 @@ bring them in.
 
 Every flop is a mux-D scan flop with a synchronous reset, because ASAP7 has
 no scan flop with an asynchronous reset. The top has 16 chains, and each
-runs through one partition chain.
+runs through one partition chain. Each partition stitches its own chains by
+location after its global placement, balanced within 10% of each other:
+three in the slice and four in the release partition, whose flops would make
+three chains about a quarter longer than the slice's. The top shares its own
+flops out over all 16 chains so that the whole chains are balanced, and
+stitches them after its own global placement.
 
-========  =============
-Chains    Partition
-========  =============
-0 to 2    ``u_slice0``
-3 to 5    ``u_slice1``
-6 to 8    ``u_slice2``
-9 to 11   ``u_slice3``
-12 to 15  ``u_release``
-========  =============
+========  =============  ===============  ==============  ===========
+Chains    Partition      Partition chain  Top flops       Whole chain
+========  =============  ===============  ==============  ===========
+0 to 2    ``u_slice0``   2,693 to 2,694   182 and 146     3,022
+3 to 5    ``u_slice1``   2,693 to 2,694   182 and 146     3,022
+6 to 8    ``u_slice2``   2,693 to 2,694   182 and 146     3,022
+9 to 11   ``u_slice3``   2,693 to 2,694   182 and 146     3,022
+12 to 15  ``u_release``  2,571            251 and 200     3,022 to 3,023
+========  =============  ===============  ==============  ===========
 
-Each partition stitches its own chains by location after global placement,
-balanced within 10% of each other: three in the slice and four in the
-release partition, whose flops would make three chains about a quarter
-longer than the slice's. The top's own flops are shared out over all 16
-chains so that the whole chains are balanced within 10%. A top chain starts
-at its ``scan_in`` pin, runs through top flops to the partition's
-``scan_in`` pin, and leaves the partition's ``scan_out`` pin through top
-flops again, and its last flop stands next to its ``scan_out`` pin. Every
-link of a chain is a plain wire from a flop to the next SI pin, so the chains
-need no timing exception in func mode.
+The top flops of a chain are given before and after its partition chain, for
+the 5,741 flops of the top's netlist at commit ``cd9f9bf``. A top chain
+starts at its ``scan_in`` pin at the west end of the south edge, runs
+through top flops to the partition's ``scan_in`` pin, leaves the partition's
+``scan_out`` pin and runs through top flops again to its ``scan_out`` pin at
+the east end of the south edge. The first flop of a chain is the free flop
+nearest its ``scan_in`` pin and the last one the free flop nearest its
+``scan_out`` pin, never the first stage of the reset synchronizer. Every
+other top flop goes to the leg (pin to partition, or partition to pin) whose
+straight line passes nearest, with each leg taking the share of its chain's
+top flops that lie west or east of the die centre. A leg is walked as a
+serpentine of strips 10 um long along its line. Every link of a chain is a
+plain wire from a flop or partition pin to the next SI or partition pin, so
+the chains need no timing exception in func mode.
 
 Clock gates are instances of ``l1d_clock_gate``, with ``test_enable`` on
 ``scan_en``. Every register group that loads under one enable (queue
@@ -813,7 +822,7 @@ its own ports.
 ===============  ===================  ==============  ===============
 Partition        Ports                Budget outside  Partition keeps
 ===============  ===================  ==============  ===============
-``l1d_slice``    inputs               700 ps          270 ps
+``l1d_slice``    inputs               820 ps          150 ps
 ``l1d_slice``    outputs              500 ps          470 ps
 ``l1d_release``  inputs from the top  780 ps          190 ps
 ``l1d_release``  outputs to the top   600 ps          370 ps
@@ -821,45 +830,76 @@ Partition        Ports                Budget outside  Partition keeps
 ===============  ===================  ==============  ===============
 
 ``rst_n`` is timed like the other inputs of its partition, and the scan
-ports are timed in shift mode only, with 5 ns outside the partition.
+ports are timed in shift mode only, with 5 ns outside the partition. The
+slice keeps 150 ps of its inputs' cycle because its R2 registers stand at
+its pins. The L2 budgets are the 550 ps of the top's L2 ports plus 20 ps for
+the 2.2 um between the two pins.
 
-The figures use a scan flop clock-to-output of 125 ps, a setup time of 35 ps
-and the delay of a repeated wire at the slow corner. A static timing run of
-a buffer chain with the flow's layer resistance and capacitance gives 0.66
-ps per um on M4 and 0.5 to 0.56 ps per um on M6 and M7 with LVT BUFx8
-repeaters every 100 to 200 um. RVT repeaters of the same size are 20% to 25%
-slower. Routes are taken at 0.7 ps per um, which leaves room for M4 and RVT
-repeaters, except where noted. The lengths are Manhattan distances in the
-die of the placement table, and both routes to an east slice pass its
-multiplexer at the cut.
+A path from one partition through the top to another leaves the top the
+cycle less what both partitions keep.
 
-===================================================  ======  ====================  =============================
-Worst top route                                      Length  Wire                  Top delay
-===================================================  ======  ====================  =============================
-input queues to the far byte lanes of slice 1        600 um  336 ps at 0.56 ps/um  661 ps from the queue's clock
-release south edge to the far byte lanes of slice 3  320 um  224 ps                264 ps pin to pin
-far pins of slice 2 or 3 to the release south edge   280 um  196 ps                236 ps pin to pin
-far pins of slice 0 to R6 near the channel centre    320 um  224 ps                309 ps to R6's clock
-release south edge to the arbiters at the west end   320 um  224 ps                319 ps to the clock
-===================================================  ======  ====================  =============================
+==================  =======================  ==========
+From                To                       Top's part
+==================  =======================  ==========
+slice output        slice input              350 ps
+slice output        release input            310 ps
+release output      slice input              450 ps
+release output      release input            410 ps
+==================  =======================  ==========
 
-For a path from one partition through the top to another, the two budgets
-must add up to at least 970 ps plus the top's delay. A slice to release path
-fits in 470 + 236 + 190 + 30 = 926 ps, and a release to slice path in 370 +
-264 + 270 + 30 = 934 ps. The slice output budget of 500 ps holds while R6
-stands within about 590 um of every slice's far pins. The L2 budgets are the
-550 ps of the top's L2 ports plus 20 ps for the 2.2 um between the two pins.
+Measured on the placed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice input budget of 700 ps is the tightest. The grant logic and the
-multiplexer take about 325 ps after the queue's clock, and the far byte
-lanes of slice 1 lie about 600 um from the input queues. That route fits
-only when it is repeated on M6 and M7, with 39 ps to spare. At 0.7 ps per um
-it would take 745 ps. The top has not been placed yet, so this and every
-figure of the table are estimates from the floorplan.
+The top's delays were measured by ``make budgets-l1d_top`` on the placement
+of row ``result-records`` of the run table (commit ``c0fd17a``), with ideal
+clocks, placement parasitics, the func constraints at SS and the partitions'
+placed views. Before a partition input the delay is the arrival at the pin
+from the launching clock edge, or from the other partition's pin on a path
+that comes from one. After an output it is the delay from the pin to the
+capturing flop, setup included. The worst path of each interface is given.
 
-The top's wires need repeaters. At one repeater every 200 um, the long buses
-of the channel take about 12,000 repeater cells, which are not in the
-synthesis count of the top.
+==========================  ======  ========  ===============================================
+Interface                   Limit   Measured  Worst path
+==========================  ======  ========  ===============================================
+slice inputs, from the top  820 ps  1,006 ps  queue head to a byte enable of slice 1
+slice outputs, to the top   500 ps  901 ps    ``evq_nonempty`` to the arbiters' credit counts
+release inputs, from top    780 ps  962 ps    queue head to ``relreq_rtag``
+release outputs, to top     600 ps  874 ps    ``cmd_slice`` to the return record
+``l2_*`` in and out         570 ps  554 ps    port to pin, no logic
+slice to slice              350 ps  853 ps    ``evq_nonempty`` to the fence and every slice
+slice to release            310 ps  846 ps    ``evq_nonempty`` to ``relreq``
+release to slice            450 ps  (a)       ``cmd_slice`` to the port slots and the selects
+==========================  ======  ========  ===============================================
+
+(a) The report gives each interface's worst excess, which came from
+``evq_nonempty`` in that placement. The worst release-to-slice path failed
+setup by 137.6 ps after the release partition's clock-to-output of 225 ps,
+so the top took 813 ps of it, and the placement of row ``port-slots-last``
+measured 816 to 877 ps on these paths.
+
+Only the L2 budgets hold. The rest miss in two ways.
+
+* A partition output steers the top's decisions in the same cycle. The
+  release partition's command decides the port slots, and through them the
+  grants, the credit counts and the wide-field selects of every slice. A
+  slice's ``evq_nonempty`` decides the fence and the port grants of the
+  hold-off rule in the cycle that its drop takes effect. These paths cross
+  the top twice, from one partition to the arbiters and on to every slice,
+  and no split of the cycle leaves them enough. Such a path can be closed
+  only in flat timing, against the partitions' actual delays (about 200 ps
+  from clock to output and 50 to 70 ps of setup in the placed views), which
+  leave the top about 700 ps, and the placed top still misses that by up to
+  137.6 ps. Meeting a budget would need the partition interfaces changed,
+  with those outputs registered in the top and the rules that read them
+  moved by a cycle.
+* Queue heads at the west end reach the byte lanes of every slice through
+  the wide-field selects and arrive 946 to 1,006 ps after the clock, up to
+  186 ps over the budget of 820 ps. The far lanes of slice 1 lie about
+  600 um from the queues, and each select drives 620 multiplexers spread
+  along the 100 um of a slice's signal pins.
+
+The budgets of the table above stay as they are, and these figures are the
+misses against them.
 
 Power
 -----

@@ -13,7 +13,7 @@ TOP_VIEWS := $(foreach level,$(PARTITIONS),$(call view_files,$(level)))
 # partition views: an abstract, and a timing model for each corner in a session of its own,
 # because with several corners loaded every model gets the slow corner's clock-to-output
 $(VIEWS)/%.sha: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
-	$(call stamp,$< flow/lib/common.tcl flow/lib/views.tcl flow/hier.mk flow/$*/setup.tcl constraints/$*.func.sdc)
+	$(call stamp,$< flow/lib/common.tcl flow/lib/views.tcl flow/$*/setup.tcl constraints/$*.func.sdc,tree path $(if $(filter $(ideal_stages),$(VIEW_STAGE)),zero,kept))
 
 define run_view
 	@echo "view $(1) $*"
@@ -64,3 +64,10 @@ $(BUILD)/l1d_top/3_place.odb: $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sha
 	$(call run_stage,3_place,$(stage_env) $(OPENROAD) flow/$*/place.tcl)
 	$(call run_stage,3_place_shift,$(stage_env) MODE=shift DB=$@ $(OPENROAD) flow/lib/check_mode.tcl,rm -f $@;)
 	@cat $(BUILD)/$*/reports/3_place.metrics
+
+# the top's delay outside every partition interface, for the port budgets
+budgets-l1d_top: $(BUILD)/l1d_top/3_place.odb
+	LEVEL=l1d_top BUILD_DIR=$(BUILD)/l1d_top VIEWS_DIR=$(VIEWS) DB=$< openroad -exit -no_init -threads $(FLOW_THREADS.l1d_top) \
+	  flow/l1d_top/budgets.tcl \
+	  > $(BUILD)/l1d_top/logs/budgets.log 2>&1 || { tail -20 $(BUILD)/l1d_top/logs/budgets.log; exit 1; }
+	@cat $(BUILD)/l1d_top/reports/budgets.rpt

@@ -28,6 +28,8 @@ set partitions [dict create]
 foreach inst [concat [find_macros l1d_slice] [find_macros l1d_release]] {
   dict set partitions [$inst getName] [[$inst getMaster] getName]
 }
+set top_starts [concat [get_cells -filter "ref_name =~ SDF*" *] [all_inputs -no_clocks]]
+set partition_starts [get_cells [dict keys $partitions]]
 
 proc interface_pins {inst patterns} {
   set pins {}
@@ -64,21 +66,27 @@ dict for {name master} $partitions {
     }
     set rows [dict create]
     if {[string match *inputs $interface]} {
-      set ends [find_timing_paths -to $pins -path_delay max -group_path_count $path_count -endpoint_path_count 1 -unique_paths_to_endpoint]
-      foreach end $ends {
-        set points [get_property $end points]
-        set first [get_property [lindex $points 0] pin]
-        set source [get_full_name [get_property $end startpoint]]
-        set owner [lindex [split [get_full_name $first] /] 0]
-        if {[dict exists $partitions $owner] && [llength [split [get_full_name $first] /]] == 2} {
-          set source_keep [dict get $keeps [dict get $partitions $owner]]
-          set delay [expr {[end_arrival $end] - [get_property [lindex $points 0] arrival]}]
-          set rows [keep_worst $rows partitions $delay [expr {$usable - $source_keep - $keep}] \
-            [get_full_name [get_property $end endpoint]] [get_full_name $first]]
-        } else {
-          set rows [keep_worst $rows top [end_arrival $end] $budget [get_full_name [get_property $end endpoint]] $source]
-        }
+      # each pin's worst path from the top's flops and ports and from the partitions, apart
+      set top_ends [find_timing_paths -from $top_starts -to $pins -path_delay max -group_path_count $path_count \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach end $top_ends {
+        set rows [keep_worst $rows top [end_arrival $end] $budget [get_full_name [get_property $end endpoint]] \
+          [get_full_name [get_property $end startpoint]]]
       }
+      set partition_ends [find_timing_paths -from $partition_starts -to $pins -path_delay max -group_path_count $path_count \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach end $partition_ends {
+        set first [get_property [lindex [get_property $end points] 0] pin]
+        set owner [lindex [split [get_full_name $first] /] 0]
+        if {![dict exists $partitions $owner]} {
+          error "budgets: a path from a partition to $name starts at [get_full_name $first]"
+        }
+        set source_keep [dict get $keeps [dict get $partitions $owner]]
+        set delay [expr {[end_arrival $end] - [get_property [lindex [get_property $end points] 0] arrival]}]
+        set rows [keep_worst $rows partitions $delay [expr {$usable - $source_keep - $keep}] \
+          [get_full_name [get_property $end endpoint]] [get_full_name $first]]
+      }
+      set ends [concat $top_ends $partition_ends]
     } else {
       set lookup [dict create]
       foreach pin $pins {
