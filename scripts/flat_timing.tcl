@@ -60,7 +60,33 @@ foreach module $hard_modules {
   }
 }
 
-# constraints of the level
+proc read_parasitics {} {
+  global parasitics top
+  foreach entry $parasitics {
+    lassign $entry path file
+    if {![file exists $file]} {
+      fail "$file is missing"
+    }
+    set command [concat read_spef [expr {$path eq "" ? "" : "-path $path"}] $file]
+    sta::redirect_string_begin
+    set failed [catch {eval $command} message]
+    set log [sta::redirect_string_end]
+    if {$failed} {
+      fail "$command: $message"
+    }
+    set warnings [regexp -all -inline -line {^Warning(?: \d+)?: .*$} $log]
+    if {[llength $warnings]} {
+      fail "$command:\n[join [lrange $warnings 0 9] \n]"
+    }
+    puts "parasitics of [expr {$path eq "" ? $top : $path}] from $file"
+  }
+}
+
+# parasitics, then the constraints, whose port budgets count from the mean clock arrival at the
+# registers; the parasitics are read again afterwards, because the loads that the constraints set
+# on the ports are timed wrongly until they are
+read_parasitics
+
 set ::clock_tree_built 1
 set sdc constraints/$top.$mode.sdc
 if {![file exists $sdc]} {
@@ -81,28 +107,7 @@ if {[info exists ::env(CASE)]} {
   source $::env(CASE)
 }
 
-# parasitics
-foreach entry $parasitics {
-  lassign $entry path file
-  if {![file exists $file]} {
-    fail "$file is missing"
-  }
-  sta::redirect_string_begin
-  if {$path eq ""} {
-    set failed [catch {read_spef $file} message]
-  } else {
-    set failed [catch {read_spef -path $path $file} message]
-  }
-  set log [sta::redirect_string_end]
-  if {$failed} {
-    fail "read_spef [expr {$path eq "" ? "" : "-path $path "}]$file: $message"
-  }
-  set warnings [regexp -all -inline -line {^Warning(?: \d+)?: .*$} $log]
-  if {[llength $warnings]} {
-    fail "read_spef [expr {$path eq "" ? "" : "-path $path "}]$file:\n[join [lrange $warnings 0 9] \n]"
-  }
-  puts "parasitics of [expr {$path eq "" ? $top : $path}] from $file"
-}
+read_parasitics
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
