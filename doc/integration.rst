@@ -120,7 +120,10 @@ netlists in OpenSTA, links one hierarchy, and reads the top's SPEF and then
 each partition's, with ``-path`` for each of its instances. The order
 matters, because a partition's SPEF read after the top's joins every net that
 crosses the partition's edge, while the top's read last would replace the
-partition's part of those nets. It runs in one session
+partition's part of those nets. The parasitics are read before the
+constraints, whose port budgets count from the mean clock arrival at the
+registers, and again after them, since the loads that the constraints set
+are timed wrongly until they are. It runs in one session
 for each mode and corner, with the top's SDC of that mode and the 10% derate
 of the partitions' typical-only macros. Every net with a load must carry
 parasitics, and setup and hold slack must not be negative.

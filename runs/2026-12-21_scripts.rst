@@ -6,69 +6,67 @@ the sign-off command: the four-state reset simulation
 (``scripts/reset_sim.tcl``), flat timing across the levels
 (``scripts/flat_timing.tcl``), the targets that the command does not measure
 (``scripts/check_targets.tcl``), the hand-off views (``make handoff``) and
-``make signoff``, which runs them all. Only the slice had a final database,
-the one of its first routed run (synthesized from commit ``4511d76``, before
-the clean queue was dropped). It was copied aside before the slice's new
-flow run could overwrite it, and every figure on it below comes from that
-copy. The release partition and the top had placed databases only, so their
-final-netlist checks did not run.
+``make signoff``, which runs them all. Two final databases of the slice
+were used. The first is that of its first routed run (synthesized from
+commit ``4511d76``, before the clean queue was dropped). The second was
+written at 01:52 by the slice's new flow run from the current RTL, without
+the ECO stage. Each was copied aside as it appeared, and every figure on it
+below comes from that copy. The release partition and the top had no final
+database, so their final-netlist checks did not run.
 
 Results
 -------
 
-===============================  ==========================================  ===========================================================
-Check                            Database or netlist                         Result
-===============================  ==========================================  ===========================================================
-reset, ``l1d_slice``             final netlist                               RESET PASS, 7 control outputs known at edges 0 to 119
-reset, ``l1d_release``           synthesized netlists of 19:12 and 23:22     RESET PASS, 7 control outputs
-reset, ``l1d_top``               synthesized top, slice and release          RESET PASS, 6 control outputs, on both sets
-flat, slice alone, func slow     final netlist and SPEF                      FAIL, setup -183.7 ps, hold +12.5 ps
-flat, slice alone, func fast     final netlist and SPEF                      FAIL, setup -28.7 ps, hold +2.3 ps
-flat, slice alone, shift slow    final netlist and SPEF                      PASS, setup +4620.6 ps, hold +28.2 ps
-flat, slice alone, shift fast    final netlist and SPEF                      PASS, setup +4781.9 ps, hold +8.4 ps
-utilization, ``l1d_slice``       floorplan of 22:42                          54.7% (target 54% within 1.0), PASS
-utilization, ``l1d_release``     floorplan of 22:42                          55.9% (target 55% within 1.0), PASS
-utilization, ``l1d_release``     floorplan of 23:23, a tie cell per load     56.1% (target 55% within 1.0), FAIL
-SLVT share, ``l1d_slice``        final database                              0.9% of 40,547 cells, PASS
-plain channels, ``l1d_slice``    final database                              widest 3.9 um, between the tag macros of ways 2 and 0, PASS
-plain channels, ``l1d_top``      floorplan, in place of the final database   widest 10.4 um, between ``u_slice2`` and ``u_slice3``, PASS
-outline, ``l1d_top``             floorplan, in place of the final database   544.3 x 362.9 um, 1.500 west to east, PASS
-IR drop                          sign-off report of the slice                FAIL, the ``ir`` check has no figure
-hand-off views, ``l1d_slice``    final database and SPEF                     GDS, netlist, SPEF, SDCs, LEF of 1,368 pins, three Liberty models
-===============================  ==========================================  ===========================================================
+===============================  ===========================================  ===========================================================
+Check                            Database or netlist                          Result
+===============================  ===========================================  ===========================================================
+reset, ``l1d_slice``             final netlist, first and second              RESET PASS, 7 control outputs known at edges 0 to 119
+reset, ``l1d_release``           synthesized netlists of 19:12 and 23:22      RESET PASS, 7 control outputs
+reset, ``l1d_top``               synthesized top, slice and release           RESET PASS, 6 control outputs, on both sets
+flat, slice alone                first final netlist and SPEF                 func FAIL, shift PASS (table below)
+flat, slice alone                second final netlist and SPEF                func FAIL at SS, shift PASS (table below)
+utilization, ``l1d_slice``       floorplan of 22:42                           54.7% (target 54% within 1.0), PASS
+utilization, ``l1d_release``     floorplan of 22:42                           55.9% (target 55% within 1.0), PASS
+utilization, ``l1d_release``     floorplan of 23:23, a tie cell per load      56.1% (target 55% within 1.0), FAIL
+SLVT share, ``l1d_slice``        first final database                         0.9% of 40,547 cells, PASS
+SLVT share, ``l1d_slice``        second final database                        2.3% of 43,677 cells, PASS
+plain channels, ``l1d_slice``    both final databases                         widest 3.9 um, between the tag macros of ways 2 and 0, PASS
+plain channels, ``l1d_top``      floorplan, in place of the final database    widest 10.4 um, between ``u_slice2`` and ``u_slice3``, PASS
+outline, ``l1d_top``             floorplan, in place of the final database    544.3 x 362.9 um, 1.500 west to east, PASS
+IR drop                          sign-off report of the slice                 FAIL, the ``ir`` check has no figure
+hand-off views, ``l1d_slice``    both final databases                         GDS, netlist, SPEF, SDCs, LEF of 1,368 pins, three Liberty models
+===============================  ===========================================  ===========================================================
 
-The release partition's floorplan was rebuilt during these runs with a tie
-cell for each constant load, and the check then read 56.1%, just over the
-tolerance of its target. The flow's own floorplan report gives the same
-figure.
+Flat timing of the slice alone, worst slack in ps, with the constraints of
+the checkout (820 ps of input budget, raised from 700 after the first layout
+was built). The sign-off run of the second database ran at the same time.
 
-The top's floorplan database was checked in place of its final one, to run
-the channel and outline checks on partitions. The gaps of 4.8 um on both
-sides of the release partition and of 10.4 um between slices 2 and 3 are
-plain channels, while the 121 um between the bands is faced by the slices'
-pin edges and is not judged as one.
+==========================  ================  ================  ==================
+Mode and corner             First database    Second database   Sign-off, second
+==========================  ================  ================  ==================
+func slow, setup / hold     -192.2 / +12.5    -94.8 / +14.4     -95.4 / not read
+func fast, setup / hold     -37.5 / +2.3      +28.8 / +0.8      not read
+shift slow, setup / hold    +4632.9 / +28.2   +4605.0 / +23.2   not read
+shift fast, setup / hold    +4782.3 / +8.4    +4776.8 / +4.8    not read
+==========================  ================  ================  ==================
 
-The reset simulation of the final slice shows every control output unknown
-before the first reset edge and known from the second, and ``init_done``
-rising at edge 32, as the tag clear takes. A partition's simulation took
-under half a minute in Icarus and the top's two and a half minutes. The top
-was simulated twice: first from the synthesized top of an older run with
-partitions synthesized at 22:41, and again from the netlists that the
-synthesis stages had written by 23:35.
+Both databases miss at SS on the inputs into R2. The second one's worst path
+runs from ``cmd_data[109]`` into ``r2_data[109]``::
 
-The flat timing of the slice alone misses in func mode because the slice's
-input budget was raised from 700 to 820 ps after this layout was built. The
-worst setup path runs from ``cmd_op[1]`` into the enable of the R2 data clock
-gate::
+   820.0 1129.4 ^ input external delay
+        -94.8   slack (VIOLATED)
 
-   820.0 1121.6 ^ input external delay
-   0.6 1200.4 ^ u_gate_r2_data.u_icg/ENA (ICGx1_ASAP7_75t_R)
-       -183.7   slack (VIOLATED)
+Flat timing
+-----------
 
-Hold in func mode at the fast corner is +2.3 ps, the figure of the sign-off
-run on the same layout. In shift mode at the fast corner the script reads
-+8.4 ps, while that sign-off run reports +2.3 ps on the func mode's path
-through a D pin. The difference was not resolved.
+The first version of the script read the SDC before the SPEF, as the flow's
+final stage does. The port budgets count from the mean clock arrival at the
+registers, which the SDC takes while it is read, so without parasitics the
+reference was 15.2 ps later than with them and the second database read
+-104.9 ps at SS against the sign-off run's -95.4 ps. The script now reads
+the parasitics, then the SDC, then the parasitics again, because loads that
+the SDC sets are timed wrongly until the SPEF is read again. It then reads
+-94.8 ps. The flow's own final report gives -89.7 ps on the same layout.
 
 The top had no final database, so the reading of a partition's SPEF by
 ``-path`` was tried on a wrapper netlist that holds the slice as
@@ -83,23 +81,50 @@ Read the other way round, the wrapper's SPEF replaced the slice's part of all
     cmd_be[0]
      u_slice0/hold9083/A
 
-The first version of the script read the top's SPEF last, and it now reads
-it first. It also missed the numbered warnings of ``read_spef``
-(``Warning 1650: ... net u_slice0 not found``), which the annotation check
-would still have caught, and it now fails on them directly. The wrapper and
-its SPEF are not kept.
+The script now reads the top's SPEF first. It also missed the numbered
+warnings of ``read_spef`` (``Warning 1650: ... net u_slice0 not found``),
+which the annotation check would still have caught, and it now fails on them
+directly. The wrapper and its SPEF are not kept. The script leaves out the
+118 outputs that drive no load (the clock tree's dummy loads and buffers left
+by repair), since its first run failed on them, and fails on any other net
+without parasitics. A session takes about a minute for the slice on two
+threads.
 
-Each session takes about 45 s for the slice on two threads. The script
-leaves out the 118 outputs that drive no load (the clock tree's dummy loads
-and buffers left by repair), since the first version failed on them, and
-fails on any other net without parasitics.
+Reset simulation
+----------------
+
+The simulation of a final slice shows every control output unknown before
+the first reset edge and known from the second, and ``init_done`` rising at
+edge 32, as the tag clear takes. A partition's simulation took under half a
+minute in Icarus and the top's two and a half minutes. The top was simulated
+twice: first from the synthesized top of an older run with partitions
+synthesized at 22:41, and again from the netlists that the synthesis stages
+had written by 23:35.
+
+Targets
+-------
+
+The release partition's floorplan was rebuilt during these runs with a tie
+cell for each constant load, and the check then read 56.1%, just over the
+tolerance of its target. The flow's own floorplan report gives the same
+figure.
+
+The top's floorplan database was checked in place of its final one, to run
+the channel and outline checks on partitions. The gaps of 4.8 um on both
+sides of the release partition and of 10.4 um between slices 2 and 3 are
+plain channels, while the 121 um between the bands is faced by the slices'
+pin edges and is not judged as one.
+
+Hand-off views
+--------------
 
 The hand-off models of the slice are timed with the clock propagated through
-the slice's own tree, so ``res_valid`` now leaves 389.0 ps after the clock at
-the slow corner, 283.8 ps at typical and 224.0 ps at fast (the smallest table
-entry), against 129.3 ps and 62.6 ps in the placement views with an ideal
-clock. The sign-off run's SS, TT and FF parasitics of this layout are one and
-the same file, equal to the final stage's SPEF, so the models read that one.
+the slice's own tree. On the second database ``res_valid`` leaves 376.5 ps
+after the clock at the slow corner, 279.2 ps at typical and 223.4 ps at fast
+(the smallest table entry), against 129.3 ps and 62.6 ps in the placement
+views with an ideal clock. The sign-off run's SS, TT and FF parasitics of
+the first layout are one and the same file, equal to the final stage's SPEF,
+so the models read that one.
 
 The top's views were tried on a copy of its placed database with the
 partitions' placement views, since its final database did not exist. The
@@ -110,14 +135,15 @@ Bad inputs
 ----------
 
 ``make check-scripts-bad`` runs every case and passes only when each check
-fails with the failure that the case names.
+fails with the failure that the case names. It passed on both slice
+databases.
 
 ==================================  ===================================================================================
 Case                                Failure
 ==================================  ===================================================================================
 ``reset_unreset_valid.v``           ``RESET FAIL res_valid unknown at 120 edges from edge 0``
 ``flat_wrong_instance.tcl``         ``FLAT FAIL shift slow: read_spef -path u_release ...: path instance 'u_release' not found``
-``flat_half_period.tcl``            ``FLAT FAIL shift slow``, setup WNS negative with the clock at 0.5 ns
+``flat_half_period.tcl``            ``FLAT FAIL shift slow: setup WNS -4895.0 ps``, with the clock at 0.5 ns
 ``targets_moved_macro.tcl``         ``FAIL l1d_slice channels: plain channels over 12.0 um: 20.1 um between g_data\[1\].u_data.u_ram and u_mask.u_ram``
 ``targets_no_ir.json``              ``FAIL l1d_slice ir: ... report.json has no ir section``
 ==================================  ===================================================================================
@@ -125,7 +151,7 @@ Case                                Failure
 The flat cases run in shift mode, the one that the slice passes. The sum of
 the IR drops was also run once on three reports written by hand with made-up
 drops (0.8%, 0.6% and 2.3%), which it failed at 3.10%. Those files are not
-kept, because no real report has an ``ir`` figure yet.
+kept, because no real report had an ``ir`` figure.
 
 Not run
 -------
@@ -133,6 +159,5 @@ Not run
 ``make signoff`` was not run, since it rebuilds every level for hours. Flat
 timing of the top waits for the top's final database, and so do the reset
 simulations of the final release partition and top, the hand-off views of
-those two levels, and the outline check. The IR drop cannot be checked until
-each level's sign-off run reports its ``ir`` figure, and the slice's only run
-so far could not build its bench.
+those two levels, and the outline check on a final database. The IR drop
+cannot be checked until each level's sign-off run reports its ``ir`` figure.
