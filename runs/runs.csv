@@ -45,3 +45,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,stages-kept,cts,,,,,,,,012bd95,failed: global_connect left the 35 supply pins of dont_touch hold stages unconnected
 2026-12-21,l1d_release,stages-15ps,cts,-44.2,-1033.5,4.7,,,7180.1,1.9,55acefe,input hold stages to 15 ps at FF and dont_touch; setup now misses on the inputs with the longest wires
 2026-12-21,l1d_release,stages-15ps,grt,-93.5,-3184.7,1.0,0,,7216.8,2.2,55acefe,hold met; stages drive 7 fF wires (54 to 68 ps each at SS) to registers far from their pins; detailed routing refused (setup beyond -50 ps)
+2026-12-21,l1d_top,second-repair,place,-202.4,-270341.6,1.6,,,6713.6,6.7,536ee8b,completion wait taken from the completion queue; chain ends reserved next to the scan pins; second setup repair on the legal placement (-267.0 to -199.6 ps); worst path release command to a multiplexer that drives 190 ps of unbuffered wire to a far pin of slice 1
+2026-12-21,l1d_slice,budget-820,route,,,,0,0,6210.9,2.3,cd42e66,83 min on 6 threads; 0 router violations; routed with ROUTE_GATE=0 past the R2 input misses
+2026-12-21,l1d_slice,budget-820,fill,,,,,,6210.9,2.3,cd42e66,251882 fillers and the extracted parasitics
+2026-12-21,l1d_slice,budget-820,final,-89.7,-24522.6,-5.9,0,0,6210.9,2.3,cd42e66,ECO=0; extracted; 659 R2 input endpoints miss setup and 19 miss hold; register paths meet setup (+0.4 ps) and hold (+2.9 ps); scan shift passes on all three chains
