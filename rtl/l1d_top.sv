@@ -129,7 +129,6 @@ module l1d_top
   logic release_tag_write;
   logic [1:0] replay_withhold;
   logic [1:0] done_withhold;
-  logic [1:0] done_waiting;
   logic [1:0] port_free;
   logic release_busy;
   logic slot_enable;
@@ -410,9 +409,7 @@ module l1d_top
 
   // return slots taken by replays and completions
   assign replay_withhold = {2{release_take != 4'd0 & rel_cmd_valid}} & rel_cmd_ports;
-  // a port with a completion waiting is not free, because the completion takes its slot unless a
-  // replay does; the completion's own hold-back then need not be waited for
-  assign port_free = ~replay_withhold & ~done_waiting;
+  assign port_free = ~replay_withhold & ~done_withhold;
 
   // release requests go to every slice as a fence
   assign fence_candidate[0] = head0_valid & head0_release & head0_first & port_free[0];
@@ -800,7 +797,6 @@ module l1d_top
     .done_rtag(done_rtag),
     .replay_withhold(replay_withhold),
     .done_withhold(done_withhold),
-    .done_waiting(done_waiting),
     .log_count(log_count),
     .log_overflow(log_overflow),
     .force_walk(force_walk),

@@ -19,7 +19,6 @@ module l1d_top_config
   input  logic [7:0] done_rtag,
   input  logic [1:0] replay_withhold,
   output logic [1:0] done_withhold,
-  output logic [1:0] done_waiting,
 
   input  logic [35:0] log_count,
   input  logic [3:0] log_overflow,
@@ -104,8 +103,6 @@ module l1d_top_config
   assign done_take = completion_count != 3'd0 & !replay_withhold[done_port_head];
   assign done_withhold[0] = done_take & !done_port_head;
   assign done_withhold[1] = done_take & done_port_head;
-  assign done_waiting[0] = completion_count != 3'd0 & !done_port_head;
-  assign done_waiting[1] = completion_count != 3'd0 & done_port_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
