@@ -608,15 +608,17 @@ stitches them after its own global placement.
 ========  =============  ===============  ==============  ===========
 Chains    Partition      Partition chain  Top flops       Whole chain
 ========  =============  ===============  ==============  ===========
-0 to 2    ``u_slice0``   2,693 to 2,694   182 and 146     3,022
-3 to 5    ``u_slice1``   2,693 to 2,694   182 and 146     3,022
-6 to 8    ``u_slice2``   2,693 to 2,694   182 and 146     3,022
-9 to 11   ``u_slice3``   2,693 to 2,694   182 and 146     3,022
-12 to 15  ``u_release``  2,571            251 and 200     3,022 to 3,023
+0 to 2    ``u_slice0``   2,693 to 2,694   179 and 149     3,022
+3 to 5    ``u_slice1``   2,693 to 2,694   179 and 149     3,022
+6 to 8    ``u_slice2``   2,693 to 2,694   179 and 149     3,022
+9 to 11   ``u_slice3``   2,693 to 2,694   179 and 149     3,022
+12 to 15  ``u_release``  2,571            246 to 247 and  3,022 to 3,023
+                                          205
 ========  =============  ===============  ==============  ===========
 
-The top flops of a chain are given before and after its partition chain, for
-the 5,741 flops of the top's netlist at commit ``cd9f9bf``. A top chain
+The top flops of a chain are given before and after its partition chain, as
+the top's placement of row ``second-repair`` of the run table stitched its
+5,741 flops. A top chain
 starts at its ``scan_in`` pin at the west end of the south edge, runs
 through top flops to the partition's ``scan_in`` pin, leaves the partition's
 ``scan_out`` pin and runs through top flops again to its ``scan_out`` pin at
