@@ -49,3 +49,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,budget-820,route,,,,0,0,6210.9,2.3,cd42e66,83 min on 6 threads; 0 router violations; routed with ROUTE_GATE=0 past the R2 input misses
 2026-12-21,l1d_slice,budget-820,fill,,,,,,6210.9,2.3,cd42e66,251882 fillers and the extracted parasitics
 2026-12-21,l1d_slice,budget-820,final,-89.7,-24522.6,-5.9,0,0,6210.9,2.3,cd42e66,ECO=0; extracted; 659 R2 input endpoints miss setup and 19 miss hold; register paths meet setup (+0.4 ps) and hold (+2.9 ps); scan shift passes on all three chains
+2026-12-21,l1d_release,input-band,place,-0.3,-0.3,2.2,,,6381.7,0.5,7409615,725 input registers guided into a south band 8.64 um high; ideal clocks
+2026-12-21,l1d_release,input-band,cts,-13.5,-64.3,4.8,,,7287.8,1.8,7409615,input hold stages on short wires; port registers 17.3 ps from the mean at SS
+2026-12-21,l1d_release,input-band,grt,-29.4,-302.0,-2.0,0,,7315.4,2.0,7409615,hold short only at scan_in[0] to its first SI (func budget of 780 ps); detailed routing refused; no time left for another run
