@@ -31,10 +31,6 @@ out of that path, and leaves every port cycle as it was:
   fence) or in which both ports load one row. The valid, operation, ports,
   scope and request tags still follow the grant exactly.
 
-Synthesis then folded the two selects into every multiplexer and added 1,300
-cells, which took the top over its limit of 26,000 cells, so commit
-``4cf96ea`` keeps each select as one net (25,491 cells).
-
 The first placement with these changes (row ``same-row-flag``) ended at
 -20.4 ps, within the placement goal of -50 ps. Its worst path ran from a
 queue head through the configuration decode into the first stage of the
@@ -70,7 +66,10 @@ slice's result kind before their 512 and 700 multiplexers. Commit
 R2 to R5, as the specification's crossbar section describes, and the result
 kind reaches only their clock gates. A scratch copy of the RTL with checks
 added showed in all twelve bench runs that the record names exactly the
-slice whose result is taken whenever one is taken.
+slice whose result is taken whenever one is taken. With this change,
+synthesis folded the two wide-field selects into every multiplexer and
+added 1,300 cells, which took the top over its limit of 26,000 cells, so
+commit ``4cf96ea`` keeps each select as one net (25,491 cells).
 
 The placement with timed outputs (row ``result-records``) missed by 137.6 ps
 with 856 endpoints below -50 ps. Its categories of failing paths were:
@@ -194,3 +193,18 @@ Hold read 1.6 ps or more at the fast corner with ideal clocks in every run,
 and the shift mode had every endpoint constrained. The top's delays at the
 partition interfaces, and the budgets that they miss, are given in the
 specification's port budgets section.
+
+Not checked
+-----------
+
+The clock tree, global and detailed routing, extracted timing, IR drop and
+the shift mode's slack were not run for the top. The release partition had
+no final database before the end of these runs, so the views stayed those of
+the placed partitions. The CI floorplan check traces a chain only through
+buffers and flops, so it cannot yet follow the top's chains through the
+partitions, and the scan shift simulation has not been run on the top. The
+stitched chains were checked only by the stitching script's own balance
+check and by the shift mode's constraint check after placement. The record
+of commands that selects R6 and the event register was compared with the
+result selects in simulation only, by checks in a scratch copy of the RTL
+that are not part of the bench.
