@@ -144,8 +144,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # 25 ps short of hold at FF. The resizer's hold cell (HB4xp67, 108 ps at SS) fits in none of them,
 # so it leaves them failing. Each such input gets BUFx2 stages behind its port buffer instead, which
 # are 2.2 times slower at SS than at FF against 2.6 for the HB cells, until hold at FF has 15 ps or
-# setup at SS has less than 20 ps. Hold goes first, because detailed routing waits for hold and lets
-# setup in within 50 ps. The stages are kept from later setup repair, which at global route took 33
+# setup at SS has less than 20 ps, and the scan inputs whatever their setup, since the first hop of
+# chain 0 was the last hold miss at global route (-2.0 ps). Hold goes first, because detailed routing
+# waits for hold and lets setup in within 50 ps. The stages are kept from later setup repair, which at global route took 33
 # of them out again and left these inputs 7.5 ps short of hold.
 set ::clock_tree_built 1
 read_constraints func
@@ -175,7 +176,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
     incr index
     set hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
     set setup [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
-    if {$hold >= $hold_target || $setup < $setup_floor} continue
+    if {$hold >= $hold_target || ($setup < $setup_floor && ![string match scan_in* $port])} continue
     set net [get_nets -of_objects [lindex $loads 0]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins $loads \
       -buffer_name hold_input_${pass}_$index -net_name hold_input_${pass}_$index
