@@ -558,6 +558,6 @@ says so.
      - None yet. Walk drains, and victim drains by age, would wait while
        the same set has a victim entry in the miss table.
      - bench run ``test=review``, case "D51 an evicted line stored again
-       while its dropped victim row waits to be read again", which drops the
-       victim row but finds no free way for the store until the row has been
-       read again, so it does not reach the failing window
+       while its dropped victim row waits to be read again", which fails
+       while no fix is in place: the new copy's write-back reaches L2 ahead
+       of the dropped row

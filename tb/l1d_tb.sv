@@ -2383,6 +2383,8 @@ module l1d_tb;
     empty_cache();
     for (int round = 0; round < 8; round++) begin
       slice = round % 4;
+
+      // one dirty row in every way of a set in another slice
       for (int way = 0; way < 4; way++)
         void'(store(way % 2, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
       wait_idle();
@@ -2459,8 +2461,7 @@ module l1d_tb;
   endtask
 
   // hold-off bounds against release traffic. a request that is starved waits for a whole walk
-  // of several hundred cycles, so the bounds below are far above what the arbitration rules
-  // allow and far below the length of the walk.
+  // of several hundred cycles, so the bounds below lie well under the length of the walk.
   task automatic review_d36();
     l1d_tb_request request;
     l1d_tb_request misses [4];
@@ -2616,51 +2617,69 @@ module l1d_tb;
     end
   endtask
 
-  // a victim row is dropped at a full write-back buffer while L2 holds, a way frees, and the
-  // evicted line is stored again and released before the old row has been read again
+  // a walk of every tag holds the clean line of a set while a store evicts the dirty line V,
+  // and a read that L2 holds in one write-back buffer entry makes one of V's victim rows drop.
+  // the walk's clean then frees a way, V is stored again without fetch, and the new copy is
+  // released or evicted again before the dropped row has been read again.
   task automatic review_d51();
-    logic [47:0] first;
+    logic [47:0] clean_line;
     logic [47:0] victim;
     logic [511:0] data;
-    logic [511:0] memory;
     l1d_tb_request last;
     int reads;
-    int slice;
+    int errors;
     announce("D51 an evicted line stored again while its dropped victim row waits to be read again");
-    empty_cache();
-    for (int round = 0; round < 8; round++) begin
-      slice = round % 4;
+    for (int round = 0; round < 16; round++) begin
+      errors = model.errors;
+      empty_cache();
+      void'(config_write(0, CFG_FORCE_WALK, 32'h8));
+      clean_line = line_address(0, 0, fresh_tag());
+      last = load(1, clean_line);
+      wait_returned(last, 100, "D51");
 
-      // lines with one dirty row each, so that one eviction takes one buffer entry
-      for (int way = 0; way < 4; way++)
-        void'(store(way % 2, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
+      // a load of another slice completes while L2 holds and frees its miss-table entry, so
+      // that the second victim entry of the set need not be the newest one in the table
       reads = l2.read_addresses.size();
-      l2.planned_latency = {90 + 4 * round, 400, 400};
-      first = line_address(slice, round, fresh_tag());
-      void'(load(1, first, random.byte_enables()));
-      for (int way = 1; way < 3; way++)
-        void'(load(1, line_address(slice, round, fresh_tag(), way % 2), random.byte_enables()));
+      l2.planned_latency = {70 + 2 * (round / 2), 600, 600};
+      void'(load(1, line_address(2, 7, fresh_tag())));
+      for (int way = 0; way < 2; way++)
+        void'(load(1, line_address(0, 0, fresh_tag(), way), random.byte_enables()));
       wait_reads(reads + 3, "D51");
-      victim = line_address(slice, round, fresh_tag());
+      victim = line_address(0, 0, fresh_tag());
       void'(store(1, victim, random.row(), ALL_BYTES, 1));
       last = store(1, victim | 48'd64, random.row(), ALL_BYTES, 1);
       wait_returned(last, 100, "D51");
 
       l2.hold = 1;
-      void'(store(0, line_address((slice + 1) % 4, 16 + round, fresh_tag()), random.row(), ALL_BYTES, 0));
-      step(15);
-      void'(store(1, line_address(slice, round, fresh_tag()), random.row(), random.byte_enables(), 2));
-      wait_response(first, "D51");
-      step(20);
+      void'(load(0, line_address(1, 5, fresh_tag())));
+      step(12);
+      void'(release_scope(0, 3));
+      step(16 + round / 2);
+      void'(store(1, line_address(0, 0, fresh_tag()), random.row(), random.byte_enables(), 2));
+      step(30);
+
+      // the new copy is drained by a release, or evicted by another store
       data = random.row();
       void'(store(0, victim | 48'd64, data, ALL_BYTES, 1));
-      void'(release_scope(0, 1));
-      step(30);
+      if (round % 2 == 0)
+        void'(release_scope(0, 1));
+      else
+        void'(store(0, line_address(0, 0, fresh_tag()), random.row(), ALL_BYTES, 2));
+      step(20 + round);
       l2.hold = 0;
       wait_idle();
-      memory = model.memory_row(row_of(victim | 48'd64));
-      expect_true(memory == data,
-                  $sformatf("D51: after the release L2 row %011h does not hold the newest store", row_of(victim | 48'd64)));
+      void'(release_scope(0, 1));
+      wait_idle();
+      expect_true(model.memory_row(row_of(victim | 48'd64)) == data,
+                  $sformatf("D51: after the release L2 row %011h does not hold the newest store",
+                            row_of(victim | 48'd64)));
+      void'(config_write(0, CFG_FORCE_WALK, 32'h0));
+      wait_idle();
+
+      // the first round that shows a fault ends the sweep, so that the cases after it still
+      // run within the error limit
+      if (model.errors > errors)
+        break;
     end
   endtask
 
