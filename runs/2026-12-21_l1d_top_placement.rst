@@ -174,6 +174,11 @@ port slots again led synthesis to fold the selects into every multiplexer,
 so commit ``bed589e`` takes that change back (25,691 cells). The other
 changes of these runs stay.
 
+A last trial (row ``wire-length-trial``) repeated long wires by length in
+electrical repair (150 um at most), since the worst wire above was not a
+slew violation. Its first setup repair ended at -282.8 ps against -267.0 ps
+without it, so it was stopped during the second repair and not kept.
+
 Results
 -------
 

@@ -52,3 +52,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,input-band,place,-0.3,-0.3,2.2,,,6381.7,0.5,7409615,725 input registers guided into a south band 8.64 um high; ideal clocks
 2026-12-21,l1d_release,input-band,cts,-13.5,-64.3,4.8,,,7287.8,1.8,7409615,input hold stages on short wires; port registers 17.3 ps from the mean at SS
 2026-12-21,l1d_release,input-band,grt,-29.4,-302.0,-2.0,0,,7315.4,2.0,7409615,hold short only at scan_in[0] to its first SI (func budget of 780 ps); detailed routing refused; no time left for another run
+2026-12-21,l1d_top,wire-length-trial,place,,,,,,,,bed589e,trial in build/l1d_top/trial5 on the netlist of b342367: electrical repair with a maximum wire length of 150 um; first setup repair ended at -282.8 ps against -267.0 ps without it; stopped during the second repair and not used
