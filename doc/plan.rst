@@ -618,19 +618,20 @@ Chains    Partition      Partition chain  Top flops       Whole chain
 
 The top flops of a chain are given before and after its partition chain, as
 the top's placement of row ``second-repair`` of the run table stitched its
-5,741 flops. A top chain
-starts at its ``scan_in`` pin at the west end of the south edge, runs
-through top flops to the partition's ``scan_in`` pin, leaves the partition's
-``scan_out`` pin and runs through top flops again to its ``scan_out`` pin at
-the east end of the south edge. The first flop of a chain is the free flop
-nearest its ``scan_in`` pin and the last one the free flop nearest its
-``scan_out`` pin, never the first stage of the reset synchronizer. Every
-other top flop goes to the leg (pin to partition, or partition to pin) whose
-straight line passes nearest, with each leg taking the share of its chain's
-top flops that lie west or east of the die centre. A leg is walked as a
-serpentine of strips 10 um long along its line. Every link of a chain is a
-plain wire from a flop or partition pin to the next SI or partition pin, so
-the chains need no timing exception in func mode.
+5,741 flops. A top chain starts at its ``scan_in`` pin at the west end of the
+south edge, runs through top flops to the partition's ``scan_in`` pin, leaves
+the partition's ``scan_out`` pin and runs through top flops again to its
+``scan_out`` pin at the east end of the south edge. The first flop of a chain
+is the free flop nearest its ``scan_in`` pin and the last one the free flop
+nearest its ``scan_out`` pin, never the first stage of the reset
+synchronizer. Every other top flop goes to the nearest leg (pin to
+partition, or partition to pin) that still has room, measured from the leg's
+straight line. The leg before the partition takes the share of the chain's
+top flops that the top's flops west of the die centre make up, and the leg
+after it the rest. A leg is walked as a serpentine of strips 10 um long
+along its line. Every link of a chain is a plain wire from a flop or
+partition pin to the next SI or partition pin, so the chains need no timing
+exception in func mode.
 
 Clock gates are instances of ``l1d_clock_gate``, with ``test_enable`` on
 ``scan_en``. Every register group that loads under one enable (queue
