@@ -44,12 +44,17 @@ was built). The sign-off run of the second database ran at the same time.
 ==========================  ================  ================  ==================
 Mode and corner             First database    Second database   Sign-off, second
 ==========================  ================  ================  ==================
-func slow, setup / hold     -192.2 / +12.5    -94.8 / +14.4     -95.4 / not read
-func fast, setup / hold     -37.5 / +2.3      +28.8 / +0.8      not read
-shift slow, setup / hold    +4632.9 / +28.2   +4605.0 / +23.2   not read
-shift fast, setup / hold    +4782.3 / +8.4    +4776.8 / +4.8    not read
+func slow, setup / hold     -192.2 / +12.5    -94.8 / +14.4     -95.4 / +14.4
+func fast, setup / hold     -37.5 / +2.3      +28.8 / +0.8      +29.1 / +1.0
+shift slow, setup / hold    +4632.9 / +28.2   +4605.0 / +23.2   +4609.1 / +14.4
+shift fast, setup / hold    +4782.3 / +8.4    +4776.8 / +4.8    +4774.2 / +1.0
 ==========================  ================  ================  ==================
 
+In func mode the script agrees with the sign-off run within 0.6 ps. In
+shift mode its hold slack is 3.8 to 8.8 ps better, because the sign-off run's
+worst shift-mode hold path is the func mode's path through a D pin, which
+the script does not report with ``scan_en`` held at 1. The cause was not
+found, so shift-mode hold from this script is optimistic by that much.
 Both databases miss at SS on the inputs into R2. The second one's worst path
 runs from ``cmd_data[109]`` into ``r2_data[109]``::
 
