@@ -58,6 +58,9 @@
   "spec": "doc/plan.rst",
   "model": "tb/l1d_ref_model.sv",
   "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram_32x46",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",

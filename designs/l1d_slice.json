@@ -60,7 +60,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {
