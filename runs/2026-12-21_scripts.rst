@@ -33,7 +33,7 @@ SLVT share, ``l1d_slice``        second final database                        2.
 plain channels, ``l1d_slice``    both final databases                         widest 3.9 um, between the tag macros of ways 2 and 0, PASS
 plain channels, ``l1d_top``      floorplan, in place of the final database    widest 10.4 um, between ``u_slice2`` and ``u_slice3``, PASS
 outline, ``l1d_top``             floorplan, in place of the final database    544.3 x 362.9 um, 1.500 west to east, PASS
-IR drop                          sign-off report of the slice                 FAIL, the ``ir`` check has no figure
+IR drop                          first sign-off report of the slice           FAIL, the ``ir`` check has no figure
 hand-off views, ``l1d_slice``    both final databases                         GDS, netlist, SPEF, SDCs, LEF of 1,368 pins, three Liberty models
 ===============================  ===========================================  ===========================================================
 
@@ -119,6 +119,12 @@ the channel and outline checks on partitions. The gaps of 4.8 um on both
 sides of the release partition and of 10.4 um between slices 2 and 3 are
 plain channels, while the 121 um between the bands is faced by the slices'
 pin edges and is not judged as one.
+
+The sign-off run of the second slice database printed its ``ir`` items at
+1.33% on VDD and 1.30% on VSS, over the slice's own share of 1.0%, which that
+run judges. It was still running at 03:10 and had not written its
+``report.json``, so the targets check could not read the figure, and the sum
+with the top's drop was not formed.
 
 Hand-off views
 --------------
