@@ -29,7 +29,7 @@ signoff_step() {
 }
 
 function_group() {
-  step function signoff_step "$out/function" signoff/l1d_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_function"
+  step function signoff_step "$out/function" signoff/l1d_top.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/signoff_function"
 }
 
 slice_group() {
