@@ -139,8 +139,12 @@ first SI pin, 16 fF of wire away::
 
 Its setup at the tree was below the 20 ps that the input stages keep, so it
 got no stage, and the resizer's HB4 cell fits it no better than the other
-inputs. The next run needs a stage on that hop, or a chain whose first flop
-stands beside ``scan_in[0]``, before detailed routing can start.
+inputs. The scan inputs now get stages whatever their setup. With that, the
+global route of commit ``b97f56f`` met every condition of detailed routing:
+no overflow, setup -26.2 ps (TNS -269.6 ps), hold +4.0 ps in func and in
+shift, no electrical violation, 67.1% utilization and 2.0% SLVT. Detailed
+routing was not started, because it could not have finished in the time
+left.
 
 Result
 ------
@@ -197,5 +201,6 @@ Not checked
 -----------
 
 Detailed routing, fill, ECO, the final database, the GDS, the scan shift
-simulation and the whole sign-off run were not reached. Shift mode was timed
+simulation and the whole sign-off run were not reached. The global route of
+``b97f56f`` is the start for them. Shift mode was timed
 only by the flow's hold repair and the early run.
