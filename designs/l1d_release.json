@@ -52,6 +52,17 @@
     "inc": [],
     "instance": "dut.u_release",
     "plusargs": [
+      "+test=hits",
+      "+test=stores",
+      "+test=misses",
+      "+test=release",
+      "+test=config",
+      "+test=l2hold",
+      "+test=reset",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=19 +narrow",
       "+test=workload"
     ]
   },

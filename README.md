@@ -23,70 +23,91 @@ reset pipeline.
 The picture is the top's floorplan at commit 3f1bbda (`make floorplan-l1d_top`), drawn by
 `flow/lib/place_picture.tcl` at 700 pixels: the partitions in blue, the
 regions of the input queues (west), the command multiplexers of the east
-slices (middle) and the return registers (east) in grey.
+slices (middle) and the return registers (east) in grey. The slice's final
+layout is in `doc/l1d_slice.png` (flow of cd42e66, RTL of 5517474, run
+record `runs/2026-12-21_l1d_slice_signoff.rst`) and the release partition's
+global route in `doc/l1d_release.png` (run record
+`runs/2026-12-21_l1d_release_clock_tree.rst`). The top has no layout beyond
+its placement yet.
 
-**The design is not signed off.** No level has been through a whole sign-off run yet;
-the state of each item is below and in `signoff/pending`.
+**The design is not signed off.** Only the slice has a final layout and a
+whole sign-off run, which misses setup at its inputs and its IR-drop share.
+The release partition stops at global routing and the top at placement.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured figures
 
+The figures below come from the runs named in the last column (rows of
+`runs/runs.csv` and the run records beside it). Timing figures rest on the
+typical-only views of the SRAM and register-file macros with a 10% derate,
+so they are estimates.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice placed WNS -31.4 ps, after the clock tree -81.4 ps, after global routing -78.8 ps; release partition placed -4.5 ps; top's first placement -359.8 ps (scan_out in func mode and the command selects of all four slices) | runs/runs.csv rows scan-stitched (53ace29), cts-bufx8 and grt (4511d76), density-070-views and first (53a6a55) |
-| Scan shift | 100 MHz, full scan | every flop a mux-D scan flop; slice: three chains of 2,709 flops, stitched by location | CI floorplan check on the placed slice, 3702fa5 |
-| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; early sign-off `sdc` passes at every level | CI, 3702fa5 |
-| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | in the top's SDCs; early sign-off `sdc` passes | CI, 3702fa5 |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL (`FIGURE hit_latency_cycles`); not yet run on final netlists | sign-off bench, CI at 3702fa5 |
-| Load hits | 2 a cycle, both ports on different slices | 2.000 | same run |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup -95.4 ps at SS and -15.5 ps at TT, all at the R2 inputs (register paths +0.4 ps), hold met at every corner; release partition at global route: setup -29.4 ps, hold -2.0 ps; top best placement: -137.6 ps | sign-off run `l1d_slice_full` on the final slice (cd42e66); runs.csv rows budget-820 final, input-band grt (7409615), result-records place (c0fd17a) |
+| Scan shift | 100 MHz, full scan | 16 top chains of 3,022 to 3,023 flops through the partitions' chains (slice 3 chains, release partition 4 chains); shift through the slice's final netlist passes; shift slack at SS +4,609 ps | `make scan-shift-l1d_slice` on the final slice; top placement 536ee8b |
+| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on the final slice | `l1d_slice_full`, cd42e66 |
+| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified; partition budgets derived again from the placed top: the top needs 946 to 1,006 ps before a slice input (budget 820), 850 to 901 ps after a slice output (500), 962 ps before a release input (780) and 874 ps after a release output (600); only the L2 budget holds (554 ps against 570) | `make budgets-l1d_top` on result-records (c0fd17a), doc/plan.rst 'Port budgets' |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's final netlist in all four places (sign-off `gatesim`); not yet on the release partition's or the top's final netlist | `l1d_slice_full`, cd42e66 |
+| Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 15d52d7 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.336 | same run |
-| Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um die (1.50) in the top floorplan | `make floorplan-l1d_top`, 3f1bbda |
-| Utilization | 54% slice, 55% release partition | slice 54.9% at the floorplan, 56.4% placed; release partition 59.4% placed | CI floorplan check, 3702fa5; runs/runs.csv density-070 (687688f) |
-| Plain channels | at most 12 um | slices 2 and 3 abut within the south band by the top floorplan script; not yet measured by a check | 3f1bbda |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | slice checked to M6 | CI floorplan check, 3702fa5 |
-| SLVT share | at most 32% of cells at every level | slice 0.9% after global routing; release partition 0.0% placed; top 3.8% at its first placement | runs/runs.csv grt (4511d76), density-070-views and first (53a6a55) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | not analysed yet | none |
-| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,998, release partition 33,417, top 24,799 (limits 46,000, 36,000, 26,000) | runs/runs.csv rows ci-synthesis, 3702fa5 |
+| Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl`, runs/2026-12-21_scripts.rst |
+| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.8% final); release partition 56.1% at its floorplan, over the 1.0 point tolerance | `scripts/check_targets.tcl`, runs/2026-12-21_scripts.rst |
+| Plain channels | at most 12 um | slice 3.9 um (between tag macros); top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the final slice and the top's floorplan |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, sign-off `routing` passes | `l1d_slice_full`, cd42e66 |
+| SLVT share | at most 32% of cells at every level | slice 2.3% final; release partition 2.0% at global route; top 5.2% placed | runs.csv rows budget-820 final, input-band grt, result-records place |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 1.33% on VDD and 1.30% on VSS (over its share); release partition and top not analysed | `l1d_slice_full`, cd42e66 |
+| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645, release partition 33,962, top 25,691 (limits 46,000, 36,000, 26,000) | synthesis stages of this session's runs |
 | Protocol models | model-checked before the release RTL | message model 7,714,260 states, pipeline model 7,392,188 states, no error | `make model` at eba9e59 |
-| Mutants | 26 of 30, 14 of 20 caught | passes | sign-off mutants, CI at 3702fa5 |
-
-Timing figures rest on the typical-only views of the SRAM and register-file
-macros with a 10% derate, so they are estimates.
+| Bench | self-checking, 12 runs under 40 s | 11 of 12 runs pass in about 8 s; the review run fails on its D51 case, an open design fault, so mutants and coverage cannot run (both passed before that case joined) | sign-off function checks, 15d52d7 |
 
 ## Closed and open
 
 Closed: the specification, the interface specification, the partition
 interfaces and the design-review table; both Murphi models (`make model`);
-the RTL of all three levels at full size, with a store-merge buffer of one
-entry, the depth nearest the planned slice size; the self-checking testbench
-with its reference model, twelve runs that all pass, the three workload
-figures met and the mutant bars met; the constraints of every level in both
-modes; the flow through placement for the slice and the release partition
-within the placement goal of -50 ps; the slice's scan chains, clock tree and
-global routing; the partition views; the top's floorplan.
+the RTL of all three levels at full size; the self-checking testbench with
+its reference model and a directed case for every design-review row that a
+bench can reach; the constraints of every level in both modes; the slice
+taken to a final layout and GDS with a whole sign-off run; the scan chains
+of all three levels, the top's 16 chains running through the partitions'
+chains; the project's own checks (scan shift, four-state reset simulation,
+flat timing, the targets that sign-off does not measure), each seen to fail
+on its bad inputs in `tests/cases`; `make handoff` and `make signoff`.
 
 Open:
-- the top's timing: its first placement on the partition views misses by
-  359.8 ps, against the placement goal of -50 ps. A second placement with
-  packed command multiplexers reached -141.3 ps, but it was timed with scan
-  exceptions that have since been withdrawn (runs/runs.csv row
-  command-regions). Its worst paths run from a queue head through the
-  same-row compare and the grant into a command select. The placed top also
-  shows that a slice input needs about 1,062 ps of top delay against the
-  700 ps budget, so the port budgets need deriving again;
-- the top's scan stitching: the partitions' chains are not yet joined to
-  the top's 16 chains;
-- detailed routing, GDS and a whole sign-off run at every level (the slice's
-  global-routed WNS of -78.8 ps comes from the R2 clock-gate enable path);
-- flat timing across the levels with extracted parasitics, the four-state
-  reset simulation, the scan shift simulation on final netlists, the IR-drop
-  analysis and the checks of the targets that sign-off does not measure;
-- the hit latency on the final netlists;
-- the hand-off views of the top (LEF, Liberty), and RTL freeze;
-- synthesized cell counts are 36% to 99% above the planned figures, within
-  the sign-off size limits; flops are 59% of the slice's area;
-- a victim row dropped by a full write-back buffer and read again leaves a
-  window in which a store can re-create its line (design review D51, no fix
-  yet);
+- the top's timing: its best placement misses by 137.6 ps against the
+  placement goal of -50 ps. The worst paths run from the release
+  partition's command through the port slots into every slice's wide-field
+  selects, and from each slice's `evq_nonempty` into the fence and the port
+  grants of every slice in the same cycle, which the partition interfaces do
+  not allow for (runs/2026-12-21_l1d_top_placement.rst);
+- the partition port budgets: the placed top needs more than every
+  partition budget except the L2 one, so the interfaces or the pipeline
+  must change before the budgets can hold;
+- the slice's R2 inputs: with an input budget of 820 ps and a minimum input
+  delay of 0, hold at the inputs costs more setup than the slice has
+  (runs/2026-12-21_l1d_slice_input_budget.rst). A minimum input delay that
+  the top's shortest paths guarantee would close it;
+- the slice's IR drop of 1.33% against its share of 1.0%;
+- the release partition: global route at -29.4 ps setup and -2.0 ps hold,
+  no detailed route yet, and 56.1% utilization at its floorplan;
+- the top's clock tree, routing and GDS, flat timing of all three levels,
+  the reset and scan shift simulations on the final netlists of the
+  release partition and the top, and their hand-off views;
+- `make signoff` has not been run from a clean checkout;
+- design review D51: a victim row dropped by a full write-back buffer and
+  read again can reach L2 after a newer copy of its line. The review run's
+  D51 case shows it and fails, so mutants and coverage cannot run;
+- four surviving mutants that the new review cases should catch and do not
+  (a promise during a bubble request, the four-slot hold-off counter, a
+  miss-table read not held behind a victim of its set, and the owed-rows
+  check of the pending table), and review cases D34, D36 and D44 that reach
+  only part of their failing situation;
+- RTL freeze is not declared, because the top's timing still calls for RTL
+  changes;
+- synthesized cell counts are 38% to 98% above the planned figures, within
+  the sign-off size limits; the top is 309 cells under its limit, and small
+  RTL changes have taken it over;
 - a release can wait behind a stream of later stores that miss in one slice
   (5,860 cycles in one bench experiment), because no rule bounds how long a
   fence waits for a miss-table credit.
@@ -102,14 +123,18 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the landing checks that `.ci/run` calls (bench and mutants through sign-off, the slice through placement, the floorplan check and its rejected cases, the early sign-off run of every level) |
+| `make ci` | the test command: the landing checks that `.ci/run` calls (bench, mutants and coverage through sign-off, the slice through placement, the floorplan check and its rejected cases, the early sign-off run of every level) |
 | `make test` | every bench run with Verilator, one line each and a closing count |
 | `make bench RUN=workload` | one bench run, with its figures |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI, about five minutes) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | the flow's stages for `l1d_slice`, `l1d_release` or `l1d_top` |
-| `make cts-l1d_slice`, `grt-l1d_slice` | the slice's clock tree and global routing |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `fill-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: clock tree, global and detailed routing, fill, ECO on the routed database, and the final database, netlist, GDS and extracted parasitics |
+| `make scan-shift-LEVEL` | a pattern shifted through every chain of the final netlist |
 | `make views-l1d_slice`, `views-l1d_release` | partition abstracts and timing models for the top |
-| `signoff run signoff/LEVEL.toml` | the sign-off of one level |
+| `signoff run signoff/LEVEL.toml --out build/signoff/NAME` | the sign-off of one level |
+| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
+| `make signoff` | every level from the checkout to GDS, then the sign-off command and the project's own checks (hours) |
+| `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
