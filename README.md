@@ -44,7 +44,7 @@ so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup -95.4 ps at SS and -15.5 ps at TT, all at the R2 inputs (register paths +0.4 ps), hold met at every corner; release partition at global route: setup -29.4 ps, hold -2.0 ps; top best placement: -137.6 ps | sign-off run `l1d_slice_full` on the final slice (cd42e66); runs.csv rows budget-820 final, input-band grt (7409615), result-records place (c0fd17a) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup -95.4 ps at SS and -15.5 ps at TT, all at the R2 inputs (register paths +0.4 ps), hold met at every corner; release partition at global route: setup -26.2 ps, hold +4.0 ps, ready for detailed routing; top best placement: -137.6 ps | sign-off run `l1d_slice_full` on the final slice (cd42e66); runs.csv rows budget-820 final, scan-in-stage grt (b97f56f), result-records place (c0fd17a) |
 | Scan shift | 100 MHz, full scan | 16 top chains of 3,022 to 3,023 flops through the partitions' chains (slice 3 chains, release partition 4 chains); shift through the slice's final netlist passes; shift slack at SS +4,609 ps | `make scan-shift-l1d_slice` on the final slice; top placement 536ee8b |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on the final slice | `l1d_slice_full`, cd42e66 |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified; partition budgets derived again from the placed top: the top needs 946 to 1,006 ps before a slice input (budget 820), 850 to 901 ps after a slice output (500), 962 ps before a release input (780) and 874 ps after a release output (600); only the L2 budget holds (554 ps against 570) | `make budgets-l1d_top` on result-records (c0fd17a), doc/plan.rst 'Port budgets' |
@@ -89,8 +89,13 @@ Open:
   (runs/2026-12-21_l1d_slice_input_budget.rst). A minimum input delay that
   the top's shortest paths guarantee would close it;
 - the slice's IR drop of 1.33% against its share of 1.0%;
-- the release partition: global route at -29.4 ps setup and -2.0 ps hold,
-  no detailed route yet, and 56.1% utilization at its floorplan;
+- the release partition: global route at -26.2 ps setup and +4.0 ps hold,
+  no detailed route yet, and 56.1% utilization at its floorplan. Its global
+  route was made from a copy of the flow library with two changes that the
+  checkout still lacks (the register files' clock pins `rclk` and `wclk` in
+  the clock figures, and empty GDS cells allowed for `fakeregfile` as well
+  as `fakeram`), so the checkout cannot yet build it past placement; the
+  scan shift script does not yet read the register file's Liberty;
 - the top's clock tree, routing and GDS, flat timing of all three levels,
   the reset and scan shift simulations on the final netlists of the
   release partition and the top, and their hand-off views;
