@@ -109,10 +109,13 @@ parasitics, electrical, corners, gatesim, macros, exceptions, constrained,
 clocks, sdc, rtl and drc pass every item of their own. Each of them, and ``antenna``, still fails one item, because its row in
 ``signoff/pending`` now covers nothing for the slice.
 
-The run had taken 76 minutes when this record was written, and ``mutants``
-and the project checks after it had not finished, so the run has no verdict
-line here and ``runs/signoff.csv`` has no row of it yet. Its log is
-``build/signoff/l1d_slice_full``.
+The run ended ``SIGNOFF FAIL`` after 84 minutes. ``mutants`` also fails:
+15 of 30 mutants over all modules and 10 of 20 in control logic were caught,
+against 26 and 14 (survivors such as
+``u_pending_table.early_set_match[11]`` inverted); the cause was not
+examined. ``record`` is open, because the run was not started with
+``--record`` and ``runs/signoff.csv`` has no row for the slice. Sign-off read
+a hold slack of +1.0 ps and 56.5 mW of power.
 
 Partition views
 ---------------

@@ -55,4 +55,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,wire-length-trial,place,,,,,,,,bed589e,trial in build/l1d_top/trial5 on the netlist of b342367: electrical repair with a maximum wire length of 150 um; first setup repair ended at -282.8 ps against -267.0 ps without it; stopped during the second repair and not used
 2026-12-21,l1d_release,scan-in-stage,cts,-14.1,-68.6,4.8,,,7288.0,1.8,b97f56f,the scan inputs get hold stages whatever their setup
 2026-12-21,l1d_release,scan-in-stage,grt,-26.2,-269.6,4.0,0,,7314.6,2.0,b97f56f,every gate of detailed routing met (hold +4.0 ps in func and shift); detailed routing not started for lack of time
-2026-12-21,l1d_slice,signoff-full,signoff,-95.4,-28260.0,,,,6210.9,2.3,cd42e66,setup at SS and TT on R2 inputs; IR drop 1.33% VDD and 1.30% VSS; design macros list; pending rows that cover nothing; mutants unfinished when recorded
+2026-12-21,l1d_slice,signoff-full,signoff,-95.4,-28260.0,,,,6210.9,2.3,cd42e66,setup at SS and TT on R2 inputs; IR drop 1.33% VDD and 1.30% VSS; design macros list; pending rows that cover nothing; mutants 15 of 30 and 10 of 20; SIGNOFF FAIL
