@@ -49,7 +49,7 @@ foreach vt {L R SL} {
     append script "read_liberty -ignore_miss_func $libraries/asap7sc7p5t_[format $name $vt_name]\n"
   }
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46} {
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_64x64} {
   append script "read_liberty -lib $libraries/$macro.lib\n"
 }
 append script "setattr -mod -unset blackbox =A:blackbox\n"
@@ -61,7 +61,7 @@ set ::env(TMPDIR) /tmp
 exec yosys -q -s $out/cells.ys >& $out/cells.log
 
 # build and run
-exec timeout 1200 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+exec timeout 1200 verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   -DCHAINS=[llength $lengths] -DDUT=$top --top-module scan_shift_tb -Mdir $out/obj -o Vscan_shift_tb \
   $out/cells.v $netlist [file dirname [info script]]/scan_shift_tb.sv >& $out/build.log
 set arguments {}

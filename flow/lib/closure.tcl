@@ -101,11 +101,22 @@ proc clock_figures {} {
   set latencies [dict get [::clock_arrival::latencies {}] clk]
   set port_flops [port_flops]
   set macro_times {}
+  # the register files have a read and a write clock
   foreach inst [block_macros] {
-    set pin [get_pins [$inst getName]/clk]
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      dict for {corner time} $corners {
-        dict lappend macro_times $corner $time
+    set pins {}
+    foreach name {clk rclk wclk} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/$name]
+      }
+    }
+    if {![llength $pins]} {
+      error "no clock pin on [$inst getName]"
+    }
+    foreach pin $pins {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $corners {
+          dict lappend macro_times $corner $time
+        }
       }
     }
   }

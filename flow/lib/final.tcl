@@ -39,7 +39,7 @@ foreach vt $flow_vts {
   lappend gds_files $platform/gds/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_220121a.gds
 }
 # the SRAMs have no GDS and stay empty cells, which the sign-off run takes as black boxes
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
 set stream [exec klayout -zz \
   -rd design_name=$top \
   -rd in_def=$build/6_final.def \
@@ -53,7 +53,7 @@ set file [open $reports/6_final_stream.log w]
 puts $file $stream
 close $file
 set warnings [lsearch -all -inline -regexp [split $stream \n] {(?i)warning|error}]
-set warnings [lsearch -all -inline -not -regexp $warnings {LEF Cell 'fakeram[^']*' ignored\. Matches GDS_ALLOW_EMPTY}]
+set warnings [lsearch -all -inline -not -regexp $warnings {LEF Cell 'fake[^']*' ignored\. Matches GDS_ALLOW_EMPTY}]
 # the DEF is in nm and the ASAP7 layout in quarter nm, which the reader scales and reports
 set warnings [lsearch -all -inline -not -regexp $warnings {DEF UNITS does not match reader DBU \(DEF UNITS is 1000 .* reader DBU is set to 0\.00025\)}]
 if {[llength $warnings]} {
