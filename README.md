@@ -91,11 +91,11 @@ Open:
 - the slice's IR drop of 1.33% against its share of 1.0%;
 - the release partition: global route at -26.2 ps setup and +4.0 ps hold,
   no detailed route yet, and 56.1% utilization at its floorplan. Its global
-  route was made from a copy of the flow library with two changes that the
-  checkout still lacks (the register files' clock pins `rclk` and `wclk` in
-  the clock figures, and empty GDS cells allowed for `fakeregfile` as well
-  as `fakeram`), so the checkout cannot yet build it past placement; the
-  scan shift script does not yet read the register file's Liberty;
+  route was made from a copy of the flow library that lacked the zero-margin
+  hold pass of 9bb63d6 and had two changes that have since joined the
+  checkout (the register files' clock pins in the clock figures, and empty
+  GDS cells allowed for `fakeregfile`), so `make` from the checkout builds
+  its clock tree and global route again;
 - the top's clock tree, routing and GDS, flat timing of all three levels,
   the reset and scan shift simulations on the final netlists of the
   release partition and the top, and their hand-off views;
