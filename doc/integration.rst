@@ -254,21 +254,14 @@ chain of a level's final netlist, and it has not run for the top.
 Open items
 ----------
 
-The cache is not signed off. The run table in ``runs/runs.csv`` records the
-slice through placement only, with a worst setup slack of -5.7 ps. The
-slice's global-route stage (commit ``103efb3``) leaves -78.8 ps at the R2
-gate enable with no overflow, and no level has been routed in detail. The
-following items are open.
-
-* The spread release drains fewer rows per cycle than its target of one,
-  as the sign-off pending list and the specification state.
-* The testbench catches 22 of 30 mutants over all modules and 12 of 20 in
-  control logic, against bars of 26 and 14. Several findings of the design
-  review, mostly those of the protocol models, have no bench case yet.
-* The top has not been placed, so the port budgets of the partitions rest on
-  estimated routes. The route from the input queues to slice 1 fits the
-  slice input budget only when it is repeated on M6 and M7.
-* The sign-off configurations of both partitions still give 600 ps before
-  and 500 ps after every port, and the release partition 600 ps at L2,
-  while their constraints use the budgets of the specification.
-* The four-state reset simulation is not written.
+The cache is not signed off, and the views above are complete only for the
+slice. Its final layout misses setup by 95.4 ps at its inputs, because the
+820 ps input budget with a minimum input delay of 0 leaves no room for the
+hold stages there, and its static IR drop of 1.33% is over the partition's
+share. The release partition stops at global routing and the top at
+placement, where it misses by 137.6 ps. The placed top needs more delay
+than every partition budget gives except at L2, so the budgets in the
+specification are not yet ones that integration can rely on. The bench's
+review run fails on design-review finding D51, which has no fix yet.
+``signoff/pending`` lists every open sign-off item with its figure, and
+``runs/runs.csv`` the runs behind them.
