@@ -19,17 +19,10 @@ clock_tree_synthesis \
 # clock arrival at each partition pin against the top's flops
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set latencies [dict get [::clock_arrival::latencies {}] clk]
-set times {}
-dict for {pin corners} $latencies {
-  lappend times [dict get $corners slow]
-}
-set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-puts "top flops: mean clock arrival [format %.1f [expr {$mean * 1e12}]] ps at SS"
+puts "top flops: mean clock arrival [dict get [clock_figures] insertion_slow_ps] ps at SS"
 foreach inst [block_macros] {
-  set pin [get_pins [$inst getName]/clk]
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    puts "[$inst getName]/clk: [format %.1f [expr {[dict get $corners slow] * 1e12}]] ps at SS"
+  dict for {name corners} [macro_clock_arrival $inst] {
+    puts "[$inst getName]/$name: [format %.1f [expr {[dict get $corners slow] * 1e12}]] ps at SS"
   }
 }
 

@@ -94,6 +94,23 @@ proc port_flops {} {
   return $found
 }
 
+# clock arrival at each clock pin of a macro, by corner; the register files have a read and a
+# write clock
+proc macro_clock_arrival {inst} {
+  set arrivals {}
+  foreach name {clk rclk wclk} {
+    if {[$inst findITerm $name] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/$name]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict set arrivals $name $corners
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no clock pin on [$inst getName]"
+  }
+  return $arrivals
+}
+
 # clock arrival at every register and macro clock pin, midway between early and late, by corner:
 # insertion is the mean, skew the spread, and port registers and macros are given as their
 # furthest offset from the mean
@@ -101,22 +118,10 @@ proc clock_figures {} {
   set latencies [dict get [::clock_arrival::latencies {}] clk]
   set port_flops [port_flops]
   set macro_times {}
-  # the register files have a read and a write clock
   foreach inst [block_macros] {
-    set pins {}
-    foreach name {clk rclk wclk} {
-      if {[$inst findITerm $name] ne "NULL"} {
-        lappend pins [get_pins [$inst getName]/$name]
-      }
-    }
-    if {![llength $pins]} {
-      error "no clock pin on [$inst getName]"
-    }
-    foreach pin $pins {
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-        dict for {corner time} $corners {
-          dict lappend macro_times $corner $time
-        }
+    dict for {name corners} [macro_clock_arrival $inst] {
+      dict for {corner time} $corners {
+        dict lappend macro_times $corner $time
       }
     }
   }
