@@ -51,13 +51,13 @@ so they are estimates.
 | Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's final netlist in all four places (sign-off `gatesim`); not yet on the release partition's or the top's final netlist | `l1d_slice_full`, cd42e66 |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 15d52d7 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.336 | same run |
-| Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl`, runs/2026-12-21_scripts.rst |
-| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.8% final); release partition 56.1% at its floorplan, over the 1.0 point tolerance | `scripts/check_targets.tcl`, runs/2026-12-21_scripts.rst |
-| Plain channels | at most 12 um | slice 3.9 um (between tag macros); top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the final slice and the top's floorplan |
+| Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
+| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.8% final); release partition 56.1% at its floorplan, over the 1.0 point tolerance | `scripts/check_targets.tcl` on the floorplans of the slice's final run (36ea094) and of the release partition with a tie cell per load (e7fe06c), record runs/2026-12-21_scripts.rst |
+| Plain channels | at most 12 um | slice 3.9 um (between tag macros); top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the final slice (cd42e66) and the top's floorplan, record runs/2026-12-21_scripts.rst (2dadbaf, 27b9b52) |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, sign-off `routing` passes | `l1d_slice_full`, cd42e66 |
-| SLVT share | at most 32% of cells at every level | slice 2.3% final; release partition 2.0% at global route; top 5.2% placed | runs.csv rows budget-820 final, input-band grt, result-records place |
+| SLVT share | at most 32% of cells at every level | slice 2.3% final; release partition 2.0% at global route; top 5.2% placed | runs.csv rows budget-820 final (cd42e66), scan-in-stage grt (b97f56f), result-records place (c0fd17a) |
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 1.33% on VDD and 1.30% on VSS (over its share); release partition and top not analysed | `l1d_slice_full`, cd42e66 |
-| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645, release partition 33,962, top 25,691 (limits 46,000, 36,000, 26,000) | synthesis stages of this session's runs |
+| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 33,962 (10,284 flops), top 25,691 (5,741 flops); limits 46,000, 36,000, 26,000 | synthesis steps of the landing checks on a clean clone, 4aa4cd7 |
 | Protocol models | model-checked before the release RTL | message model 7,714,260 states, pipeline model 7,392,188 states, no error | `make model` at eba9e59 |
 | Bench | self-checking, 12 runs under 40 s | 11 of 12 runs pass in about 8 s; the review run fails on its D51 case, an open design fault, so mutants and coverage cannot run (both passed before that case joined) | sign-off function checks, 15d52d7 |
 
