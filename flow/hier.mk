@@ -5,6 +5,9 @@ VIEW_CORNERS := slow typical fast
 # the views come from the placed databases until the partitions are routed
 VIEW_STAGE := 3_place
 
+# views of a stage before the tree get a zero tree path, since a placed partition has none
+ideal_stages := 2_floorplan 3_place
+
 view_files = $(VIEWS)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).lib)
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(call view_files,$(level)))
 
@@ -17,31 +20,22 @@ $(VIEWS)/%.sha: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
 
 define run_view
 	@echo "view $(1) $*"
-	@LEVEL=$* BUILD_DIR=$(VIEWS) DB=$(BUILD)/$*/$(VIEW_STAGE).odb VIEW=$(1) OUT=$@ $(OPENROAD) flow/lib/views.tcl \
+	@LEVEL=$* BUILD_DIR=$(VIEWS) DB=$(BUILD)/$*/$(VIEW_STAGE).odb VIEW=$(1) OUT=$@ \
+	  TREE_PATH=$(if $(filter $(ideal_stages),$(VIEW_STAGE)),zero,kept) $(OPENROAD) flow/lib/views.tcl \
 	  > $(VIEWS)/logs/$*_$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$*_$(1).log; exit 1; }
 endef
 
 $(VIEWS)/%.lef: $(VIEWS)/%.sha
 	$(call run_view,lef)
 
-# A placed partition has no clock tree, yet its timing model carries the delay of its unbuffered
-# clock net (1.4 to 2.0 ns at SS) as its clock tree path, which the top's ideal clock takes off every
-# output arrival. The path is set to zero in views of a stage before the tree.
-ideal_stages := 2_floorplan 3_place
-tree_path_zero := s/(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+(".*?cell_fall\(scalar\) \{\s*values\(")[0-9.]+/$${1}0.00000$${2}0.00000/s
-zero_tree_path = $(if $(filter $(ideal_stages),$(VIEW_STAGE)),@perl -0pi -e '$(tree_path_zero)' $@)
-
 $(VIEWS)/%_slow.lib: $(VIEWS)/%.sha
 	$(call run_view,slow)
-	$(zero_tree_path)
 
 $(VIEWS)/%_typical.lib: $(VIEWS)/%.sha
 	$(call run_view,typical)
-	$(zero_tree_path)
 
 $(VIEWS)/%_fast.lib: $(VIEWS)/%.sha
 	$(call run_view,fast)
-	$(zero_tree_path)
 
 views-l1d_slice: $(call view_files,l1d_slice) ;
 views-l1d_release: $(call view_files,l1d_release) ;

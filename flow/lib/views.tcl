@@ -106,6 +106,23 @@ if {$view eq "lef"} {
   set file [open $output.tmp]
   set text [read $file]
   close $file
+
+  # a level placed without its tree still has the delay of its bare clock net (1.4 to 2.0 ns at SS)
+  # as the model's tree path, which the top's ideal clock would take off every output arrival
+  if {[info exists ::env(TREE_PATH)] && $::env(TREE_PATH) eq "zero"} {
+    set start [string first "timing_type : max_clock_tree_path;" $text]
+    if {$start < 0} {
+      error "timing model of $top at $view has no clock tree path to set to zero"
+    }
+    foreach edge {cell_rise cell_fall} {
+      set pattern [format {%s\(scalar\) \{\s*values\("([0-9.]+)"} $edge]
+      if {![regexp -start $start -indices $pattern $text -> value]} {
+        error "timing model of $top at $view: no $edge value in the clock tree path"
+      }
+      set text [string replace $text {*}$value 0.00000]
+    }
+  }
+
   set problems {}
   foreach name $signal_ports {
     if {[string first "pin(\"$name\")" $text] < 0} {
@@ -121,6 +138,9 @@ if {$view eq "lef"} {
   if {[llength $problems]} {
     error "timing model of $top at $view:\n[join [lrange $problems 0 20] \n]"
   }
-  file rename -force $output.tmp $output
+  set file [open $output w]
+  puts -nonewline $file $text
+  close $file
+  file delete $output.tmp
   puts "timing model of $top at $view written"
 }
