@@ -11,9 +11,11 @@ set grid_y 2.16
 
 # outline
 # the width is set by the top's floorplan, so the height takes whatever the utilization needs
+# the height is rounded up, because taps and tie cells come later and add about 0.6 points, and one
+# regfile grid step is 1.4 points here
 set figures [count_cells]
 set width [snap $core_width $grid_x up]
-set height [snap [expr {([dict get $figures cell_area] + [dict get $figures macro_area]) * 100.0 / $utilization / $width}] $grid_y nearest]
+set height [snap [expr {([dict get $figures cell_area] + [dict get $figures macro_area]) * 100.0 / $utilization / $width}] $grid_y up]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $width}]
