@@ -555,9 +555,13 @@ says so.
        the line again without fetch, and a walk drain or a second eviction
        of the new copy can reach L2 before the old row.
      - medium
-     - None yet. Walk drains, and victim drains by age, would wait while
-       the same set has a victim entry in the miss table.
+     - Walk drains of a set wait while the miss table holds a victim entry
+       of that set, and the victim drains of an entry wait for every victim
+       entry of its set that was in the table when its own eviction
+       arrived. A new copy of the evicted line can be allocated only after
+       the old row has been read, so that entry is still in the table, and
+       the new copy can reach L2 only through a walk drain or an eviction of
+       the same set. A victim entry itself waits only for write-back buffer
+       room and for older victim entries, so no wait closes a loop.
      - bench run ``test=review``, case "D51 an evicted line stored again
-       while its dropped victim row waits to be read again", which fails
-       while no fix is in place: the new copy's write-back reaches L2 ahead
-       of the dropped row
+       while its dropped victim row waits to be read again"

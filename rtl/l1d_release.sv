@@ -391,6 +391,10 @@ module l1d_release
   logic [7:0][WAY_W-1:0] slot_way;
   logic [7:0] slot_fill_pending;
   logic slot_freed;
+  logic [1:0] line_slice;
+  logic [SET_W-1:0] line_set;
+  logic [7:0] slot_set_victim;
+  logic line_set_victim;
   logic [3:0] drain_ready;
   logic [3:0] drain_slot;
   logic [3:0] drain_row;
@@ -426,6 +430,10 @@ module l1d_release
     .slot_way(slot_way),
     .slot_fill_pending(slot_fill_pending),
     .slot_freed(slot_freed),
+    .line_slice(line_slice),
+    .line_set(line_set),
+    .slot_set_victim(slot_set_victim),
+    .line_set_victim(line_set_victim),
     .drain_ready(drain_ready),
     .drain_slot(drain_slot),
     .drain_row(drain_row),
@@ -513,6 +521,10 @@ module l1d_release
     .slot_set(slot_set),
     .slot_way(slot_way),
     .slot_fill_pending(slot_fill_pending),
+    .line_slice(line_slice),
+    .line_set(line_set),
+    .slot_set_victim(slot_set_victim),
+    .line_set_victim(line_set_victim),
     .wake(rtr_valid_q | slot_freed),
     .read_allowed(read_allowed),
     .read_valid(read_valid),

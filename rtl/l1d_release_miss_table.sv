@@ -55,6 +55,10 @@ module l1d_release_miss_table
   input  logic [7:0][SET_W-1:0] slot_set,
   input  logic [7:0][WAY_W-1:0] slot_way,
   output logic [7:0] slot_fill_pending,
+  input  logic [1:0] line_slice,
+  input  logic [SET_W-1:0] line_set,
+  output logic [7:0] slot_set_victim,
+  output logic line_set_victim,
   input  logic wake,
 
   // L2 reads and responses
@@ -122,6 +126,7 @@ module l1d_release_miss_table
   logic [ENTRIES-1:0][1:0] entry_vissued;
   logic [ENTRIES-1:0] entry_release_wait;
   logic [ENTRIES-1:0][ENTRIES-1:0] entry_ahead;
+  logic [ENTRIES-1:0][ENTRIES-1:0] entry_victims_ahead;
   logic [ENTRIES-1:0] victim_first;
   logic [ENTRIES-1:0] early_first;
   logic [ROW_BYTES-1:0] entry_be [ENTRIES];
@@ -177,15 +182,38 @@ module l1d_release_miss_table
   assign victim_match = victim_way != '0;
   assign victim_waiting = (entry_valid & entry_release_wait) != '0;
 
+  // sets with victim rows still to drain, the event of this cycle included.
+  // a victim row read and then dropped at a full buffer is no longer owed in
+  // the slice, which may then allocate its line again without fetch. walk
+  // drains of such a set wait, and so do victim drains of younger entries,
+  // to keep every newer copy of that line behind the old row in L2.
+  logic [ENTRIES-1:0] victim_state;
+  logic event_evicts;
+  logic [ENTRIES-1:0] event_set_victims;
+  logic [ENTRIES-1:0] line_set_victims;
+
+  assign event_evicts = event_valid & event_kind == EV_MISS_LINE & event_victim;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_set_victim
+    assign victim_state[index] = entry_valid[index] & entry_state[index] == VICTIM;
+    assign event_set_victims[index] = victim_state[index] & entry_slice[index] == event_slice &
+                                      entry_set[index] == event_set;
+    assign line_set_victims[index] = victim_state[index] & entry_slice[index] == line_slice &
+                                     entry_set[index] == line_set;
+  end
+
+  assign line_set_victim = line_set_victims != '0 | (event_evicts & event_slice == line_slice & event_set == line_set);
+
   // lines being walked against the lines that entries wait on
+  logic [ENTRIES-1:0][7:0] slot_set_match;
   logic [ENTRIES-1:0][7:0] slot_match;
   logic [ENTRIES-1:0] hold_block;
   logic [ENTRIES-1:0] fill_owed;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_slot_match
     for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-      assign slot_match[index][slot] = entry_slice[index] == 2'(slot / 2) & entry_set[index] == slot_set[slot] &
-                                       entry_way[index] == slot_way[slot];
+      assign slot_set_match[index][slot] = entry_slice[index] == 2'(slot / 2) & entry_set[index] == slot_set[slot];
+      assign slot_match[index][slot] = slot_set_match[index][slot] & entry_way[index] == slot_way[slot];
     end
     // a flop, since a hold that is one cycle stale only costs a replay that
     // comes back as EV_HELD
@@ -200,11 +228,23 @@ module l1d_release_miss_table
 
   // registered, with the event of this cycle added so that an entry that
   // starts to owe a fill is seen at once
+  logic [7:0] event_slot_sets;
   logic [7:0] event_slots;
   logic event_owes_fill;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_event_slot
-    assign event_slots[slot] = event_slice == 2'(slot / 2) & event_set == slot_set[slot] & event_way == slot_way[slot];
+    assign event_slot_sets[slot] = event_slice == 2'(slot / 2) & event_set == slot_set[slot];
+    assign event_slots[slot] = event_slot_sets[slot] & event_way == slot_way[slot];
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot_victim
+    logic [ENTRIES-1:0] victims;
+
+    for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+      assign victims[index] = victim_state[index] & slot_set_match[index][slot];
+    end
+
+    assign slot_set_victim[slot] = victims != '0 | (event_evicts & event_slot_sets[slot]);
   end
 
   assign event_owes_fill = event_valid & !event_store & (event_kind == EV_MISS_LINE | event_kind == EV_MISS_ROW);
@@ -238,7 +278,8 @@ module l1d_release_miss_table
   for (genvar index = 0; index < ENTRIES; index++) begin : g_ready
     assign fill_ready[index] = entry_valid[index] & entry_state[index] == FILL;
     assign victim_ready[index] = entry_valid[index] & entry_state[index] == VICTIM &
-                                 (entry_vneed[index] & ~entry_vissued[index]) != 2'b00;
+                                 (entry_vneed[index] & ~entry_vissued[index]) != 2'b00 &
+                                 (entry_victims_ahead[index] & victim_state) == '0;
     assign replay_ready[index] = entry_valid[index] & entry_state[index] == READY & entry_ahead[index] == '0 &
                                  !set_draining[index] & !(entry_store[index] & hold_block[index]) &
                                  (!entry_no_way[index] | entry_retry[index]);
@@ -417,11 +458,9 @@ module l1d_release_miss_table
   logic [MID_W-1:0] read_index;
   logic read_take;
 
-  logic [ENTRIES-1:0] victim_state;
   logic [ENTRIES-1:0] read_state;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_read_state
-    assign victim_state[index] = entry_valid[index] & entry_state[index] == VICTIM;
     assign read_state[index] = entry_valid[index] & (entry_state[index] == WAIT | entry_state[index] == FILL);
   end
 
@@ -579,6 +618,7 @@ module l1d_release_miss_table
     logic release_wait;
     logic [RELQ_DEPTH-1:0] early;
     logic [ENTRIES-1:0] ahead;
+    logic [ENTRIES-1:0] victims_ahead;
     logic victim_result;
     logic [1:0] vneed_next;
     logic [1:0] vissued_next;
@@ -656,7 +696,9 @@ module l1d_release_miss_table
         vneed <= (event_kind == EV_MISS_LINE & event_victim) ? event_vdirty : 2'b00;
         vissued <= 2'b00;
         release_wait <= 1'b0;
+        victims_ahead <= (event_kind == EV_MISS_LINE & event_victim) ? event_set_victims : '0;
       end else begin
+        victims_ahead <= victims_ahead & victim_state;
         vneed <= vneed_next;
         vissued <= vissued_next;
         if (state == VICTIM & vneed_next == 2'b00) begin
@@ -709,6 +751,7 @@ module l1d_release_miss_table
     assign entry_vissued[index] = vissued;
     assign entry_release_wait[index] = release_wait;
     assign entry_ahead[index] = ahead;
+    assign entry_victims_ahead[index] = victims_ahead;
     assign victim_first[index] = vneed[0] & !vissued[0];
     assign early_first[index] = early[0];
   end

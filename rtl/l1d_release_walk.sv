@@ -33,6 +33,10 @@ module l1d_release_walk
   output logic [7:0][1:0] slot_way,
   input  logic [7:0] slot_fill_pending,
   output logic slot_freed,
+  output logic [1:0] line_slice,
+  output logic [4:0] line_set,
+  input  logic [7:0] slot_set_victim,
+  input  logic line_set_victim,
 
   // commands offered for each slice
   output logic [3:0] drain_ready,
@@ -165,6 +169,7 @@ module l1d_release_walk
   logic [7:0] slot_clean_ready;
   logic [7:0] slot_drain_ready;
   logic [7:0] slot_row;
+  logic [7:0] slot_victim_wait;
 
   assign slot_holding = slot_valid & slot_started;
 
@@ -176,7 +181,7 @@ module l1d_release_walk
     assign slot_clean_ready[slot] = slot_valid[slot] & !slot_cleaning[slot] & slot_done[slot] == 2'b11 &
                                     !slot_fill_pending[slot];
     assign slot_row[slot] = slot_issued[slot][0] | slot_done[slot][0];
-    assign slot_drain_ready[slot] = slot_valid[slot] & !slot_cleaning[slot] &
+    assign slot_drain_ready[slot] = slot_valid[slot] & !slot_cleaning[slot] & !slot_victim_wait[slot] &
                                     (slot_issued[slot] | slot_done[slot]) != 2'b11;
   end
 
@@ -201,8 +206,6 @@ module l1d_release_walk
   logic [1:0] buffer_index;
   logic line_valid;
   logic [8:0] line;
-  logic [1:0] line_slice;
-  logic [4:0] line_set;
   logic [1:0] line_way;
   logic [7:0] line_match;
   logic duplicate;
@@ -294,6 +297,7 @@ module l1d_release_walk
     logic [1:0] done;
     logic started;
     logic cleaning;
+    logic victim_wait;
 
     assign placed = place & line_slice == 2'(SLICE) & place_upper == slot[0];
     assign drained = drain_issue & drain_issue_slice == 2'(SLICE) & drain_slot[SLICE] == slot[0];
@@ -333,6 +337,12 @@ module l1d_release_walk
       end
     end
 
+    // the set of a line placed now is looked up at once, so that its first
+    // drain never runs on the previous line's flag
+    always_ff @(posedge clk) begin
+      victim_wait <= placed ? line_set_victim : slot_set_victim[slot];
+    end
+
     assign slot_valid[slot] = valid;
     assign slot_set[slot] = set;
     assign slot_way[slot] = way;
@@ -341,6 +351,7 @@ module l1d_release_walk
     assign slot_done[slot] = done;
     assign slot_started[slot] = started;
     assign slot_cleaning[slot] = cleaning;
+    assign slot_victim_wait[slot] = victim_wait;
   end
 
   // phases of the head release
