@@ -101,6 +101,29 @@ module l1d_top
   logic [63:0] head1_be;
   logic [7:0] head1_tag;
 
+  logic [1:0] rel_out_slice;
+  logic [1:0] rel_out_clean_slice;
+  logic rel_out_valid;
+  logic [2:0] rel_out_op;
+  logic rel_out_replay;
+  logic [2:0] rel_out_mid;
+  logic rel_out_victim;
+  logic rel_out_hold;
+  logic [1:0] rel_out_ports;
+  logic [7:0] rel_out_rtag0;
+  logic [7:0] rel_out_rtag1;
+  logic [1:0] rel_out_scope;
+  logic [33:0] rel_out_ltag;
+  logic [4:0] rel_out_set;
+  logic rel_out_row;
+  logic [1:0] rel_out_way;
+  logic [63:0] rel_out_be;
+  logic [511:0] rel_out_data;
+  logic rel_out_clean_valid;
+  logic [4:0] rel_out_clean_set;
+  logic [1:0] rel_out_clean_way;
+  logic release_clk;
+  logic [657:0] rel_fields_n;
   logic [1:0] rel_cmd_slice;
   logic [1:0] rel_cmd_clean_slice;
   logic rel_cmd_valid;
@@ -394,6 +417,38 @@ module l1d_top
   // goes first.
   assign ahead0 = left1 + {1'b0, push1 & !(push0_release & push1_release)};
   assign ahead1 = left0 + {1'b0, push0};
+
+  // release command register
+  // the release partition's command is registered once in the top, so that the port slots and the
+  // command selects of every slice start from flops. a promise made at edge e therefore stands for
+  // the slot of edge e + 4, and every rule that counts edges from a promise allows for it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rel_cmd_valid <= 1'b0;
+      rel_cmd_clean_valid <= 1'b0;
+    end else begin
+      rel_cmd_valid <= rel_out_valid;
+      rel_cmd_clean_valid <= rel_out_clean_valid;
+    end
+  end
+
+  l1d_clock_gate u_release_gate (
+    .clk(clk),
+    .enable(rel_out_valid | rel_out_clean_valid | reset),
+    .test_enable(scan_en),
+    .gated_clk(release_clk)
+  );
+
+  // held as the complement, so the inverted flop outputs drive the selects directly
+  always_ff @(posedge release_clk) begin
+    rel_fields_n <= ~{rel_out_slice, rel_out_clean_slice, rel_out_op, rel_out_replay, rel_out_mid, rel_out_victim,
+                      rel_out_hold, rel_out_ports, rel_out_rtag0, rel_out_rtag1, rel_out_scope, rel_out_ltag, rel_out_set,
+                      rel_out_row, rel_out_way, rel_out_be, rel_out_data, rel_out_clean_set, rel_out_clean_way};
+  end
+
+  assign {rel_cmd_slice, rel_cmd_clean_slice, rel_cmd_op, rel_cmd_replay, rel_cmd_mid, rel_cmd_victim, rel_cmd_hold,
+          rel_cmd_ports, rel_cmd_rtag0, rel_cmd_rtag1, rel_cmd_scope, rel_cmd_ltag, rel_cmd_set, rel_cmd_row, rel_cmd_way,
+          rel_cmd_be, rel_cmd_data, rel_cmd_clean_set, rel_cmd_clean_way} = ~rel_fields_n;
 
   // release command bus, taken by a slice only in a promised slot. the clean
   // can go to another slice than the operation.
@@ -995,27 +1050,27 @@ module l1d_top
     .slot_ok(slot_ok),
     .slot_ok_smb(slot_ok_smb),
     .cmd_smb_request(smb_request),
-    .cmd_slice(rel_cmd_slice),
-    .cmd_clean_slice(rel_cmd_clean_slice),
-    .cmd_valid(rel_cmd_valid),
-    .cmd_op(rel_cmd_op),
-    .cmd_replay(rel_cmd_replay),
-    .cmd_mid(rel_cmd_mid),
-    .cmd_victim(rel_cmd_victim),
-    .cmd_hold(rel_cmd_hold),
-    .cmd_ports(rel_cmd_ports),
-    .cmd_rtag0(rel_cmd_rtag0),
-    .cmd_rtag1(rel_cmd_rtag1),
-    .cmd_scope(rel_cmd_scope),
-    .cmd_ltag(rel_cmd_ltag),
-    .cmd_set(rel_cmd_set),
-    .cmd_row(rel_cmd_row),
-    .cmd_way(rel_cmd_way),
-    .cmd_be(rel_cmd_be),
-    .cmd_data(rel_cmd_data),
-    .cmd_clean_valid(rel_cmd_clean_valid),
-    .cmd_clean_set(rel_cmd_clean_set),
-    .cmd_clean_way(rel_cmd_clean_way),
+    .cmd_slice(rel_out_slice),
+    .cmd_clean_slice(rel_out_clean_slice),
+    .cmd_valid(rel_out_valid),
+    .cmd_op(rel_out_op),
+    .cmd_replay(rel_out_replay),
+    .cmd_mid(rel_out_mid),
+    .cmd_victim(rel_out_victim),
+    .cmd_hold(rel_out_hold),
+    .cmd_ports(rel_out_ports),
+    .cmd_rtag0(rel_out_rtag0),
+    .cmd_rtag1(rel_out_rtag1),
+    .cmd_scope(rel_out_scope),
+    .cmd_ltag(rel_out_ltag),
+    .cmd_set(rel_out_set),
+    .cmd_row(rel_out_row),
+    .cmd_way(rel_out_way),
+    .cmd_be(rel_out_be),
+    .cmd_data(rel_out_data),
+    .cmd_clean_valid(rel_out_clean_valid),
+    .cmd_clean_set(rel_out_clean_set),
+    .cmd_clean_way(rel_out_clean_way),
     .mt_credit(mt_credit),
     .done_valid(done_valid),
     .done_port(done_port),

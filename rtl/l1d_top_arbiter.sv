@@ -95,9 +95,11 @@ module l1d_top_arbiter
   logic smb_request_q;
   logic promise_q1;
   logic promise_q2;
+  logic promise_q3;
   logic promise_next;
   logic promise_smb_q1;
   logic promise_smb_q2;
+  logic promise_smb_q3;
   logic promise_smb_next;
 
   logic [2:0] missq_count;
@@ -122,18 +124,17 @@ module l1d_top_arbiter
   logic use1;
   logic use1_only;
   logic [2:0] port_op;
-  // the two selects of the wide fields stay single nets, because folded into every multiplexer
-  // they left synthesis with 1,300 more cells
-  (* keep *) logic release_data;
-  (* keep *) logic port1_data;
-  (* keep *) logic port1_contended;
-  (* keep *) logic both_ready;
+  logic port1_data;
   logic both_loads;
-  logic [63:0] port_be;
+  // the three selects of the wide fields stay single nets, one-hot but for a shared load, so that
+  // each field bit is one AND-OR gate; folded into every multiplexer they cost 1,300 more cells
+  (* keep *) logic release_data;
+  (* keep *) logic port0_pick;
+  (* keep *) logic port1_pick;
   logic waiting;
   logic [2:0] holdoff_count;
   logic [2:0] holdoff_next;
-  logic [1:0] outstanding;
+  logic [2:0] outstanding;
   logic smb_credit;
   logic tagwb_credit;
   logic [2:0] starve_count;
@@ -150,26 +151,31 @@ module l1d_top_arbiter
     end
   end
 
-  // a promise made at edge e is the command slot of edge e + 3
+  // a promise made at edge e is the command slot of edge e + 4, because the top registers the
+  // release partition's command once before the slice does
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_ok <= 1'b0;
       slot_ok_smb <= 1'b0;
       promise_q1 <= 1'b0;
       promise_q2 <= 1'b0;
+      promise_q3 <= 1'b0;
       promise_smb_q1 <= 1'b0;
       promise_smb_q2 <= 1'b0;
+      promise_smb_q3 <= 1'b0;
     end else begin
       slot_ok <= promise_next;
       slot_ok_smb <= promise_smb_next;
       promise_q1 <= slot_ok;
       promise_q2 <= promise_q1;
+      promise_q3 <= promise_q2;
       promise_smb_q1 <= slot_ok_smb;
       promise_smb_q2 <= promise_smb_q1;
+      promise_smb_q3 <= promise_smb_q2;
     end
   end
 
-  assign release_take = promise_q2 & (release_operation | release_clean);
+  assign release_take = promise_q3 & (release_operation | release_clean);
 
   // port requests
   assign ready0 = head0_target & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head0_store | smb_count != 3'd0);
@@ -207,8 +213,8 @@ module l1d_top_arbiter
   // store-merge entry when it asked for one. whatever the slot does not use
   // comes back when the slot arrives.
   assign release_tag_take = (release_operation & release_tag_write) | release_clean;
-  assign smb_return = promise_smb_q2 & !(release_operation & release_smb);
-  assign tagwb_return = promise_q2 & !release_tag_take;
+  assign smb_return = promise_smb_q3 & !(release_operation & release_smb);
+  assign tagwb_return = promise_q3 & !release_tag_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -231,7 +237,7 @@ module l1d_top_arbiter
   // most four release slots in a row
   assign waiting = head0_target | head1_target;
   assign holdoff_next = (waiting & release_take) ? holdoff_count + 3'd1 : 3'd0;
-  assign outstanding = {1'b0, slot_ok} + {1'b0, promise_q1};
+  assign outstanding = {2'd0, slot_ok} + {2'd0, promise_q1} + {2'd0, promise_q2};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -258,7 +264,7 @@ module l1d_top_arbiter
   end
 
   assign promise_next = slot_enable & release_busy & tagwb_credit & !bubble_q &
-                        !(waiting & holdoff_next + {1'b0, outstanding} >= 3'd4);
+                        !(waiting & holdoff_next + outstanding >= 3'd4);
   assign promise_smb_next = promise_next & smb_request_q & smb_credit;
 
   // request crossbar
@@ -277,23 +283,24 @@ module l1d_top_arbiter
   assign cmd_scope = release_take ? rel_cmd_scope : use1_only ? head1_scope : head0_scope;
 
   // the wide fields are selected without the slot's openness and the fence, so that their 620
-  // multiplexers wait only for the release operation, the credits and the port slots. they differ
-  // from the grant's choice only where the slice reads them not at all (no command, a clean, a
-  // fence) or finds the same row (a shared load).
-  assign release_data = promise_q2 & release_operation;
-  // the port slots follow the release partition's command of this cycle, so they come in at the
-  // last gate and the rest is settled from flops
-  assign port1_contended = ready1 & (!ready0 | round_robin);
-  assign port1_data = port_free[1] & (port_free[0] ? port1_contended : ready1);
-  assign both_ready = ready0 & ready1 & same_row;
-  assign both_loads = both_ready & port_free[0] & port_free[1];
-  assign port_be = both_loads ? head0_be | head1_be : port1_data ? head1_be : head0_be;
+  // gates wait only for the release operation, the credits and the port slots, all of them from
+  // flops. they differ from the grant's choice only where the slice reads them not at all (no
+  // command, a clean, a fence). a shared load takes both heads, whose line and row are equal and
+  // whose data is not read, so only its byte enables combine.
+  assign release_data = promise_q3 & release_operation;
+  assign port1_data = want1 & (!want0 | round_robin);
+  assign both_loads = want0 & want1 & same_row;
+  assign port0_pick = !release_data & (both_loads | !port1_data);
+  assign port1_pick = !release_data & (both_loads | port1_data);
 
-  assign cmd_ltag = release_data ? rel_cmd_ltag : port1_data ? head1_addr[47:14] : head0_addr[47:14];
-  assign cmd_set = release_data ? rel_cmd_set : port1_data ? head1_addr[13:9] : head0_addr[13:9];
-  assign cmd_row = release_data ? rel_cmd_row : port1_data ? head1_addr[6] : head0_addr[6];
-  assign cmd_be = release_data ? rel_cmd_be : port_be;
-  assign cmd_data = release_data ? rel_cmd_data : port1_data ? head1_data : head0_data;
+  assign cmd_ltag = ({34{release_data}} & rel_cmd_ltag) | ({34{port1_pick}} & head1_addr[47:14]) |
+                    ({34{port0_pick}} & head0_addr[47:14]);
+  assign cmd_set = ({5{release_data}} & rel_cmd_set) | ({5{port1_pick}} & head1_addr[13:9]) |
+                   ({5{port0_pick}} & head0_addr[13:9]);
+  assign cmd_row = (release_data & rel_cmd_row) | (port1_pick & head1_addr[6]) | (port0_pick & head0_addr[6]);
+  assign cmd_be = ({64{release_data}} & rel_cmd_be) | ({64{port1_pick}} & head1_be) | ({64{port0_pick}} & head0_be);
+  assign cmd_data = ({512{release_data}} & rel_cmd_data) | ({512{port1_pick}} & head1_data) |
+                    ({512{port0_pick}} & head0_data);
   assign cmd_clean_valid = release_take & release_clean;
 
   // fields that the slice reads only for release commands

@@ -85,8 +85,9 @@ module l1d_top_event
   logic [3:0] restore;
   logic [3:0] miss_count;
   logic [3:0] miss_next;
+  logic [3:0] waiting;
   logic [2:0] wait_count;
-  logic [2:0] drop_q;
+  logic [3:0] drop_q;
 
   // at most one slice result goes to the release partition in a cycle. the row is selected by the
   // top's record of release commands and asked miss-queue heads, and the result kind reaches only
@@ -146,10 +147,22 @@ module l1d_top_event
     end
   end
 
+  // evq_nonempty is registered before use, because it comes from the far slices and would
+  // otherwise reach the fence and the port grants of every slice in the same cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= 4'd0;
+    end else begin
+      waiting <= evq_nonempty;
+    end
+  end
+
   // the slice loads its head into the result register two edges after
-  // evq_send. a slice asked at the last two edges still shows its old
-  // evq_nonempty, so it is not asked again yet.
-  assign eligible = evq_nonempty & ~sent_q1 & ~evq_send & ~asked_q1 & {4{!release_sent_q1 & miss_count != 4'd0}};
+  // evq_send, and the registered copy follows one edge later. a slice asked
+  // at the last three edges still shows its old evq_nonempty, so it is not
+  // asked again yet.
+  assign eligible = waiting & ~sent_q1 & ~evq_send & ~asked_q1 & ~asked_q2 &
+                    {4{!release_sent_q1 & miss_count != 4'd0}};
 
   always_comb begin
     ask_index = ask_pointer;
@@ -187,25 +200,25 @@ module l1d_top_event
   assign miss_idle = miss_count == 4'(MISS_ENTRIES);
 
   // after eight cycles in which a waiting head could not be asked for, no
-  // slot is promised for one cycle. that slot arrives three edges later, and
+  // slot is promised for one cycle. that slot arrives four edges later, and
   // port grants into the waiting slices stop in the same cycle, so the next
   // edge can ask.
-  assign evq_drop = wait_count == 3'd7 & evq_nonempty != 4'd0 & eligible == 4'd0;
+  assign evq_drop = wait_count == 3'd7 & waiting != 4'd0 & eligible == 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_count <= 3'd0;
-      drop_q <= 3'd0;
+      drop_q <= 4'd0;
     end else begin
-      if (evq_nonempty == 4'd0 | eligible != 4'd0 | evq_drop) begin
+      if (waiting == 4'd0 | eligible != 4'd0 | evq_drop) begin
         wait_count <= 3'd0;
       end else begin
         wait_count <= wait_count + 3'd1;
       end
-      drop_q <= {drop_q[1:0], evq_drop};
+      drop_q <= {drop_q[2:0], evq_drop};
     end
   end
 
-  assign evq_block = evq_nonempty & {4{drop_q[2]}};
+  assign evq_block = waiting & {4{drop_q[3]}};
 
 endmodule
