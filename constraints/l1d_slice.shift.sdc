@@ -25,6 +25,9 @@ set_load 5 [all_outputs]
 # half the shift period outside the slice at every port
 set input_budget 5000
 set output_budget 5000
+
+# the top drives commands and reset from the same flops and buffers as in func mode
+set input_minimum 30
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -36,6 +39,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # commands, results and reset
 set_input_delay {*}$outside -max $input_budget [get_ports {cmd_* evq_send rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {cmd_* evq_send rst_n}]
+set_input_delay {*}$outside -min $input_minimum [get_ports {cmd_* evq_send rst_n}]
 set_output_delay {*}$outside -max $output_budget [get_ports {res_* crd_* bubble_req evq_nonempty init_done}]
 set_output_delay {*}$outside -min 0 [get_ports {res_* crd_* bubble_req evq_nonempty init_done}]

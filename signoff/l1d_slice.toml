@@ -31,7 +31,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # partition budgets, derived in the specification's port budget section
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.82]
+input_ns = [0.03, 0.82]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

@@ -113,5 +113,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # every SRAM supply strap on M4 is tied to the M5 straps that cross it
-define_pdn_grid -name sram -macro -cells $macros -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -halo $halo
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A tag macro draws about 3.8 mW on 6 um of width, and the core grid crossed it with one M5 strap
+# of each supply and two M5 to M6 vias, which dropped 1.33%. The tag macros get four pairs of M5
+# straps of their own, centred on the macro.
+define_pdn_grid -name tag -macro -cells fakeram_32x46 -halo $halo
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.72
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
