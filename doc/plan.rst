@@ -98,7 +98,7 @@ Arbiters
 Each slice has its own arbiter with three sources: port 0, port 1 and the
 release partition. Between the ports the arbiter is round-robin. The release
 partition has priority through ``slot_ok``, which promises a slice's command
-slot three edges ahead. A promise carries a store-merge buffer credit
+slot four edges ahead. A promise carries a store-merge buffer credit
 (``slot_ok_smb``) only when the release partition asks for one for a fill or
 a replayed store, so drains, cleans and replayed loads never wait for the
 buffer. The top drops a slice's ``slot_ok`` for one cycle
@@ -125,14 +125,85 @@ A port is granted nothing in a cycle whose return slot is taken by a replay,
 a release completion or a configuration result, because the return ports
 cannot stall.
 
+Partition outputs read by the arbiters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers every partition output that steers a grant before the
+arbiters read it, so that each path across the top starts and ends at a
+flop and no partition output reaches the inputs of another slice in the same
+cycle.
+
+=======================  ===========================================================
+Output                   Registered in the top as
+=======================  ===========================================================
+release ``cmd_*``        the release command register, one for all four slices
+                         (659 flops, the operation without its high bit)
+slice ``crd_*``          the credit counters, which add them at the next edge
+slice ``bubble_req``     each arbiter's registered bubble request
+slice ``evq_nonempty``   a registered copy in the event logic
+slice ``init_done``      a registered flag before the ready count
+=======================  ===========================================================
+
+The release partition loads its command flops at edge ``e + 2`` for a slot
+promised at edge ``e``, as the partition interfaces state. The top loads the
+command into its release command register at ``e + 3`` and registers it into
+the slice at ``e + 4``. A promise therefore holds its credits one edge
+longer, and the hold-off rule counts up to three promises made and not yet
+arrived as taken slots. A port waiting for a slice still sees at most four
+release slots in a row. The drop of every ``slot_ok`` bit that frees the
+release path arrives four edges later, and the event logic waits for it
+before it stops port grants into the waiting slices. The register delays
+every release command by one cycle and changes no outcome of the interface
+specification, because every rule of the release partition counts events
+and not cycles, and the commands of one source keep their order. The
+release partition sends a command only in a promised slot, which the
+arbiter asserts in simulation.
+
+The registered ``evq_nonempty`` is one cycle older than the slice's miss
+queue. It decides only when the top asks a slice for its queue head, and
+this is safe for these reasons:
+
+* A slice asked for a head that it no longer holds loads nothing, and the
+  top restores the miss-table credit when no release-bound result appears,
+  so a stale high copy costs one free cycle of the release path.
+* A stale low copy delays the ask by one cycle.
+* A slice asked at one of the last three edges is not asked again, since its
+  copy shows the queue as it was before the head left. The slice loads its
+  head two edges after ``evq_send`` and the copy follows one edge later.
+* Heads leave each miss queue in order whenever they are asked, so fences
+  keep their place behind the events of their slice. A store sends its
+  append from R5 at a fixed edge, while a fence granted after it waits in
+  the miss queue for an ask, so the registered copy only adds an edge to the
+  fence's path and the store's append still arrives first.
+* The fence and the port grants read the registered copy through
+  ``evq_block`` alone, which only withholds grants for one cycle, so a stale
+  copy can cost a cycle of a grant and never grants anything that the
+  credits do not allow.
+
+The event logic asserts in simulation that at most one release-bound result
+is selected in a cycle and that every release-bound result is the selected
+one.
+
 Crossbars
 ~~~~~~~~~
 
 The request crossbar carries both queue heads along the channel to a
 multiplexer for each slice, which selects port 0, port 1 or the release
-command. The multiplexers of slices 1 and 3 stand just west of the cut east
-of the release partition, so that one command bus for each of those slices
-crosses the cut instead of both queue heads and the release commands.
+command register. The multiplexers of slices 1 and 3 stand just west of the
+cut east of the release partition, so that one command bus for each of those
+slices crosses the cut instead of both queue heads and the release commands.
+
+The wide fields (line tag, set, row, byte enables and data, 616 bits) are
+chosen by three select nets for each slice, one for the release command and
+one for each port, and each bit is a single AND-OR gate. The selects are
+one-hot except for two loads of one row, which take both heads. Their line
+and row are then equal and their data is not read, so only their byte
+enables combine. The selects start from flops (the promise pipeline, the
+release command register, the credits, the round-robin bit, the same-row
+flag and the completion queue) and leave out the slot's openness and the
+fence, so they differ from the grant's choice only in cycles whose wide
+fields the slice does not read. Synthesis keeps each select as one net, since
+folded into every gate they cost about 1,300 cells more.
 
 The return crossbar selects, for each port, the result of the slice whose R5
 holds that port's access, or the head of the delay line, and loads R6. The

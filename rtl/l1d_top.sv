@@ -123,7 +123,8 @@ module l1d_top
   logic [4:0] rel_out_clean_set;
   logic [1:0] rel_out_clean_way;
   logic release_clk;
-  logic [657:0] rel_fields_n;
+  logic [656:0] rel_fields_n;
+  logic [1:0] rel_cmd_op_low;
   logic [1:0] rel_cmd_slice;
   logic [1:0] rel_cmd_clean_slice;
   logic rel_cmd_valid;
@@ -439,16 +440,18 @@ module l1d_top
     .gated_clk(release_clk)
   );
 
-  // held as the complement, so the inverted flop outputs drive the selects directly
+  // held as the complement, so the inverted flop outputs drive the selects directly. a release
+  // command is never a fence, so the high bit of its operation is always zero and is not kept.
   always_ff @(posedge release_clk) begin
-    rel_fields_n <= ~{rel_out_slice, rel_out_clean_slice, rel_out_op, rel_out_replay, rel_out_mid, rel_out_victim,
+    rel_fields_n <= ~{rel_out_slice, rel_out_clean_slice, rel_out_op[1:0], rel_out_replay, rel_out_mid, rel_out_victim,
                       rel_out_hold, rel_out_ports, rel_out_rtag0, rel_out_rtag1, rel_out_scope, rel_out_ltag, rel_out_set,
                       rel_out_row, rel_out_way, rel_out_be, rel_out_data, rel_out_clean_set, rel_out_clean_way};
   end
 
-  assign {rel_cmd_slice, rel_cmd_clean_slice, rel_cmd_op, rel_cmd_replay, rel_cmd_mid, rel_cmd_victim, rel_cmd_hold,
+  assign {rel_cmd_slice, rel_cmd_clean_slice, rel_cmd_op_low, rel_cmd_replay, rel_cmd_mid, rel_cmd_victim, rel_cmd_hold,
           rel_cmd_ports, rel_cmd_rtag0, rel_cmd_rtag1, rel_cmd_scope, rel_cmd_ltag, rel_cmd_set, rel_cmd_row, rel_cmd_way,
           rel_cmd_be, rel_cmd_data, rel_cmd_clean_set, rel_cmd_clean_way} = ~rel_fields_n;
+  assign rel_cmd_op = {1'b0, rel_cmd_op_low};
 
   // release command bus, taken by a slice only in a promised slot. the clean
   // can go to another slice than the operation.

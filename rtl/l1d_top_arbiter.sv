@@ -177,6 +177,13 @@ module l1d_top_arbiter
 
   assign release_take = promise_q3 & (release_operation | release_clean);
 
+  // the release partition sends a command only in a slot promised four edges before
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (promise_q3 | !(release_operation | release_clean));
+    end
+  end
+
   // port requests
   assign ready0 = head0_target & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head0_store | smb_count != 3'd0);
   assign ready1 = head1_target & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head1_store | smb_count != 3'd0);

@@ -94,6 +94,14 @@ module l1d_top_event
   // the register's clock gate, so the 700 multiplexers never wait for it.
   assign source = release_record | asked_q2;
 
+  // one release-bound result a cycle, and always the selected one
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ($onehot0(source));
+      assert ((bound & ~source) == 4'd0);
+    end
+  end
+
   always_comb begin
     event_next = '0;
     for (int slice = 0; slice < 4; slice++) begin
