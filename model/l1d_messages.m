@@ -96,6 +96,7 @@ type
     way: way_t;
     victim_line: line_t;
     victim_row: array[row_t] of drain_t;
+    victim_behind: boolean;
     retry: boolean;
     early: releases_t;
   end;
@@ -209,6 +210,11 @@ begin
     end;
   end;
   return count;
+end;
+
+function victim_entry(): boolean;
+begin
+  return exists i: entry_index_t do i < entry_count & entries[i].state = W_VICTIM end;
 end;
 
 function victim_owed(line: line_t; row: row_t): boolean;
@@ -576,7 +582,9 @@ begin
       w.dirty[r] := false;
       w.full[r] := false;
     end;
-    if access.op = LOAD | outcome.victim then
+    -- a store completes without fetch only while no line of the set owes victim rows
+    if access.op = LOAD | outcome.victim |
+       (exists l: line_t do exists r: row_t do owed[l][r] end end) then
       outcome.kind := EV_MISS_LINE;
       if outcome.victim then
         owed[access.line] := outcome.victim_rows;
@@ -610,10 +618,13 @@ begin
     undefine e.way;
     undefine e.victim_line;
     undefine e.victim_row;
+    undefine e.victim_behind;
     switch kind
     case EV_MISS_LINE:
       e.way := outcome.way;
       if victim then
+        e.victim_behind := exists j: entry_index_t do
+          j < entry_count & j != index & entries[j].state = W_VICTIM end;
         e.victim_line := outcome.victim_line;
         for r: row_t do
           if outcome.victim_rows[r] then
@@ -626,7 +637,7 @@ begin
       elsif e.access.op = LOAD then
         e.state := W_FETCH;
       else
-        error "store miss without a dirty victim";
+        e.state := W_REPLAY;
       end;
     case EV_MISS_ROW:
       e.state := W_FETCH;
@@ -761,9 +772,12 @@ end;
 
 -- release partition: miss table
 
+-- victim entries of the set drain in the order of their evictions
 ruleset i: entry_index_t; r: row_t do
   rule "victim drain"
     i < entry_count & entries[i].state = W_VICTIM & entries[i].victim_row[r] = D_NEED &
+    !(entries[i].victim_behind &
+      exists j: entry_index_t do j < entry_count & j != i & entries[j].state = W_VICTIM end) &
     command_count < COMMAND_DEPTH
   ==>
   var command: command_t;
@@ -813,6 +827,7 @@ ruleset i: entry_index_t do
     i < entry_count & entries[i].state = W_REPLAY & command_count < COMMAND_DEPTH &
     (forall j: entry_index_t do j >= i | entries[j].access.line != entries[i].access.line end) &
     !(entries[i].access.op = STORE & line_held(entries[i].access.line)) &
+    !victim_entry() &
     entries[i].retry
   ==>
   var command: command_t;
@@ -883,10 +898,14 @@ ruleset w: way_t do
   end;
 end;
 
+-- a victim row dropped at a full buffer is no longer owed in the slice, so a
+-- new copy of its line can be stored, and walk drains wait for every victim
+-- entry of the set to keep that copy behind the old row in l2
 ruleset r: row_t do
   rule "walk drain"
     relq_count > 0 & phase = PH_WALK & walk_active & walk_row[r] = D_NEED &
     (forall q: row_t do q >= r | walk_row[q] != D_NEED end) &
+    !victim_entry() &
     command_count < COMMAND_DEPTH
   ==>
   var command: command_t;
@@ -1077,6 +1096,12 @@ begin
         walk_victim[command.way] := false;
         undefine entries[index].victim_line;
         undefine entries[index].victim_row;
+        undefine entries[index].victim_behind;
+        for j: entry_index_t do
+          if j < entry_count & entries[j].state = W_VICTIM then
+            entries[j].victim_behind := false;
+          end;
+        end;
         if entries[index].access.op = LOAD then
           entries[index].state := W_FETCH;
         else
@@ -1163,6 +1188,7 @@ begin
     if q.write then
       for lane: lane_t do
         if q.mask[lane] then
+          assert q.data[lane] >= l2_memory[q.line][q.row][lane] "l2 write-back older than the row l2 holds";
           l2_memory[q.line][q.row][lane] := q.data[lane];
         end;
       end;
