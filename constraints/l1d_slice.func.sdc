@@ -32,8 +32,9 @@ set output_budget 500
 # Commands, evq_send and rst_n always leave a top flop through at least one buffer, which takes
 # 31 ps at FF even with SLVT cells and the 5% early derate, so they get a minimum of 30 ps. With 0
 # the hold stages on the R2 inputs took more setup than the budget leaves. A scan link of the top
-# is a plain wire, so scan_in keeps 0.
+# is a plain wire from a flop, whose clock to output alone takes 21 ps, so scan_in gets 20 ps.
 set input_minimum 30
+set scan_minimum 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -48,6 +49,7 @@ set_output_delay {*}$outside -min 0 [get_ports {res_* crd_* bubble_req evq_nonem
 # reset from the top's pipeline, and scan
 set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min $input_minimum [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min $scan_minimum [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

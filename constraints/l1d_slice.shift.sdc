@@ -26,14 +26,16 @@ set_load 5 [all_outputs]
 set input_budget 5000
 set output_budget 5000
 
-# the top drives commands and reset from the same flops and buffers as in func mode
+# the top drives commands, reset and the scan links from the same flops as in func mode
 set input_minimum 30
+set scan_minimum 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains
 set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min $scan_minimum [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
