@@ -3,11 +3,12 @@
 set_wire_rc -clock -layer M5
 
 # tree
-# About 5,800 SDFHx1 clock pins, most of them behind the clock gates of the queue entries, R6, R7
-# and the event register, and the clock pins of the five partitions. The tree builder puts the
-# partitions on a macro tree of its own and clocks each one earlier by the insertion delay of its
-# view, so that a partition's port registers and the top's flops at the other end of a wire see
-# the clock together. Leaves are BUFx8 driving at most 20 pins within 30 um, as in the partitions.
+# About 6,400 SDFHx1 clock pins, most of them behind the clock gates of the queue entries, the
+# release command register, R6, R7 and the event register, and the clock pins of the five
+# partitions. The tree builder puts the partitions on a macro tree of its own and clocks each one
+# earlier by the insertion delay of its view, so that a partition's port registers and the top's
+# flops at the other end of a wire see the clock together. Leaves are BUFx8 driving at most 20 pins
+# within 30 um, as in the partitions.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -25,7 +26,3 @@ foreach inst [block_macros] {
     puts "[$inst getName]/$name: [format %.1f [expr {[dict get $corners slow] * 1e12}]] ps at SS"
   }
 }
-
-# repair margins after the tree, in ps
-set setup_margin 5
-set hold_margin 5

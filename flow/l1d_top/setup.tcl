@@ -58,10 +58,15 @@ set placed_utilization_max 62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set slvt_max_share 32
 
+# repair margins after the tree, in ps
+set setup_margin 5
+set hold_margin 5
+
 # routing
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
+set routing_adjustment 0.25
 
 # scan
 # chains 0 to 11 pass through the slices' three chains each and 12 to 15 through the release
