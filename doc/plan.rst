@@ -925,55 +925,41 @@ Measured on the placed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's delays were measured by ``make budgets-l1d_top`` on the placement
-of row ``result-records`` of the run table (commit ``c0fd17a``), with ideal
-clocks, placement parasitics, the func constraints at SS and the partitions'
-placed views. Before a partition input the delay is the arrival at the pin
-from the launching clock edge, or from the other partition's pin on a path
-that comes from one. After an output it is the delay from the pin to the
-capturing flop, setup included. The worst path of each interface is given.
+of row ``registered-outputs`` of the run table (commit ``5be04b0``), with
+ideal clocks, placement parasitics, the func constraints at SS and the
+partitions' placed views. Before a partition input the delay is the arrival
+at the pin from the launching clock edge. After an output it is the delay
+from the pin to the capturing flop, setup included. The worst path of each
+interface is given.
 
-==========================  ======  ========  ===============================================
+==========================  ======  ========  ===================================================
 Interface                   Limit   Measured  Worst path
-==========================  ======  ========  ===============================================
-slice inputs, from the top  820 ps  1,006 ps  queue head to a byte enable of slice 1
-slice outputs, to the top   500 ps  901 ps    ``evq_nonempty`` to the arbiters' credit counts
-release inputs, from top    780 ps  962 ps    queue head to ``relreq_rtag``
-release outputs, to top     600 ps  874 ps    ``cmd_slice`` to the return record
+==========================  ======  ========  ===================================================
+slice inputs, from the top  820 ps  921 ps    queue head valid through a select to slice 1
+slice outputs, to the top   500 ps  769 ps    ``res_data`` to the release-bound event register
+release inputs, from top    780 ps  912 ps    release command register to ``relreq_rtag``
+release outputs, to top     600 ps  670 ps    ``done_valid`` to the completion queue
 ``l2_*`` in and out         570 ps  554 ps    port to pin, no logic
-slice to slice              350 ps  853 ps    ``evq_nonempty`` to the fence and every slice
-slice to release            310 ps  846 ps    ``evq_nonempty`` to ``relreq``
-release to slice            450 ps  (a)       ``cmd_slice`` to the port slots and the selects
-==========================  ======  ========  ===============================================
+slice to slice              350 ps  none
+slice to release            310 ps  none
+release to slice            450 ps  none
+==========================  ======  ========  ===================================================
 
-(a) The report gives each interface's worst excess, which came from
-``evq_nonempty`` in that placement. The worst release-to-slice path failed
-setup by 137.6 ps after the release partition's clock-to-output of 225 ps,
-so the top took 813 ps of it, and the placement of row ``port-slots-last``
-measured 816 to 877 ps on these paths.
+No path runs from one partition through the top to another, because the
+top registers every partition output that steers a grant (see the arbiters
+section). Every wire between the levels carries one path between a
+partition's port register and a top flop or port, and the placement meets
+setup within 2.6 ps with every path timed.
 
-Only the L2 budgets hold. The rest miss in two ways.
-
-* A partition output steers the top's decisions in the same cycle. The
-  release partition's command decides the port slots, and through them the
-  grants, the credit counts and the wide-field selects of every slice. A
-  slice's ``evq_nonempty`` decides the fence and the port grants of the
-  hold-off rule in the cycle that its drop takes effect. These paths cross
-  the top twice, from one partition to the arbiters and on to every slice,
-  and no split of the cycle leaves them enough. Such a path can be closed
-  only in flat timing, against the partitions' actual delays (about 200 ps
-  from clock to output and 50 to 70 ps of setup in the placed views), which
-  leave the top about 700 ps, and the placed top still misses that by up to
-  137.6 ps. Meeting a budget would need the partition interfaces changed,
-  with those outputs registered in the top and the rules that read them
-  moved by a cycle.
-* Queue heads at the west end reach the byte lanes of every slice through
-  the wide-field selects and arrive 946 to 1,006 ps after the clock, up to
-  186 ps over the budget of 820 ps. The far lanes of slice 1 lie about
-  600 um from the queues, and each select drives 620 multiplexers spread
-  along the 100 um of a slice's signal pins.
-
-The budgets of the table above stay as they are, and these figures are the
-misses against them.
+The measured delays still exceed every budget but the L2 one. Setup repair
+closes each path against the partitions' placed views and stops at zero
+slack, and those views use less of the cycle than the budgets leave them:
+about 200 to 280 ps from clock to output against 470 ps kept, and 50 to
+70 ps of setup at an input against 150 ps kept. The top takes the rest, so
+the split of the table holds only for the partitions as they are placed. A
+partition that grows to its budget would leave the top's paths short by the
+difference, up to 270 ps after a slice output. The budgets of the table
+above stay as they are, and these figures are the excess over them.
 
 Power
 -----

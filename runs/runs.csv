@@ -56,3 +56,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,scan-in-stage,cts,-14.1,-68.6,4.8,,,7288.0,1.8,b97f56f,the scan inputs get hold stages whatever their setup
 2026-12-21,l1d_release,scan-in-stage,grt,-26.2,-269.6,4.0,0,,7314.6,2.0,b97f56f,every gate of detailed routing met (hold +4.0 ps in func and shift); detailed routing not started for lack of time
 2026-12-21,l1d_slice,signoff-full,signoff,-95.4,-28260.0,,,,6210.9,2.3,cd42e66,setup at SS and TT on R2 inputs; IR drop 1.33% VDD and 1.30% VSS; design macros list; pending rows that cover nothing; mutants 15 of 30 and 10 of 20; SIGNOFF FAIL
+2026-12-21,l1d_top,release-register-floorplan,floorplan,,,,,,,,5d45218,release command register flop of cmd_op[2] unconstrained (the partition ties the pin low and its model has no arc); floorplan stopped as it should; fixed in 5be04b0
+2026-12-21,l1d_top,registered-outputs,place,-2.6,-4.6,1.6,,,6799.3,2.0,5be04b0,release command register and registered evq_nonempty in the top; one-hot wide-field selects; views of 01:23 to 01:25; worst paths slice res_kind to the miss-table count (-2.6 ps) and queue heads to slice 1 (-0.3 ps); placement goal met
+2026-12-21,l1d_top,tree-on-placed-views,cts,-2951.3,-9347691.1,-4764.6,,,,,a887304,stopped before repair: placed partition views carry their whole clock net on the clk pin (1218 and 1555 fF) and no insertion; insertion 5872 ps and skew 2710 ps at SS
