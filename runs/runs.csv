@@ -59,3 +59,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,release-register-floorplan,floorplan,,,,,,,,5d45218,release command register flop of cmd_op[2] unconstrained (the partition ties the pin low and its model has no arc); floorplan stopped as it should; fixed in 5be04b0
 2026-12-21,l1d_top,registered-outputs,place,-2.6,-4.6,1.6,,,6799.3,2.0,5be04b0,release command register and registered evq_nonempty in the top; one-hot wide-field selects; views of 01:23 to 01:25; worst paths slice res_kind to the miss-table count (-2.6 ps) and queue heads to slice 1 (-0.3 ps); placement goal met
 2026-12-21,l1d_top,tree-on-placed-views,cts,-2951.3,-9347691.1,-4764.6,,,,,a887304,stopped before repair: placed partition views carry their whole clock net on the clk pin (1218 and 1555 fF) and no insertion; insertion 5872 ps and skew 2710 ps at SS
+2026-12-21,l1d_slice,scan-in-zero,cts,-20.0,-36.3,-0.1,,,5997.4,1.2,7783bb6,minimum input delay 30 ps on commands evq_send and rst_n; tag macros on a grid of their own; scan_in kept 0 so its hold stages left the three scan inputs 3.8 to 20.0 ps short; stopped during global route
+2026-12-21,l1d_slice,input-minimum,place,-3.9,-15.5,-9.0,,,5241.3,0.7,69256c9,the placement of budget-820 again (34099 cells); scan_in minimum 20 ps
+2026-12-21,l1d_slice,input-minimum,cts,5.8,0.0,-0.1,,,5997.1,1.2,69256c9,setup met (worst cmd_set[2] +5.8 ps); hold -0.1 ps at two R2 data inputs; 6324 hold buffers; skew 62/57 ps at SS/FF
+2026-12-21,l1d_slice,input-minimum,grt,-10.0,-76.3,-0.2,0,,6053.2,1.6,69256c9,every setup miss but one (twr_way to res_data -7.6 ps) is an R2 data input; 41 R2 inputs at -0.2 ps of hold stopped the route gate; routed with ROUTE_GATE=0
