@@ -30,12 +30,18 @@ set_load 5 [all_outputs]
 set input_budget 780
 set output_budget 600
 set l2_budget 570
+
+# Every input from the top leaves a top flop, and the earliest reaches its pin 34 ps after the edge at
+# FF on the placed top, so these inputs get a minimum of 30 ps and need no hold stages. A scan link
+# of the top is a plain wire from a flop, so scan_in keeps 20 ps, and the L2 inputs keep 0.
+set input_minimum 30
+set scan_minimum 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # slice results, log appends, replay completions, release requests and configuration from the top
 set_input_delay {*}$outside -max $input_budget [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
-set_input_delay {*}$outside -min 0 [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
+set_input_delay {*}$outside -min $input_minimum [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
 
 # commands, credits, completions and log status to the top
 set_output_delay {*}$outside -max $output_budget [get_ports {cmd_* mt_credit done_* log_count* log_overflow*}]
@@ -49,6 +55,8 @@ set_output_delay {*}$outside -min 0 [get_ports {l2_req_valid l2_req_write l2_req
 
 # reset from the top's pipeline, and scan
 set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min $input_minimum [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_minimum [get_ports scan_in*]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -26,12 +26,16 @@ set_load 5 [all_outputs]
 set input_budget 780
 set output_budget 600
 set l2_budget 570
+
+# the top drives these inputs from the same flops as in func mode
+set input_minimum 30
+set scan_minimum 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # slice results, log appends, replay completions, release requests and configuration from the top
 set_input_delay {*}$outside -max $input_budget [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
-set_input_delay {*}$outside -min 0 [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
+set_input_delay {*}$outside -min $input_minimum [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
 
 # commands, credits, completions and log status to the top
 set_output_delay {*}$outside -max $output_budget [get_ports {cmd_* mt_credit done_* log_count* log_overflow*}]
@@ -45,11 +49,12 @@ set_output_delay {*}$outside -min 0 [get_ports {l2_req_valid l2_req_write l2_req
 
 # reset from the top's pipeline
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_minimum [get_ports rst_n]
 
 # scan chains, with 5 ns of the shift period outside the partition
 set scan_budget 5000
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_minimum [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -36,9 +36,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.02, 5.0]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -50,9 +55,19 @@ name = ["l2_*"]
 input_ns = [0.0, 0.57]
 output_ns = [0.0, 0.57]
 
+# inputs from the top leave a top flop, so they keep a minimum delay; scan_in leaves a flop through
+# a plain wire
 [[timing.port]]
-name = ["evt_*", "app_*", "rtr_*", "relreq_*", "slot_ok*", "force_walk*", "rst_n", "scan_en", "scan_in*"]
+name = ["evt_*", "app_*", "rtr_*", "relreq_*", "slot_ok*", "force_walk*", "rst_n"]
+input_ns = [0.03, 0.78]
+
+[[timing.port]]
+name = ["scan_en"]
 input_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.02, 0.78]
 
 [[timing.port]]
 name = ["cmd_*", "mt_credit", "done_*", "log_*", "scan_out*"]
