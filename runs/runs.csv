@@ -63,3 +63,9 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,input-minimum,place,-3.9,-15.5,-9.0,,,5241.3,0.7,69256c9,the placement of budget-820 again (34099 cells); scan_in minimum 20 ps
 2026-12-21,l1d_slice,input-minimum,cts,5.8,0.0,-0.1,,,5997.1,1.2,69256c9,setup met (worst cmd_set[2] +5.8 ps); hold -0.1 ps at two R2 data inputs; 6324 hold buffers; skew 62/57 ps at SS/FF
 2026-12-21,l1d_slice,input-minimum,grt,-10.0,-76.3,-0.2,0,,6053.2,1.6,69256c9,every setup miss but one (twr_way to res_data -7.6 ps) is an R2 data input; 41 R2 inputs at -0.2 ps of hold stopped the route gate; routed with ROUTE_GATE=0
+2026-12-21,l1d_top,tree-views-cts,cts,-211.6,-336808.3,-53.5,,,7267.0,5.2,a887304,views with trees from the final slice (01:52) and the release global route (03:15); insertion 668 ps and skew 432 ps at SS; worst paths a top flop clocked at 803 ps into slice 0 and the clock-gate enables; hold short at the L2 ports
+2026-12-21,l1d_release,checkout-tree,cts,-14.1,-68.6,4.8,,,7288.0,1.8,81d965d,the checkout's library rebuilds the tree of the library copy (b97f56f) to the same figures in 18 min; global route stopped for the D51 fix
+2026-12-21,l1d_release,victim-order,place,-8.5,-11.1,-1.0,,,6436.5,0.2,3728e25,D51 fix (72 flops more); 34321 cells synthesized; floorplan 54.7% with the height rounded up (c73bd17); ideal clocks
+2026-12-21,l1d_release,victim-order,cts,-18.5,-55.8,2.4,,,7344.6,1.4,3728e25,inputs from the top behind up to three BUFx2 hold stages with a minimum input delay of 0
+2026-12-21,l1d_release,victim-order,grt,-44.0,-2779.3,5.0,0,,7413.1,2.4,3728e25,1157 setup endpoints after routing estimates; the worst are evt_data inputs behind three hold stages (125 ps at SS); detailed routing started and stopped after 55 min in favour of the minimum input delay run
+2026-12-21,l1d_release,input-minimum,cts,4.3,0.0,3.1,,,7236.7,0.5,c77bda4,minimum input delay of 30 ps on inputs from the top and 20 ps on scan_in; 2367 input stages still placed to reach the 15 ps hold target
