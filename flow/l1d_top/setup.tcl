@@ -33,7 +33,9 @@ set queue_region_width 60.0
 set queue_region_height 60.0
 set return_region_width 60.0
 set mux_region_width 21.6
-set mux_region_height 30.24
+# each mux region spans half the channel, because at 30 um the global route overflowed around the
+# regions of slices 1 and 3, where both queue heads and the release command meet each select
+set mux_region_height 60.48
 
 # requests enter on the west edge, returns leave on the east edge and the L2 channels on the
 # north edge; the clock, reset and scan pins are on the south edge
