@@ -69,3 +69,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,victim-order,cts,-18.5,-55.8,2.4,,,7344.6,1.4,3728e25,inputs from the top behind up to three BUFx2 hold stages with a minimum input delay of 0
 2026-12-21,l1d_release,victim-order,grt,-44.0,-2779.3,5.0,0,,7413.1,2.4,3728e25,1157 setup endpoints after routing estimates; the worst are evt_data inputs behind three hold stages (125 ps at SS); detailed routing started and stopped after 55 min in favour of the minimum input delay run
 2026-12-21,l1d_release,input-minimum,cts,4.3,0.0,3.1,,,7236.7,0.5,c77bda4,minimum input delay of 30 ps on inputs from the top and 20 ps on scan_in; 2367 input stages still placed to reach the 15 ps hold target
+2026-12-21,l1d_top,tree-views-grt,grt,,,,,,,,a887304,stopped in the global router's extra iterations against overflow (6 of 50 in 20 min); no figure
+2026-12-21,l1d_top,tree-views-grt-trial,grt,-421.3,-710205.1,-174.2,21150,,,,a887304,scratch global route of the tree database with 3 congestion iterations and no repair; overflow mostly around the command multiplexers of slices 1 and 3 west of the cut
