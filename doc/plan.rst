@@ -202,8 +202,9 @@ enables combine. The selects start from flops (the promise pipeline, the
 release command register, the credits, the round-robin bit, the same-row
 flag and the completion queue) and leave out the slot's openness and the
 fence, so they differ from the grant's choice only in cycles whose wide
-fields the slice does not read. Synthesis keeps each select as one net, since
-folded into every gate they cost about 1,300 cells more.
+fields the slice does not read. Synthesis keeps each select as one net, so
+that every bit maps to one gate (22,860 cells for the top at commit
+``5be04b0``, against 25,691 with the two-level selects before it).
 
 The return crossbar selects, for each port, the result of the slice whose R5
 holds that port's access, or the head of the delay line, and loads R6. The
