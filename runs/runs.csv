@@ -71,3 +71,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,input-minimum,cts,4.3,0.0,3.1,,,7236.7,0.5,c77bda4,minimum input delay of 30 ps on inputs from the top and 20 ps on scan_in; 2367 input stages still placed to reach the 15 ps hold target
 2026-12-21,l1d_top,tree-views-grt,grt,,,,,,,,a887304,stopped in the global router's extra iterations against overflow (6 of 50 in 20 min); no figure
 2026-12-21,l1d_top,tree-views-grt-trial,grt,-421.3,-710205.1,-174.2,21150,,,,a887304,scratch global route of the tree database with 3 congestion iterations and no repair; overflow mostly around the command multiplexers of slices 1 and 3 west of the cut
+2026-12-21,l1d_release,input-minimum,grt,0.8,0.0,5.0,0,,7264.4,0.9,c77bda4,every gate of detailed routing met with margin; detailed routing started
