@@ -94,7 +94,7 @@ global route of the same database with three such iterations and no repair
   wns max -421.33
   worst slack min -174.17
 
-Of the overflow in the congestion report, 16,000 lies in x 300 to 360 um and
+Of the overflow in the congestion report, 15,232 lies in x 300 to 360 um and
 y 80 to 160 um, around the command multiplexers of slices 1 and 3 just west
 of the cut and over the pin edge of slice 3, and a third of it is
 horizontal overflow over the partition, where the top has no horizontal

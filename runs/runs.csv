@@ -72,3 +72,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,tree-views-grt,grt,,,,,,,,a887304,stopped in the global router's extra iterations against overflow (6 of 50 in 20 min); no figure
 2026-12-21,l1d_top,tree-views-grt-trial,grt,-421.3,-710205.1,-174.2,21150,,,,a887304,scratch global route of the tree database with 3 congestion iterations and no repair; overflow mostly around the command multiplexers of slices 1 and 3 west of the cut
 2026-12-21,l1d_release,input-minimum,grt,0.8,0.0,5.0,0,,7264.4,0.9,c77bda4,every gate of detailed routing met with margin; detailed routing started
+2026-12-21,l1d_top,mux-regions,place,-1.1,-1.1,1.6,,,6444.8,3.1,0c0e6b4,command multiplexer regions half the channel high; RTL of 5be04b0; views of 01:23 to 01:25; only negative slack the release command register to the configuration delay line (-1.1 ps)
+2026-12-21,l1d_top,registered-outputs-route-check,grt,-308.9,-236235.4,,20903,,,,5be04b0,scratch global route of the registered-outputs placement with 3 overflow iterations; no tree and no repair
+2026-12-21,l1d_top,mux-regions-route-check,grt,-206.0,-84640.6,,2541,,,,0c0e6b4,same scratch global route of the mux-regions placement; overflow left around the multiplexers of slices 1 and 3
