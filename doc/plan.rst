@@ -926,7 +926,7 @@ Measured on the placed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's delays were measured by ``make budgets-l1d_top`` on the placement
-of row ``registered-outputs`` of the run table (commit ``5be04b0``), with
+of row ``mux-regions`` of the run table (commit ``0c0e6b4``), with
 ideal clocks, placement parasitics, the func constraints at SS and the
 partitions' placed views. Before a partition input the delay is the arrival
 at the pin from the launching clock edge. After an output it is the delay
@@ -936,10 +936,10 @@ interface is given.
 ==========================  ======  ========  ===================================================
 Interface                   Limit   Measured  Worst path
 ==========================  ======  ========  ===================================================
-slice inputs, from the top  820 ps  921 ps    queue head valid through a select to slice 1
-slice outputs, to the top   500 ps  769 ps    ``res_data`` to the release-bound event register
-release inputs, from top    780 ps  912 ps    release command register to ``relreq_rtag``
-release outputs, to top     600 ps  670 ps    ``done_valid`` to the completion queue
+slice inputs, from the top  820 ps  915 ps    promise pipeline through a select to slice 2
+slice outputs, to the top   500 ps  733 ps    ``res_data`` to the release-bound event register
+release inputs, from top    780 ps  878 ps    queue head valid to ``relreq_rtag``
+release outputs, to top     600 ps  684 ps    ``done_valid`` to the completion queue
 ``l2_*`` in and out         570 ps  554 ps    port to pin, no logic
 slice to slice              350 ps  none
 slice to release            310 ps  none
@@ -950,7 +950,7 @@ No path runs from one partition through the top to another, because the
 top registers every partition output that steers a grant (see the arbiters
 section). Every wire between the levels carries one path between a
 partition's port register and a top flop or port, and the placement meets
-setup within 2.6 ps with every path timed.
+setup within 1.1 ps with every path timed.
 
 The measured delays still exceed every budget but the L2 one. Setup repair
 closes each path against the partitions' placed views and stops at zero
