@@ -75,3 +75,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,mux-regions,place,-1.1,-1.1,1.6,,,6444.8,3.1,0c0e6b4,command multiplexer regions half the channel high; RTL of 5be04b0; views of 01:23 to 01:25; only negative slack the release command register to the configuration delay line (-1.1 ps)
 2026-12-21,l1d_top,registered-outputs-route-check,grt,-308.9,-236235.4,,20903,,,,5be04b0,scratch global route of the registered-outputs placement with 3 overflow iterations; no tree and no repair
 2026-12-21,l1d_top,mux-regions-route-check,grt,-206.0,-84640.6,,2541,,,,0c0e6b4,same scratch global route of the mux-regions placement; overflow left around the multiplexers of slices 1 and 3
+2026-12-21,l1d_slice,input-minimum,route,,,,0,0,6053.2,1.6,69256c9,97 min on 6 threads with ROUTE_GATE=0 past 41 R2 inputs at -0.2 ps of hold; 0 router violations
+2026-12-21,l1d_slice,input-minimum,fill,,,,,,6053.2,1.6,69256c9,257327 fillers and the extracted parasitics
+2026-12-21,l1d_slice,input-minimum,final,-13.1,-57.0,-1.7,0,0,6053.2,1.6,69256c9,ECO=0; extracted; every setup miss is an R2 data input (bytes 4 to 11 worst); scan shift passes on all three chains
