@@ -49,6 +49,17 @@ configuration delay line, as in the first placement.
 The second placement is the top's placement of record, and the
 specification's measured port delays come from it.
 
+Bench
+-----
+
+At commit ``3f88ee2``, with the release partition's D51 fix in the
+checkout, all 12 bench runs pass with the bench built with Verilator's
+``--assert``, and no assertion fires. The workload run prints load hits
+2.000, release 1.000 rows a cycle and hit latency 7. ``signoff run
+--only design,bench,coverage`` passes design and bench and reaches 100% of
+lines and branches, and its coverage check fails only because the pending
+row for coverage now covers nothing.
+
 Not checked
 -----------
 
