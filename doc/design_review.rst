@@ -382,7 +382,9 @@ says so.
        partition asks for one. The top returns what the command does not
        use.
      - bench run ``test=review``, case "D34 cleans and fills of one slice
-       under port traffic"
+       under port traffic", which also walks logged lines whose partial
+       row 0 is being filled, so that a fill and the clean of its own row
+       reach a slice two to five cycles apart in every slice
    * - D35
      - A release completion held in the top and a promised replay for the
        same port meet at R7.
@@ -410,8 +412,10 @@ says so.
        holding requests behind a response during a walk" and "D44 tag writes
        and merged rows of a slice while a walk drains it". These bound the
        wait of a miss, of an L2 response and of a port's loads far below the
-       length of a walk. The bound of four release slots is not measured at
-       the ports.
+       length of a walk. In the case "lone loads to a slice while a walk
+       drains it" every load returns within 13 cycles (four release slots,
+       two bubble cycles and the hit latency), and within 11 in every slice
+       as run.
    * - D37
      - At the cut east of the release partition about 3,720 signals cross,
        against 3,840 usable tracks in the 120 um channel (97%).
@@ -486,8 +490,10 @@ says so.
      - No ``slot_ok`` while the registered ``bubble_req`` is high, as in
        D36.
      - pipeline model (a bubble request is honoured within two cycles), and
-       bench run ``test=review``, case "D44 tag writes and merged rows of a
-       slice while a walk drains it"
+       bench run ``test=review``, cases "D44 tag writes and merged rows of a
+       slice while a walk drains it" and "loads of lines allocated while a
+       walk drains their slice". The two-cycle bound of the bubble request
+       is not measured at the ports.
    * - D45
      - The miss table picks the last replay of a line with ``cmd_last``. An
        ``EV_JOIN`` of the line arrives after that choice, and the last
