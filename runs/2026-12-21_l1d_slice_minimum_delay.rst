@@ -164,3 +164,56 @@ again::
 
 ``doc/l1d_slice.png`` is ``build/l1d_slice/reports/6_final.png`` of this
 run, scaled to 560 pixels and 32 colours.
+
+Sign-off run
+------------
+
+``signoff run signoff/l1d_slice.toml --out build/signoff/l1d_slice_minimum
+-j 2`` ran on this layout while other flows shared the machine. The static
+drop is now 4.11 mV (0.59%) on VDD and 4.28 mV (0.61%) on VSS, both worst at
+the SRAM clock buffer of data macro 1 in the top row
+(``clkbuf_sram_g_data_1_u_data_u_ram6276``), and the tag macro of way 3
+reads 3.5 mV. ``ir`` fails only on its pending row, which now covers
+nothing for the slice.
+
+``slack`` misses setup in func at SS by 18.0 ps, on 24 of 17,010 endpoints
+(149 ps in all). Its report lists the five worst, all R2 data inputs of
+bytes 7 to 10 under data macro 0, worst ``cmd_data[67]`` into
+``r2_data[67]``, the path shown above, and in the flow's own final timing
+every setup miss is an R2 data input. Setup at
+TT now passes (+42.1 ps), and hold passes at every corner in both modes
+(+2.0 ps at FF, +10.1 ps at SS, +6.1 ps at TT). The sdc check accepts the
+new minimum input delays against the budget of 0.03 ns.
+
+Hold stages still go in front of inputs whose R2 flops stand far from their
+pins, where the port's buffer drives up to 5 fF of wire. Guiding the R2
+flops into a band along the pin edge, as the release partition does with
+its input registers, would shorten those wires, and with them the setup
+that every ps of hold delay costs.
+
+Lock, size, placement, structure, design, grid, lvs, crossings, power,
+routing, equiv, parasitics, electrical, corners, macros, bench, exceptions,
+constrained, clocks, sdc, drc and rtl pass every item. ``drc`` ran its deck
+on 46 of the die's 228 windows, so the new straps over the tag macros may
+lie outside the windows that it checked. ``coverage`` fails only on its
+pending row. ``gatesim`` fails every run on both netlists from the second
+random start and from all ones, on an assertion of the top's RTL
+(``l1d_top_event.sv`` line 101, one release-bound result a cycle) that
+fires at 2,000 ns, and so not on the slice's netlists.
+
+``mutants`` caught 22 of 30 mutants over all modules (26 needed) and passed
+its control-logic item. The survivors lie in the pending table, the tag
+write buffer, the store-merge buffer and the R5 decision, for example
+``u_pending_table.early_set_match[11]`` inverted. ``record`` is open,
+because the run was not started with ``--record``. The run took 82 minutes
+and ended ``SIGNOFF FAIL``, with ``coverage`` and ``ir`` failing only on
+pending rows that no longer cover the slice. Sign-off read 56.0 mW of power.
+
+Not checked
+-----------
+
+The ECO stage did not run. Flat timing with the top was not run on this
+layout, so the 4 to 6 ps by which flat timing can read hold worse inside a
+block is not confirmed against the +2.0 ps at FF. The partition views were
+not written from this layout. The grid estimate used the placed database of
+the earlier run, and only the sign-off run judged the new grid.
