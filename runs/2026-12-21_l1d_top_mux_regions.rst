@@ -49,6 +49,20 @@ configuration delay line, as in the first placement.
 The second placement is the top's placement of record, and the
 specification's measured port delays come from it.
 
+Clock tree
+----------
+
+``make cts-l1d_top`` on this placement, with the views of the partitions'
+trees of the run record "l1d_top clock tree and global route", built the
+same kind of tree as there::
+
+  before repair: insertion_slow_ps 707.0 skew_slow_ps 424.0 ... macro_offset_slow_ps 312.3 ... wns_slow_ps -488.5 hold_slow_ps -145.0
+
+Repair left setup at -133.2 ps (TNS -190.1 ns), from a queue head to slice
+1, and hold at -69.9 ps at SS and -49.6 ps at FF at the L2 output ports,
+with 48,871 cells, 5.3% SLVT and 57.2% utilization, in 54 minutes. No
+global route followed it.
+
 Bench
 -----
 
@@ -63,8 +77,9 @@ row for coverage now covers nothing.
 Not checked
 -----------
 
-The clock tree, a global route with repair and detailed routing were not
-run on the second placement before the end of the working time. The timing
+A global route with repair and detailed routing were not run on the
+second placement before the end of the working time, and its tree rests on
+views of partition builds other than those of its placement. The timing
 of the route estimates has no tree and no repair, so it shows only how much
 the detours of congestion cost. The congestion report was read for the
 position of the overflow and not net by net.

@@ -79,3 +79,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,input-minimum,fill,,,,,,6053.2,1.6,69256c9,257327 fillers and the extracted parasitics
 2026-12-21,l1d_slice,input-minimum,final,-13.1,-57.0,-1.7,0,0,6053.2,1.6,69256c9,ECO=0; extracted; every setup miss is an R2 data input (bytes 4 to 11 worst); scan shift passes on all three chains
 2026-12-21,l1d_slice,signoff-minimum,signoff,-18.0,-149.2,2.0,,0,6053.2,1.6,69256c9,setup at SS on 24 R2 data inputs (TT passes); hold met; IR 0.59% VDD and 0.61% VSS; drc passes on 46 of 228 windows; gatesim fails on a top RTL assertion; mutants 22 of 30; SIGNOFF FAIL
+2026-12-21,l1d_top,mux-regions-cts,cts,-133.2,-190089.6,-69.9,,,,5.3,0c0e6b4,tree on the mux-regions placement with the views of the partitions' trees; insertion 707 ps and skew 424 ps at SS; hold short at the L2 output ports; no global route followed
