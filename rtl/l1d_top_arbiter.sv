@@ -178,11 +178,18 @@ module l1d_top_arbiter
   assign release_take = promise_q3 & (release_operation | release_clean);
 
   // the release partition sends a command only in a slot promised four edges before
+  // the check waits for four edges of reset, since a simulation from random state can show a
+  // short false one in the reset pipeline before the real one
+`ifndef SYNTHESIS
+  bit [2:0] reset_edges = '0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_edges <= reset_edges == 3'd4 ? reset_edges : reset_edges + 3'd1;
+    end else if (reset_edges == 3'd4) begin
       assert (promise_q3 | !(release_operation | release_clean));
     end
   end
+`endif
 
   // port requests
   assign ready0 = head0_target & missq_count != 3'd0 & tagwb_count != 3'd0 & (!head0_store | smb_count != 3'd0);

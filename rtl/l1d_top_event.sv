@@ -95,12 +95,19 @@ module l1d_top_event
   assign source = release_record | asked_q2;
 
   // one release-bound result a cycle, and always the selected one
+  // the checks wait for four edges of reset, since a simulation from random state can show a
+  // short false one in the reset pipeline before the real one
+`ifndef SYNTHESIS
+  bit [2:0] reset_edges = '0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_edges <= reset_edges == 3'd4 ? reset_edges : reset_edges + 3'd1;
+    end else if (reset_edges == 3'd4) begin
       assert ($onehot0(source));
       assert ((bound & ~source) == 4'd0);
     end
   end
+`endif
 
   always_comb begin
     event_next = '0;
