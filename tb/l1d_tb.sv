@@ -348,6 +348,7 @@ module l1d_tb;
     l2.sample(cycle, l2_req_valid, l2_req_write, l2_req_addr, l2_req_data, l2_req_mask, l2_rsp_ready,
               output_quiet, (rst_n !== 1'b1 && reset_low_edges > OUTPUT_RESET_EDGES) ||
               (rst_n === 1'b1 && since_reset < RESET_TO_READY), rst_n === 1'b1);
+    check_l2_reads();
 
     // watchdogs
     if (cycle % 64 == 0) begin
@@ -1048,6 +1049,7 @@ module l1d_tb;
 
     victims_during_walk();
     walk_after_one_row_victim();
+    release_cases();
   endtask
 
   // configuration
@@ -2835,6 +2837,8 @@ module l1d_tb;
     $display("FIGURE release_rows_per_cycle_one_slice %0.3f", slice_rate);
   endtask
 
+`include "l1d_tb_release_cases.sv"
+
   // run selection
   initial begin
     clk = 0;
@@ -2877,6 +2881,7 @@ module l1d_tb;
     window_end = 0;
     window_hits = 0;
     fresh = 100;
+    l2_reads_seen = 0;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;

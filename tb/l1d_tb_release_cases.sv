@@ -1,0 +1,154 @@
+  // L2 reads, checked at every edge: a read serves a load of its row that has not returned,
+  // since stores allocate without fetch
+  int l2_reads_seen;
+
+  function automatic void check_l2_reads();
+    logic [41:0] row;
+    bit wanted;
+    for (int i = l2_reads_seen; i < l2.read_addresses.size(); i++) begin
+      row = row_of(l2.read_addresses[i]);
+      wanted = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int t = 0; t < 256; t++)
+          if (inflight[p][t] != null && inflight[p][t].kind == KIND_LOAD &&
+              row_of(inflight[p][t].address) == row)
+            wanted = 1;
+      if (!wanted)
+        fail($sformatf("L2 read of row %011h at edge %0d, which no waiting load asked for", row,
+                       l2.read_edges[i]));
+    end
+    l2_reads_seen = l2.read_addresses.size();
+  endfunction
+
+  // log status of every scope, read once the stores before it have returned
+  task automatic expect_logs(int counts [4], int overflow = 0);
+    l1d_tb_request request;
+    for (int scope = 0; scope < SCOPES; scope++) begin
+      request = config_read(0, CFG_LOG_STATUS0 + 8'(4 * scope));
+      expect_config(request, {15'd0, 1'(overflow >> scope), 7'd0, 9'(counts[scope])}, '1);
+    end
+    wait_idle();
+  endtask
+
+  // two stores accepted in one cycle on both ports hit in different slices, so their appends
+  // reach the logs in one cycle
+  task automatic store_pair(logic [47:0] first, int first_scope, logic [47:0] second, int second_scope);
+    l1d_tb_request requests [2];
+    wait_idle();
+    step(4);
+    requests[0] = store(0, first, random.row(), random.byte_enables(), first_scope);
+    requests[1] = store(1, second, random.row(), random.byte_enables(), second_scope);
+    requests[0].expect_latency = HIT_LATENCY;
+    requests[1].expect_latency = HIT_LATENCY;
+    wait_idle();
+    expect_true(requests[0].accepted == requests[1].accepted,
+                "a pair of stores on both ports was not accepted in one cycle");
+  endtask
+
+  // one append for each scope that a line is not yet logged in, a release of an empty log
+  // that walks nothing, and cleans that clear the logged bits of every scope
+  task automatic log_appends();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    int counts [4];
+    announce("log appends against the logged bits of each scope");
+    empty_cache();
+    for (int s = 0; s < 4; s++)
+      lines[s] = line_address(s, 3, fresh_tag());
+    void'(store(0, lines[0], random.row(), random.byte_enables(), 0));
+    wait_idle();
+    void'(store(1, lines[0] | 48'd64, random.row(), random.byte_enables(), 0));
+    void'(store(0, lines[0], random.row(), random.byte_enables(), 1));
+    for (int s = 1; s < 4; s++)
+      void'(store(s % 2, lines[s] | 48'((s % 2) * 64), random.row(), random.byte_enables(), 0));
+    wait_idle();
+    expect_logs('{4, 1, 0, 0});
+
+    void'(release_scope(1, 2));
+    wait_idle();
+    void'(store(0, lines[0] | 48'd64, random.row(), random.byte_enables(), 0));
+    void'(store(1, lines[2], random.row(), random.byte_enables(), 0));
+    wait_idle();
+    expect_logs('{4, 1, 0, 0});
+
+    void'(release_scope(0, 1));
+    wait_idle();
+    expect_logs('{4, 0, 0, 0});
+    void'(store(1, lines[0], random.row(), random.byte_enables(), 0));
+    void'(store(0, lines[3], random.row(), random.byte_enables(), 3));
+    wait_idle();
+    expect_logs('{5, 0, 0, 1});
+
+    // line 0 is listed twice in the log of scope 0
+    void'(release_scope(1, 0));
+    wait_idle();
+    expect_logs('{0, 0, 0, 1});
+    void'(release_scope(0, 3));
+    wait_idle();
+    expect_logs('{0, 0, 0, 0});
+
+    announce("pairs of appends in one cycle at every position of the tail word");
+    counts = '{0, 0, 0, 0};
+    for (int k = 0; k < 12; k++) begin
+      address = line_address(k % 4, 8 + k / 4, fresh_tag());
+      if (k % 3 == 2) begin
+        store_pair(address, 3, line_address((k + 1) % 4, 8 + k / 4, fresh_tag()), 2);
+        counts[3]++;
+      end else begin
+        store_pair(address, 2, line_address((k + 1) % 4, 8 + k / 4, fresh_tag()), 2);
+        counts[2]++;
+      end
+      counts[2]++;
+      expect_logs(counts);
+    end
+    void'(release_scope(0, 2));
+    void'(release_scope(1, 3));
+    wait_idle();
+    expect_logs('{0, 0, 0, 0});
+
+    announce("walks that start and end inside a log word");
+    for (int n = 1; n <= 9; n++) begin
+      for (int k = 0; k < n; k++)
+        void'(store(k % 2, line_address(k % 4, 16 + n, fresh_tag(), k % 2), random.row(), random.byte_enables(), 1));
+      wait_idle();
+      expect_logs('{0, n, 0, 0});
+      void'(release_scope(n % 2, 1));
+      wait_idle();
+      expect_logs('{0, 0, 0, 0});
+    end
+  endtask
+
+  // a log filled to its last entries by single appends and then by a pair in one cycle
+  task automatic log_fill(int singles);
+    l1d_tb_request request;
+    int level;
+    for (int i = 0; i < singles; i++)
+      void'(store(i % 2, line_address(i % 4, (i / 4) % 32, fresh_tag()), random.row(), random.byte_enables(), 3));
+    wait_idle();
+    expect_logs('{0, 0, 0, singles});
+    store_pair(line_address(0, 0, fresh_tag(), 1), 3, line_address(1, 0, fresh_tag(), 1), 3);
+    level = (singles + 2 > 256) ? 256 : singles + 2;
+    expect_logs('{0, 0, 0, level}, (singles + 2 > 256) ? 8 : 0);
+    if (level < 256) begin
+      void'(store(0, line_address(2, 0, fresh_tag()), random.row(), random.byte_enables(), 3));
+      wait_idle();
+      expect_logs('{0, 0, 0, 256}, 8);
+    end
+    request = release_scope(1, 3);
+    request.full_walk = 1;
+    wait_idle();
+    expect_logs('{0, 0, 0, 0});
+  endtask
+
+  task automatic log_limits();
+    announce("a log filled to 256 entries by a pair of appends");
+    empty_cache();
+    log_fill(254);
+    announce("a pair of appends that finds one free entry");
+    log_fill(255);
+  endtask
+
+  task automatic release_cases();
+    log_appends();
+    log_limits();
+  endtask
