@@ -148,7 +148,84 @@
     log_fill(255);
   endtask
 
+  // three ways of a set wait for L2, and loads that join the second of them take the lower
+  // miss-table entries. a store then evicts the dirty line in the fourth way, and a load of
+  // that line allocates the way that the first fill frees. its read must wait for the victim
+  // rows, whichever entry it lands in.
+  task automatic victim_reload_at_depth(int joins, int round);
+    logic [47:0] pinned [3];
+    logic [47:0] others [4];
+    logic [47:0] victim;
+    int reads;
+    int slice;
+    int set;
+    slice = (joins + round) % 4;
+    set = 8 * (round % 4) + joins;
+    reads = l2.read_addresses.size();
+    if (round % 2)
+      dirty_set((slice + 1) % 4, set, 3, others);
+    l2.planned_latency = {40, 300, 300};
+    for (int way = 0; way < 3; way++) begin
+      pinned[way] = line_address(slice, set, fresh_tag(), way % 2);
+      void'(load(1, pinned[way], random.byte_enables()));
+    end
+    wait_reads(reads + 3, "victim reload");
+    victim = line_address(slice, set, fresh_tag());
+    write_line(1, victim, 1);
+    for (int k = 0; k < joins; k++)
+      void'(load(1, pinned[1], random.byte_enables()));
+    step(12);
+
+    // two dirty rows of another slice fill the write-back buffer while L2 holds
+    if (round % 2) begin
+      l2.hold = 1;
+      void'(store(1, line_address((slice + 1) % 4, set, fresh_tag()), random.row(), ALL_BYTES, 3));
+      step(12);
+    end
+
+    wait_response(pinned[0], "victim reload");
+    void'(store(1, line_address(slice, set, fresh_tag()), random.row(), random.byte_enables(), 2));
+    step(8 + 2 * round);
+    void'(load(0, victim | 48'((round / 2) % 2 * 64)));
+    step(40);
+    l2.hold = 0;
+    wait_idle();
+  endtask
+
+  task automatic victims_at_every_depth();
+    announce("a load of an evicted line at every depth of the miss table");
+    for (int joins = 0; joins <= 4; joins++)
+      for (int round = 0; round < 8; round++)
+        victim_reload_at_depth(joins, round);
+  endtask
+
+  // a store waits for its dirty victim in a miss-table entry at every depth when a release of
+  // its scope arrives, so the snapshot must wait for its replay
+  task automatic fenced_store_at_every_depth();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    int slice;
+    announce("a release behind a store that waits for its victim, at every depth of the miss table");
+    for (int depth = 0; depth <= 7; depth++) begin
+      slice = (depth + 1) % 4;
+      dirty_set(slice, depth, 0, lines);
+      l2.hold = 1;
+      for (int k = 0; k < depth; k++)
+        void'(load(1, line_address((slice + 1 + k % 3) % 4, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
+      step(2 * depth + 8);
+      address = line_address(slice, depth, fresh_tag(), depth % 2);
+      void'(store(0, address, random.row(), random.byte_enables(), 2));
+      step(depth % 3);
+      void'(release_scope(depth % 2, 2));
+      step(40);
+      l2.hold = 0;
+      wait_idle();
+    end
+  endtask
+
   task automatic release_cases();
     log_appends();
     log_limits();
+    victims_at_every_depth();
+    fenced_store_at_every_depth();
   endtask
