@@ -223,9 +223,45 @@
     end
   endtask
 
+  // releases of scope 3 hold the release queue while L2 holds, a store of scope 2 waits in the
+  // miss table for its dirty victim, and a release of scope 2 is queued behind them, so that its
+  // fence reaches the store's entry at a later queue position
+  task automatic store_behind_queued_releases(int ahead, int depth);
+    logic [47:0] lines [4];
+    int slice;
+    int set;
+    slice = (ahead + depth) % 4;
+    set = 4 * ahead + depth;
+    empty_cache();
+    dirty_set(slice, set, 0, lines);
+    for (int k = 0; k < 3; k++)
+      write_line(k % 2, line_address((slice + 1 + k) % 4, set, fresh_tag()), 3);
+    wait_idle();
+    l2.hold = 1;
+    for (int k = 0; k < ahead; k++)
+      void'(release_scope(k % 2, 3));
+    for (int k = 0; k < depth; k++)
+      void'(load(1, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag(), k % 2), random.byte_enables()));
+    step(30);
+    void'(store(0, line_address(slice, set, fresh_tag(), depth % 2), random.row(), random.byte_enables(), 2));
+    step(6);
+    void'(release_scope(1, 2));
+    step(30);
+    l2.hold = 0;
+    wait_idle();
+  endtask
+
+  task automatic stores_behind_queued_releases();
+    announce("a store that waits for its victim between queued releases, at every queue position");
+    for (int ahead = 1; ahead <= 3; ahead++)
+      for (int depth = 0; depth <= 3; depth++)
+        store_behind_queued_releases(ahead, depth);
+  endtask
+
   task automatic release_cases();
     log_appends();
     log_limits();
     victims_at_every_depth();
     fenced_store_at_every_depth();
+    stores_behind_queued_releases();
   endtask
