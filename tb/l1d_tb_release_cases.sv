@@ -258,9 +258,69 @@
         store_behind_queued_releases(ahead, depth);
   endtask
 
+  // every way of one set in every slice logged in turn, so that the walk meets lines of the
+  // same set and way in other slices while their slots are busy
+  task automatic same_set_in_every_slice();
+    logic [47:0] address;
+    announce("a log that lists each line twice in a row");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int line = 0; line < 2; line++) begin
+        address = line_address(slice, 7 + line, fresh_tag(), slice % 2);
+        void'(store(0, address, random.row(), random.byte_enables(), 0));
+        void'(store(1, address, random.row(), random.byte_enables(), 1));
+        wait_idle();
+        void'(release_scope(0, 1));
+        wait_idle();
+        void'(store(1, address ^ 48'd64, random.row(), random.byte_enables(), 0));
+        wait_idle();
+      end
+    end
+    void'(release_scope(1, 0));
+    wait_idle();
+
+    announce("a walk of one set in every slice and every way");
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 16; k++)
+        void'(store(k % 2, line_address(k % 4, 5 + round, fresh_tag(), k / 8), random.row(), random.byte_enables(), 1));
+      wait_idle();
+      void'(release_scope(round, 1));
+      wait_idle();
+    end
+  endtask
+
+  // a miss and three accesses of its port joined behind it, entered above up to four loads of
+  // another slice that take the lower miss-table entries. an extra miss in the same slice turns
+  // the direction of the replay search, so both orders of ready entries are met.
+  task automatic joins_at_high_entries();
+    logic [47:0] address;
+    l1d_tb_request first;
+    announce("joins behind a miss in the upper miss-table entries");
+    for (int below = 0; below <= 4; below++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        l2.hold = 1;
+        for (int k = 0; k < below; k++)
+          void'(load(1, line_address((below + 1) % 4, 2 * k, fresh_tag(), k % 2), random.byte_enables()));
+        if (extra)
+          void'(load(1, line_address(below % 4, 30, fresh_tag()), random.byte_enables()));
+        step(2 * below + 8);
+        address = line_address(below % 4, 20 + below, fresh_tag(), extra);
+        first = load(0, address, random.byte_enables());
+        void'(store(0, address, random.row(), random.byte_enables(), 0));
+        void'(load(0, address, random.byte_enables()));
+        void'(store(0, address, random.row(), random.byte_enables(), 0));
+        void'(load(0, address));
+        step(30);
+        l2.hold = 0;
+        wait_idle();
+      end
+    end
+  endtask
+
   task automatic release_cases();
     log_appends();
     log_limits();
+    same_set_in_every_slice();
+    joins_at_high_entries();
     victims_at_every_depth();
     fenced_store_at_every_depth();
     stores_behind_queued_releases();
