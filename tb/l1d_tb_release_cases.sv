@@ -161,6 +161,7 @@
     int set;
     slice = (joins + round) % 4;
     set = 8 * (round % 4) + joins;
+    empty_cache();
     reads = l2.read_addresses.size();
     if (round % 2)
       dirty_set((slice + 1) % 4, set, 3, others);
@@ -192,11 +193,54 @@
     wait_idle();
   endtask
 
+  // every way of a set is pinned or dirty, a store evicts the dirty line while L2 holds and the
+  // write-back buffer is full, and a load of the evicted line finds no way. it is retried into
+  // the way that the first fill frees and must then read L2 after the victim rows, in the miss-table
+  // entry that the joins below it leave
+  task automatic no_way_reload(int joins, int round);
+    logic [47:0] pinned [3];
+    logic [47:0] others [4];
+    logic [47:0] victim;
+    int reads;
+    int slice;
+    int set;
+    slice = (joins + round + 2) % 4;
+    set = 16 + 4 * (round % 4) + joins;
+    empty_cache();
+    dirty_set((slice + 1) % 4, set, 3, others);
+    victim = line_address(slice, set, fresh_tag());
+    write_line(1, victim, 1);
+    wait_idle();
+    reads = l2.read_addresses.size();
+    l2.planned_latency = {(round % 2) ? 100 : 40, 300, 300};
+    for (int way = 0; way < 3; way++) begin
+      pinned[way] = line_address(slice, set, fresh_tag(), way % 2);
+      void'(load(1, pinned[way], random.byte_enables()));
+    end
+    wait_reads(reads + 3, "no-way reload");
+    for (int k = 0; k < joins; k++)
+      void'(load(1, pinned[1], random.byte_enables()));
+    l2.hold = 1;
+    void'(store(1, line_address((slice + 1) % 4, set, fresh_tag()), random.row(), ALL_BYTES, 3));
+    step((round % 2) ? 40 : 14);
+    void'(store(1, line_address(slice, set, fresh_tag()), random.row(), random.byte_enables(), 2));
+    step(4);
+    void'(load(0, victim | 48'(round / 2 * 64), random.byte_enables()));
+    wait_response(pinned[0], "no-way reload");
+    step(70 + 4 * round);
+    l2.hold = 0;
+    wait_idle();
+  endtask
+
   task automatic victims_at_every_depth();
     announce("a load of an evicted line at every depth of the miss table");
     for (int joins = 0; joins <= 4; joins++)
       for (int round = 0; round < 8; round++)
         victim_reload_at_depth(joins, round);
+    announce("a load of an evicted line that finds no way, at every depth of the miss table");
+    for (int joins = 0; joins <= 3; joins++)
+      for (int round = 0; round < 4; round++)
+        no_way_reload(joins, round);
   endtask
 
   // a store waits for its dirty victim in a miss-table entry at every depth when a release of
@@ -316,6 +360,84 @@
     end
   endtask
 
+  // a victim row dropped at a full write-back buffer while a walk of every tag holds L2 busy,
+  // and a new copy of the evicted line stored before the row is read again, in the slice given
+  task automatic dropped_victim_row(int slice, int round);
+    logic [47:0] victim;
+    logic [511:0] data;
+    l1d_tb_request last;
+    int reads;
+    empty_cache();
+    void'(config_write(0, CFG_FORCE_WALK, 32'h8));
+    last = load(1, line_address(slice, round % 4, fresh_tag()));
+    wait_returned(last, 100, "dropped victim row");
+    reads = l2.read_addresses.size();
+    l2.planned_latency = {70 + 2 * (round / 2), 600, 600};
+    void'(load(1, line_address((slice + 2) % 4, 7, fresh_tag())));
+    for (int way = 0; way < 2; way++)
+      void'(load(1, line_address(slice, round % 4, fresh_tag(), way), random.byte_enables()));
+    wait_reads(reads + 3, "dropped victim row");
+    victim = line_address(slice, round % 4, fresh_tag());
+    void'(store(1, victim, random.row(), ALL_BYTES, 1));
+    last = store(1, victim | 48'd64, random.row(), ALL_BYTES, 1);
+    wait_returned(last, 100, "dropped victim row");
+
+    l2.hold = 1;
+    void'(load(0, line_address((slice + 1) % 4, 5, fresh_tag())));
+    step(12);
+    void'(release_scope(0, 3));
+    step(16 + round / 2);
+    void'(store(1, line_address(slice, round % 4, fresh_tag()), random.row(), random.byte_enables(), 2));
+    step(30);
+    data = random.row();
+    void'(store(0, victim | 48'd64, data, ALL_BYTES, 1));
+    if (round % 2 == 0)
+      void'(release_scope(0, 1));
+    else
+      void'(store(0, line_address(slice, round % 4, fresh_tag()), random.row(), ALL_BYTES, 2));
+    step(20 + round);
+    l2.hold = 0;
+    wait_idle();
+    void'(release_scope(0, 1));
+    wait_idle();
+    expect_true(model.memory_row(row_of(victim | 48'd64)) == data,
+                $sformatf("after the release L2 row %011h does not hold the newest store", row_of(victim | 48'd64)));
+    void'(config_write(0, CFG_FORCE_WALK, 32'h0));
+    wait_idle();
+  endtask
+
+  task automatic dropped_victim_rows();
+    announce("a dropped victim row and a new copy of its line, in every slice");
+    for (int slice = 1; slice < 4; slice++)
+      for (int round = 0; round < 16; round++)
+        dropped_victim_row(slice, round);
+  endtask
+
+  // a load joined behind a miss of the other row replays, finds its row absent and is filled
+  // in turn, at every depth of the miss table. nothing else completes after that fill, so the
+  // load must replay without a later wake.
+  task automatic row_misses_again();
+    logic [47:0] address;
+    announce("a replay that misses its row again, at every depth of the miss table");
+    for (int depth = 0; depth <= 6; depth++) begin
+      // the loads below complete long before the fill of the row that misses first
+      l2.planned_latency.delete();
+      for (int k = 0; k < depth; k++)
+        l2.planned_latency.push_back(6);
+      l2.planned_latency.push_back(60);
+      l2.hold = 1;
+      for (int k = 0; k < depth; k++)
+        void'(load(1, line_address((depth + 1) % 4, 2 * k, fresh_tag(), k % 2), random.byte_enables()));
+      step(2 * depth + 8);
+      address = line_address(depth % 4, 10 + depth, fresh_tag());
+      void'(load(0, address, random.byte_enables()));
+      void'(load(0, address | 48'd64, random.byte_enables()));
+      step(20);
+      l2.hold = 0;
+      wait_idle();
+    end
+  endtask
+
   task automatic release_cases();
     log_appends();
     log_limits();
@@ -324,4 +446,6 @@
     victims_at_every_depth();
     fenced_store_at_every_depth();
     stores_behind_queued_releases();
+    dropped_victim_rows();
+    row_misses_again();
   endtask
