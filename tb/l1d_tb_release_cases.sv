@@ -438,6 +438,35 @@
     end
   endtask
 
+  // misses and stores evict dirty lines of four full sets of one slice while a walk drains
+  // other slices and L2 takes a request only now and then, so victim rows are dropped at a full
+  // write-back buffer and read again in every miss-table entry
+  task automatic victim_storm();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    int slice;
+    announce("dirty victims of full sets while a walk runs and L2 is often not ready");
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      for (int set = 0; set < 4; set++)
+        dirty_set(slice, 8 * (round % 2) + set, 1, lines);
+      for (int k = 0; k < 12; k++)
+        write_line(k % 2, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag()), 2);
+      wait_idle();
+      l2.ready_percent = 25 + 10 * (round % 4);
+      void'(release_scope(round % 2, 2));
+      for (int k = 0; k < 12; k++) begin
+        address = line_address(slice, 8 * (round % 2) + k % 4, fresh_tag(), k % 2);
+        if (k % 3 == 2)
+          void'(store(k % 2, address, random.row(), random.byte_enables(), 3));
+        else
+          void'(load(k % 2, address, random.byte_enables()));
+      end
+      wait_idle();
+      l2.ready_percent = 100;
+    end
+  endtask
+
   task automatic release_cases();
     log_appends();
     log_limits();
@@ -448,4 +477,5 @@
     stores_behind_queued_releases();
     dropped_victim_rows();
     row_misses_again();
+    victim_storm();
   endtask
