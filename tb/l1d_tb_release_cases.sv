@@ -446,15 +446,16 @@
     logic [47:0] address;
     int slice;
     announce("dirty victims of full sets while a walk runs and L2 is often not ready");
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 16; round++) begin
       slice = round % 4;
       for (int set = 0; set < 4; set++)
         dirty_set(slice, 8 * (round % 2) + set, 1, lines);
       for (int k = 0; k < 12; k++)
         write_line(k % 2, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag()), 2);
       wait_idle();
-      l2.ready_percent = 25 + 10 * (round % 4);
+      l2.ready_percent = 20 + 10 * (round % 5);
       void'(release_scope(round % 2, 2));
+      step(round / 4);
       for (int k = 0; k < 12; k++) begin
         address = line_address(slice, 8 * (round % 2) + k % 4, fresh_tag(), k % 2);
         if (k % 3 == 2)
