@@ -1224,6 +1224,7 @@ module l1d_tb;
       void'(load(i % 2, line_address(i % 4, 14, fresh_tag(), i % 2), random.byte_enables()));
     wait_idle();
     l2.latency = 6;
+    victim_cases();
   endtask
 
   // random traffic over a few sets, so lines meet, collide and get evicted

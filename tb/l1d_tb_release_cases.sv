@@ -473,10 +473,14 @@
     log_limits();
     same_set_in_every_slice();
     joins_at_high_entries();
-    victims_at_every_depth();
     fenced_store_at_every_depth();
     stores_behind_queued_releases();
-    dropped_victim_rows();
     row_misses_again();
+  endtask
+
+  // victim drains that meet a held L2 or a full write-back buffer, in the L2 hold-off run
+  task automatic victim_cases();
+    victims_at_every_depth();
+    dropped_victim_rows();
     victim_storm();
   endtask
