@@ -148,10 +148,10 @@
     log_fill(255);
   endtask
 
-  // three ways of a set wait for L2, and loads that join the second of them take the lower
-  // miss-table entries. a store then evicts the dirty line in the fourth way, and a load of
-  // that line allocates the way that the first fill frees. its read must wait for the victim
-  // rows, whichever entry it lands in.
+  // three ways of a set wait for L2, and loads that join the second of them push the later
+  // entries up the miss table. a store then evicts the dirty line in the fourth way, and a load
+  // of that line allocates the way that the first fill frees, so its read must wait for the
+  // victim rows.
   task automatic victim_reload_at_depth(int joins, int round);
     logic [47:0] pinned [3];
     logic [47:0] others [4];
@@ -195,8 +195,8 @@
 
   // every way of a set is pinned or dirty, a store evicts the dirty line while L2 holds and the
   // write-back buffer is full, and a load of the evicted line finds no way. it is retried into
-  // the way that the first fill frees and must then read L2 after the victim rows, in the miss-table
-  // entry that the joins below it leave
+  // the way that the first fill frees, in an entry above the joins, and must read L2 after the
+  // victim rows.
   task automatic no_way_reload(int joins, int round);
     logic [47:0] pinned [3];
     logic [47:0] others [4];
