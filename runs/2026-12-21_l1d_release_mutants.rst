@@ -81,8 +81,8 @@ fence mark and the slot match of entry 6 joined it. The twelve runs take
 watchdog of 200,000 edges.
 
 The top's own draw, which includes mutants of both partitions, gave 27 of
-30 and 16 of 20 with the bench of ``cd71733`` (``bench_top_2``), as it did
-with that of ``babac78`` (``bench_top_1``). Its survivors are the bubble
+30 and 16 of 20 with the benches of ``babac78``, ``cd71733`` and ``ec9f5e9``
+(``bench_top_1`` to ``bench_top_3``). Its survivors are the bubble
 request in the promise of slice 1 and the hold-off count of slice 2, which
 show only when the release partition sends one slice more than four
 commands in a row while a port waits, which no case reaches; the set

@@ -57,3 +57,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,scan-in-stage,grt,-26.2,-269.6,4.0,0,,7314.6,2.0,b97f56f,every gate of detailed routing met (hold +4.0 ps in func and shift); detailed routing not started for lack of time
 2026-12-21,l1d_slice,signoff-full,signoff,-95.4,-28260.0,,,,6210.9,2.3,cd42e66,setup at SS and TT on R2 inputs; IR drop 1.33% VDD and 1.30% VSS; design macros list; pending rows that cover nothing; mutants 15 of 30 and 10 of 20; SIGNOFF FAIL
 2026-12-21,l1d_release,bench-mutants,signoff,,,,,,,,ec9f5e9,mutants 26 of 30 and 17 of 20 with all 12 bench runs (--only mutants); second draw (--seed 2) 22 of 30 and 16 of 20; fails only on the pending row l1d_*:mutants that now covers nothing
+2026-12-21,l1d_top,bench-mutants,signoff,,,,,,,,ec9f5e9,mutants 27 of 30 and 16 of 20 with all 12 bench runs (--only mutants); fails only on the pending row l1d_*:mutants that now covers nothing
