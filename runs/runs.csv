@@ -56,5 +56,24 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,scan-in-stage,cts,-14.1,-68.6,4.8,,,7288.0,1.8,b97f56f,the scan inputs get hold stages whatever their setup
 2026-12-21,l1d_release,scan-in-stage,grt,-26.2,-269.6,4.0,0,,7314.6,2.0,b97f56f,every gate of detailed routing met (hold +4.0 ps in func and shift); detailed routing not started for lack of time
 2026-12-21,l1d_slice,signoff-full,signoff,-95.4,-28260.0,,,,6210.9,2.3,cd42e66,setup at SS and TT on R2 inputs; IR drop 1.33% VDD and 1.30% VSS; design macros list; pending rows that cover nothing; mutants 15 of 30 and 10 of 20; SIGNOFF FAIL
+2026-12-21,l1d_top,release-register-floorplan,floorplan,,,,,,,,5d45218,release command register flop of cmd_op[2] unconstrained (the partition ties the pin low and its model has no arc); floorplan stopped as it should; fixed in 5be04b0
+2026-12-21,l1d_top,registered-outputs,place,-2.6,-4.6,1.6,,,6799.3,2.0,5be04b0,release command register and registered evq_nonempty in the top; one-hot wide-field selects; views of 01:23 to 01:25; worst paths slice res_kind to the miss-table count (-2.6 ps) and queue heads to slice 1 (-0.3 ps); placement goal met
+2026-12-21,l1d_top,tree-on-placed-views,cts,-2951.3,-9347691.1,-4764.6,,,,,a887304,stopped before repair: placed partition views carry their whole clock net on the clk pin (1218 and 1555 fF) and no insertion; insertion 5872 ps and skew 2710 ps at SS
+2026-12-21,l1d_slice,scan-in-zero,cts,-20.0,-36.3,-0.1,,,5997.4,1.2,7783bb6,minimum input delay 30 ps on commands evq_send and rst_n; tag macros on a grid of their own; scan_in kept 0 so its hold stages left the three scan inputs 3.8 to 20.0 ps short; stopped during global route
+2026-12-21,l1d_slice,input-minimum,place,-3.9,-15.5,-9.0,,,5241.3,0.7,69256c9,the placement of budget-820 again (34099 cells); scan_in minimum 20 ps
+2026-12-21,l1d_slice,input-minimum,cts,5.8,0.0,-0.1,,,5997.1,1.2,69256c9,setup met (worst cmd_set[2] +5.8 ps); hold -0.1 ps at two R2 data inputs; 6324 hold buffers; skew 62/57 ps at SS/FF
+2026-12-21,l1d_slice,input-minimum,grt,-10.0,-76.3,-0.2,0,,6053.2,1.6,69256c9,every setup miss but one (twr_way to res_data -7.6 ps) is an R2 data input; 41 R2 inputs at -0.2 ps of hold stopped the route gate; routed with ROUTE_GATE=0
+2026-12-21,l1d_top,tree-views-cts,cts,-211.6,-336808.3,-53.5,,,7267.0,5.2,a887304,views with trees from the final slice (01:52) and the release global route (03:15); insertion 668 ps and skew 432 ps at SS; worst paths a top flop clocked at 803 ps into slice 0 and the clock-gate enables; hold short at the L2 ports
+2026-12-21,l1d_release,checkout-tree,cts,-14.1,-68.6,4.8,,,7288.0,1.8,81d965d,the checkout's library rebuilds the tree of the library copy (b97f56f) to the same figures in 18 min; global route stopped for the D51 fix
+2026-12-21,l1d_release,victim-order,place,-8.5,-11.1,-1.0,,,6436.5,0.2,3728e25,D51 fix (72 flops more); 34321 cells synthesized; floorplan 54.7% with the height rounded up (c73bd17); ideal clocks
+2026-12-21,l1d_release,victim-order,cts,-18.5,-55.8,2.4,,,7344.6,1.4,3728e25,inputs from the top behind up to three BUFx2 hold stages with a minimum input delay of 0
+2026-12-21,l1d_release,victim-order,grt,-44.0,-2779.3,5.0,0,,7413.1,2.4,3728e25,1157 setup endpoints after routing estimates; the worst are evt_data inputs behind three hold stages (125 ps at SS); detailed routing started and stopped after 55 min in favour of the minimum input delay run
+2026-12-21,l1d_release,input-minimum,cts,4.3,0.0,3.1,,,7236.7,0.5,c77bda4,minimum input delay of 30 ps on inputs from the top and 20 ps on scan_in; 2367 input stages still placed to reach the 15 ps hold target
+2026-12-21,l1d_top,tree-views-grt,grt,,,,,,,,a887304,stopped in the global router's extra iterations against overflow (6 of 50 in 20 min); no figure
+2026-12-21,l1d_top,tree-views-grt-trial,grt,-421.3,-710205.1,-174.2,21150,,,,a887304,scratch global route of the tree database with 3 congestion iterations and no repair; overflow mostly around the command multiplexers of slices 1 and 3 west of the cut
+2026-12-21,l1d_release,input-minimum,grt,0.8,0.0,5.0,0,,7264.4,0.9,c77bda4,every gate of detailed routing met with margin; detailed routing started
+2026-12-21,l1d_top,mux-regions,place,-1.1,-1.1,1.6,,,6444.8,3.1,0c0e6b4,command multiplexer regions half the channel high; RTL of 5be04b0; views of 01:23 to 01:25; only negative slack the release command register to the configuration delay line (-1.1 ps)
+2026-12-21,l1d_top,registered-outputs-route-check,grt,-308.9,-236235.4,,20903,,,,5be04b0,scratch global route of the registered-outputs placement with 3 overflow iterations; no tree and no repair
+2026-12-21,l1d_top,mux-regions-route-check,grt,-206.0,-84640.6,,2541,,,,0c0e6b4,same scratch global route of the mux-regions placement; overflow left around the multiplexers of slices 1 and 3
 2026-12-21,l1d_release,bench-mutants,signoff,,,,,,,,ec9f5e9,mutants 26 of 30 and 17 of 20 with all 12 bench runs (--only mutants); second draw (--seed 2) 22 of 30 and 16 of 20; fails only on the pending row l1d_*:mutants that now covers nothing
 2026-12-21,l1d_top,bench-mutants,signoff,,,,,,,,ec9f5e9,mutants 27 of 30 and 16 of 20 with all 12 bench runs (--only mutants); fails only on the pending row l1d_*:mutants that now covers nothing
