@@ -1,0 +1,486 @@
+  // L2 reads, checked at every edge: a read serves a load of its row that has not returned,
+  // since stores allocate without fetch
+  int l2_reads_seen;
+
+  function automatic void check_l2_reads();
+    logic [41:0] row;
+    bit wanted;
+    for (int i = l2_reads_seen; i < l2.read_addresses.size(); i++) begin
+      row = row_of(l2.read_addresses[i]);
+      wanted = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int t = 0; t < 256; t++)
+          if (inflight[p][t] != null && inflight[p][t].kind == KIND_LOAD &&
+              row_of(inflight[p][t].address) == row)
+            wanted = 1;
+      if (!wanted)
+        fail($sformatf("L2 read of row %011h at edge %0d, which no waiting load asked for", row,
+                       l2.read_edges[i]));
+    end
+    l2_reads_seen = l2.read_addresses.size();
+  endfunction
+
+  // log status of every scope, read once the stores before it have returned
+  task automatic expect_logs(int counts [4], int overflow = 0);
+    l1d_tb_request request;
+    for (int scope = 0; scope < SCOPES; scope++) begin
+      request = config_read(0, CFG_LOG_STATUS0 + 8'(4 * scope));
+      expect_config(request, {15'd0, 1'(overflow >> scope), 7'd0, 9'(counts[scope])}, '1);
+    end
+    wait_idle();
+  endtask
+
+  // two stores accepted in one cycle on both ports hit in different slices, so their appends
+  // reach the logs in one cycle
+  task automatic store_pair(logic [47:0] first, int first_scope, logic [47:0] second, int second_scope);
+    l1d_tb_request requests [2];
+    wait_idle();
+    step(4);
+    requests[0] = store(0, first, random.row(), random.byte_enables(), first_scope);
+    requests[1] = store(1, second, random.row(), random.byte_enables(), second_scope);
+    requests[0].expect_latency = HIT_LATENCY;
+    requests[1].expect_latency = HIT_LATENCY;
+    wait_idle();
+    expect_true(requests[0].accepted == requests[1].accepted,
+                "a pair of stores on both ports was not accepted in one cycle");
+  endtask
+
+  // one append for each scope that a line is not yet logged in, a release of an empty log
+  // that walks nothing, and cleans that clear the logged bits of every scope
+  task automatic log_appends();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    int counts [4];
+    announce("log appends against the logged bits of each scope");
+    empty_cache();
+    for (int s = 0; s < 4; s++)
+      lines[s] = line_address(s, 3, fresh_tag());
+    void'(store(0, lines[0], random.row(), random.byte_enables(), 0));
+    wait_idle();
+    void'(store(1, lines[0] | 48'd64, random.row(), random.byte_enables(), 0));
+    void'(store(0, lines[0], random.row(), random.byte_enables(), 1));
+    for (int s = 1; s < 4; s++)
+      void'(store(s % 2, lines[s] | 48'((s % 2) * 64), random.row(), random.byte_enables(), 0));
+    wait_idle();
+    expect_logs('{4, 1, 0, 0});
+
+    void'(release_scope(1, 2));
+    wait_idle();
+    void'(store(0, lines[0] | 48'd64, random.row(), random.byte_enables(), 0));
+    void'(store(1, lines[2], random.row(), random.byte_enables(), 0));
+    wait_idle();
+    expect_logs('{4, 1, 0, 0});
+
+    void'(release_scope(0, 1));
+    wait_idle();
+    expect_logs('{4, 0, 0, 0});
+    void'(store(1, lines[0], random.row(), random.byte_enables(), 0));
+    void'(store(0, lines[3], random.row(), random.byte_enables(), 3));
+    wait_idle();
+    expect_logs('{5, 0, 0, 1});
+
+    // line 0 is listed twice in the log of scope 0
+    void'(release_scope(1, 0));
+    wait_idle();
+    expect_logs('{0, 0, 0, 1});
+    void'(release_scope(0, 3));
+    wait_idle();
+    expect_logs('{0, 0, 0, 0});
+
+    announce("pairs of appends in one cycle at every position of the tail word");
+    counts = '{0, 0, 0, 0};
+    for (int k = 0; k < 12; k++) begin
+      address = line_address(k % 4, 8 + k / 4, fresh_tag());
+      if (k % 3 == 2) begin
+        store_pair(address, 3, line_address((k + 1) % 4, 8 + k / 4, fresh_tag()), 2);
+        counts[3]++;
+      end else begin
+        store_pair(address, 2, line_address((k + 1) % 4, 8 + k / 4, fresh_tag()), 2);
+        counts[2]++;
+      end
+      counts[2]++;
+      expect_logs(counts);
+    end
+    void'(release_scope(0, 2));
+    void'(release_scope(1, 3));
+    wait_idle();
+    expect_logs('{0, 0, 0, 0});
+
+    announce("walks that start and end inside a log word");
+    for (int n = 1; n <= 9; n++) begin
+      for (int k = 0; k < n; k++)
+        void'(store(k % 2, line_address(k % 4, 16 + n, fresh_tag(), k % 2), random.row(), random.byte_enables(), 1));
+      wait_idle();
+      expect_logs('{0, n, 0, 0});
+      void'(release_scope(n % 2, 1));
+      wait_idle();
+      expect_logs('{0, 0, 0, 0});
+    end
+  endtask
+
+  // a log filled to its last entries by single appends and then by a pair in one cycle
+  task automatic log_fill(int singles);
+    l1d_tb_request request;
+    int level;
+    for (int i = 0; i < singles; i++)
+      void'(store(i % 2, line_address(i % 4, (i / 4) % 32, fresh_tag()), random.row(), random.byte_enables(), 3));
+    wait_idle();
+    expect_logs('{0, 0, 0, singles});
+    store_pair(line_address(0, 0, fresh_tag(), 1), 3, line_address(1, 0, fresh_tag(), 1), 3);
+    level = (singles + 2 > 256) ? 256 : singles + 2;
+    expect_logs('{0, 0, 0, level}, (singles + 2 > 256) ? 8 : 0);
+    if (level < 256) begin
+      void'(store(0, line_address(2, 0, fresh_tag()), random.row(), random.byte_enables(), 3));
+      wait_idle();
+      expect_logs('{0, 0, 0, 256}, 8);
+    end
+    request = release_scope(1, 3);
+    request.full_walk = 1;
+    wait_idle();
+    expect_logs('{0, 0, 0, 0});
+  endtask
+
+  task automatic log_limits();
+    announce("a log filled to 256 entries by a pair of appends");
+    empty_cache();
+    log_fill(254);
+    announce("a pair of appends that finds one free entry");
+    log_fill(255);
+  endtask
+
+  // three ways of a set wait for L2, and loads that join the second of them push the later
+  // entries up the miss table. a store then evicts the dirty line in the fourth way, and a load
+  // of that line allocates the way that the first fill frees, so its read must wait for the
+  // victim rows.
+  task automatic victim_reload_at_depth(int joins, int round);
+    logic [47:0] pinned [3];
+    logic [47:0] others [4];
+    logic [47:0] victim;
+    int reads;
+    int slice;
+    int set;
+    slice = (joins + round) % 4;
+    set = 8 * (round % 4) + joins;
+    empty_cache();
+    reads = l2.read_addresses.size();
+    if (round % 2)
+      dirty_set((slice + 1) % 4, set, 3, others);
+    l2.planned_latency = {40, 300, 300};
+    for (int way = 0; way < 3; way++) begin
+      pinned[way] = line_address(slice, set, fresh_tag(), way % 2);
+      void'(load(1, pinned[way], random.byte_enables()));
+    end
+    wait_reads(reads + 3, "victim reload");
+    victim = line_address(slice, set, fresh_tag());
+    write_line(1, victim, 1);
+    for (int k = 0; k < joins; k++)
+      void'(load(1, pinned[1], random.byte_enables()));
+    step(12);
+
+    // two dirty rows of another slice fill the write-back buffer while L2 holds
+    if (round % 2) begin
+      l2.hold = 1;
+      void'(store(1, line_address((slice + 1) % 4, set, fresh_tag()), random.row(), ALL_BYTES, 3));
+      step(12);
+    end
+
+    wait_response(pinned[0], "victim reload");
+    void'(store(1, line_address(slice, set, fresh_tag()), random.row(), random.byte_enables(), 2));
+    step(8 + 2 * round);
+    void'(load(0, victim | 48'((round / 2) % 2 * 64)));
+    step(40);
+    l2.hold = 0;
+    wait_idle();
+  endtask
+
+  // every way of a set is pinned or dirty, a store evicts the dirty line while L2 holds and the
+  // write-back buffer is full, and a load of the evicted line finds no way. it is retried into
+  // the way that the first fill frees, in an entry above the joins, and must read L2 after the
+  // victim rows.
+  task automatic no_way_reload(int joins, int round);
+    logic [47:0] pinned [3];
+    logic [47:0] others [4];
+    logic [47:0] victim;
+    int reads;
+    int slice;
+    int set;
+    slice = (joins + round + 2) % 4;
+    set = 16 + 4 * (round % 4) + joins;
+    empty_cache();
+    dirty_set((slice + 1) % 4, set, 3, others);
+    victim = line_address(slice, set, fresh_tag());
+    write_line(1, victim, 1);
+    wait_idle();
+    reads = l2.read_addresses.size();
+    l2.planned_latency = {(round % 2) ? 100 : 40, 300, 300};
+    for (int way = 0; way < 3; way++) begin
+      pinned[way] = line_address(slice, set, fresh_tag(), way % 2);
+      void'(load(1, pinned[way], random.byte_enables()));
+    end
+    wait_reads(reads + 3, "no-way reload");
+    for (int k = 0; k < joins; k++)
+      void'(load(1, pinned[1], random.byte_enables()));
+    l2.hold = 1;
+    void'(store(1, line_address((slice + 1) % 4, set, fresh_tag()), random.row(), ALL_BYTES, 3));
+    step((round % 2) ? 40 : 14);
+    void'(store(1, line_address(slice, set, fresh_tag()), random.row(), random.byte_enables(), 2));
+    step(4);
+    void'(load(0, victim | 48'(round / 2 * 64), random.byte_enables()));
+    wait_response(pinned[0], "no-way reload");
+    step(70 + 4 * round);
+    l2.hold = 0;
+    wait_idle();
+  endtask
+
+  task automatic victims_at_every_depth();
+    announce("a load of an evicted line at every depth of the miss table");
+    for (int joins = 0; joins <= 4; joins++)
+      for (int round = 0; round < 8; round++)
+        victim_reload_at_depth(joins, round);
+    announce("a load of an evicted line that finds no way, at every depth of the miss table");
+    for (int joins = 0; joins <= 3; joins++)
+      for (int round = 0; round < 4; round++)
+        no_way_reload(joins, round);
+  endtask
+
+  // a store waits for its dirty victim in a miss-table entry at every depth when a release of
+  // its scope arrives, so the snapshot must wait for its replay
+  task automatic fenced_store_at_every_depth();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    int slice;
+    announce("a release behind a store that waits for its victim, at every depth of the miss table");
+    for (int depth = 0; depth <= 7; depth++) begin
+      slice = (depth + 1) % 4;
+      dirty_set(slice, depth, 0, lines);
+      l2.hold = 1;
+      for (int k = 0; k < depth; k++)
+        void'(load(1, line_address((slice + 1 + k % 3) % 4, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
+      step(2 * depth + 8);
+      address = line_address(slice, depth, fresh_tag(), depth % 2);
+      void'(store(0, address, random.row(), random.byte_enables(), 2));
+      step(depth % 3);
+      void'(release_scope(depth % 2, 2));
+      step(40);
+      l2.hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // releases of scope 3 hold the release queue while L2 holds, a store of scope 2 waits in the
+  // miss table for its dirty victim, and a release of scope 2 is queued behind them, so that its
+  // fence reaches the store's entry at a later queue position
+  task automatic store_behind_queued_releases(int ahead, int depth);
+    logic [47:0] lines [4];
+    int slice;
+    int set;
+    slice = (ahead + depth) % 4;
+    set = 4 * ahead + depth;
+    empty_cache();
+    dirty_set(slice, set, 0, lines);
+    for (int k = 0; k < 3; k++)
+      write_line(k % 2, line_address((slice + 1 + k) % 4, set, fresh_tag()), 3);
+    wait_idle();
+    l2.hold = 1;
+    for (int k = 0; k < ahead; k++)
+      void'(release_scope(k % 2, 3));
+    for (int k = 0; k < depth; k++)
+      void'(load(1, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag(), k % 2), random.byte_enables()));
+    step(30);
+    void'(store(0, line_address(slice, set, fresh_tag(), depth % 2), random.row(), random.byte_enables(), 2));
+    step(6);
+    void'(release_scope(1, 2));
+    step(30);
+    l2.hold = 0;
+    wait_idle();
+  endtask
+
+  task automatic stores_behind_queued_releases();
+    announce("a store that waits for its victim between queued releases, at every queue position");
+    for (int ahead = 1; ahead <= 3; ahead++)
+      for (int depth = 0; depth <= 3; depth++)
+        store_behind_queued_releases(ahead, depth);
+  endtask
+
+  // every way of one set in every slice logged in turn, so that the walk meets lines of the
+  // same set and way in other slices while their slots are busy
+  task automatic same_set_in_every_slice();
+    logic [47:0] address;
+    announce("a log that lists each line twice in a row");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int line = 0; line < 2; line++) begin
+        address = line_address(slice, 7 + line, fresh_tag(), slice % 2);
+        void'(store(0, address, random.row(), random.byte_enables(), 0));
+        void'(store(1, address, random.row(), random.byte_enables(), 1));
+        wait_idle();
+        void'(release_scope(0, 1));
+        wait_idle();
+        void'(store(1, address ^ 48'd64, random.row(), random.byte_enables(), 0));
+        wait_idle();
+      end
+    end
+    void'(release_scope(1, 0));
+    wait_idle();
+
+    announce("a walk of one set in every slice and every way");
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 16; k++)
+        void'(store(k % 2, line_address(k % 4, 5 + round, fresh_tag(), k / 8), random.row(), random.byte_enables(), 1));
+      wait_idle();
+      void'(release_scope(round, 1));
+      wait_idle();
+    end
+  endtask
+
+  // a miss and three accesses of its port joined behind it, entered above up to four loads of
+  // another slice that take the lower miss-table entries. an extra miss in the same slice turns
+  // the direction of the replay search, so both orders of ready entries are met.
+  task automatic joins_at_high_entries();
+    logic [47:0] address;
+    l1d_tb_request first;
+    announce("joins behind a miss in the upper miss-table entries");
+    for (int below = 0; below <= 4; below++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        l2.hold = 1;
+        for (int k = 0; k < below; k++)
+          void'(load(1, line_address((below + 1) % 4, 2 * k, fresh_tag(), k % 2), random.byte_enables()));
+        if (extra)
+          void'(load(1, line_address(below % 4, 30, fresh_tag()), random.byte_enables()));
+        step(2 * below + 8);
+        address = line_address(below % 4, 20 + below, fresh_tag(), extra);
+        first = load(0, address, random.byte_enables());
+        void'(store(0, address, random.row(), random.byte_enables(), 0));
+        void'(load(0, address, random.byte_enables()));
+        void'(store(0, address, random.row(), random.byte_enables(), 0));
+        void'(load(0, address));
+        step(30);
+        l2.hold = 0;
+        wait_idle();
+      end
+    end
+  endtask
+
+  // a victim row dropped at a full write-back buffer while a walk of every tag holds L2 busy,
+  // and a new copy of the evicted line stored before the row is read again, in the slice given
+  task automatic dropped_victim_row(int slice, int round);
+    logic [47:0] victim;
+    logic [511:0] data;
+    l1d_tb_request last;
+    int reads;
+    empty_cache();
+    void'(config_write(0, CFG_FORCE_WALK, 32'h8));
+    last = load(1, line_address(slice, round % 4, fresh_tag()));
+    wait_returned(last, 100, "dropped victim row");
+    reads = l2.read_addresses.size();
+    l2.planned_latency = {70 + 2 * (round / 2), 600, 600};
+    void'(load(1, line_address((slice + 2) % 4, 7, fresh_tag())));
+    for (int way = 0; way < 2; way++)
+      void'(load(1, line_address(slice, round % 4, fresh_tag(), way), random.byte_enables()));
+    wait_reads(reads + 3, "dropped victim row");
+    victim = line_address(slice, round % 4, fresh_tag());
+    void'(store(1, victim, random.row(), ALL_BYTES, 1));
+    last = store(1, victim | 48'd64, random.row(), ALL_BYTES, 1);
+    wait_returned(last, 100, "dropped victim row");
+
+    l2.hold = 1;
+    void'(load(0, line_address((slice + 1) % 4, 5, fresh_tag())));
+    step(12);
+    void'(release_scope(0, 3));
+    step(16 + round / 2);
+    void'(store(1, line_address(slice, round % 4, fresh_tag()), random.row(), random.byte_enables(), 2));
+    step(30);
+    data = random.row();
+    void'(store(0, victim | 48'd64, data, ALL_BYTES, 1));
+    if (round % 2 == 0)
+      void'(release_scope(0, 1));
+    else
+      void'(store(0, line_address(slice, round % 4, fresh_tag()), random.row(), ALL_BYTES, 2));
+    step(20 + round);
+    l2.hold = 0;
+    wait_idle();
+    void'(release_scope(0, 1));
+    wait_idle();
+    expect_true(model.memory_row(row_of(victim | 48'd64)) == data,
+                $sformatf("after the release L2 row %011h does not hold the newest store", row_of(victim | 48'd64)));
+    void'(config_write(0, CFG_FORCE_WALK, 32'h0));
+    wait_idle();
+  endtask
+
+  task automatic dropped_victim_rows();
+    announce("a dropped victim row and a new copy of its line, in every slice");
+    for (int slice = 1; slice < 4; slice++)
+      for (int round = 0; round < 16; round++)
+        dropped_victim_row(slice, round);
+  endtask
+
+  // a load joined behind a miss of the other row replays, finds its row absent and is filled
+  // in turn, at every depth of the miss table. nothing else completes after that fill, so the
+  // load must replay without a later wake.
+  task automatic row_misses_again();
+    logic [47:0] address;
+    announce("a replay that misses its row again, at every depth of the miss table");
+    for (int depth = 0; depth <= 6; depth++) begin
+      // the loads below complete long before the fill of the row that misses first
+      l2.planned_latency.delete();
+      for (int k = 0; k < depth; k++)
+        l2.planned_latency.push_back(6);
+      l2.planned_latency.push_back(60);
+      l2.hold = 1;
+      for (int k = 0; k < depth; k++)
+        void'(load(1, line_address((depth + 1) % 4, 2 * k, fresh_tag(), k % 2), random.byte_enables()));
+      step(2 * depth + 8);
+      address = line_address(depth % 4, 10 + depth, fresh_tag());
+      void'(load(0, address, random.byte_enables()));
+      void'(load(0, address | 48'd64, random.byte_enables()));
+      step(20);
+      l2.hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // misses and stores evict dirty lines of four full sets of one slice while a walk drains
+  // other slices and L2 takes a request only now and then, so victim rows are dropped at a full
+  // write-back buffer and read again in every miss-table entry
+  task automatic victim_storm();
+    logic [47:0] lines [4];
+    logic [47:0] address;
+    int slice;
+    announce("dirty victims of full sets while a walk runs and L2 is often not ready");
+    for (int round = 0; round < 16; round++) begin
+      slice = round % 4;
+      for (int set = 0; set < 4; set++)
+        dirty_set(slice, 8 * (round % 2) + set, 1, lines);
+      for (int k = 0; k < 12; k++)
+        write_line(k % 2, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag()), 2);
+      wait_idle();
+      l2.ready_percent = 20 + 10 * (round % 5);
+      void'(release_scope(round % 2, 2));
+      step(round / 4);
+      for (int k = 0; k < 12; k++) begin
+        address = line_address(slice, 8 * (round % 2) + k % 4, fresh_tag(), k % 2);
+        if (k % 3 == 2)
+          void'(store(k % 2, address, random.row(), random.byte_enables(), 3));
+        else
+          void'(load(k % 2, address, random.byte_enables()));
+      end
+      wait_idle();
+      l2.ready_percent = 100;
+    end
+  endtask
+
+  task automatic release_cases();
+    log_appends();
+    log_limits();
+    same_set_in_every_slice();
+    joins_at_high_entries();
+    fenced_store_at_every_depth();
+    stores_behind_queued_releases();
+    row_misses_again();
+  endtask
+
+  // victim drains that meet a held L2 or a full write-back buffer, in the L2 hold-off run
+  task automatic victim_cases();
+    victims_at_every_depth();
+    dropped_victim_rows();
+    victim_storm();
+  endtask
