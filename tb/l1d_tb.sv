@@ -977,6 +977,7 @@ module l1d_tb;
 
     miss_against_port_stream();
     pending_lines_in_one_slice();
+    pending_lines_sharing_a_tag();
     joins_at_every_depth();
   endtask
 
@@ -1048,6 +1049,7 @@ module l1d_tb;
 
     victims_during_walk();
     walk_after_one_row_victim();
+    evicted_behind_pending_lines();
   endtask
 
   // configuration
@@ -1160,6 +1162,8 @@ module l1d_tb;
     wait_idle();
     void'(config_write(0, CFG_FORCE_WALK, 32'h0));
     wait_idle();
+
+    stores_beside_a_row_replay();
   endtask
 
   // L2 holding off
@@ -2728,6 +2732,8 @@ module l1d_tb;
     review_d51();
     review_d6();
   endtask
+
+  `include "l1d_tb_slice_cases.sv"
 
   // sustained workload, also the activity for power
   task automatic release_rate(int port, int scope, output real rate, output int rows);

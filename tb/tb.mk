@@ -1,19 +1,21 @@
 TB_BUILD := $(BUILD)/tb
 TB_FILES := tb/l1d_tb_pkg.sv tb/l1d_tb_random.sv tb/l1d_tb_request.sv tb/l1d_ref_write.sv \
   tb/l1d_ref_row.sv tb/l1d_ref_model.sv tb/l1d_tb_l2.sv tb/l1d_tb.sv
+TB_INCLUDES := tb/l1d_tb_slice_cases.sv
 TB_MODELS := $(wildcard tb/models/*.v)
 TB_RTL ?= $(RTL_FILES)
 TB_RUNS := tests/cases/bench_runs.txt
 TB_BIN := $(TB_BUILD)/obj/Vl1d_tb
 TB_TIMEOUT ?= 120
+TB_JOBS ?= 4
 
 .PHONY: test bench tb-build
 
 tb-build: $(TB_BIN)
 
-$(TB_BIN): $(TB_FILES) $(TB_MODELS) $(TB_RTL) rtl/common.f rtl/slice.f rtl/release.f rtl/top.f tb/tb.mk
+$(TB_BIN): $(TB_FILES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL) rtl/common.f rtl/slice.f rtl/release.f rtl/top.f tb/tb.mk
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(TB_JOBS) --build-jobs $(TB_JOBS) -Itb -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module l1d_tb -Mdir $(TB_BUILD)/obj -o Vl1d_tb \
 	  $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(TB_BUILD)/build.log; exit 1; }

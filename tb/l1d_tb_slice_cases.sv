@@ -1,0 +1,116 @@
+  // slice cases, included in the body of l1d_tb
+
+  // twelve pending lines of one slice share their tag with a present line of another set,
+  // which must hit while L2 holds the reads of the twelve. the cache starts empty, so the
+  // twelve take the first twelve entries of the pending table.
+  task automatic pending_lines_sharing_a_tag();
+    logic [47:0] warm;
+    l1d_tb_request probe;
+    longint tag;
+    announce("a hit beside twelve pending lines of its tag");
+    empty_cache();
+    for (int s = 0; s < 4; s++) begin
+      tag = fresh_tag();
+      warm = line_address(s, 31, tag);
+      write_line(s % 2, warm, 0);
+      wait_idle();
+      step(20);
+      l2.hold = 1;
+      for (int k = 0; k < 12; k++)
+        void'(load(k % 2, line_address(s, 2 * k + 1, tag, k % 2), random.byte_enables()));
+      step(60);
+      probe = hit_load(1 - s % 2, warm | 48'((s / 2) * 64), random.byte_enables());
+      step(20);
+      expect_true(probe.returned >= 0,
+                  $sformatf("a hit in slice %0d waited for L2 behind pending lines of its tag", s));
+      l2.hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // a store to a line that is already logged in its scope appends nothing. here it arrives
+  // around the last replay of loads of the line's other row, which clears the line's
+  // pending bit in the cycle before the store's tag compare at some delay.
+  task automatic stores_beside_a_row_replay();
+    logic [47:0] address;
+    l1d_tb_request status;
+    int lines;
+    announce("stores beside replayed loads of a logged line append once");
+    void'(release_scope(0, 1));
+    wait_idle();
+    lines = 0;
+    for (int delay = 0; delay < 64; delay++) begin
+      address = line_address(delay % 4, delay / 4, fresh_tag(), delay % 2);
+      void'(store(delay % 2, address, random.row(), random.byte_enables(), 1));
+      wait_idle();
+      lines++;
+      for (int k = 0; k < 1 + delay % 4; k++)
+        void'(load(0, address ^ 48'd64, random.byte_enables()));
+      step(8 + delay / 2);
+      void'(store(1, address ^ ((delay % 3 == 0) ? 48'd64 : 48'd0), random.row(), random.byte_enables(), 1));
+      wait_idle();
+    end
+    status = config_read(0, CFG_LOG_STATUS1);
+    expect_config(status, 32'(lines), '1);
+    wait_idle();
+    void'(release_scope(1, 1));
+    wait_idle();
+    status = config_read(0, CFG_LOG_STATUS1);
+    expect_config(status, 32'h0, '1);
+    wait_idle();
+  endtask
+
+  // a logged dirty line V is the only way of its set that does not wait for L2, and a load
+  // evicts it after the fence of V's release. the miss table is full, so the fence and a
+  // later miss of V's slice take the next freed entries, and the walk meets the new line in
+  // V's way while the evicting load's event still waits for an entry. the release must wait
+  // for V's rows. the eviction is made at every depth of the slice's pending lines from 4
+  // to 10, four times each in one slice.
+  task automatic evicted_behind_pending_lines();
+    logic [47:0] victim;
+    l1d_tb_request request;
+    int writes;
+    int reads;
+    int slice;
+    int set;
+    int spacers;
+    announce("a logged line evicted behind a full miss table, at every depth and way");
+    empty_cache();
+    for (int extra = 0; extra <= 6; extra++) begin
+      slice = extra % 4;
+
+      // a round makes 6 + extra allocations in the slice besides the spacers, so that the
+      // victim pointer, and with it V's way, moves on by one way from round to round
+      spacers = (3 - extra + 8) % 4;
+      for (int turn = 0; turn < 4; turn++) begin
+        set = (4 * extra + turn) % 16;
+        writes = l2.write_addresses.size();
+        reads = l2.read_addresses.size();
+        for (int k = 0; k < spacers; k++)
+          void'(store(0, line_address(slice, 24 + k, fresh_tag()), random.row(), ALL_BYTES, 0));
+        victim = line_address(slice, set, fresh_tag());
+        write_line(1, victim, 1);
+        wait_idle();
+
+        // nine reads, of which eight fill the miss table, answered 40 cycles apart
+        l2.planned_latency = {150, 190, 230, 270, 310, 350, 390, 430, 470};
+        for (int k = 0; k < 6 - extra; k++)
+          void'(load(1, line_address((slice + 1) % 4, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
+        for (int way = 0; way < 3; way++)
+          void'(load(0, line_address(slice, set, fresh_tag(), way % 2), random.byte_enables()));
+        for (int k = 0; k < extra; k++)
+          void'(load(k % 2, line_address(slice, 16 + (turn + k) % 8, fresh_tag(), k % 2), random.byte_enables()));
+        wait_reads(reads + 8, "evicted behind pending lines");
+        request = release_scope(0, 1);
+        step(2);
+        void'(load(1, line_address(slice, 16 + (turn + extra) % 8, fresh_tag()), random.byte_enables()));
+        step(2);
+        void'(load(0, line_address(slice, set, fresh_tag(), turn % 2), random.byte_enables()));
+        wait_returned(request, 2000, "evicted behind pending lines");
+        expect_true(l2_first_write_edge(victim, writes) < request.returned,
+                    $sformatf("the release returned at edge %0d without the evicted line %012h",
+                              request.returned, victim));
+        wait_idle();
+      end
+    end
+  endtask
