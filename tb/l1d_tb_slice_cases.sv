@@ -64,11 +64,14 @@
   // evicts it after the fence of V's release. the miss table is full, so the fence and a
   // later miss of V's slice take the next freed entries, and the walk meets the new line in
   // V's way while the evicting load's event still waits for an entry. the release must wait
-  // for V's rows. the eviction is made at every depth of the slice's pending lines from 4
-  // to 10, four times each in one slice.
+  // for V's rows. once V's rows are written back, a store to a new line of the set finds a
+  // clean way and allocates without fetch while the new line still waits for L2. the eviction
+  // is made at every depth of the slice's pending lines from 4 to 10, four times each in one
+  // slice.
   task automatic evicted_behind_pending_lines();
     logic [47:0] victim;
     l1d_tb_request request;
+    l1d_tb_request store_after;
     int writes;
     int reads;
     int slice;
@@ -79,9 +82,9 @@
     for (int extra = 0; extra <= 6; extra++) begin
       slice = extra % 4;
 
-      // a round makes 6 + extra allocations in the slice besides the spacers, so that the
+      // a round makes 7 + extra allocations in the slice besides the spacers, so that the
       // victim pointer, and with it V's way, moves on by one way from round to round
-      spacers = (3 - extra + 8) % 4;
+      spacers = (2 - extra + 8) % 4;
       for (int turn = 0; turn < 4; turn++) begin
         set = (4 * extra + turn) % 16;
         writes = l2.write_addresses.size();
@@ -92,8 +95,9 @@
         write_line(1, victim, 1);
         wait_idle();
 
-        // nine reads, of which eight fill the miss table, answered 40 cycles apart
-        l2.planned_latency = {150, 190, 230, 270, 310, 350, 390, 430, 470};
+        // nine reads, of which eight fill the miss table, answered 40 cycles apart, then the
+        // reads of the later miss and of the new line in V's way
+        l2.planned_latency = {150, 190, 230, 270, 310, 350, 390, 430, 470, 60, 400};
         for (int k = 0; k < 6 - extra; k++)
           void'(load(1, line_address((slice + 1) % 4, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
         for (int way = 0; way < 3; way++)
@@ -110,6 +114,11 @@
         expect_true(l2_first_write_edge(victim, writes) < request.returned,
                     $sformatf("the release returned at edge %0d without the evicted line %012h",
                               request.returned, victim));
+        store_after = store(1, line_address(slice, set, fresh_tag(), turn % 2), random.row(), ALL_BYTES, 0);
+        wait_returned(store_after, 100, "evicted behind pending lines");
+        expect_true(store_after.returned - store_after.accepted <= HIT_LATENCY + 5,
+                    $sformatf("%s took %0d cycles to allocate beside a pending line whose victim was written back",
+                              store_after.describe(), store_after.returned - store_after.accepted));
         wait_idle();
       end
     end
