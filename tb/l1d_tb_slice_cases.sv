@@ -61,65 +61,107 @@
   endtask
 
   // a logged dirty line V is the only way of its set that does not wait for L2, and a load
-  // evicts it after the fence of V's release. the miss table is full, so the fence and a
-  // later miss of V's slice take the next freed entries, and the walk meets the new line in
-  // V's way while the evicting load's event still waits for an entry. the release must wait
-  // for V's rows. once V's rows are written back, a store to a new line of the set finds a
-  // clean way and allocates without fetch while the new line still waits for L2. the eviction
-  // is made at every depth of the slice's pending lines from 4 to 10, four times each in one
-  // slice.
+  // evicts it after the fence of V's release while the miss table is full. the release must
+  // include V's rows. a store to a new line of the set made while V's rows are still owed
+  // must not allocate without fetch, though a way of the set is clean by then, and a store
+  // made once V's rows are written back must allocate without fetch. the eviction is made at
+  // every depth of the slice's pending lines from 4 to 10, four times each in one slice, once
+  // with the new line's read answered soon and the second store made after the release, and
+  // once with that read answered late and the second store made during the release.
   task automatic evicted_behind_pending_lines();
     logic [47:0] victim;
     l1d_tb_request request;
     l1d_tb_request store_after;
+    l1d_tb_request store_owed;
+    l1d_tb_request pinned [3];
+    int owed_checks;
+    int returned;
     int writes;
     int reads;
     int slice;
     int set;
     int spacers;
     announce("a logged line evicted behind a full miss table, at every depth and way");
-    empty_cache();
-    for (int extra = 0; extra <= 6; extra++) begin
-      slice = extra % 4;
+    owed_checks = 0;
+    for (int late = 0; late < 2; late++) begin
+      empty_cache();
+      for (int extra = 0; extra <= 6; extra++) begin
+        slice = extra % 4;
 
-      // a round makes 7 + extra allocations in the slice besides the spacers, so that the
-      // victim pointer, and with it V's way, moves on by one way from round to round
-      spacers = (2 - extra + 8) % 4;
-      for (int turn = 0; turn < 4; turn++) begin
-        set = (4 * extra + turn) % 16;
-        writes = l2.write_addresses.size();
-        reads = l2.read_addresses.size();
-        for (int k = 0; k < spacers; k++)
-          void'(store(0, line_address(slice, 24 + k, fresh_tag()), random.row(), ALL_BYTES, 0));
-        victim = line_address(slice, set, fresh_tag());
-        write_line(1, victim, 1);
-        wait_idle();
+        // a round makes 8 + extra allocations in the slice besides the spacers, so that the
+        // victim pointer, and with it V's way, moves on by one way from round to round
+        spacers = (9 - extra) % 4;
+        for (int turn = 0; turn < 4; turn++) begin
+          set = (4 * extra + turn) % 16;
+          writes = l2.write_addresses.size();
+          reads = l2.read_addresses.size();
+          for (int k = 0; k < spacers; k++)
+            void'(store(0, line_address(slice, 24 + k, fresh_tag()), random.row(), ALL_BYTES, 0));
+          victim = line_address(slice, set, fresh_tag());
+          write_line(1, victim, 1);
+          wait_idle();
 
-        // nine reads, of which eight fill the miss table, answered 40 cycles apart, then the
-        // reads of the later miss and of the new line in V's way
-        l2.planned_latency = {150, 190, 230, 270, 310, 350, 390, 430, 470, 60, 400};
-        for (int k = 0; k < 6 - extra; k++)
-          void'(load(1, line_address((slice + 1) % 4, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
-        for (int way = 0; way < 3; way++)
-          void'(load(0, line_address(slice, set, fresh_tag(), way % 2), random.byte_enables()));
-        for (int k = 0; k < extra; k++)
-          void'(load(k % 2, line_address(slice, 16 + (turn + k) % 8, fresh_tag(), k % 2), random.byte_enables()));
-        wait_reads(reads + 8, "evicted behind pending lines");
-        request = release_scope(0, 1);
-        step(2);
-        void'(load(1, line_address(slice, 16 + (turn + extra) % 8, fresh_tag()), random.byte_enables()));
-        step(2);
-        void'(load(0, line_address(slice, set, fresh_tag(), turn % 2), random.byte_enables()));
-        wait_returned(request, 2000, "evicted behind pending lines");
-        expect_true(l2_first_write_edge(victim, writes) < request.returned,
-                    $sformatf("the release returned at edge %0d without the evicted line %012h",
-                              request.returned, victim));
-        store_after = store(1, line_address(slice, set, fresh_tag(), turn % 2), random.row(), ALL_BYTES, 0);
-        wait_returned(store_after, 100, "evicted behind pending lines");
-        expect_true(store_after.returned - store_after.accepted <= HIT_LATENCY + 5,
-                    $sformatf("%s took %0d cycles to allocate beside a pending line whose victim was written back",
-                              store_after.describe(), store_after.returned - store_after.accepted));
-        wait_idle();
+          // nine reads, of which eight fill the miss table, answered 40 cycles apart, then the
+          // reads of the later miss and of the new line in V's way
+          l2.planned_latency = {150, 190, 230, 270, 310, 350, 390, 430, 470};
+          if (late)
+            l2.latency = 300;
+          else
+            l2.planned_latency = {l2.planned_latency, 60, 400};
+          for (int k = 0; k < 6 - extra; k++)
+            void'(load(1, line_address((slice + 1) % 4, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
+          for (int way = 0; way < 3; way++)
+            pinned[way] = load(0, line_address(slice, set, fresh_tag(), way % 2), random.byte_enables());
+          for (int k = 0; k < extra; k++)
+            void'(load(k % 2, line_address(slice, 16 + (turn + k) % 8, fresh_tag(), k % 2), random.byte_enables()));
+          wait_reads(reads + 8, "evicted behind pending lines");
+          request = release_scope(0, 1);
+          step(2);
+          void'(load(1, line_address(slice, 16 + (turn + extra) % 8, fresh_tag()), random.byte_enables()));
+          step(2);
+          void'(load(0, line_address(slice, set, fresh_tag(), turn % 2), random.byte_enables()));
+
+          // the first pinned way to return is clean and free while the evicting load's event
+          // may still wait for a miss-table entry
+          while (pinned[0].returned < 0 && pinned[1].returned < 0 && pinned[2].returned < 0)
+            step(1);
+          store_owed = store(1, line_address(slice, set, fresh_tag(), 1 - turn % 2), random.row(), ALL_BYTES, 0);
+
+          // once V is written back and a second pinned way has returned, a store finds a clean
+          // free way
+          if (!late)
+            wait_returned(request, 2000, "evicted behind pending lines");
+          returned = 0;
+          for (int waited = 0; waited < 2000 && (returned < 2 || l2_first_write_edge(victim, writes) == NEVER); waited++) begin
+            step(1);
+            returned = 0;
+            for (int way = 0; way < 3; way++)
+              returned += pinned[way].returned >= 0;
+          end
+          step(2);
+          store_after = store(1, line_address(slice, set, fresh_tag(), turn % 2), random.row(), ALL_BYTES, 0);
+          wait_returned(store_after, 100, "evicted behind pending lines");
+          expect_true(store_after.returned - store_after.accepted <= HIT_LATENCY + 5,
+                      $sformatf("%s took %0d cycles to allocate beside a pending line whose victim was written back",
+                                store_after.describe(), store_after.returned - store_after.accepted));
+          wait_returned(request, 2000, "evicted behind pending lines");
+          expect_true(l2_first_write_edge(victim, writes) < request.returned,
+                      $sformatf("the release returned at edge %0d without the evicted line %012h",
+                                request.returned, victim));
+          wait_idle();
+          l2.latency = 6;
+
+          // V's rows reach L2 within a few cycles of their drain, so a write-back well after the
+          // store's acceptance shows that they were still owed at its tag compare
+          if (l2_first_write_edge(victim, writes) > store_owed.accepted + 30) begin
+            owed_checks++;
+            expect_true(store_owed.returned - store_owed.accepted > HIT_LATENCY,
+                        $sformatf("%s allocated without fetch while the evicted line %012h still owed its rows",
+                                  store_owed.describe(), victim));
+          end
+        end
       end
     end
+    expect_true(owed_checks >= 14, $sformatf("only %0d stores were made while an evicted line owed its rows",
+                                             owed_checks));
   endtask
