@@ -1,0 +1,87 @@
+l1d_slice mutants and the slice bench cases
+===========================================
+
+The sign-off item ``mutants`` of the slice draws 30 mutants over all slice
+modules and 20 in its control logic, and the bench must catch 26 and 14 of
+them. The last run, ``l1d_slice_full`` on commit ``cd42e66``, judged the
+slice by the workload run alone and caught 15 and 10. Every survivor of that
+draw was run again by hand against all 12 bench runs, from the mutated
+netlist of that run (``+signoff_mutant=N``), with the release partition's
+D51 fix of ``3728e25`` in place. The draw depends only on the slice RTL,
+which did not change. The folders are under ``build/signoff/`` of the
+checkout that ran them.
+
+Survivors and their cases
+-------------------------
+
+With all 12 runs, 25 of 30 and 17 of 20 were caught. The new cases stand in
+``tb/l1d_tb_slice_cases.sv`` and run in the misses, release and config runs.
+
+=====================================================  =============================================  ======================================
+Mutant                                                 Situation that shows it                        Case
+=====================================================  =============================================  ======================================
+1: set match of pending entry 11 inverted              an access to a present line whose tag equals   a hit beside twelve pending lines of
+                                                       that of a pending line of another set          its tag (misses run)
+30: logged bit read through the tag write bypass       a store one cycle after the replay that        stores beside replayed loads of a
+out of range                                           unpins its line, which appends again           logged line append once (config run)
+27: way of pending entry 10 written without its bit 0  a walk drain of the evicting line's way, and   a logged line evicted behind a full
+                                                       the victim drain that clears the owed rows     miss table (release run)
+29: owed row 1 of pending entry 10 kept after its      a store that must allocate without fetch once  same case
+drain                                                  the victim rows are written back
+16: owed rows of pending entry 10 not written at       the release must include the evicted rows      same case, read answered soon
+insert
+104: set check of owed rows stuck at 0                 a store made while the evicted rows are owed   same case
+                                                       must not allocate without fetch
+=====================================================  =============================================  ======================================
+
+The first version of the case for mutant 1 passed because an earlier case
+of the misses run leaves entry 11 valid under that mutant, so the case now
+starts from an empty cache. The eviction case needs a full miss table, so
+that the fence and a later miss take the entries that free up while the
+evicting load's event waits, and the victim pointer is moved by spacer
+stores so that V sits in every way at every pending depth from 4 to 10. The
+timing of the two stores against the walk decides which of the pending-entry
+mutants shows, so the case runs once with the new line's read answered after
+60 cycles and the second store made after the release, and once with the
+read answered after 300 cycles and the second store made during it.
+
+Results
+-------
+
+``signoff run signoff/l1d_slice.toml --only mutants -j 2``:
+
+=============  =======  ===================  ===============  ================================
+Run            Commit   All modules (26/30)  Control (14/20)  Survivors
+=============  =======  ===================  ===============  ================================
+before         cd42e66  15 (50.0%)           10 (50.0%)       workload run alone
+by hand        81d965d  25                   17               1, 21, 26, 27, 30; 92, 98, 104
+bench_slice_1  4a0fac5  26 (86.7%)           18 (90.0%)       21, 23, 26, 29; 92, 98
+bench_slice_2  0200daa  26 (86.7%)           18 (90.0%)       16, 21, 23, 26; 92, 98
+bench_slice_3  ee056b4  27 (90.0%)           18 (90.0%)       21, 23, 26; 92, 98
+=============  =======  ===================  ===============  ================================
+
+The run ``by hand`` is the mutated netlist of ``l1d_slice_full`` simulated by
+the 12 runs of that commit, the review run without its D51 case, with each
+survivor switched on in turn. It is not a sign-off run. ``bench_slice_3``
+reports::
+
+  FAIL  mutants      2 of 3 items passed, 480 s
+          fail pending/*: nothing fails under the pending row l1d_*:mutants: remove the row
+
+Mutant 23 (bit 16 of the tag write buffer's word for entry 1, way 0) was
+caught by the second random run before the top's and the release
+partition's changes of ``5d45218`` and ``3728e25``, and is not caught now.
+Only a port access registered while two tag writes wait reads entry 1, and
+the slice asks for empty cycles as soon as they wait, so the directed case
+that was tried did not reach it and was dropped. From the RTL, mutant 21
+changes only the way that a join of a line without a way reports, which the
+release partition uses for the hold check of a replayed store, and mutants
+26 (a store read as a row miss), 92 (the result set loaded without a result)
+and 98 (the merge buffer's clock gate enable without the reset) change no
+value that the top passes on: the release partition treats a load's row and
+line misses alike, and the top reads the result fields only with their
+valid. No proof of this was run.
+
+The item fails only on the pending row ``l1d_*:mutants``, which covers the
+release partition too. The 12 bench runs pass in 8.6 s together (``make test``). Coverage and
+the other sign-off items were not run.
