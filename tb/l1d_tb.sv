@@ -2619,6 +2619,8 @@ module l1d_tb;
       end
       wait_idle();
     end
+
+    cleans_beside_own_fills_in_turn();
   endtask
 
   // a walk of every tag holds the clean line of a set while a store evicts the dirty line V,

@@ -165,3 +165,50 @@
     expect_true(owed_checks >= 14, $sformatf("only %0d stores were made while an evicted line owed its rows",
                                              owed_checks));
   endtask
+
+  // a walk drains row 0 of logged lines whose row 0 holds only part of its bytes, while
+  // loads of the other bytes of those rows miss and fill them, and the other port keeps the
+  // slice's tag write credits busy with hits. a fill and the clean of its own row reach the
+  // slice in neighbouring slots, and the clean waits for the fill. afterwards every line is
+  // clean, a second release writes none of them back, and the filled rows hit.
+  task automatic cleans_beside_own_fills(int slice, int offset);
+    logic [47:0] lines [24];
+    logic [47:0] warm;
+    l1d_tb_request request;
+    int writes;
+    int written;
+    warm = line_address(slice, 31, fresh_tag());
+    write_line(1, warm, 0);
+    for (int i = 0; i < 24; i++) begin
+      lines[i] = line_address(slice, i, fresh_tag());
+      void'(store(i % 2, lines[i], random.row(), 64'h0000_0000_ffff_ffff, 1));
+    end
+    wait_idle();
+    step(10);
+    request = release_scope(0, 1);
+    step(offset);
+    for (int i = 0; i < 24; i++) begin
+      void'(load(1, warm | 48'((i % 2) * 64), random.byte_enables()));
+      void'(load(0, lines[i], ALL_BYTES));
+    end
+    wait_idle();
+
+    writes = l2.write_addresses.size();
+    void'(release_scope(1, 1));
+    wait_idle();
+    written = 0;
+    for (int i = 0; i < 24; i++)
+      written += l2_writes_of(lines[i], writes);
+    expect_true(written == 0, $sformatf("%0d rows were written back again after their clean", written));
+    step(10);
+    for (int i = 0; i < 24; i += 3) begin
+      void'(hit_load(i % 2, lines[i]));
+      step(3);
+    end
+    wait_idle();
+  endtask
+
+  task automatic cleans_beside_own_fills_in_turn();
+    for (int slice = 0; slice < 4; slice++)
+      cleans_beside_own_fills(slice, 2 + 6 * slice);
+  endtask
