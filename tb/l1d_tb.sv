@@ -2566,6 +2566,8 @@ module l1d_tb;
       expect_true(loads[$].returned < request.returned,
                   "D44: the loads to a slice under a walk returned only after the walk");
     end
+
+    loads_of_new_lines_under_a_walk();
   endtask
 
   // cleans of a walk and fills land in one slice while a port takes its tag write credits,

@@ -212,3 +212,34 @@
     for (int slice = 0; slice < 4; slice++)
       cleans_beside_own_fills(slice, 2 + 6 * slice);
   endtask
+
+  // a walk drains one slice with a release command in almost every cycle, and its cleans
+  // and the slice's own allocations wait in the tag write buffer for free tag cycles. stores
+  // of one port allocate new lines without fetch there, and loads of the same port read them
+  // back while their tag writes may still wait, so each load must return its store's bytes.
+  task automatic loads_of_new_lines_under_a_walk();
+    logic [47:0] address;
+    logic [47:0] warm;
+    l1d_tb_request request;
+    announce("loads of lines allocated while a walk drains their slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      warm = line_address(slice, 31, fresh_tag());
+      write_line(0, warm, 0);
+      for (int i = 0; i < 96; i++)
+        write_line(i % 2, line_address(slice, i % 24, fresh_tag()), 1);
+      wait_idle();
+      step(10);
+      request = release_scope(0, 1);
+      step(20);
+      for (int i = 0; i < 48; i++) begin
+        address = line_address(slice, 24 + i % 8, fresh_tag(), i % 2);
+        void'(store(1, address, random.row(), ALL_BYTES, 3));
+        for (int k = 0; k < 1 + i % 5; k++)
+          void'(load(0, warm | 48'((k % 2) * 64), random.byte_enables()));
+        void'(load(1, address, random.byte_enables()));
+        void'(load(1, address, random.byte_enables()));
+        step(i % 3);
+      end
+      wait_idle();
+    end
+  endtask
