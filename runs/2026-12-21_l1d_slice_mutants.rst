@@ -58,22 +58,27 @@ by hand        81d965d  25                   17               1, 21, 26, 27, 30;
 bench_slice_1  4a0fac5  26 (86.7%)           18 (90.0%)       21, 23, 26, 29; 92, 98
 bench_slice_2  0200daa  26 (86.7%)           18 (90.0%)       16, 21, 23, 26; 92, 98
 bench_slice_3  ee056b4  27 (90.0%)           18 (90.0%)       21, 23, 26; 92, 98
+bench_slice_6  72d4012  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
 =============  =======  ===================  ===============  ================================
 
 The run ``by hand`` is the mutated netlist of ``l1d_slice_full`` simulated by
 the 12 runs of that commit, the review run without its D51 case, with each
-survivor switched on in turn. It is not a sign-off run. ``bench_slice_3``
+survivor switched on in turn. It is not a sign-off run. ``bench_slice_6``
 reports::
 
-  FAIL  mutants      2 of 3 items passed, 480 s
+  FAIL  mutants      2 of 3 items passed, 431 s
           fail pending/*: nothing fails under the pending row l1d_*:mutants: remove the row
 
 Mutant 23 (bit 16 of the tag write buffer's word for entry 1, way 0) was
 caught by the second random run before the top's and the release
-partition's changes of ``5d45218`` and ``3728e25``, and is not caught now.
-Only a port access registered while two tag writes wait reads entry 1, and
-the slice asks for empty cycles as soon as they wait, so the directed case
-that was tried did not reach it and was dropped. From the RTL, mutant 21
+partition's changes of ``5d45218`` and ``3728e25``, and not in
+``bench_slice_3``. Only a port access registered while two tag writes wait
+reads entry 1, and the slice asks for empty cycles as soon as they wait, so
+a case with port traffic alone did not reach it. During a walk the release
+commands read one way each and the cleans add tag writes, so the D44 case
+now goes on with stores that allocate new lines in the walked slice and
+same-port loads of them, which must return the stored bytes. From the RTL,
+mutant 21
 changes only the way that a join of a line without a way reports, which the
 release partition uses for the hold check of a replayed store, and mutants
 26 (a store read as a row miss), 92 (the result set loaded without a result)
@@ -83,5 +88,6 @@ line misses alike, and the top reads the result fields only with their
 valid. No proof of this was run.
 
 The item fails only on the pending row ``l1d_*:mutants``, which covers the
-release partition too. The 12 bench runs pass in 8.6 s together (``make test``). Coverage and
+release partition too. The 12 bench runs passed in 8.6 s together (``make test``) at ``d791a70``,
+before the last case added about 0.1 s to the review run. Coverage and
 the other sign-off items were not run.
