@@ -429,9 +429,12 @@ module l1d_tb;
   // shared tasks of the runs
   longint fresh;
 
+  // the low 17 bits count, so tags stay distinct, and the upper bits are mixed from the count
   function automatic longint fresh_tag();
+    logic [63:0] upper;
     fresh++;
-    return fresh;
+    upper = mix64(64'(fresh));
+    return longint'({upper[16:0], 17'(fresh)});
   endfunction
 
   function automatic l1d_tb_request hit_load(int port, logic [47:0] address, logic [63:0] be = ALL_BYTES);
@@ -702,6 +705,8 @@ module l1d_tb;
           step(1);
         for (int k = 0; k < 3; k++)
           void'(load(0, address));
+        wait_idle();
+        void'(hit_load(1, address));
         wait_idle();
       end
     end
