@@ -15,7 +15,8 @@ Survivors and their cases
 -------------------------
 
 With all 12 runs, 25 of 30 and 17 of 20 were caught. The new cases stand in
-``tb/l1d_tb_slice_cases.sv`` and run in the misses, release and config runs.
+``tb/l1d_tb_slice_cases.sv`` and run in the misses, release, config and
+review runs.
 
 =====================================================  =============================================  ======================================
 Mutant                                                 Situation that shows it                        Case
@@ -32,6 +33,8 @@ drain                                                  the victim rows are writt
 insert
 104: set check of owed rows stuck at 0                 a store made while the evicted rows are owed   same case
                                                        must not allocate without fetch
+23: bit 16 of the tag write buffer's entry 1, way 0    a load of a line whose allocation still        loads of lines allocated while a walk
+                                                       waits in the buffer behind a clean             drains their slice (review run, D44)
 =====================================================  =============================================  ======================================
 
 The first version of the case for mutant 1 passed because an earlier case
@@ -59,14 +62,33 @@ bench_slice_1  4a0fac5  26 (86.7%)           18 (90.0%)       21, 23, 26, 29; 92
 bench_slice_2  0200daa  26 (86.7%)           18 (90.0%)       16, 21, 23, 26; 92, 98
 bench_slice_3  ee056b4  27 (90.0%)           18 (90.0%)       21, 23, 26; 92, 98
 bench_slice_6  72d4012  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
+bench_slice_8  84234e6  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
 =============  =======  ===================  ===============  ================================
+
+A second draw (``--seed 2``) shows how the cases serve other mutants:
+
+=============  =======  ===================  ===============  ================================
+Run            Commit   All modules (26/30)  Control (14/20)  Survivors
+=============  =======  ===================  ===============  ================================
+bench_slice_7  85e9cca  25 (83.3%)           20 (100%)        17, 20, 22, 27, 29
+bench_slice_9  84234e6  27 (90.0%)           20 (100%)        17, 22, 27
+=============  =======  ===================  ===============  ================================
+
+Mutant 29 of that draw (bit 26 of the previous command's line tag stuck at
+0) needs tags with upper bits set, which no test had, so new line tags now
+set all 34 bits. Mutant 20 (the count of pending entry 1 decremented from a
+wrong value) leaves a line pinned after four joined accesses, so the joins
+at every pending depth now end with a hit on their idle line. Survivors 17
+(a reset value of ``res_rtag0``), 22 (``res_victim`` of a victim drain) and
+27 (a row miss of a load reported as a line miss) change only fields that
+the top or the release partition does not read in those cases.
 
 The run ``by hand`` is the mutated netlist of ``l1d_slice_full`` simulated by
 the 12 runs of that commit, the review run without its D51 case, with each
-survivor switched on in turn. It is not a sign-off run. ``bench_slice_6``
+survivor switched on in turn. It is not a sign-off run. ``bench_slice_8``
 reports::
 
-  FAIL  mutants      2 of 3 items passed, 431 s
+  FAIL  mutants      2 of 3 items passed, 416 s
           fail pending/*: nothing fails under the pending row l1d_*:mutants: remove the row
 
 Mutant 23 (bit 16 of the tag write buffer's word for entry 1, way 0) was
@@ -78,8 +100,7 @@ a case with port traffic alone did not reach it. During a walk the release
 commands read one way each and the cleans add tag writes, so the D44 case
 now goes on with stores that allocate new lines in the walked slice and
 same-port loads of them, which must return the stored bytes. From the RTL,
-mutant 21
-changes only the way that a join of a line without a way reports, which the
+mutant 21 changes only the way that a join of a line without a way reports, which the
 release partition uses for the hold check of a replayed store, and mutants
 26 (a store read as a row miss), 92 (the result set loaded without a result)
 and 98 (the merge buffer's clock gate enable without the reset) change no
@@ -88,6 +109,4 @@ line misses alike, and the top reads the result fields only with their
 valid. No proof of this was run.
 
 The item fails only on the pending row ``l1d_*:mutants``, which covers the
-release partition too. The 12 bench runs passed in 8.6 s together (``make test``) at ``d791a70``,
-before the last case added about 0.1 s to the review run. Coverage and
-the other sign-off items were not run.
+release partition too. Coverage and the other sign-off items were not run.
