@@ -33,7 +33,9 @@ set queue_region_width 60.0
 set queue_region_height 60.0
 set return_region_width 60.0
 set mux_region_width 21.6
-set mux_region_height 30.24
+# each mux region spans half the channel, because at 30 um the global route overflowed around the
+# regions of slices 1 and 3, where both queue heads and the release command meet each select
+set mux_region_height 60.48
 
 # requests enter on the west edge, returns leave on the east edge and the L2 channels on the
 # north edge; the clock, reset and scan pins are on the south edge
@@ -58,10 +60,15 @@ set placed_utilization_max 62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set slvt_max_share 32
 
+# repair margins after the tree, in ps
+set setup_margin 5
+set hold_margin 5
+
 # routing
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
+set routing_adjustment 0.25
 
 # scan
 # chains 0 to 11 pass through the slices' three chains each and 12 to 15 through the release
