@@ -2523,6 +2523,8 @@ module l1d_tb;
     l2.block_on_response = 0;
     l2.ready_percent = 100;
     l2.latency = 6;
+
+    lone_loads_under_a_walk();
   endtask
 
   // stores and loads on the slice that a walk drains, which need the slice's empty cycles for

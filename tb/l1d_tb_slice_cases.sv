@@ -243,3 +243,43 @@
       wait_idle();
     end
   endtask
+
+  // lone loads of one port to a slice that a walk keeps busy with release commands. the
+  // release partition takes at most four slots of the slice while a load waits, and the
+  // slice's bubble requests for the cleans' tag writes can hold the port off for two cycles
+  // more, so every load returns within 13 cycles.
+  task automatic lone_loads_under_a_walk();
+    logic [47:0] warm;
+    l1d_tb_request request;
+    l1d_tb_request probe;
+    int worst;
+    int probes;
+    announce("lone loads to a slice while a walk drains it");
+    for (int slice = 0; slice < 4; slice++) begin
+      warm = line_address(slice, 31, fresh_tag());
+      write_line(1, warm, 0);
+      for (int i = 0; i < 96; i++)
+        write_line(i % 2, line_address(slice, i % 31, fresh_tag()), 1);
+      wait_idle();
+      step(10);
+      request = release_scope(0, 1);
+      step(30);
+      worst = 0;
+      probes = 0;
+      while (request.returned < 0) begin
+        probe = load(1, warm | 48'(64 * (cycle % 2)), random.byte_enables());
+        wait_returned(probe, 100, "lone loads under a walk");
+        if (request.returned < 0 || probe.returned < request.returned) begin
+          probes++;
+          if (probe.returned - probe.accepted > worst)
+            worst = int'(probe.returned - probe.accepted);
+        end
+        step(1 + cycle % 5);
+      end
+      wait_idle();
+      $display("%0d %0d lone loads to slice %0d under a walk returned within %0d cycles", cycle, probes, slice, worst);
+      expect_true(probes >= 20, $sformatf("only %0d lone loads reached slice %0d during its walk", probes, slice));
+      expect_true(worst <= HIT_LATENCY + 6,
+                  $sformatf("a lone load to slice %0d under a walk took %0d cycles", slice, worst));
+    end
+  endtask
