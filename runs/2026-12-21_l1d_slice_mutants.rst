@@ -53,26 +53,27 @@ Results
 
 ``signoff run signoff/l1d_slice.toml --only mutants -j 2``:
 
-=============  =======  ===================  ===============  ================================
-Run            Commit   All modules (26/30)  Control (14/20)  Survivors
-=============  =======  ===================  ===============  ================================
-before         cd42e66  15 (50.0%)           10 (50.0%)       workload run alone
-by hand        81d965d  25                   17               1, 21, 26, 27, 30; 92, 98, 104
-bench_slice_1  4a0fac5  26 (86.7%)           18 (90.0%)       21, 23, 26, 29; 92, 98
-bench_slice_2  0200daa  26 (86.7%)           18 (90.0%)       16, 21, 23, 26; 92, 98
-bench_slice_3  ee056b4  27 (90.0%)           18 (90.0%)       21, 23, 26; 92, 98
-bench_slice_6  72d4012  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
-bench_slice_8  84234e6  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
-=============  =======  ===================  ===============  ================================
+==============  =======  ===================  ===============  ================================
+Run             Commit   All modules (26/30)  Control (14/20)  Survivors
+==============  =======  ===================  ===============  ================================
+before          cd42e66  15 (50.0%)           10 (50.0%)       workload run alone
+by hand         81d965d  25                   17               1, 21, 26, 27, 30; 92, 98, 104
+bench_slice_1   4a0fac5  26 (86.7%)           18 (90.0%)       21, 23, 26, 29; 92, 98
+bench_slice_2   0200daa  26 (86.7%)           18 (90.0%)       16, 21, 23, 26; 92, 98
+bench_slice_3   ee056b4  27 (90.0%)           18 (90.0%)       21, 23, 26; 92, 98
+bench_slice_6   72d4012  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
+bench_slice_8   84234e6  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
+bench_slice_10  6db43ab  28 (93.3%)           18 (90.0%)       21, 26; 92, 98
+==============  =======  ===================  ===============  ================================
 
 A second draw (``--seed 2``) shows how the cases serve other mutants:
 
-=============  =======  ===================  ===============  ================================
-Run            Commit   All modules (26/30)  Control (14/20)  Survivors
-=============  =======  ===================  ===============  ================================
-bench_slice_7  85e9cca  25 (83.3%)           20 (100%)        17, 20, 22, 27, 29
-bench_slice_9  84234e6  27 (90.0%)           20 (100%)        17, 22, 27
-=============  =======  ===================  ===============  ================================
+==============  =======  ===================  ===============  ================================
+Run             Commit   All modules (26/30)  Control (14/20)  Survivors
+==============  =======  ===================  ===============  ================================
+bench_slice_7   85e9cca  25 (83.3%)           20 (100%)        17, 20, 22, 27, 29
+bench_slice_9   84234e6  27 (90.0%)           20 (100%)        17, 22, 27
+==============  =======  ===================  ===============  ================================
 
 Mutant 29 of that draw (bit 26 of the previous command's line tag stuck at
 0) needs tags with upper bits set, which no test had, so new line tags now
@@ -85,10 +86,10 @@ the top or the release partition does not read in those cases.
 
 The run ``by hand`` is the mutated netlist of ``l1d_slice_full`` simulated by
 the 12 runs of that commit, the review run without its D51 case, with each
-survivor switched on in turn. It is not a sign-off run. ``bench_slice_8``
+survivor switched on in turn. It is not a sign-off run. ``bench_slice_10``
 reports::
 
-  FAIL  mutants      2 of 3 items passed, 416 s
+  FAIL  mutants      2 of 3 items passed, 446 s
           fail pending/*: nothing fails under the pending row l1d_*:mutants: remove the row
 
 Mutant 23 (bit 16 of the tag write buffer's word for entry 1, way 0) was
@@ -108,7 +109,15 @@ value that the top passes on: the release partition treats a load's row and
 line misses alike, and the top reads the result fields only with their
 valid. No proof of this was run.
 
+Two more cases came with the review run: the D34 case also walks logged
+lines whose partial row 0 is being filled, so that a fill and the clean of
+its own row reach a slice two to five cycles apart, and the D36 case also
+sends lone loads to each slice during a walk, which must return within 13
+cycles (four release slots and two empty cycles of a bubble request); they
+returned within 11 in every slice. ``bench_slice_10`` ran with both.
+
 The item fails only on the pending row ``l1d_*:mutants``, which covers the
-release partition too. The 12 bench runs pass in 10.1 s together (``make
-test`` at ``d1d4005``, on a loaded machine), the review run taking 3.8 s.
+release partition too. The 12 bench runs passed in 10.1 s together (``make
+test`` at ``d1d4005``, on a loaded machine), the review run taking 3.8 s,
+before the D36 continuation added about 0.5 s to the review run.
 Coverage and the other sign-off items were not run.

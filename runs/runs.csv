@@ -78,3 +78,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,bench_slice_3,signoff,,,,,,,,ee056b4,only mutants: 27 of 30 (90.0%) and 18 of 20 in control logic (90.0%) with the slice bench cases; fails only on the pending row l1d_*:mutants; survivors 21 23 26 92 98
 2026-12-21,l1d_slice,bench_slice_6,signoff,,,,,,,,72d4012,only mutants: 28 of 30 (93.3%) and 18 of 20 in control logic (90.0%); fails only on the pending row l1d_*:mutants; survivors 21 26 92 98
 2026-12-21,l1d_slice,bench_slice_8,signoff,,,,,,,,84234e6,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%); second draw (--seed 2) bench_slice_9: 27 of 30 and 20 of 20; fails only on the pending row l1d_*:mutants
+2026-12-21,l1d_slice,bench_slice_10,signoff,,,,,,,,6db43ab,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%) with the D34 and D36 continuations; fails only on the pending row l1d_*:mutants; survivors 21 26 92 98
