@@ -80,3 +80,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,input-minimum,final,-13.1,-57.0,-1.7,0,0,6053.2,1.6,69256c9,ECO=0; extracted; every setup miss is an R2 data input (bytes 4 to 11 worst); scan shift passes on all three chains
 2026-12-21,l1d_release,bench-mutants,signoff,,,,,,,,ec9f5e9,mutants 26 of 30 and 17 of 20 with all 12 bench runs (--only mutants); second draw (--seed 2) 22 of 30 and 16 of 20; fails only on the pending row l1d_*:mutants that now covers nothing
 2026-12-21,l1d_top,bench-mutants,signoff,,,,,,,,ec9f5e9,mutants 27 of 30 and 16 of 20 with all 12 bench runs (--only mutants); fails only on the pending row l1d_*:mutants that now covers nothing
+2026-12-21,l1d_slice,bench_slice_3,signoff,,,,,,,,ee056b4,only mutants: 27 of 30 (90.0%) and 18 of 20 in control logic (90.0%) with the slice bench cases; fails only on the pending row l1d_*:mutants; survivors 21 23 26 92 98
+2026-12-21,l1d_slice,bench_slice_6,signoff,,,,,,,,72d4012,only mutants: 28 of 30 (93.3%) and 18 of 20 in control logic (90.0%); fails only on the pending row l1d_*:mutants; survivors 21 26 92 98
+2026-12-21,l1d_slice,bench_slice_8,signoff,,,,,,,,84234e6,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%); second draw (--seed 2) bench_slice_9: 27 of 30 and 20 of 20; fails only on the pending row l1d_*:mutants
+2026-12-21,l1d_slice,bench_slice_10,signoff,,,,,,,,6db43ab,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%) with the D34 and D36 continuations; fails only on the pending row l1d_*:mutants; survivors 21 26 92 98
