@@ -117,7 +117,7 @@ cycles (four release slots and two empty cycles of a bubble request); they
 returned within 11 in every slice. ``bench_slice_10`` ran with both.
 
 The item fails only on the pending row ``l1d_*:mutants``, which covers the
-release partition too. The 12 bench runs passed in 10.1 s together (``make
-test`` at ``d1d4005``, on a loaded machine), the review run taking 3.8 s,
-before the D36 continuation added about 0.5 s to the review run.
+release partition too. The 12 bench runs pass in 10.2 s together (``make
+test`` at ``00ab591``, on a machine loaded by flow runs), the review run
+taking 4.3 s.
 Coverage and the other sign-off items were not run.
