@@ -348,6 +348,7 @@ module l1d_tb;
     l2.sample(cycle, l2_req_valid, l2_req_write, l2_req_addr, l2_req_data, l2_req_mask, l2_rsp_ready,
               output_quiet, (rst_n !== 1'b1 && reset_low_edges > OUTPUT_RESET_EDGES) ||
               (rst_n === 1'b1 && since_reset < RESET_TO_READY), rst_n === 1'b1);
+    check_l2_reads();
 
     // watchdogs
     if (cycle % 64 == 0) begin
@@ -429,9 +430,12 @@ module l1d_tb;
   // shared tasks of the runs
   longint fresh;
 
+  // the low 17 bits count, so tags stay distinct, and the upper bits are mixed from the count
   function automatic longint fresh_tag();
+    logic [63:0] upper;
     fresh++;
-    return fresh;
+    upper = mix64(64'(fresh));
+    return longint'({upper[16:0], 17'(fresh)});
   endfunction
 
   function automatic l1d_tb_request hit_load(int port, logic [47:0] address, logic [63:0] be = ALL_BYTES);
@@ -702,6 +706,8 @@ module l1d_tb;
           step(1);
         for (int k = 0; k < 3; k++)
           void'(load(0, address));
+        wait_idle();
+        void'(hit_load(1, address));
         wait_idle();
       end
     end
@@ -977,6 +983,7 @@ module l1d_tb;
 
     miss_against_port_stream();
     pending_lines_in_one_slice();
+    pending_lines_sharing_a_tag();
     joins_at_every_depth();
   endtask
 
@@ -1048,6 +1055,8 @@ module l1d_tb;
 
     victims_during_walk();
     walk_after_one_row_victim();
+    release_cases();
+    evicted_behind_pending_lines();
   endtask
 
   // configuration
@@ -1160,6 +1169,8 @@ module l1d_tb;
     wait_idle();
     void'(config_write(0, CFG_FORCE_WALK, 32'h0));
     wait_idle();
+
+    stores_beside_a_row_replay();
   endtask
 
   // L2 holding off
@@ -1222,6 +1233,7 @@ module l1d_tb;
       void'(load(i % 2, line_address(i % 4, 14, fresh_tag(), i % 2), random.byte_enables()));
     wait_idle();
     l2.latency = 6;
+    victim_cases();
   endtask
 
   // random traffic over a few sets, so lines meet, collide and get evicted
@@ -2514,6 +2526,8 @@ module l1d_tb;
     l2.block_on_response = 0;
     l2.ready_percent = 100;
     l2.latency = 6;
+
+    lone_loads_under_a_walk();
   endtask
 
   // stores and loads on the slice that a walk drains, which need the slice's empty cycles for
@@ -2562,6 +2576,8 @@ module l1d_tb;
       expect_true(loads[$].returned < request.returned,
                   "D44: the loads to a slice under a walk returned only after the walk");
     end
+
+    loads_of_new_lines_under_a_walk();
   endtask
 
   // cleans of a walk and fills land in one slice while a port takes its tag write credits,
@@ -2615,6 +2631,8 @@ module l1d_tb;
       end
       wait_idle();
     end
+
+    cleans_beside_own_fills_in_turn();
   endtask
 
   // a walk of every tag holds the clean line of a set while a store evicts the dirty line V,
@@ -2729,6 +2747,8 @@ module l1d_tb;
     review_d6();
   endtask
 
+  `include "l1d_tb_slice_cases.sv"
+
   // sustained workload, also the activity for power
   task automatic release_rate(int port, int scope, output real rate, output int rows);
     l1d_tb_request request;
@@ -2835,6 +2855,8 @@ module l1d_tb;
     $display("FIGURE release_rows_per_cycle_one_slice %0.3f", slice_rate);
   endtask
 
+  `include "l1d_tb_release_cases.sv"
+
   // run selection
   initial begin
     clk = 0;
@@ -2877,6 +2899,7 @@ module l1d_tb;
     window_end = 0;
     window_hits = 0;
     fresh = 100;
+    l2_reads_seen = 0;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
