@@ -480,6 +480,12 @@ models.
   dirty bits, the logged bits of every scope and the hold. It is sent only
   after the write-back buffer has accepted both rows, and only when no fill
   is pending for either row of the line.
+* Victim drain order. A walk drain waits while the miss table holds a victim
+  entry of its set, and the victim drains of an entry wait for every victim
+  entry of its set that arrived before its own eviction. A victim row that
+  was read and then dropped at a full buffer is no longer owed in the slice,
+  so a store can allocate its line again without fetch, and this rule keeps
+  every newer copy of the line behind the old row in L2.
 * Release snapshot. A release is granted as a fence into all four slices,
   and each fence passes through its slice's miss queue in order. Once the
   release partition has the fence from every slice, every store accepted
@@ -524,14 +530,19 @@ depths             miss queue 2, miss table 2, command queue 2,    store-merge b
                    entry, release queue 2
 checks             order of one port's accesses to a row, load     load data against the latest older store, fills
                    data, no L2 read ahead of a write-back of its   and drains against the latest completed store,
-                   row, L2 holds every store that a returned       events of a line in grant order, one way per
-                   release covers, one way per line, unexpected    line, credit balance, a bubble granted within
-                   messages                                        two cycles, at most 10 cycles without progress
-run                7,714,260 states in 96 s                        7,392,188 states in 139 s
+                   row, no write-back older than the row that L2   events of a line in grant order, one way per
+                   holds, L2 holds every store that a returned     line, credit balance, a bubble granted within
+                   release covers, one way per line, unexpected    two cycles, at most 10 cycles without progress
+                   messages
+run                7,770,158 states in 220 s on two threads        7,392,188 states in 139 s
 =================  ==============================================  ================================================
 
-Both runs were made with the commands of ``make model`` on the models of
-commit ``eba9e59``, and they found no error and reached every cover point. Further runs
+The message model's run was made at commit ``1c4d337`` with the rule of
+victim drain order, and the pipeline model's with the commands of ``make
+model`` at commit ``eba9e59``. Both found no error and reached every cover
+point. The case that the victim drain order rule covers (a dropped victim
+row and a new copy of its line) needs six requests, which the message model
+does not reach, so that rule is checked by the bench alone. Further runs
 found no error either. The message model passed with two scopes (28,072,290
 states in 482 s, beyond the time limit of ``make model``) and with a
 write-back buffer of two rows (7,582,258 states). The pipeline model passed
@@ -599,13 +610,14 @@ bench's workload run in the landing checks at commit ``3702fa5`` measures
 
 A release whose lines all sit in one slice is bounded by that slice. The
 slice holds at most two lines at a time, and a held line is freed only by
-its clean. A hold lasts about 11 to 12 cycles: two drains, eight cycles from
+its clean. A hold lasts about 12 to 13 cycles: two drains, eight cycles from
 the last drain until its clean can go (through the slice's result register,
 the top's event register and the release partition's input and completion
-registers), one cycle to free the slot and one to issue the next line's
-first drain. Two lines per 11 cycles give at most 4 rows in 11 cycles
-(0.364). The same run measures 0.336 rows per cycle
-(``FIGURE release_rows_per_cycle_one_slice``). A third held line per slice,
+registers), one cycle to free the slot, one to issue the next line's
+first drain and one more for the top's release command register. Two lines per 12 cycles give at most 4 rows in 12 cycles (0.333).
+The workload run at commit ``3f88ee2`` measures 0.311 rows per cycle
+(``FIGURE release_rows_per_cycle_one_slice``), and measured 0.336 before
+that register was added. A third held line per slice,
 or a shorter loop, would raise it.
 
 Reset sequence
@@ -891,8 +903,15 @@ Port budgets
 Every partition port is registered next to its pin, so each top wire between
 levels carries one flop-to-flop path. The budgets below are the delays
 outside the partition, which the partition's constraints use as input or
-output delay. The minimum delays are 0 ps, so every partition meets hold at
-its own ports.
+output delay. Every input that the top drives leaves a top flop through at
+least one buffer, which takes at least 31 ps at FF even with SLVT cells and
+the 5% early derate, so these inputs have a minimum delay of 30 ps and the
+top must keep it. A chain link of the top is a plain wire from a flop, so
+``scan_in`` has 20 ps. ``scan_en``, the L2 inputs and every output have a
+minimum of 0 ps. With 0 ps at the inputs, the hold stages at the slice's R2
+inputs and at the release partition's input registers took more setup at SS
+than the budgets leave inside the partitions. On the placed top the earliest
+arrival at a partition input is 34 ps at FF.
 
 ===============  ===================  ==============  ===============
 Partition        Ports                Budget outside  Partition keeps
