@@ -346,9 +346,10 @@ done_rtag[7:0]         its request tag
 =====================  ===============================================
 
 The top loads ``slot_ok[s]`` at an edge ``e`` to promise slice s's command
-slot at edge ``e + 3``. ``u_release`` captures it at edge ``e + 1``, loads its
-command flops at edge ``e + 2``, and the top registers the command into slice
-s at edge ``e + 3``. The promise reserves one tag write credit, which covers
+slot at edge ``e + 4``. ``u_release`` captures it at edge ``e + 1`` and loads
+its command flops at edge ``e + 2``. The top loads the command into its own
+release command register at edge ``e + 3`` and registers it into slice s at
+edge ``e + 4``. The promise reserves one tag write credit, which covers
 either an operation or a clean. It also reserves one store-merge buffer
 credit, and the top loads ``slot_ok_smb[s]`` with it, when the top's
 registered copy of ``cmd_smb_request[s]`` is high and the credit is free.
