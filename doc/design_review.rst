@@ -9,7 +9,7 @@ the plan. D24 to D38 come from working cases through the first version of
 the partition interfaces, D39 to D43 are counterexamples of the message
 model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
-that raised the release rate. The protocol models are described in the
+that raised the release rate, and D52 from the top's placement timing. The protocol models are described in the
 specification.
 
 Each row gives the failing case, its severity, the fix, and the bench case
@@ -571,3 +571,21 @@ says so.
        room and for older victim entries, so no wait closes a loop.
      - bench run ``test=review``, case "D51 an evicted line stored again
        while its dropped victim row waits to be read again"
+   * - D52
+     - The release partition's command decided the port slots, grants and
+       wide-field selects of every slice in the cycle that it left the
+       partition, and each slice's ``evq_nonempty`` decided the fence and
+       the port grants of every slice in the same cycle. No split of the
+       cycle between partition and top fits these paths, and the placed top
+       missed setup by 137.6 ps.
+     - medium
+     - The top registers the release command before a slice takes it, so a
+       promise stands for the slot four edges later, and the promise
+       pipeline, the hold-off rule and the event drop move one edge with
+       it. ``evq_nonempty`` is registered in the top, and a slice asked in
+       the last three edges is not asked again. The wide command fields are
+       picked by one-hot selects from flops.
+     - bench, all 12 runs, with assertions that a release command comes
+       only in a slot promised four edges before and that at most one
+       release-bound result is selected a cycle; top placement runs
+       ``registered-outputs`` (-2.6 ps) and ``mux-regions`` (-1.1 ps)
