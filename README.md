@@ -18,104 +18,108 @@ write-back buffer and the L2 channels. `l1d_top` holds the input queues,
 the per-slice arbiters, both crossbars, the configuration decoder and the
 reset pipeline.
 
-![Top floorplan: slices 0 and 1 and the release partition on the north band, the crossbar channel, slices 2 and 3 on the south band](doc/layout.png)
+![Placed top: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band](doc/l1d_top.png)
 
-The picture is the top's floorplan at commit 3f1bbda (`make floorplan-l1d_top`), drawn by
-`flow/lib/place_picture.tcl` at 700 pixels: the partitions in blue, the
-regions of the input queues (west), the command multiplexers of the east
-slices (middle) and the return registers (east) in grey. The slice's final
-layout is in `doc/l1d_slice.png` (flow of cd42e66, RTL of 5517474, run
-record `runs/2026-12-21_l1d_slice_signoff.rst`) and the release partition's
-global route in `doc/l1d_release.png` (run record
-`runs/2026-12-21_l1d_release_clock_tree.rst`). The top has no layout beyond
-its placement yet.
+The picture is the top's placement of run `mux-regions` (commit 0c0e6b4),
+drawn by `make picture-l1d_top` (`flow/lib/place_picture.tcl`) and scaled
+to 700 pixels and 32 colours with ImageMagick `convert`. The slice's final
+layout is in `doc/l1d_slice.png` (flow of 69256c9, RTL of 5517474, run
+record `runs/2026-12-21_l1d_slice_minimum_delay.rst`) and the release
+partition's last global route with a picture in `doc/l1d_release.png`
+(b97f56f, run record `runs/2026-12-21_l1d_release_clock_tree.rst`).
 
-**The design is not signed off.** Only the slice has a final layout and a
-whole sign-off run, which misses setup at its inputs and its IR-drop share.
-The release partition stops at global routing and the top at placement.
-Every open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The slice has a final layout and a whole
+sign-off run, which misses setup by 18.0 ps at 24 of its R2 data inputs.
+The release partition meets setup and hold at global route and was in
+detailed routing when these figures were taken. The top meets its
+placement goal, but its clock tree needs the partitions' final views and
+its global route overflows. Every open item stands in `signoff/pending`
+with its figure. The figures below are those of the commits and runs named
+in each row, up to commit 7655d92 and the runs of 2026-12-21.
 
 ## Targets and measured figures
 
-The figures below come from the runs named in the last column (rows of
-`runs/runs.csv` and the run records beside it). Timing figures rest on the
-typical-only views of the SRAM and register-file macros with a 10% derate,
-so they are estimates.
+Timing figures rest on the typical-only views of the SRAM and register-file
+macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup -95.4 ps at SS and -15.5 ps at TT, all at the R2 inputs (register paths +0.4 ps), hold met at every corner; release partition at global route: setup -26.2 ps, hold +4.0 ps, ready for detailed routing; top best placement: -137.6 ps | sign-off run `l1d_slice_full` on the final slice (cd42e66); runs.csv rows budget-820 final, scan-in-stage grt (b97f56f), result-records place (c0fd17a) |
-| Scan shift | 100 MHz, full scan | 16 top chains of 3,022 to 3,023 flops through the partitions' chains (slice 3 chains, release partition 4 chains); shift through the slice's final netlist passes; shift slack at SS +4,609 ps | `make scan-shift-l1d_slice` on the final slice; top placement 536ee8b |
-| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on the final slice | `l1d_slice_full`, cd42e66 |
-| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified; partition budgets derived again from the placed top: the top needs 946 to 1,006 ps before a slice input (budget 820), 850 to 901 ps after a slice output (500), 962 ps before a release input (780) and 874 ps after a release output (600); only the L2 budget holds (554 ps against 570) | `make budgets-l1d_top` on result-records (c0fd17a), doc/plan.rst 'Port budgets' |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's final netlist in all four places (sign-off `gatesim`); not yet on the release partition's or the top's final netlist | `l1d_slice_full`, cd42e66 |
-| Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 15d52d7 |
-| Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.336 | same run |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup -18.0 ps at SS on 24 R2 data inputs, TT met, hold +2.0 ps; release partition at global route: setup +0.8 ps, hold +5.0 ps, no overflow; top placed: -1.1 ps with every path timed, trial clock tree -133.2 ps setup and -69.9 ps hold | sign-off run `l1d_slice_minimum` (flow 69256c9); runs.csv rows input-minimum grt (c77bda4), mux-regions place and mux-regions-cts (0c0e6b4) |
+| Scan shift | 100 MHz, full scan | 16 top chains of 3,022 to 3,023 flops through the partitions' chains (slice 3 chains, release partition 4 chains); shift through the slice's final netlist passes | `make scan-shift-l1d_slice` on the final slice (69256c9); top placement 536ee8b |
+| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on the final slice | `l1d_slice_minimum`, 69256c9 |
+| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's final netlist of cd42e66 in all four places; not yet on the newer slice final or on the release partition's or the top's final netlist | bench workload run 3f88ee2; sign-off run `l1d_slice_full` (cd42e66) |
+| Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
+| Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
-| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.8% final); release partition 56.1% at its floorplan, over the 1.0 point tolerance | `scripts/check_targets.tcl` on the floorplans of the slice's final run (36ea094) and of the release partition with a tie cell per load (e7fe06c), record runs/2026-12-21_scripts.rst |
+| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at its floorplan (56.1% before its height was rounded up) | floorplan reports of the slice (69256c9) and of the release partition (c77bda4); `scripts/check_targets.tcl` not run on them since |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the final slice (cd42e66) and the top's floorplan, record runs/2026-12-21_scripts.rst (2dadbaf, 27b9b52) |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, sign-off `routing` passes | `l1d_slice_full`, cd42e66 |
-| SLVT share | at most 32% of cells at every level | slice 2.3% final; release partition 2.0% at global route; top 5.2% placed | runs.csv rows budget-820 final (cd42e66), scan-in-stage grt (b97f56f), result-records place (c0fd17a) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 1.33% on VDD and 1.30% on VSS (over its share); release partition and top not analysed | `l1d_slice_full`, cd42e66 |
-| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 33,962 (10,284 flops), top 25,691 (5,741 flops); limits 46,000, 36,000, 26,000 | synthesis steps of the landing checks on a clean clone, 4aa4cd7 |
-| Protocol models | model-checked before the release RTL | message model 7,714,260 states, pipeline model 7,392,188 states, no error | `make model` at eba9e59 |
-| Bench | self-checking, 12 runs under 40 s | 11 of 12 runs pass in about 8 s; the review run fails on its D51 case, an open design fault, so mutants and coverage cannot run (both passed before that case joined) | sign-off function checks, 15d52d7 |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, sign-off `routing` passes | `l1d_slice_minimum`, 69256c9 |
+| SLVT share | at most 32% of cells at every level | slice 1.6% final; release partition 0.9% at global route; top 3.1% placed | runs.csv rows input-minimum final (69256c9), input-minimum grt (c77bda4), mux-regions place (0c0e6b4) |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.59% on VDD and 0.61% on VSS (1.33% before the tag macros' own M5 straps); release partition and top not analysed | `l1d_slice_minimum`, 69256c9 |
+| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,860 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 4aa4cd7 (slice), 3728e25 (release), 5be04b0 (top) |
+| Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s | `make test` at 7655d92 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 18, release partition 26 and 17, top 27 and 16 | `--only mutants` runs bench_slice_10 (6db43ab), bench_release_7 (ec9f5e9), bench_top_3 (ec9f5e9) |
+| Coverage | 90% of lines and branches | top and release partition 100% of lines and branches; nothing uncovered in the slice | sign-off coverage at fcc5e05 (top), bench-release runs (release), `l1d_slice_minimum` (slice) |
 
 ## Closed and open
 
 Closed: the specification, the interface specification, the partition
-interfaces and the design-review table; both Murphi models (`make model`);
-the RTL of all three levels at full size; the self-checking testbench with
-its reference model and a directed case for every design-review row that a
-bench can reach; the constraints of every level in both modes; the slice
-taken to a final layout and GDS with a whole sign-off run; the scan chains
-of all three levels, the top's 16 chains running through the partitions'
-chains; the project's own checks (scan shift, four-state reset simulation,
-flat timing, the targets that sign-off does not measure), each seen to fail
-on its bad inputs in `tests/cases`; `make handoff` and `make signoff`.
+interfaces and the design-review table (D1 to D52); both Murphi models
+(`make model`); the RTL of all three levels at full size; the
+self-checking testbench with its reference model and a directed case for
+every design-review row that a bench can reach, passing all 12 runs; the
+mutant and coverage bars at every level; the constraints of every level in
+both modes, with minimum input delays at the partitions; the top's
+placement within the goal of -50 ps with every path timed; the slice taken
+to a final layout and GDS with a whole sign-off run, its IR drop within
+its share; the scan chains of all three levels, the top's 16 chains
+running through the partitions' chains; the project's own checks (scan
+shift, four-state reset simulation, flat timing, the targets that sign-off
+does not measure), each seen to fail on its bad inputs in `tests/cases`;
+`make handoff` and `make signoff`.
+
+RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
+release partition's of 3728e25 and the top's of 5be04b0 with the assertion
+change of c9098d9, which changes no netlist. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Open:
-- the top's timing: its best placement misses by 137.6 ps against the
-  placement goal of -50 ps. The worst paths run from the release
-  partition's command through the port slots into every slice's wide-field
-  selects, and from each slice's `evq_nonempty` into the fence and the port
-  grants of every slice in the same cycle, which the partition interfaces do
-  not allow for (runs/2026-12-21_l1d_top_placement.rst);
+- the slice's setup at SS: -18.0 ps on 24 R2 data inputs, whose hold
+  stages sit ahead of input buffers that drive long wires to R2 flops far
+  from their pins. Guiding the R2 flops into a band along the pin edge, as
+  the release partition does, should close it;
+- the release partition: detailed routing, fill, final database, GDS and a
+  whole sign-off run. The run in progress is the `input-minimum` global
+  route (+0.8 ps setup, +5.0 ps hold);
+- the top's clock tree, routing and GDS. The trial tree on views of the
+  partitions' trees left -133.2 ps of setup and -69.9 ps of hold (insertion
+  707 ps, skew 424 ps), with clock gates 300 ps ahead of their flops, and a
+  global route without repair overflowed by 2,541. The tree needs views
+  written from the partitions' final databases;
 - the partition port budgets: the placed top needs more than every
-  partition budget except the L2 one, so the interfaces or the pipeline
-  must change before the budgets can hold;
-- the slice's R2 inputs: with an input budget of 820 ps and a minimum input
-  delay of 0, hold at the inputs costs more setup than the slice has
-  (runs/2026-12-21_l1d_slice_input_budget.rst). A minimum input delay that
-  the top's shortest paths guarantee would close it;
-- the slice's IR drop of 1.33% against its share of 1.0%;
-- the release partition: global route at -26.2 ps setup and +4.0 ps hold,
-  no detailed route yet, and 56.1% utilization at its floorplan. Its global
-  route was made from a copy of the flow library that lacked the zero-margin
-  hold pass of 9bb63d6 and had two changes that have since joined the
-  checkout (the register files' clock pins in the clock figures, and empty
-  GDS cells allowed for `fakeregfile`), so `make` from the checkout builds
-  its clock tree and global route again;
-- the top's clock tree, routing and GDS, flat timing of all three levels,
-  the reset and scan shift simulations on the final netlists of the
-  release partition and the top, and their hand-off views;
-- `make signoff` has not been run from a clean checkout;
-- design review D51: a victim row dropped by a full write-back buffer and
-  read again can reach L2 after a newer copy of its line. The review run's
-  D51 case shows it and fails, so mutants and coverage cannot run;
-- four surviving mutants that the new review cases should catch and do not
-  (a promise during a bubble request, the four-slot hold-off counter, a
-  miss-table read not held behind a victim of its set, and the owed-rows
-  check of the pending table), and review cases D34, D36 and D44 that reach
-  only part of their failing situation;
-- RTL freeze is not declared, because the top's timing still calls for RTL
-  changes;
-- synthesized cell counts are 38% to 98% above the planned figures, within
-  the sign-off size limits; the top is 309 cells under its limit, and small
-  RTL changes have taken it over;
+  partition budget except the L2 one. The top closes against the
+  partitions' real delays, but a partition that used its whole budget would
+  leave the top up to 270 ps short;
+- flat timing of all three levels, the reset and scan shift simulations on
+  the final netlists of the release partition and the top, their hand-off
+  views, and `make signoff` from a clean checkout;
+- the slice's gate-level runs stopped on a top assertion before reset had
+  acted; the assertion now waits for reset, and a whole run with
+  `--record` was started on the slice's final layout;
+- `rtl/l1d_release.sv` still says in a comment that a promised slot is
+  taken at edge e+3 (now e+4); it is left until the release partition's
+  layout is done, since any change to that file rebuilds the partition;
+- synthesized cell counts are 32% to 91% above the planned figures, within
+  the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
   (5,860 cycles in one bench experiment), because no rule bounds how long a
-  fence waits for a miss-table credit.
+  fence waits for a miss-table credit, and a walk slot can likewise wait
+  behind a stream of evictions in its set;
+- mutants that survive: seven in the release partition's draw (none breaks
+  a rule of the specification), two in the slice's, three at the top; with
+  another draw (`--seed 2`) the release partition catches only 22 of 30.
 
 ## Using the repository
 
