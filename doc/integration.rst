@@ -239,11 +239,11 @@ every clock gate. ``scan_en`` must be held at 0 in functional operation.
 ========  =============  ==================================
 Chains    Partition      Partition flops in each chain
 ========  =============  ==================================
-0 to 2    ``u_slice0``   2,704 to 2,705
-3 to 5    ``u_slice1``   2,704 to 2,705
-6 to 8    ``u_slice2``   2,704 to 2,705
-9 to 11   ``u_slice3``   2,704 to 2,705
-12 to 15  ``u_release``  balanced within 10%
+0 to 2    ``u_slice0``   2,693 to 2,694
+3 to 5    ``u_slice1``   2,693 to 2,694
+6 to 8    ``u_slice2``   2,693 to 2,694
+9 to 11   ``u_slice3``   2,693 to 2,694
+12 to 15  ``u_release``  2,589
 ========  =============  ==================================
 
 Each partition stitches its chains by location after global placement, and
@@ -255,13 +255,13 @@ Open items
 ----------
 
 The cache is not signed off, and the views above are complete only for the
-slice. Its final layout misses setup by 95.4 ps at its inputs, because the
-820 ps input budget with a minimum input delay of 0 leaves no room for the
-hold stages there, and its static IR drop of 1.33% is over the partition's
-share. The release partition stops at global routing and the top at
-placement, where it misses by 137.6 ps. The placed top needs more delay
-than every partition budget gives except at L2, so the budgets in the
-specification are not yet ones that integration can rely on. The bench's
-review run fails on design-review finding D51, which has no fix yet.
-``signoff/pending`` lists every open sign-off item with its figure, and
-``runs/runs.csv`` the runs behind them.
+slice. Its final layout misses setup by 18.0 ps at 24 of its R2 data inputs
+and meets hold and its share of IR drop. The release partition meets setup
+and hold at global routing and has no final layout yet. The top meets its
+placement goal, but its clock tree waits for the partitions' final views,
+and its global route overflows. The placed top needs more delay than every
+partition budget gives except at L2, so the budgets in the specification
+are not yet ones that integration can rely on. The chain lengths above are
+those of the slice's final layout (69256c9) and of the release partition's
+placement with the D51 fix (c77bda4). ``signoff/pending`` lists every open sign-off item with its
+figure, and ``runs/runs.csv`` the runs behind them.
