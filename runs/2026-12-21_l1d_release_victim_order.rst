@@ -72,8 +72,9 @@ Run                    Stage   WNS ps  TNS ps     hold ps   ovf  area     SLVT
 =====================  ======  ======  =========  ========  ===  =======  ====
 
 Area is the standard-cell area in um2. The ``input-minimum`` runs were made
-from a worktree at commit ``8de9137``, whose flow and constraint files equal
-those of ``c77bda4`` on the main line.
+from a second checkout with the constraint change of ``c77bda4`` on top of
+``d2f87e3``, whose RTL, flow and constraint files of this level equal those
+of ``c77bda4``, and with its own build folder.
 
 Detailed routing
 ----------------
