@@ -106,8 +106,8 @@ Open:
   the final netlists of the release partition and the top, their hand-off
   views, and `make signoff` from a clean checkout;
 - the slice's gate-level runs stopped on a top assertion before reset had
-  acted; the assertion now waits for reset, and a whole run with
-  `--record` was started on the slice's final layout;
+  acted; the assertion now waits for reset, but gatesim has not been run
+  again, and `runs/signoff.csv` has no row of the slice yet;
 - `rtl/l1d_release.sv` still says in a comment that a promised slot is
   taken at edge e+3 (now e+4); it is left until the release partition's
   layout is done, since any change to that file rebuilds the partition;
