@@ -48,7 +48,7 @@ macros with a 10% derate, so they are estimates.
 | Scan shift | 100 MHz, full scan | 16 top chains of 3,022 to 3,023 flops through the partitions' chains (slice 3 chains, release partition 4 chains); shift through the slice's final netlist passes | `make scan-shift-l1d_slice` on the final slice (69256c9); top placement 536ee8b |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on the final slice | `l1d_slice_minimum`, 69256c9 |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's final netlist of cd42e66 in all four places; not yet on the newer slice final or on the release partition's or the top's final netlist | bench workload run 3f88ee2; sign-off run `l1d_slice_full` (cd42e66) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's synthesized and final netlists (69256c9) in all four places, every run from zeros, three random starts and all ones; not yet on the release partition's or the top's final netlist | bench workload run 3f88ee2; sign-off run `l1d_slice_gatesim` (`--only gatesim`, 24 of 25 items, the other being its pending row, since removed), 597fde3 |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
@@ -105,9 +105,8 @@ Open:
 - flat timing of all three levels, the reset and scan shift simulations on
   the final netlists of the release partition and the top, their hand-off
   views, and `make signoff` from a clean checkout;
-- the slice's gate-level runs stopped on a top assertion before reset had
-  acted; the assertion now waits for reset, but gatesim has not been run
-  again, and `runs/signoff.csv` has no row of the slice yet;
+- `runs/signoff.csv` has no row of the slice yet, since no whole run was
+  made with `--record`;
 - `rtl/l1d_release.sv` still says in a comment that a promised slot is
   taken at edge e+3 (now e+4); it is left until the release partition's
   layout is done, since any change to that file rebuilds the partition;
