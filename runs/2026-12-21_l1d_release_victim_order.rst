@@ -82,9 +82,11 @@ Detailed routing
 Detailed routing of the ``input-minimum`` global route started at 08:00 on
 four threads. Its first pass left 16,603 violations, against 11,309 on the
 slice, and took 50 minutes while the machine was shared with the slice's
-routing and sign-off run. The second pass was at 8,999 violations after
-35 minutes when this record was written, so the partition has no routed
-database, GDS or sign-off run yet.
+routing and sign-off run. The second pass took about an hour and left
+2,168. The third pass was halfway, at 1,938, when this record was written
+at 10:15, so the partition has no routed database, GDS or sign-off run
+yet. The slice's route went from 1,491 after its second pass to 19 after
+its fourth, so this one is on a similar course, only slower.
 
 Not checked
 -----------
