@@ -213,6 +213,20 @@
       cleans_beside_own_fills(slice, 2 + 6 * slice);
   endtask
 
+  // a clean line of set 31 to load, 96 dirty lines over the first sets of the slice, and a
+  // release of scope 0 whose walk then drains them
+  task automatic walk_one_slice(int slice, int warm_port, int sets, int settle,
+                                output logic [47:0] warm, output l1d_tb_request request);
+    warm = line_address(slice, 31, fresh_tag());
+    write_line(warm_port, warm, 0);
+    for (int i = 0; i < 96; i++)
+      write_line(i % 2, line_address(slice, i % sets, fresh_tag()), 1);
+    wait_idle();
+    step(10);
+    request = release_scope(0, 1);
+    step(settle);
+  endtask
+
   // a walk drains one slice with a release command in almost every cycle, and its cleans
   // and the slice's own allocations wait in the tag write buffer for free tag cycles. stores
   // of one port allocate new lines without fetch there, and loads of the same port read them
@@ -223,14 +237,7 @@
     l1d_tb_request request;
     announce("loads of lines allocated while a walk drains their slice");
     for (int slice = 0; slice < 4; slice++) begin
-      warm = line_address(slice, 31, fresh_tag());
-      write_line(0, warm, 0);
-      for (int i = 0; i < 96; i++)
-        write_line(i % 2, line_address(slice, i % 24, fresh_tag()), 1);
-      wait_idle();
-      step(10);
-      request = release_scope(0, 1);
-      step(20);
+      walk_one_slice(slice, 0, 24, 20, warm, request);
       for (int i = 0; i < 48; i++) begin
         address = line_address(slice, 24 + i % 8, fresh_tag(), i % 2);
         void'(store(1, address, random.row(), ALL_BYTES, 3));
@@ -256,14 +263,7 @@
     int probes;
     announce("lone loads to a slice while a walk drains it");
     for (int slice = 0; slice < 4; slice++) begin
-      warm = line_address(slice, 31, fresh_tag());
-      write_line(1, warm, 0);
-      for (int i = 0; i < 96; i++)
-        write_line(i % 2, line_address(slice, i % 31, fresh_tag()), 1);
-      wait_idle();
-      step(10);
-      request = release_scope(0, 1);
-      step(30);
+      walk_one_slice(slice, 1, 31, 30, warm, request);
       worst = 0;
       probes = 0;
       while (request.returned < 0) begin
