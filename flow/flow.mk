@@ -5,6 +5,10 @@ FLOW_LEVELS := l1d_slice l1d_release l1d_top
 FLOW_THREADS.l1d_slice := 6
 FLOW_THREADS.l1d_release := 4
 FLOW_THREADS.l1d_top := 4
+# the release partition's detailed route runs while the top waits for the partitions, on the
+# top's threads as well; its result is as repeatable as any other stage's at this fixed count
+ROUTE_THREADS.l1d_release := 8
+route_threads = $(or $(ROUTE_THREADS.$*),$(FLOW_THREADS.$*))
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS.$*)
 YOSYS := TMPDIR=/tmp yosys
 
@@ -84,7 +88,8 @@ $(BUILD)/%/5_2_route.sha: $(BUILD)/%/5_1_grt.odb FORCE
 	$(call stamp,$< $(level_files) flow/lib/closure.tcl flow/lib/route.tcl)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.sha
-	$(call run_stage,5_2_route,$(stage_env) $(OPENROAD) flow/lib/route.tcl)
+	$(call run_stage,5_2_route,$(stage_env) FLOW_THREADS=$(route_threads) \
+	  openroad -exit -no_init -threads $(route_threads) flow/lib/route.tcl)
 	@cat $(BUILD)/$*/reports/5_2_route.metrics
 
 # fill, and the parasitics of the filled layout

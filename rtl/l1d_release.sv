@@ -554,8 +554,8 @@ module l1d_release
     .command_data(miss_data)
   );
 
-  // a slot promised at edge e is captured at e + 1, and the command loaded
-  // at e + 2 is registered into the slice at e + 3
+  // a slot promised at edge e is captured at e + 1, the command loaded at
+  // e + 2 is registered in the top at e + 3 and into the slice at e + 4
   assign drains_allowed = !second_valid & !read_first;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_ready

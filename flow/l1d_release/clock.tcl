@@ -141,13 +141,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # hold delay at the inputs from the top
 # The input budget leaves these paths about 90 ps of setup at SS. With the minimum input delay of
-# 30 ps the derates leave them about 6 ps of hold at FF, and 24 ps short with none. The resizer's hold cell (HB4xp67, 108 ps at SS) fits in none of them,
-# so it leaves them failing. Each such input gets BUFx2 stages behind its port buffer instead, which
-# are 2.2 times slower at SS than at FF against 2.6 for the HB cells, until hold at FF has 15 ps or
-# setup at SS has less than 20 ps, and the scan inputs whatever their setup, since the first hop of
-# chain 0 was the last hold miss at global route (-2.0 ps). Hold goes first, because detailed routing
-# waits for hold and lets setup in within 50 ps. The stages are kept from later setup repair, which at global route took 33
-# of them out again and left these inputs 7.5 ps short of hold.
+# 30 ps the derates leave them about 6 ps of hold at FF, and 24 ps short with none. The resizer's
+# hold cell (HB4xp67, 108 ps at SS) fits in none of them, so it leaves them failing. Each such input
+# gets BUFx2 stages behind its port buffer instead, which are 2.2 times slower at SS than at FF
+# against 2.6 for the HB cells, until hold at FF has 15 ps or setup at SS has less than 20 ps, and
+# the scan inputs whatever their setup, since the first hop of chain 0 was the last hold miss at
+# global route (-2.0 ps). Hold goes first, because detailed routing waits for hold and lets setup in
+# within 50 ps. The stages are kept from later setup repair, which at global route took 33 of them
+# out again and left these inputs 7.5 ps short of hold.
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

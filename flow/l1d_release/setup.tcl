@@ -58,6 +58,7 @@ set max_layer M6
 set clock_min_layer M4
 set routing_adjustment 0.25
 set route_wns_floor -50
+set route_hold_floor 0
 
 # scan
 set scan_chains 4

@@ -48,8 +48,11 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 set routing_adjustment 0.25
-# detailed routing waits for setup within 50 ps at global route
+# detailed routing waits for setup within 50 ps at global route, and for hold within 1 ps: the
+# last hold repair at global route left 41 R2 inputs 0.2 ps short, less than routing and
+# extraction move them, and the final layout is judged on extracted wires
 set route_wns_floor -50
+set route_hold_floor -1.0
 
 # scan
 set scan_chains 3

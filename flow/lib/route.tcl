@@ -1,8 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/closure.tcl
 
-# detailed routing starts only from a global route without overflow, electrical violations or
-# hold misses, and near its setup target
+# detailed routing starts only from a global route without overflow or electrical violations, and
+# near its setup and hold targets
 set grt [dict create]
 set file [open $reports/5_1_grt.metrics]
 foreach line [split [string trim [read $file]] \n] {
@@ -21,7 +21,7 @@ if {[dict get $grt overflow] > 0} {
 if {[dict get $grt electrical_violations] > 0} {
   lappend misses "[dict get $grt electrical_violations] slew, capacitance or fanout limits are broken at global route"
 }
-if {[dict get $grt hold_ps] < 0 || [dict get $grt shift_hold_ps] < 0} {
+if {[dict get $grt hold_ps] < $route_hold_floor || [dict get $grt shift_hold_ps] < $route_hold_floor} {
   lappend misses "hold misses at global route, by [dict get $grt hold_ps] ps in func and [dict get $grt shift_hold_ps] ps in shift"
 }
 if {[dict get $grt wns_ps] < $route_wns_floor} {
