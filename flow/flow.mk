@@ -110,9 +110,9 @@ $(BUILD)/%/5_4_eco.odb: $(BUILD)/%/5_4_eco.sha
 	$(call run_stage,5_4_eco,$(stage_env) SPEF_FILES="$(eco_spef)" $(OPENROAD) flow/lib/eco.tcl)
 	@cat $(BUILD)/$*/reports/5_4_eco.metrics
 
-# final database, netlist, GDS and timing on extracted parasitics; ECO=0 takes the filled layout
-# as it is
-ECO ?= 1
+# final database, netlist, GDS and timing on extracted parasitics, from the filled layout as it
+# is; ECO=1 takes the ECO stage instead, which routes every net again
+ECO ?= 0
 final_source = $(if $(filter 0,$(ECO)),5_3_fill,5_4_eco)
 $(BUILD)/%/6_final.sha: $(BUILD)/%/$(final_source).odb FORCE
 	$(call stamp,$< $(level_files) flow/lib/closure.tcl flow/lib/final.tcl flow/lib/picture.py)
