@@ -16,6 +16,10 @@ package l1d_tb_pkg;
   // L2 channel
   localparam int MAX_L2_READS = 8;
 
+  // edges from a slice loading bubble_req to the edge at which the top loads neither a new
+  // command into that slice nor its slot_ok bit
+  localparam int BUBBLE_BOUND = 2;
+
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam logic [63:0] ALL_BYTES = '1;
 

@@ -1,6 +1,6 @@
 TB_BUILD := $(BUILD)/tb
 TB_FILES := tb/l1d_tb_pkg.sv tb/l1d_tb_random.sv tb/l1d_tb_request.sv tb/l1d_ref_write.sv \
-  tb/l1d_ref_row.sv tb/l1d_ref_model.sv tb/l1d_tb_l2.sv tb/l1d_tb.sv
+  tb/l1d_ref_row.sv tb/l1d_ref_model.sv tb/l1d_tb_l2.sv tb/l1d_tb.sv tb/l1d_tb_bubble.sv
 TB_INCLUDES := tb/l1d_tb_release_cases.sv tb/l1d_tb_slice_cases.sv
 TB_MODELS := $(wildcard tb/models/*.v)
 TB_RTL ?= $(RTL_FILES)
