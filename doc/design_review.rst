@@ -492,8 +492,12 @@ says so.
      - pipeline model (a bubble request is honoured within two cycles), and
        bench run ``test=review``, cases "D44 tag writes and merged rows of a
        slice while a walk drains it" and "loads of lines allocated while a
-       walk drains their slice". The two-cycle bound of the bubble request
-       is not measured at the ports.
+       walk drains their slice". The bound of two edges is measured at the
+       ports of every slice in all 12 runs of ``make test`` by the bench's
+       bubble checker, which the sign-off bench leaves out. The worst wait
+       was 2 edges over 5,994 requests, and 2 at every slice in every run
+       but ``test=config``, whose 16 requests were all at slice 3 and were
+       honoured at the first edge.
    * - D45
      - The miss table picks the last replay of a line with ``cmd_last``. An
        ``EV_JOIN`` of the line arrives after that choice, and the last

@@ -87,3 +87,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,bench_slice_8,signoff,,,,,,,,84234e6,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%); second draw (--seed 2) bench_slice_9: 27 of 30 and 20 of 20; fails only on the pending row l1d_*:mutants
 2026-12-21,l1d_slice,bench_slice_10,signoff,,,,,,,,6db43ab,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%) with the D34 and D36 continuations; fails only on the pending row l1d_*:mutants; survivors 21 26 92 98
 2026-12-21,l1d_slice,gatesim-reset-wait,signoff,,,,,,6053.2,1.6,597fde3,--only gatesim on the final layout of 69256c9 with the top assertions waiting for reset: every run passes on the synthesized and final netlists from zeros and three random starts and all ones; the only failing item was the pending row since removed
+2026-12-21,l1d_top,bench-bubble-bound,bench,,,,,,,,46ca3e4,make test: 12 of 12 runs pass with the bubble bound checked at the ports of every slice; worst wait 2 edges over 5994 requests; an arbiter copy that registers bubble_req twice fails 12 of 12
