@@ -104,21 +104,24 @@ $(BUILD)/%/5_3_fill.odb: $(BUILD)/%/5_3_fill.sha
 # that same layout by the sign-off run, and otherwise the flow's own extraction is read
 eco_spef = $(if $(ECO_SPEF),$(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef,$(BUILD)/$*/5_3_fill.spef $(BUILD)/$*/5_3_fill.spef)
 $(BUILD)/%/5_4_eco.sha: $(BUILD)/%/5_3_fill.odb FORCE
-	$(call stamp,$< $(eco_spef) $(level_files) flow/lib/closure.tcl flow/lib/eco.tcl flow/$*/eco.tcl)
+	$(call stamp,$< $(eco_spef) $(level_files) flow/lib/closure.tcl flow/lib/eco.tcl flow/lib/swap.tcl flow/$*/eco.tcl)
 
 $(BUILD)/%/5_4_eco.odb: $(BUILD)/%/5_4_eco.sha
 	$(call run_stage,5_4_eco,$(stage_env) SPEF_FILES="$(eco_spef)" $(OPENROAD) flow/lib/eco.tcl)
 	@cat $(BUILD)/$*/reports/5_4_eco.metrics
 
-# final database, netlist, GDS and timing on extracted parasitics, from the filled layout as it
-# is; ECO=1 takes the ECO stage instead, which routes every net again
-ECO ?= 0
-final_source = $(if $(filter 0,$(ECO)),5_3_fill,5_4_eco)
-$(BUILD)/%/6_final.sha: $(BUILD)/%/$(final_source).odb FORCE
+# final database, netlist, GDS and timing on extracted parasitics, from the ECO stage where the
+# level has one and from the filled layout otherwise; ECO=0 or ECO=1 on the command line decides
+# for every level
+ECO.l1d_slice := 1
+ECO.l1d_release := 1
+final_source = $(if $(filter 1,$(or $(ECO),$(ECO.$(1)),0)),5_4_eco,5_3_fill)
+.SECONDEXPANSION:
+$(BUILD)/%/6_final.sha: $(BUILD)/%/$$(call final_source,$$*).odb FORCE
 	$(call stamp,$< $(level_files) flow/lib/closure.tcl flow/lib/final.tcl flow/lib/picture.py)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sha
-	$(call run_stage,6_final,$(stage_env) FINAL_SOURCE=$(final_source) $(OPENROAD) flow/lib/final.tcl)
+	$(call run_stage,6_final,$(stage_env) FINAL_SOURCE=$(call final_source,$*) $(OPENROAD) flow/lib/final.tcl)
 	$(call run_stage,6_picture,klayout -zz -rd gds=$(BUILD)/$*/6_final.gds -rd png=$(BUILD)/$*/reports/6_final.png \
 	  -rd width=960 -rd height=640 -r flow/lib/picture.py)
 	@cat $(BUILD)/$*/reports/6_final.metrics

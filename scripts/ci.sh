@@ -45,15 +45,21 @@ level_group() {
   step "early_$level" signoff_step "$out/early_$level" "signoff/$level.toml" --early "build/$level/1_synth.v" -j 1 --out "$out/signoff_early_$level"
 }
 
+# the bench's own port checkers, which the sign-off bench leaves out
+bench_group() {
+  step bench_checks make test
+}
+
 function_group > "$out/function.out" 2>&1 &
+bench_group > "$out/bench.out" 2>&1 &
 slice_group > "$out/slice.out" 2>&1 &
 level_group l1d_release > "$out/release.out" 2>&1 &
 level_group l1d_top > "$out/top.out" 2>&1 &
 wait
 
-cat "$out"/function.out "$out"/slice.out "$out"/release.out "$out"/top.out
+cat "$out"/function.out "$out"/bench.out "$out"/slice.out "$out"/release.out "$out"/top.out
 steps='^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)$'
 passed=$(cat "$out"/*.out | grep -E "$steps" | grep -c '^PASS')
 failed=$(cat "$out"/*.out | grep -E "$steps" | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

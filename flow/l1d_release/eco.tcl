@@ -1,6 +1,6 @@
-# slew and capacitance first, because extracted wires load some nets more than the estimates did
-repair_design
-
-# then setup at both corners and hold in both modes; on extracted parasitics hold keeps only the
-# 5 ps that flat timing of the top can read worse inside a block
-repair_modes $setup_margin 5
+# The final layout misses setup at SS by up to 13 ps on the L2 request address, through the miss
+# table's slice compare, and sign-off can read a few ps worse than the flow's own extraction, so
+# every path keeps 12 ps. Hold keeps the 5 ps that flat timing of the top can read worse inside a
+# block.
+source flow/lib/swap.tcl
+set swaps [swap_to_slvt 12.0 5.0]

@@ -1,6 +1,6 @@
-# slew and capacitance first, because extracted wires load some nets more than the estimates did
-repair_design
-
-# then setup at both corners and hold in both modes; on extracted parasitics hold keeps only the
-# 5 ps that flat timing of the top can read worse inside a block
-repair_modes $setup_margin 5
+# The inputs into R2 leave the final layout within a few ps of setup at SS, behind port buffers
+# that drive long wires to their flops, and sign-off reads them about 5 ps worse than the flow's
+# own extraction, so every path keeps 12 ps. Hold keeps the 5 ps that flat timing of the top can
+# read worse inside a block.
+source flow/lib/swap.tcl
+set swaps [swap_to_slvt 12.0 5.0]

@@ -1,0 +1,54 @@
+# Cells of each path under the setup target are swapped to SLVT, slowest first, as long as hold
+# at FF keeps the floor, at the path's endpoint and at every other endpoint that has it. A flavour swap keeps the cell's footprint and pins,
+# so the routed wires stay as they are.
+proc swap_to_slvt {setup_target hold_floor} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $setup_target] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  puts "ECO: [llength $endpoints] endpoints under $setup_target ps of setup"
+
+  set swaps 0
+  foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    set setup_before [get_property $pin slack_max]
+    set hold_before [get_property $pin slack_min]
+
+    # cells of the worst path, by their delay on it
+    set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    set cells {}
+    set arrival 0.0
+    foreach point [get_property $path points] {
+      set time [get_property $point arrival]
+      set name [get_full_name [get_property $point pin]]
+      if {[regexp {^(.*)/[A-Z]+$} $name -> inst] && [get_cells -quiet $inst] ne ""} {
+        set master [get_property [get_cells $inst] ref_name]
+        if {[regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] && ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]
+            && [get_property [get_pins $name] direction] eq "output"} {
+          lappend cells [list $inst $master ${base}_ASAP7_75t_SL [expr {$time - $arrival}]]
+        }
+      }
+      set arrival $time
+    }
+
+    set swapped {}
+    foreach cell [lsort -real -decreasing -index 3 $cells] {
+      if {[get_property $pin slack_max] >= $setup_target} break
+      lassign $cell inst master flavour
+      set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      replace_cell $inst $flavour
+      if {[get_property $pin slack_min] < $hold_floor
+          || [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($worst_hold, $hold_floor)} {
+        replace_cell $inst $master
+        continue
+      }
+      lappend swapped "$inst $master -> $flavour"
+      incr swaps
+    }
+    puts [format "ECO: %s setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %s" $endpoint $setup_before \
+      [get_property $pin slack_max] $hold_before [get_property $pin slack_min] [join $swapped ", "]]
+  }
+  puts "ECO: $swaps cells swapped to SLVT"
+  return $swaps
+}
