@@ -88,3 +88,12 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,bench_slice_10,signoff,,,,,,,,6db43ab,only mutants: 28 of 30 (93.3%) and 18 of 20 (90.0%) with the D34 and D36 continuations; fails only on the pending row l1d_*:mutants; survivors 21 26 92 98
 2026-12-21,l1d_slice,gatesim-reset-wait,signoff,,,,,,6053.2,1.6,597fde3,--only gatesim on the final layout of 69256c9 with the top assertions waiting for reset: every run passes on the synthesized and final netlists from zeros and three random starts and all ones; the only failing item was the pending row since removed
 2026-12-21,l1d_top,bench-bubble-bound,bench,,,,,,,,46ca3e4,make test: 12 of 12 runs pass with the bubble bound checked at the ports of every slice; worst wait 2 edges over 5994 requests; an arbiter copy that registers bubble_req twice fails 12 of 12
+2026-12-21,l1d_slice,rebuild,grt,-10.0,-76.3,-0.2,0,,6053.2,1.6,29e4a17,empty build folder; every stage to global route equal to input-minimum; route gate now lets hold within 1 ps through
+2026-12-21,l1d_slice,rebuild,route,,,,0,0,6053.2,1.6,29e4a17,44 min on 6 threads; 0 router violations
+2026-12-21,l1d_slice,slvt-swap,eco,3.8,0.0,-1.7,,,6053.2,1.9,0fc5ea1,94 cells of 90 endpoints under 12 ps swapped to SLVT in place; no wire touched; r2_be[59] and r2_be[60] stay under the target
+2026-12-21,l1d_slice,slvt-swap,final,3.8,0.0,-1.7,0,0,6053.2,1.9,0fc5ea1,extracted; scan shift and reset simulation pass
+2026-12-21,l1d_release,rebuild,grt,0.8,0.0,5.0,0,,7264.4,0.9,29e4a17,empty build folder; every stage to global route equal to input-minimum
+2026-12-21,l1d_release,rebuild,route,,,,0,0,7264.4,0.9,29e4a17,57 min on 8 threads; 0 router violations
+2026-12-21,l1d_release,rebuild,final,-12.8,-38.1,1.5,0,0,7264.4,0.9,b1fd968,extracted without ECO; L2 request address bits from the miss table's entry slice register; no sign-off run
+2026-12-21,l1d_release,slvt-swap,eco,14.5,0.0,1.5,,,7264.4,0.9,0fc5ea1,18 cells of 12 endpoints under 12 ps swapped to SLVT in place; no wire touched
+2026-12-21,l1d_release,slvt-swap,final,14.5,0.0,1.5,0,0,7264.4,0.9,0fc5ea1,extracted; scan shift and reset simulation pass
