@@ -69,6 +69,9 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 set routing_adjustment 0.25
+# detailed routing waits for setup within 50 ps and hold met at global route
+set route_wns_floor -50
+set route_hold_floor 0
 
 # scan
 # chains 0 to 11 pass through the slices' three chains each and 12 to 15 through the release
