@@ -232,6 +232,12 @@ foreach {slice left rows} [list u_slice0 $slice0_mux $north_mux u_slice1 $west_m
   add_region commands_$slice [list $left $bottom [expr {$left + $mux_region_width}] $top] [command_drivers $slice]
 }
 
+# the gap between slices 2 and 3 is a region that holds only the first reset flop, beside its pin.
+# It keeps every other cell out of the gap during global placement, because a cell there can reach
+# the east end only across slice 3, where the top has no horizontal layer.
+set gap_left [expr {$south_x + $slice_width}]
+add_region reset [list $gap_left $core_bottom [expr {$gap_left + $slice_gap}] $channel_bottom] [insts_matching rst_n_q1*]
+
 # power grid: followpins on M1 and M2, straps on M5 and M6 for the top's own cells, M7 over
 # everything, M8 and M9 as the grid, and M9 as the supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -13,7 +13,9 @@ if {$slvt} {
 set_thread_count $::env(FLOW_THREADS)
 
 # global placement
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# the routability mode spreads the cells where the route estimate is crowded, which is around the
+# command multiplexers of slices 1 and 3, where a route of this placement without it overflowed
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # a floorplan's regions guide global placement only, because the detailed placer keeps every
 # other cell out of them, port and repair buffers included
