@@ -2,13 +2,24 @@
 # average of all layers
 set_wire_rc -clock -layer M5
 
+# clock gates in LVT
+# Each gate is clocked ahead of its flops by the depth of its own tree, so the enables are among the
+# latest paths. The LVT gate has about 17 ps less setup on ENA at SS than the RVT gate that the
+# clock gate wrapper instantiates.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICG.*)_ASAP7_75t_R$} $master -> cell]} {
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+  }
+}
+
 # tree
 # About 6,400 SDFHx1 clock pins, most of them behind the clock gates of the queue entries, the
 # release command register, R6, R7 and the event register, and the clock pins of the five
-# partitions. The tree builder puts the partitions on a macro tree of its own and clocks each one
-# earlier by the insertion delay of its view, so that a partition's port registers and the top's
-# flops at the other end of a wire see the clock together. Leaves are BUFx8 driving at most 20 pins
-# within 30 um, as in the partitions.
+# partitions. The tree builder puts the partitions and the clock gates on one macro tree and clocks
+# each partition earlier by the tree path of its view. It then pads the trees below the gates and
+# the register tree with delay buffers towards the latest branch. Leaves are BUFx8 driving at most
+# 20 pins within 30 um, as in the partitions.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -16,13 +27,98 @@ clock_tree_synthesis \
   -sink_clustering_buffer BUFx8_ASAP7_75t_L \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30
-
-# clock arrival at each partition pin against the top's flops
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "top flops: mean clock arrival [dict get [clock_figures] insertion_slow_ps] ps at SS"
-foreach inst [block_macros] {
-  dict for {name corners} [macro_clock_arrival $inst] {
-    puts "[$inst getName]/$name: [format %.1f [expr {[dict get $corners slow] * 1e12}]] ps at SS"
+
+# long clock wires
+# The register tree spans the whole die for 424 ungated flops, and some of its nets reached 500 ps
+# of slew at the leaf buffers' inputs, so clock wires longer than 100 um get buffers.
+repair_clock_nets -max_wire_length 100
+
+# balance by hand
+# The tree builder's pads land coarsely, and left the flops of the ten gated trees and the register
+# tree 720 to 840 ps from the clock pin at SS. Each of those groups, and each partition, is delayed
+# at its own clock pin by BUFx4 stages until its mean arrival at SS meets that of the latest
+# partition, whose flops are clocked at its pin's arrival plus the tree path of its slow view. A
+# group later than that stays as it is.
+proc tree_path {module} {
+  global views_dir
+  set file [open $views_dir/${module}_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    error "no time unit in the slow view of $module"
   }
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> value]} {
+    error "no clock tree path in the slow view of $module"
+  }
+  return [expr {$unit eq "ns" ? $value * 1000.0 : double($value)}]
+}
+
+# the clock pin of the gate, or the input of the register tree's root, above a flop
+proc group_pin {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock gate or register tree above [[$iterm getInst] getName]"
+}
+
+# mean arrival at SS in ps of the flops below each group pin, and of each partition's flops
+proc group_arrivals {} {
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict lappend times [group_pin [sta::sta_to_db_pin $pin]] [dict get $corners slow]
+  }
+  set means {}
+  dict for {iterm values} $times {
+    dict set means $iterm [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+  }
+  foreach inst [block_macros] {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise]
+    dict set means [$inst findITerm clk] [expr {[dict get $arrival clk slow] * 1e12 + [tree_path [[$inst getMaster] getName]]}]
+  }
+  return $means
+}
+
+set stage_delay 20.0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set means [group_arrivals]
+  set target 0
+  dict for {iterm mean} $means {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set target [expr {max($target, $mean)}]
+    }
+  }
+  puts [format "groups %.1f to %.1f ps at SS, target %.1f ps" \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
+  set added 0
+  dict for {iterm mean} $means {
+    set stages [expr {int(round(($target - $mean) / $stage_delay))}]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+        -location $location -buffer_name clkdelay -net_name clkdelay
+      [$iterm getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  if {!$added} break
+}
+
+# arrival of each group
+estimate_parasitics -placement
+dict for {iterm mean} [group_arrivals] {
+  puts [format "%s: flops at %.1f ps at SS" [[$iterm getInst] getName] $mean]
 }
