@@ -8,6 +8,7 @@ FLOW_THREADS.l1d_top := 4
 # the release partition's detailed route runs while the top waits for the partitions, on the
 # top's threads as well; its result is as repeatable as any other stage's at this fixed count
 ROUTE_THREADS.l1d_release := 8
+ROUTE_THREADS.l1d_top := 8
 route_threads = $(or $(ROUTE_THREADS.$*),$(FLOW_THREADS.$*))
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS.$*)
 YOSYS := TMPDIR=/tmp yosys

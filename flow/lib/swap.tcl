@@ -31,9 +31,17 @@ proc swap_to_slvt {setup_target hold_floor} {
       }
       set arrival $time
     }
+    set cells [lsort -real -decreasing -index 3 $cells]
+
+    # the capturing flop last, whose SLVT flavour needs about 7 ps less setup
+    regexp {^(.*)/[A-Z]+$} $endpoint -> flop
+    set master [get_property [get_cells $flop] ref_name]
+    if {[regexp {^(SDF.*)_ASAP7_75t_[LR]$} $master -> base]} {
+      lappend cells [list $flop $master ${base}_ASAP7_75t_SL 0.0]
+    }
 
     set swapped {}
-    foreach cell [lsort -real -decreasing -index 3 $cells] {
+    foreach cell $cells {
       if {[get_property $pin slack_max] >= $setup_target} break
       lassign $cell inst master flavour
       set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
