@@ -75,10 +75,29 @@ hold WNS at FF               -1.7 ps           +1.5 ps
 SLVT share                   1.6% to 1.9%      0.9%
 ===========================  ================  ================
 
-Two slice byte enables stay under the target, ``r2_be[59]`` at +3.8 ps and
-``r2_be[60]`` at +5.2 ps. Their port buffers are already SLVT BUFx2 cells
-that drive 17 fF of wire, and only a larger buffer, which needs new
-routing, would help them.
+Two slice byte enables stayed under the target, ``r2_be[59]`` at +3.8 ps
+and ``r2_be[60]`` at +5.2 ps. Their port buffers were already SLVT BUFx2
+cells that drive 17 fF of wire. The whole sign-off run of this layout read
+-1.1 ps at ``r2_be[59]`` (1 of 17,010 endpoints), every other check passing.
+The capturing flop is therefore the last candidate of each path since
+commit 505e213: the SLVT flavour of SDFHx1 needs about 7 ps less setup, and
+its two swaps brought the byte enables to +10.4 and +12.1 ps (96 swaps in
+all, worst +10.5 ps on the flow's extraction).
+
+Sign-off runs
+-------------
+
+==========================  ================  ================  ================
+Figure                      slice, 0fc5ea1    slice, 505e213    release, 0fc5ea1
+==========================  ================  ================  ================
+setup at SS                 -1.1 ps           +5.6 ps           +14.5 ps
+hold at FF                  +2.0 ps           +2.0 ps           +1.5 ps
+checks passed               25 and slack      26 of 26          every check
+==========================  ================  ================  ================
+
+The release partition's run and the second slice run failed only on
+pending rows under which nothing failed any more, so those rows were
+removed and both runs were made again with ``--record``.
 
 Final checks
 ------------

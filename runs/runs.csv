@@ -97,3 +97,8 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_release,rebuild,final,-12.8,-38.1,1.5,0,0,7264.4,0.9,b1fd968,extracted without ECO; L2 request address bits from the miss table's entry slice register; no sign-off run
 2026-12-21,l1d_release,slvt-swap,eco,14.5,0.0,1.5,,,7264.4,0.9,0fc5ea1,18 cells of 12 endpoints under 12 ps swapped to SLVT in place; no wire touched
 2026-12-21,l1d_release,slvt-swap,final,14.5,0.0,1.5,0,0,7264.4,0.9,0fc5ea1,extracted; scan shift and reset simulation pass
+2026-12-21,l1d_slice,slvt-swap-flop,final,10.5,0.0,-1.7,0,0,6053.2,1.9,505e213,96 swaps with the capturing flop as the last candidate; r2_be[59] and r2_be[60] now +10.4 and +12.1 ps
+2026-12-21,l1d_slice,signoff-swap,signoff,5.6,0.0,2.0,,0,6053.2,1.9,505e213,whole run: every check passes; failed only on the pending row l1d_slice:slack that nothing failed under (the first swap ECO of 0fc5ea1 had read -1.1 ps at r2_be[59])
+2026-12-21,l1d_release,signoff-swap,signoff,14.5,0.0,1.5,,0,7264.4,0.9,0fc5ea1,whole run: every check passes; failed only on the pending rows l1d_release:* that nothing failed under
+2026-12-21,l1d_top,final-views,place,-1.3,-2.1,-30.9,,,6600.4,3.1,d992043,views from the partitions' final layouts; routability mode and the reset region between slices 2 and 3; ideal clocks
+2026-12-21,l1d_top,final-views,cts,-93.0,-82797.2,4.1,,,7124.4,6.1,d992043,groups delayed at their clock pins to the latest partition's flops; insertion 746 ps and skew 363 ps at SS; before repair -301.5 ps at the clock gate enables; 770 hold buffers
