@@ -20,22 +20,21 @@ reset pipeline.
 
 ![Placed top: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band](doc/l1d_top.png)
 
-The picture is the top's placement of run `mux-regions` (commit 0c0e6b4),
-drawn by `make picture-l1d_top` (`flow/lib/place_picture.tcl`) and scaled
-to 700 pixels and 32 colours with ImageMagick `convert`. The slice's final
-layout is in `doc/l1d_slice.png` (flow of 69256c9, RTL of 5517474, run
-record `runs/2026-12-21_l1d_slice_minimum_delay.rst`) and the release
-partition's last global route with a picture in `doc/l1d_release.png`
-(b97f56f, run record `runs/2026-12-21_l1d_release_clock_tree.rst`).
+The picture is the top's placement of run `final-views` (commit d992043),
+on the views of the partitions' final layouts, drawn by `make
+picture-l1d_top` (`flow/lib/place_picture.tcl`) and scaled to 700 pixels
+and 32 colours with ImageMagick `convert`. The partitions' final layouts,
+drawn from their GDS by the final stage, are in `doc/l1d_slice.png`
+(commit 505e213) and `doc/l1d_release.png` (commit 0fc5ea1); their run
+record is `runs/2026-12-21_partition_finals.rst`.
 
-**The design is not signed off.** The slice has a final layout and a whole
-sign-off run, which misses setup by 18.0 ps at 24 of its R2 data inputs.
-The release partition meets setup and hold at global route and was in
-detailed routing when these figures were taken. The top meets its
-placement goal, but its clock tree needs the partitions' final views and
-its global route overflows. Every open item stands in `signoff/pending`
-with its figure. The figures below are those of the commits and runs named
-in each row, up to commit 7655d92 and the runs of 2026-12-21.
+**The design is not signed off.** The release partition passes its
+sign-off (SIGNOFF PASS, run `l1d_release_full` of 0fc5ea1) and the slice
+passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). The top has a clock
+tree on the partitions' final views that misses setup by 93.0 ps at the
+clock gate enables, and has no routed layout yet. Every open item stands in `signoff/pending` with its figure.
+The figures below are those of the commits and runs named in each row, up
+to commit e8b10d8 and the runs of 2026-12-21.
 
 ## Targets and measured figures
 
@@ -44,81 +43,86 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup -18.0 ps at SS on 24 R2 data inputs, TT met, hold +2.0 ps; release partition at global route: setup +0.8 ps, hold +5.0 ps, no overflow; top placed: -1.1 ps with every path timed, trial clock tree -133.2 ps setup and -69.9 ps hold | sign-off run `l1d_slice_minimum` (flow 69256c9); runs.csv rows input-minimum grt (c77bda4), mux-regions place and mux-regions-cts (0c0e6b4) |
-| Scan shift | 100 MHz, full scan | 16 top chains of 3,022 to 3,023 flops through the partitions' chains (slice 3 chains, release partition 4 chains); shift through the slice's final netlist passes | `make scan-shift-l1d_slice` on the final slice (69256c9); top placement 536ee8b |
-| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on the final slice | `l1d_slice_minimum`, 69256c9 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed -1.3 ps, clock tree -93.0 ps setup (TNS -82.8 ns) and +4.1 ps hold | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows final-views place and cts (d992043) |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of about 3,020 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1 |
+| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full`, `l1d_release_full` |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL; 7 with the slice's synthesized and final netlists (69256c9) in all four places, every run from zeros, three random starts and all ones; not yet on the release partition's or the top's final netlist | bench workload run 3f88ee2; sign-off run `l1d_slice_gatesim` (`--only gatesim`, 24 of 25 items, the other being its pending row, since removed), 597fde3 |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 with the final netlist of each partition in place of its RTL in all four slice places, every gate-level run from zeros, three random starts and all ones; not yet on the top's final netlist | sign-off `gatesim` in runs `l1d_slice_full` and `l1d_release_full` |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
-| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at its floorplan (56.1% before its height was rounded up) | floorplan reports of the slice (69256c9) and of the release partition (c77bda4); `scripts/check_targets.tcl` not run on them since |
-| Plain channels | at most 12 um | slice 3.9 um (between tag macros); top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the final slice (cd42e66) and the top's floorplan, record runs/2026-12-21_scripts.rst (2dadbaf, 27b9b52) |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, sign-off `routing` passes | `l1d_slice_minimum`, 69256c9 |
-| SLVT share | at most 32% of cells at every level | slice 1.6% final; release partition 0.9% at global route; top 3.1% placed | runs.csv rows input-minimum final (69256c9), input-minimum grt (c77bda4), mux-regions place (0c0e6b4) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.59% on VDD and 0.61% on VSS (1.33% before the tag macros' own M5 straps); release partition and top not analysed | `l1d_slice_minimum`, 69256c9 |
-| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,860 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 4aa4cd7 (slice), 3728e25 (release), 5be04b0 (top) |
+| Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at the floorplan (65.0% final) | `scripts/check_targets.tcl` on the final layouts of 505e213 and 0fc5ea1 |
+| Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 with 0 router violations; sign-off `routing` passes on both | `l1d_slice_full`, `l1d_release_full` |
+| SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.1% after its clock tree | runs.csv rows slvt-swap-flop final, slvt-swap final, final-views cts |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top not analysed | `l1d_slice_full`, `l1d_release_full` |
+| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s | `make test` at 7655d92 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 18, release partition 26 and 17, top 27 and 16 | `--only mutants` runs bench_slice_10 (6db43ab), bench_release_7 (ec9f5e9), bench_top_3 (ec9f5e9) |
-| Coverage | 90% of lines and branches | top and release partition 100% of lines and branches; nothing uncovered in the slice | sign-off coverage at fcc5e05 (top), bench-release runs (release), `l1d_slice_minimum` (slice) |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s, with the port checker of the bubble request bound (worst wait 2 edges over 5,994 requests) | `make test` at cf33664 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 17, release partition 26 and 17, top 27 and 16 | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); `--only mutants` run bench_top_3 (ec9f5e9) |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage at fcc5e05 (top), runs `l1d_slice_full` and `l1d_release_full` |
 
 ## Closed and open
 
 Closed: the specification, the interface specification, the partition
 interfaces and the design-review table (D1 to D52); both Murphi models
 (`make model`); the RTL of all three levels at full size; the
-self-checking testbench with its reference model and a directed case for
-every design-review row that a bench can reach, passing all 12 runs; the
-mutant and coverage bars at every level; the constraints of every level in
-both modes, with minimum input delays at the partitions; the top's
-placement within the goal of -50 ps with every path timed; the slice taken
-to a final layout and GDS with a whole sign-off run, its IR drop within
-its share; the scan chains of all three levels, the top's 16 chains
-running through the partitions' chains; the project's own checks (scan
-shift, four-state reset simulation, flat timing, the targets that sign-off
-does not measure), each seen to fail on its bad inputs in `tests/cases`;
-`make handoff` and `make signoff`.
+self-checking testbench with its reference model, a directed case for
+every design-review row that a bench can reach and a port checker of the
+bubble request bound, passing all 12 runs; the mutant and coverage bars at
+every level; the constraints of every level in both modes, with minimum
+input delays at the partitions; both partitions taken from an empty build
+folder to final layouts and GDS, each passing its whole sign-off run
+(SIGNOFF PASS: `l1d_slice_full` on 505e213, `l1d_release_full` on
+0fc5ea1), with scan shift, the four-state reset simulation and the targets
+that sign-off does not measure passing on their finals; the ECO stage that
+swaps cells in place on the routed layouts; the top's placement within the
+goal of -50 ps on the partitions' final views; the scan chains of all
+three levels; the project's own checks, each seen to fail on its bad
+inputs in `tests/cases`; `make handoff` and `make signoff`.
 
 RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
 release partition's of 3728e25 and the top's of 5be04b0 with the assertion
 change of c9098d9, which changes no netlist. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. No RTL has changed
+since.
 
 Open:
-- the slice's setup at SS: -18.0 ps on 24 R2 data inputs, whose hold
-  stages sit ahead of input buffers that drive long wires to R2 flops far
-  from their pins. Guiding the R2 flops into a band along the pin edge, as
-  the release partition does, should close it;
-- the release partition: detailed routing, fill, final database, GDS and a
-  whole sign-off run. The run in progress is the `input-minimum` global
-  route (+0.8 ps setup, +5.0 ps hold);
-- the top's clock tree, routing and GDS. The trial tree on views of the
-  partitions' trees left -133.2 ps of setup and -69.9 ps of hold (insertion
-  707 ps, skew 424 ps), with clock gates 300 ps ahead of their flops, and a
-  global route without repair overflowed by 2,541. The tree needs views
-  written from the partitions' final databases;
+- the top's clock tree: on the partitions' final views it leaves -93.0 ps
+  of setup at SS (TNS -82.8 ns), all at the enables of the ten clock
+  gates, because each gate is clocked ahead of its flops by the depth of
+  its own tree (746 ps of insertion, 363 ps of skew). The gates need to
+  sit at the leaves of their trees, or their enables an earlier launch;
+- the top's global route: it was still in the router's extra iterations
+  against overflow when these figures were taken, so the top has no
+  routed layout, GDS, sign-off run, hand-off views or flat timing yet;
 - the partition port budgets: the placed top needs more than every
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
   leave the top up to 270 ps short;
-- flat timing of all three levels, the reset and scan shift simulations on
-  the final netlists of the release partition and the top, their hand-off
-  views, and `make signoff` from a clean checkout;
-- `runs/signoff.csv` has no row of the slice yet, since no whole run was
-  made with `--record`;
-- `rtl/l1d_release.sv` still says in a comment that a promised slot is
-  taken at edge e+3 (now e+4); it is left until the release partition's
-  layout is done, since any change to that file rebuilds the partition;
+- `make signoff` has not been run from a clean checkout as one command.
+  The partitions were built from an empty build folder stage by stage with
+  the same targets, which reproduced every earlier figure;
+- the top's scan settings still give the release partition's chains as
+  2,571 flops long (now 2,589), which balances the top's chains within
+  1%; changing it rebuilds the top;
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
   (5,860 cycles in one bench experiment), because no rule bounds how long a
   fence waits for a miss-table credit, and a walk slot can likewise wait
   behind a stream of evictions in its set;
-- mutants that survive: seven in the release partition's draw (none breaks
-  a rule of the specification), two in the slice's, three at the top; with
-  another draw (`--seed 2`) the release partition catches only 22 of 30.
+- mutants that survive: 4 of 30 and 3 of 20 in control logic in the
+  release partition's run, 2 and 3 in the slice's, 3 and 4 at the top;
+  with another draw (`--seed 2`) the release partition catches only 22 of
+  30;
+- the bubble request checker runs only under `make test`, since the
+  sign-off bench may not reach inside the design, and five of the twelve
+  runs never offer a port command while a bubble request is held;
+- the release partition's static drop of 0.99% sits just inside its 1.0%
+  share; the release partition's clock script still adds BUFx2 input
+  stages up to a 15 ps hold target (2,367 stages), which the minimum input
+  delay may no longer need.
 
 ## Using the repository
 
