@@ -45,9 +45,9 @@ corner, so the partitions are handed off first. Every figure of a model
 rests on the typical-only views of the SRAMs and register files and is an
 estimate.
 
-Only the slice has been handed off so far, from the final database of its
-first routed run, whose RTL predates the current one. The release partition
-and the top have no final database yet.
+Both partitions have been handed off from the final layouts that pass
+their sign-off runs, the slice from commit 505e213 and the release
+partition from commit 0fc5ea1. The top has no final database yet.
 
 The stages of every level have make targets of their own, with ``LEVEL``
 one of ``l1d_slice``, ``l1d_release`` and ``l1d_top``. Each stage reruns

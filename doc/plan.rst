@@ -696,13 +696,15 @@ Chains    Partition      Partition chain  Top flops       Whole chain
 3 to 5    ``u_slice1``   2,693 to 2,694   179 and 149     3,022
 6 to 8    ``u_slice2``   2,693 to 2,694   179 and 149     3,022
 9 to 11   ``u_slice3``   2,693 to 2,694   179 and 149     3,022
-12 to 15  ``u_release``  2,571            246 to 247 and  3,022 to 3,023
+12 to 15  ``u_release``  2,589            246 to 247 and  3,040 to 3,041
                                           205
 ========  =============  ===============  ==============  ===========
 
 The top flops of a chain are given before and after its partition chain, as
 the top's placement of row ``second-repair`` of the run table stitched its
-5,741 flops. A top chain starts at its ``scan_in`` pin at the west end of the
+5,741 flops. The top's scan settings still count a release chain as 2,571
+flops, its length before the D51 fix, so the release partition's whole
+chains are 18 flops longer than the slices'. A top chain starts at its ``scan_in`` pin at the west end of the
 south edge, runs through top flops to the partition's ``scan_in`` pin, leaves
 the partition's ``scan_out`` pin and runs through top flops again to its
 ``scan_out`` pin at the east end of the south edge. The first flop of a chain

@@ -28,16 +28,20 @@ module l1d_tb_bubble
   int wait_worst [4];
   bit unknown_seen;
 
+  function automatic void clear_history(int slice);
+    bubble_log[slice] = '0;
+    slot_log[slice] = '0;
+    port_log[slice] = '0;
+    release_log[slice] = '0;
+    fresh_log[slice] = '0;
+    bubble_start[slice] = -1;
+  endfunction
+
   initial begin
     edge_number = 0;
     unknown_seen = 0;
     for (int s = 0; s < 4; s++) begin
-      bubble_log[s] = '0;
-      slot_log[s] = '0;
-      port_log[s] = '0;
-      release_log[s] = '0;
-      fresh_log[s] = '0;
-      bubble_start[s] = -1;
+      clear_history(s);
       busy_last[s] = -1;
       requests[s] = 0;
       wait_worst[s] = 0;
@@ -70,14 +74,8 @@ module l1d_tb_bubble
     longint wait_edges;
 
     if (rst_n !== 1'b1) begin
-      for (int s = 0; s < 4; s++) begin
-        bubble_log[s] = '0;
-        slot_log[s] = '0;
-        port_log[s] = '0;
-        release_log[s] = '0;
-        fresh_log[s] = '0;
-        bubble_start[s] = -1;
-      end
+      for (int s = 0; s < 4; s++)
+        clear_history(s);
       return;
     end
 

@@ -1,0 +1,64 @@
+l1d_top on the partitions' final views
+======================================
+
+The top was placed and given its clock tree on views written from the
+final layouts of both partitions (slice 505e213 before its flop swaps for
+the placement, after them for the tree; release partition 0fc5ea1), with
+the placement settings of 330200d and the tree script of fc2a8c7. The
+views were written one corner to a session, with the tree path kept and
+the SPEF of each final stage.
+
+Placement
+---------
+
+Run ``final-views`` placed the top with routability mode in global
+placement and the gap between slices 2 and 3 reserved for the first reset
+flop. It met setup within 1.3 ps (TNS -2.1 ps) with ideal clocks, at 57.2%
+utilization and 3.1% SLVT, 45,652 placed cells.
+
+Clock tree
+----------
+
+``flow/l1d_top/clock.tcl`` builds the tree, buffers clock wires longer than
+100 um, and then delays each group of flops (below a clock gate or the
+register tree) and each partition at its own clock pin with BUFx4 stages
+until its mean arrival at SS meets that of the latest partition's flops.
+Three rounds brought every group to 733 to 761 ps at SS::
+
+  groups 650.7 to 764.3 ps at SS, target 713.2 ps
+  groups 704.1 to 764.3 ps at SS, target 724.9 ps
+  groups 713.4 to 761.9 ps at SS, target 740.7 ps
+
+The groups are balanced, but each clock gate stands at the root of its
+group's tree and is clocked ahead of its flops by that tree's depth, so
+every enable path, launched at about 740 ps, must reach its gate's ENA
+pin well before the gate's own clock edge. Before repair the worst path
+missed by 301.5 ps (``u_return1.u_r6_gate.u_icg/ENA``) and 2,703 endpoints
+failed. Setup repair (546 cells upsized, 1,903 swapped in flavour, 78
+buffers) brought the stage to:
+
+==========================  ===============
+Figure                      4_cts
+==========================  ===============
+setup WNS at SS             -93.0 ps
+setup TNS                   -82,797 ps
+hold WNS at FF              +4.1 ps
+insertion at SS / FF        746.3 / 443.7 ps
+skew at SS / FF             362.6 / 220.8 ps
+port flops from the mean    38.3 ps at SS
+cell area                   7,124.4 um2
+SLVT share                  6.1%
+==========================  ===============
+
+Hold repair inserted 770 buffers and left no hold miss. Cloning each gate
+into one gate for each leaf cluster, placed beside the cluster, would put
+the gates' clock edges within one leaf of their flops. That needs a flow
+step of its own and was not tried.
+
+Global route
+------------
+
+The global route of this tree started at 14:31 and was still in the
+router's extra iterations against overflow (11 of 50 at 14:52, about two
+minutes each) when this record was written, so the top has no routed
+layout, GDS or sign-off run yet.
