@@ -50,10 +50,30 @@ cell area                   7,124.4 um2
 SLVT share                  6.1%
 ==========================  ===============
 
-Hold repair inserted 770 buffers and left no hold miss. Cloning each gate
-into one gate for each leaf cluster, placed beside the cluster, would put
-the gates' clock edges within one leaf of their flops. That needs a flow
-step of its own and was not tried.
+Hold repair inserted 770 buffers and left no hold miss.
+
+A scratch session on the tree database (placement parasitics) read the
+enables of eight of the ten gates short, from -101.5 ps
+(``u_queue0.u_entry1_gate``) to -28.6 ps, and the two R7 gates and the
+release command gate met. In the path below, slice 3's output reaches the
+R6 gate of return port 1 at 1,591.6 ps, and the gate is clocked at
+1,586.8 ps, about 160 ps before the 748.4 ps of its own flops::
+
+  u_slice3/clk (l1d_slice)                                   535.6
+  u_return1.u_r6_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)         1591.6
+  u_return1.u_r6_gate.u_icg/CLK (ICGx1_ASAP7_75t_L)         1586.8
+                                          data required     1518.9
+                                                   -72.7   slack (VIOLATED)
+
+Cloning each gate into one gate for each leaf cluster, placed beside the
+cluster, would clock the gates within one leaf buffer of their flops and
+give the enables back most of those 160 ps. That needs a flow step of its
+own and was not tried.
+
+An early sign-off run on this database (``signoff run signoff/l1d_top.toml
+--early build/l1d_top/4_cts.odb``) passed lock, taps, exceptions,
+constrained and sdc on 36,852 timed endpoints, with ideal clocks and no
+parasitics, as such a run reads them.
 
 Global route
 ------------

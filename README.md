@@ -135,12 +135,12 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the landing checks that `.ci/run` calls (bench, mutants and coverage through sign-off, the slice through placement, the floorplan check and its rejected cases, the early sign-off run of every level) |
+| `make ci` | the test command: the landing checks that `.ci/run` calls (bench, mutants and coverage through sign-off, `make test` with the bench's port checkers, the slice through placement, the floorplan check and its rejected cases, the early sign-off run of every level) |
 | `make test` | every bench run with Verilator, one line each and a closing count |
 | `make bench RUN=workload` | one bench run, with its figures |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI, about five minutes) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | the flow's stages for `l1d_slice`, `l1d_release` or `l1d_top` |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `fill-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: clock tree, global and detailed routing, fill, ECO on the routed database, and the final database, netlist, GDS and extracted parasitics |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `fill-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: clock tree, global and detailed routing, fill, the ECO that swaps cells of slow paths to SLVT in place on the routed partitions, and the final database, netlist, GDS and extracted parasitics (from the ECO stage for the partitions; `ECO=0` or `ECO=1` decides for every level) |
 | `make scan-shift-LEVEL` | a pattern shifted through every chain of the final netlist |
 | `make views-l1d_slice`, `views-l1d_release` | partition abstracts and timing models for the top |
 | `signoff run signoff/LEVEL.toml --out build/signoff/NAME` | the sign-off of one level |
