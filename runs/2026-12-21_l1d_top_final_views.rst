@@ -65,10 +65,20 @@ R6 gate of return port 1 at 1,591.6 ps, and the gate is clocked at
                                           data required     1518.9
                                                    -72.7   slack (VIOLATED)
 
-Cloning each gate into one gate for each leaf cluster, placed beside the
-cluster, would clock the gates within one leaf buffer of their flops and
-give the enables back most of those 160 ps. That needs a flow step of its
-own and was not tried.
+A second scratch session tried moving every gate down its tree: one copy
+of the gate ahead of each leaf buffer (214 copies for the ten gates), the
+original gate removed and its tree clocked ungated. The copy ahead of the
+first leaf of the event register was clocked at 618.2 ps, only 31 ps
+later than the original gate, because the loaded leaf buffers take most of
+the remaining 140 ps. Each enable net then drove 14 to 32 gates across the
+channel unbuffered, and setup fell to -902.2 ps, so the copies would also
+need enable buffering to gain those 31 ps. The enables that miss carry
+slice outputs (``res_kind`` leaves slice 3 549.8 ps after its clock pin)
+through about 310 ps of top logic. Moving the gates down their trees does
+not close them, and the remaining choices are a later clock for the gated
+groups that capture slice outputs or an enable registered one cycle
+earlier in the RTL. Neither was tried, and the scratch script is not part
+of the flow.
 
 An early sign-off run on this database (``signoff run signoff/l1d_top.toml
 --early build/l1d_top/4_cts.odb``) passed lock, taps, exceptions,
