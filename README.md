@@ -90,9 +90,11 @@ since.
 Open:
 - the top's clock tree: on the partitions' final views it leaves -93.0 ps
   of setup at SS (TNS -82.8 ns), all at the enables of the ten clock
-  gates, because each gate is clocked ahead of its flops by the depth of
-  its own tree (746 ps of insertion, 363 ps of skew). The gates need to
-  sit at the leaves of their trees, or their enables an earlier launch;
+  gates, each clocked about 160 ps ahead of its own flops (746 ps of
+  insertion, 363 ps of skew), on enables that carry slice outputs through
+  the top's logic. Moving the gates down to the leaf buffers gained only
+  31 ps on a scratch copy, so the gated groups need a later clock or the
+  enables an earlier launch (record `runs/2026-12-21_l1d_top_final_views.rst`);
 - the top's global route: it was still in the router's extra iterations
   against overflow when these figures were taken, so the top has no
   routed layout, GDS, sign-off run, hand-off views or flat timing yet;
