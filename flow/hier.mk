@@ -20,16 +20,22 @@ $(VIEWS)/%.sha: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
 
 define run_view
 	@echo "view $(1) $*"
-	@LEVEL=$* BUILD_DIR=$(VIEWS) DB=$(BUILD)/$*/$(VIEW_STAGE).odb VIEW=$(1) OUT=$(2) \
+	@LEVEL=$* BUILD_DIR=$(VIEWS) DB=$(BUILD)/$*/$(VIEW_STAGE).odb VIEW=$(1) OUT=$@ \
 	  TREE_PATH=$(if $(filter $(ideal_stages),$(VIEW_STAGE)),zero,kept) $(OPENROAD) flow/lib/views.tcl \
 	  > $(VIEWS)/logs/$*_$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$*_$(1).log; exit 1; }
 endef
 
-# one rule makes all four, because make remade every view but the first on a stamp that its
-# recipe had checked and left alone
-$(VIEWS)/%.lef $(VIEWS)/%_slow.lib $(VIEWS)/%_typical.lib $(VIEWS)/%_fast.lib: $(VIEWS)/%.sha
-	$(call run_view,lef,$(VIEWS)/$*.lef)
-	$(foreach corner,$(VIEW_CORNERS),$(call run_view,$(corner),$(VIEWS)/$*_$(corner).lib))
+$(VIEWS)/%.lef: $(VIEWS)/%.sha
+	$(call run_view,lef)
+
+$(VIEWS)/%_slow.lib: $(VIEWS)/%.sha
+	$(call run_view,slow)
+
+$(VIEWS)/%_typical.lib: $(VIEWS)/%.sha
+	$(call run_view,typical)
+
+$(VIEWS)/%_fast.lib: $(VIEWS)/%.sha
+	$(call run_view,fast)
 
 views-l1d_slice: $(call view_files,l1d_slice) ;
 views-l1d_release: $(call view_files,l1d_release) ;
