@@ -88,7 +88,19 @@ parasitics, as such a run reads them.
 Global route
 ------------
 
-The global route of this tree started at 14:31 and was still in the
-router's extra iterations against overflow (11 of 50 at 14:52, about two
-minutes each) when this record was written, so the top has no routed
-layout, GDS or sign-off run yet.
+The first global route of this tree (from 14:31) needed 14 of the router's
+50 extra iterations and 26.8 minutes, and then had no overflow on any
+layer::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2675808       1215073           45.41%             0 /  0 /  0
+  M3             3452115       1215048           35.20%             0 /  0 /  0
+  M4             2612409       1024933           39.23%             0 /  0 /  0
+  M5             2565436        565137           22.03%             0 /  0 /  0
+  M6             1680786        498598           29.66%             0 /  0 /  0
+  M7             1601935        113645            7.09%             0 /  0 /  0
+  Total         14588489       4632434           31.75%             0 /  0 /  0
+
+Its log printed nothing more for the next half hour, in the repair that
+follows the route, and the run was stopped there by mistake, read as a
+router that had not converged. A second run started at 15:25.

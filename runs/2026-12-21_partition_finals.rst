@@ -84,6 +84,11 @@ commit 505e213: the SLVT flavour of SDFHx1 needs about 7 ps less setup, and
 its two swaps brought the byte enables to +10.4 and +12.1 ps (96 swaps in
 all, worst +10.5 ps on the flow's extraction).
 
+The release partition's ECO ran before that change. The current script,
+run on its filled layout in a scratch session, swaps the same 18 cells,
+all of them SLVT in the signed-off netlist, because every endpoint reaches
+12 ps before the flop's turn comes.
+
 Sign-off runs
 -------------
 
