@@ -32,7 +32,8 @@ record is `runs/2026-12-21_partition_finals.rst`.
 sign-off (SIGNOFF PASS, run `l1d_release_full` of 0fc5ea1) and the slice
 passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). The top has a clock
 tree on the partitions' final views that misses setup by 93.0 ps at the
-clock gate enables, and has no routed layout yet. Every open item stands in `signoff/pending` with its figure.
+clock gate enables, and a global route without overflow, but no routed
+layout yet. Every open item stands in `signoff/pending` with its figure.
 The figures below are those of the commits and runs named in each row, up
 to commit e8b10d8 and the runs of 2026-12-21.
 
@@ -95,9 +96,10 @@ Open:
   the top's logic. Moving the gates down to the leaf buffers gained only
   31 ps on a scratch copy, so the gated groups need a later clock or the
   enables an earlier launch (record `runs/2026-12-21_l1d_top_final_views.rst`);
-- the top's global route: it was still in the router's extra iterations
-  against overflow when these figures were taken, so the top has no
-  routed layout, GDS, sign-off run, hand-off views or flat timing yet;
+- the top's routing: its global route on the tree reached zero overflow
+  after 14 of the router's extra iterations (26.8 minutes), but the repair
+  that follows it had not ended, so the top has no routed layout, GDS,
+  sign-off run, hand-off views or flat timing yet;
 - the partition port budgets: the placed top needs more than every
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
