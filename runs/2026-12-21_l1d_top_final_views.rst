@@ -105,9 +105,8 @@ Its log printed nothing more for the next half hour, in the repair that
 follows the route, and the run was stopped there by mistake, read as a
 router that had not converged. A second run, started at 15:35, first wrote
 the partitions' timing models again, although nothing they are made from
-had changed, and then began the top's floorplan and placement again
-behind them, though the tree database was named as up to date; it was
-stopped at 15:50. The models came out the same, and so did the stamps of
-the top's stages, so make's own comparison of dates is what reran them.
-Until that is mended, a run that reaches the views must name every built
-stage of the top as up to date with ``-o``.
+had changed, and they came out the same. It then began the top's
+floorplan and placement again, since the slice's models had changed with
+its flop swaps after the top was placed, and naming the tree database as
+up to date with ``-o`` does not keep make from bringing the stages before
+it up to date. It was stopped at 15:50, and the tree database was kept.

@@ -105,10 +105,12 @@ Open:
   partitions' real delays, but a partition that used its whole budget would
   leave the top up to 270 ps short;
 - make writes the partitions' timing models again on every run that
-  reaches them, and a top stage behind them can then run again although
-  its stamp is unchanged (record `runs/2026-12-21_l1d_top_final_views.rst`).
-  The models come out the same, but the time is lost, and `make signoff`
-  calls make several times;
+  reaches them (record `runs/2026-12-21_l1d_top_final_views.rst`). They
+  come out the same, so no later stage reruns, but about six minutes are
+  lost each time, and `make signoff` calls make several times;
+- the top's placement was made on the slice's views from before its last
+  two flop swaps, and its tree on the views after them; a rebuild of the
+  top places it again on the current views;
 - `make signoff` has not been run from a clean checkout as one command.
   The partitions were built from an empty build folder stage by stage with
   the same targets, which reproduced every earlier figure;
