@@ -1,6 +1,6 @@
 # Cells of each path under the setup target are swapped to SLVT, slowest first, as long as hold
-# at FF keeps the floor, at the path's endpoint and at every other endpoint that has it. A flavour swap keeps the cell's footprint and pins,
-# so the routed wires stay as they are.
+# at FF keeps the floor, at the path's endpoint and at every other endpoint that has it. A flavour
+# swap keeps the cell's footprint and pins, so the routed wires stay as they are.
 proc swap_to_slvt {setup_target hold_floor} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
