@@ -68,7 +68,10 @@ set hold_margin 5
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
-set routing_adjustment 0.25
+# the top's global route takes about 30% of the tracks, and with a quarter of every layer held
+# back the global router was still clearing the crowding around the cut after 16 iterations; with
+# a fifth held back a route of the same tree came down to one overflow in 10
+set routing_adjustment 0.2
 # detailed routing waits for setup within 50 ps and hold met at global route
 set route_wns_floor -50
 set route_hold_floor 0
