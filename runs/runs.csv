@@ -101,7 +101,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,signoff-swap,signoff,5.6,0.0,2.0,,0,6053.2,1.9,505e213,whole run: every check passes; failed only on the pending row l1d_slice:slack that nothing failed under (the first swap ECO of 0fc5ea1 had read -1.1 ps at r2_be[59])
 2026-12-21,l1d_release,signoff-swap,signoff,14.5,0.0,1.5,,0,7264.4,0.9,0fc5ea1,whole run: every check passes; failed only on the pending rows l1d_release:* that nothing failed under
 2026-12-21,l1d_top,final-views,place,-1.3,-2.1,-30.9,,,6600.4,3.1,d992043,views from the partitions' final layouts; routability mode and the reset region between slices 2 and 3; ideal clocks
-2026-12-21,l1d_top,final-views,cts,-93.0,-82797.2,4.1,,,7124.4,6.1,d992043,groups delayed at their clock pins to the latest partition's flops; insertion 746 ps and skew 363 ps at SS; before repair -301.5 ps at the clock gate enables; 770 hold buffers
+2026-12-21,l1d_top,final-views,cts,-93.0,-82797.2,4.1,,,7124.4,6.1,23ed076,groups delayed at their clock pins to the latest partition's flops; insertion 746 ps and skew 363 ps at SS; before repair -301.5 ps at the clock gate enables; 770 hold buffers
 2026-12-21,l1d_slice,signoff-pass,signoff,5.6,0.0,2.0,,0,6053.2,1.9,505e213,SIGNOFF PASS: 27 checks; IR 0.61%; mutants 28 of 30 and 17 of 20; recorded in runs/signoff.csv
 2026-12-21,l1d_release,signoff-pass,signoff,14.5,0.0,1.5,,0,7264.4,0.9,0fc5ea1,SIGNOFF PASS: 27 checks; IR 0.99%; mutants 26 of 30 and 17 of 20; recorded in runs/signoff.csv
-2026-12-21,l1d_top,final-views,grt,,,,0,,,,d992043,global route of the tree database: zero overflow after 14 of 50 extra iterations (26.8 min); stopped in the repair that follows it, read by mistake as a router still iterating
+2026-12-21,l1d_top,final-views,grt,,,,0,,,,23ed076,global route of the tree database: zero overflow after 14 of 50 extra iterations (26.8 min); stopped in the repair that follows it, read by mistake as a router still iterating

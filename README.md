@@ -44,7 +44,7 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed -1.3 ps, clock tree -93.0 ps setup (TNS -82.8 ns) and +4.1 ps hold | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows final-views place and cts (d992043) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed -1.3 ps, clock tree -93.0 ps setup (TNS -82.8 ns) and +4.1 ps hold | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows final-views place (d992043) and cts (23ed076) |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of about 3,020 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1 |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full`, `l1d_release_full` |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
