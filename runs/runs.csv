@@ -105,3 +105,10 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_slice,signoff-pass,signoff,5.6,0.0,2.0,,0,6053.2,1.9,505e213,SIGNOFF PASS: 27 checks; IR 0.61%; mutants 28 of 30 and 17 of 20; recorded in runs/signoff.csv
 2026-12-21,l1d_release,signoff-pass,signoff,14.5,0.0,1.5,,0,7264.4,0.9,0fc5ea1,SIGNOFF PASS: 27 checks; IR 0.99%; mutants 26 of 30 and 17 of 20; recorded in runs/signoff.csv
 2026-12-21,l1d_top,final-views,grt,,,,0,,,,23ed076,global route of the tree database: zero overflow after 14 of 50 extra iterations (26.8 min); stopped in the repair that follows it, read by mistake as a router still iterating
+2026-12-21,l1d_top,place-routability,place,-4.1,-5.0,1.6,,,6606.3,2.7,4d9b737,routability mode (committed in 330200d) on placed views; scratch global route without repair overflowed 3712 of which 2948 on nine R6 nets routed across slice 3 from flops placed in the gap between slices 2 and 3
+2026-12-21,l1d_top,reset-region,place,-4.6,-46.6,-33.0,,,6672.9,2.6,330200d,views of the partitions' global routes with propagated clocks; gap between slices 2 and 3 a region holding only rst_n_q1; scratch global route without repair 750 overflow; hold with ideal clocks
+2026-12-21,l1d_top,tree-builder-scratch,cts,-464.2,-344598.1,-149.5,,,,,4d9b737,scratch tree of the 29e4a17 clock script before repair; top flop groups 721 to 838 ps at SS; 66 delay buffers; slices within 13 ps and release 34 ps of their targets
+2026-12-21,l1d_top,tree-lvt,cts,-185.3,-248911.1,-47.0,,,7232.6,5.8,330200d,clock script of fc2a8c7 without the long-wire repair; nine register-tree leaf inputs at 500 ps slew; hold miss at l2_req_ready (unbuffered L2 net)
+2026-12-21,l1d_top,tree-clock-wires,cts,-158.2,-88015.8,-2.7,,,7204.4,4.6,fc2a8c7,views of the partitions' global routes; groups 792 to 821 ps at SS before repair; worst path a flop at 874 ps into a queue entry gate enable clocked at 560 ps; hold at l2_req_ready
+2026-12-21,l1d_top,grt-adjust-025,grt,,,,,,,,fc2a8c7,stopped at extra iteration 16 of 50 after 30 min at layer adjustment 0.25; no figure
+2026-12-21,l1d_top,grt-adjust-020,grt,-167.7,-179573.9,,0,,,,53905c9,views of the partitions' global routes; no overflow after 10 iterations; setup repair -273.3 to -167.7 ps in 53 min; stopped in hold repair at -110.0 ps; no database
