@@ -108,6 +108,13 @@ Open:
   reaches them (record `runs/2026-12-21_l1d_top_final_views.rst`). They
   come out the same, so no later stage reruns, but about six minutes are
   lost each time, and `make signoff` calls make several times;
+- a partition view written from a stage without extracted parasitics
+  (the global route, say) is timed with an ideal clock, which leaves the
+  partition's own tree out of every arc (the slice's `res_kind[0]` reads
+  174 ps from its clock pin instead of 445 ps). Views from the final
+  stages, which the top now reads and `make signoff` writes, are timed
+  with the clock propagated. The change to `flow/lib/views.tcl` is still open
+  (record `runs/2026-12-21_l1d_top_route.rst`);
 - the top's placement was made on the slice's views from before its last
   two flop swaps, and its tree on the views after them; a rebuild of the
   top places it again on the current views;
