@@ -35,7 +35,7 @@ tree on the partitions' final views that misses setup by 93.0 ps at the
 clock gate enables, and a global route without overflow, but no routed
 layout yet. Every open item stands in `signoff/pending` with its figure.
 The figures below are those of the commits and runs named in each row, up
-to commit e8b10d8 and the runs of 2026-12-21.
+to commit 3c6d9d8 and the runs of 2026-12-21.
 
 ## Targets and measured figures
 
