@@ -5,8 +5,9 @@ FLOW_LEVELS := l1d_slice l1d_release l1d_top
 FLOW_THREADS.l1d_slice := 6
 FLOW_THREADS.l1d_release := 4
 FLOW_THREADS.l1d_top := 4
-# the release partition's detailed route runs while the top waits for the partitions, on the
-# top's threads as well; its result is as repeatable as any other stage's at this fixed count
+# the release partition's detailed route runs while the top waits for the partitions, and the
+# top's once the partitions are done, each on the other's threads as well; a route's result is
+# as repeatable as any other stage's at its fixed count
 ROUTE_THREADS.l1d_release := 8
 ROUTE_THREADS.l1d_top := 8
 route_threads = $(or $(ROUTE_THREADS.$*),$(FLOW_THREADS.$*))

@@ -2,5 +2,4 @@
 # table's slice compare, and sign-off can read a few ps worse than the flow's own extraction, so
 # every path keeps 12 ps. Hold keeps the 5 ps that flat timing of the top can read worse inside a
 # block.
-source flow/lib/swap.tcl
 set swaps [swap_to_slvt 12.0 5.0]

@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [footprint $inst]
 }
 
-# the level's swaps
+# the level's swaps, which set swaps to their count
+source flow/lib/swap.tcl
 source flow/$level/eco.tcl
 
 set moved {}
