@@ -46,22 +46,22 @@ macros with a 10% derate, so they are estimates.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed -1.3 ps, clock tree -93.0 ps setup (TNS -82.8 ns) and +4.1 ps hold | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows final-views place (d992043) and cts (23ed076) |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of about 3,020 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1 |
-| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full`, `l1d_release_full` |
+| Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 with the final netlist of each partition in place of its RTL in all four slice places, every gate-level run from zeros, three random starts and all ones; not yet on the top's final netlist | sign-off `gatesim` in runs `l1d_slice_full` and `l1d_release_full` |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 with the final netlist of each partition in place of its RTL in all four slice places, every gate-level run from zeros, three random starts and all ones; not yet on the top's final netlist | sign-off `gatesim` in runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
 | Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at the floorplan (65.0% final) | `scripts/check_targets.tcl` on the final layouts of 505e213 and 0fc5ea1 |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 with 0 router violations; sign-off `routing` passes on both | `l1d_slice_full`, `l1d_release_full` |
-| SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.1% after its clock tree | runs.csv rows slvt-swap-flop final, slvt-swap final, final-views cts |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top not analysed | `l1d_slice_full`, `l1d_release_full` |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 with 0 router violations; sign-off `routing` passes on both | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
+| SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.1% after its clock tree | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), final-views cts (23ed076) |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top not analysed | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s, with the port checker of the bubble request bound (worst wait 2 edges over 5,994 requests) | `make test` at cf33664 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 17, release partition 26 and 17, top 27 and 16 | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); `--only mutants` run bench_top_3 (ec9f5e9) |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage at fcc5e05 (top), runs `l1d_slice_full` and `l1d_release_full` |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage at fcc5e05 (top), runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1) |
 
 ## Closed and open
 
