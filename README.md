@@ -80,7 +80,7 @@ that sign-off does not measure passing on their finals; the ECO stage that
 swaps cells in place on the routed layouts; the top's placement within the
 goal of -50 ps on the partitions' final views; the scan chains of all
 three levels; the project's own checks, each seen to fail on its bad
-inputs in `tests/cases`; `make handoff` and `make signoff`.
+inputs in `tests/cases` (rerun today on the slice final); the targets `make handoff` (run for both partitions) and `make signoff` (not yet run as one command).
 
 RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
 release partition's of 3728e25 and the top's of 5be04b0 with the assertion
