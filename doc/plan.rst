@@ -689,22 +689,27 @@ three chains about a quarter longer than the slice's. The top shares its own
 flops out over all 16 chains so that the whole chains are balanced, and
 stitches them after its own global placement.
 
-========  =============  ===============  ==============  ===========
+========  =============  ===============  ==============  ===============
 Chains    Partition      Partition chain  Top flops       Whole chain
-========  =============  ===============  ==============  ===========
-0 to 2    ``u_slice0``   2,693 to 2,694   179 and 149     3,022
-3 to 5    ``u_slice1``   2,693 to 2,694   179 and 149     3,022
-6 to 8    ``u_slice2``   2,693 to 2,694   179 and 149     3,022
-9 to 11   ``u_slice3``   2,693 to 2,694   179 and 149     3,022
-12 to 15  ``u_release``  2,589            246 to 247 and  3,040 to 3,041
-                                          205
-========  =============  ===============  ==============  ===========
+========  =============  ===============  ==============  ===============
+0 to 2    ``u_slice0``   2,693 to 2,694   204 and 170     3,067 to 3,069
+                                          to 171
+3 to 5    ``u_slice1``   2,693 to 2,694   204 and 170     3,067 to 3,069
+                                          to 171
+6 to 8    ``u_slice2``   2,693 to 2,694   204 and 170     3,067 to 3,069
+                                          to 171
+9 to 11   ``u_slice3``   2,693 to 2,694   204 and 170     3,067 to 3,069
+                                          to 171
+12 to 15  ``u_release``  2,589            261 and 218     3,068 to 3,069
+                                          to 219
+========  =============  ===============  ==============  ===============
 
 The top flops of a chain are given before and after its partition chain, as
-the top's placement of row ``second-repair`` of the run table stitched its
-5,741 flops. The top's scan settings still count a release chain as 2,571
-flops, its length before the D51 fix, so the release partition's whole
-chains are 18 flops longer than the slices'. A top chain starts at its ``scan_in`` pin at the west end of the
+the top's placement of row ``full-pass`` of the run table stitched its
+6,412 flops. The top's scan settings count every slice chain as 2,694
+flops, the longest of the three, so its chain report gives 3,068 to 3,069
+for every chain, one more than the true length where the slice chain has
+2,693. A top chain starts at its ``scan_in`` pin at the west end of the
 south edge, runs through top flops to the partition's ``scan_in`` pin, leaves
 the partition's ``scan_out`` pin and runs through top flops again to its
 ``scan_out`` pin at the east end of the south edge. The first flop of a chain

@@ -63,6 +63,11 @@ set slvt_max_share 32
 # repair margins after the tree, in ps
 set setup_margin 5
 set hold_margin 5
+# setup repair works on the worst fifth of the violating endpoints: after the tree 2,703 endpoints
+# missed, most of them behind the clock gate enables and the command multiplexers, whose misses
+# come from the tree and the logic depth, and the repair of all of them at global route took 53
+# minutes for -273.3 to -167.7 ps
+set repair_tns 20
 
 # routing
 set min_layer M2
@@ -81,5 +86,5 @@ set route_hold_floor 0
 # partition's four; the partition chain lengths are those of the partitions' own stitching
 set scan_chains 16
 set scan_partitions {u_slice0 3 u_slice1 3 u_slice2 3 u_slice3 3 u_release 4}
-set partition_chain_length {l1d_slice 2694 l1d_release 2571}
+set partition_chain_length {l1d_slice 2694 l1d_release 2589}
 set scan_last_excluded {rst_n_q1*}

@@ -20,7 +20,11 @@ proc repair_modes {setup_margin hold_margin} {
   if {$slvt} {
     unset_dont_use *_SL
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # a level may repair only the worst share of its violating endpoints, where a whole pass takes
+  # too long for the misses it can remove (repair_tns in its setup.tcl); every other level repairs
+  # them all
+  set tns_share [expr {[info exists ::repair_tns] ? $::repair_tns : 100}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share
   if {$slvt} {
     set_dont_use *_SL
   }

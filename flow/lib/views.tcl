@@ -87,13 +87,20 @@ if {$view eq "lef"} {
   set file [open $view_sdc w]
   puts $file [join $kept \n]
   close $file
-  if {$routed} {
+  # a stage from the tree on is timed with the tree's own delays, on its extracted SPEF where the
+  # stage wrote one and on placement estimates otherwise; an ideal clock would leave the tree path
+  # out of every arc (the slice's res_kind[0] read 174 ps from its clock pin at the global route,
+  # against 445 ps once extracted)
+  set tree [expr {$routed || ([info exists ::env(TREE_PATH)] && $::env(TREE_PATH) eq "kept")}]
+  if {$tree} {
     set ::clock_tree_built 1
   }
   read_sdc $view_sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
 
   if {$routed} {
-    set_propagated_clock [all_clocks]
     read_spef $spef
     puts "parasitics from $spef"
   } else {
