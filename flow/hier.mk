@@ -20,22 +20,25 @@ $(VIEWS)/%.sha: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
 
 define run_view
 	@echo "view $(1) $*"
-	@LEVEL=$* BUILD_DIR=$(VIEWS) DB=$(BUILD)/$*/$(VIEW_STAGE).odb VIEW=$(1) OUT=$@ \
+	@LEVEL=$* BUILD_DIR=$(VIEWS) DB=$(BUILD)/$*/$(VIEW_STAGE).odb VIEW=$(1) OUT=$(2) \
 	  TREE_PATH=$(if $(filter $(ideal_stages),$(VIEW_STAGE)),zero,kept) $(OPENROAD) flow/lib/views.tcl \
 	  > $(VIEWS)/logs/$*_$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$*_$(1).log; exit 1; }
 endef
 
+# the stamp has one consumer, the abstract, and each timing model follows the file before it: with
+# every file on the stamp, make ran each timing model again once the abstract had run the stamp's
+# recipe, although the stamp was unchanged and older than them
 $(VIEWS)/%.lef: $(VIEWS)/%.sha
-	$(call run_view,lef)
+	$(call run_view,lef,$@)
 
-$(VIEWS)/%_slow.lib: $(VIEWS)/%.sha
-	$(call run_view,slow)
+$(VIEWS)/%_slow.lib: $(VIEWS)/%.lef
+	$(call run_view,slow,$@)
 
-$(VIEWS)/%_typical.lib: $(VIEWS)/%.sha
-	$(call run_view,typical)
+$(VIEWS)/%_typical.lib: $(VIEWS)/%_slow.lib
+	$(call run_view,typical,$@)
 
-$(VIEWS)/%_fast.lib: $(VIEWS)/%.sha
-	$(call run_view,fast)
+$(VIEWS)/%_fast.lib: $(VIEWS)/%_typical.lib
+	$(call run_view,fast,$@)
 
 views-l1d_slice: $(call view_files,l1d_slice) ;
 views-l1d_release: $(call view_files,l1d_release) ;
