@@ -120,7 +120,7 @@ ECO.l1d_release := 1
 final_source = $(if $(filter 1,$(or $(ECO),$(ECO.$(1)),0)),5_4_eco,5_3_fill)
 .SECONDEXPANSION:
 $(BUILD)/%/6_final.sha: $(BUILD)/%/$$(call final_source,$$*).odb FORCE
-	$(call stamp,$< $(level_files) flow/lib/closure.tcl flow/lib/final.tcl flow/lib/picture.py)
+	$(call stamp,$< $(level_files) $(final_files.$*) flow/lib/closure.tcl flow/lib/final.tcl flow/lib/picture.py)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sha
 	$(call run_stage,6_final,$(stage_env) FINAL_SOURCE=$(call final_source,$*) $(OPENROAD) flow/lib/final.tcl)

@@ -48,6 +48,9 @@ level_files += $(if $(filter l1d_top,$*),$(TOP_VIEWS))
 stage_env += VIEWS_DIR=$(VIEWS)
 $(BUILD)/l1d_top/2_floorplan.sha: $(TOP_VIEWS)
 
+# the top's GDS draws each partition from the partition's own final GDS
+final_files.l1d_top := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
+
 # a picture of a placed level, drawn offscreen without the power grid
 picture-%: $(BUILD)/%/3_place.odb
 	DB=$< PNG=$(BUILD)/$*/reports/3_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/lib/place_picture.tcl \

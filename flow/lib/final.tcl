@@ -25,6 +25,11 @@ foreach vt $flow_vts {
 foreach macro $macros {
   lappend lef_files $platform/lef/$macro.lef
 }
+# a hardened partition is read from its abstract and drawn from its own final GDS, in which it is
+# the top cell, so that the level's GDS holds every partition's layout
+foreach module $hard_modules {
+  lappend lef_files $views_dir/$module.lef
+}
 set file [open $platform/KLayout/asap7.lyt]
 set technology [read $file]
 close $file
@@ -37,6 +42,13 @@ close $file
 set gds_files {}
 foreach vt $flow_vts {
   lappend gds_files $platform/gds/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_220121a.gds
+}
+foreach module $hard_modules {
+  set partition_gds [file normalize [file join [file dirname $build] $module 6_final.gds]]
+  if {![file exists $partition_gds]} {
+    error "$partition_gds is missing"
+  }
+  lappend gds_files $partition_gds
 }
 # the SRAMs have no GDS and stay empty cells, which the sign-off run takes as black boxes
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
