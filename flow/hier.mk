@@ -71,3 +71,9 @@ budgets-l1d_top: $(BUILD)/l1d_top/3_place.odb
 	  flow/l1d_top/budgets.tcl \
 	  > $(BUILD)/l1d_top/logs/budgets.log 2>&1 || { tail -20 $(BUILD)/l1d_top/logs/budgets.log; exit 1; }
 	@cat $(BUILD)/l1d_top/reports/budgets.rpt
+
+# the top's chains run through the partitions' chains, so their netlists and records join its scan
+# shift
+scan-shift-l1d_top: $(BUILD)/l1d_top/6_final.odb
+	tclsh scripts/scan_shift.tcl $(BUILD)/l1d_top/6_final.v $(BUILD)/l1d_top/reports/scan_chains.txt $(BUILD)/l1d_top/scan_shift \
+	  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/reports/scan_chains.txt)

@@ -1,4 +1,5 @@
-// the netlist's clock gate, which the Liberty reader leaves out: a latch open while the clock is low
+// the netlists' clock gates, which the Liberty reader leaves out: a latch open while the clock is
+// low; the top's gates are LVT, the partitions' RVT
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -15,6 +16,22 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & open_gate;
+
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .GCLK(GCLK),
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK)
+  );
 
 endmodule
 
