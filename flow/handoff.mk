@@ -87,7 +87,7 @@ signoff:
 CASES := $(BUILD)/scripts/cases
 check-scripts-bad:
 	@mkdir -p $(CASES)
-	@for case in $(wildcard tests/cases/reset_* tests/cases/flat_* tests/cases/targets_*); do \
+	@for case in $(wildcard tests/cases/reset_* tests/cases/flat_* tests/cases/targets_* tests/cases/scan_*); do \
 	  name=$$(basename $${case%.*}); \
 	  expect=$$(sed -n -e 's/^\(#\|\/\/\) expect: //p' -e 's/^ *"expect": "\(.*\)",$$/\1/p' $$case); \
 	  test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
@@ -102,6 +102,7 @@ check-scripts-bad:
 	      && LEVELS_DIR=$(CASES)/$$name openroad -exit -no_init -threads 1 scripts/check_targets.tcl ;; \
 	    targets_*.json) mkdir -p $(CASES)/$$name/l1d_slice_full && cp $$case $(CASES)/$$name/l1d_slice_full/report.json \
 	      && LEVELS_DIR=$(HANDOFF_FROM) SIGNOFF_DIR=$(CASES)/$$name openroad -exit -no_init -threads 1 scripts/check_targets.tcl ;; \
+	    scan_*) tclsh scripts/scan_shift.tcl $(HANDOFF_FROM)/l1d_slice/6_final.v $$case $(CASES)/$$name ;; \
 	    *) echo "$$case belongs to no check"; false ;; \
 	  esac > $(CASES)/$$name.log 2>&1 && { echo "$$name: the check passed a bad input"; exit 1; }; \
 	  grep -q "FAIL.*$$expect" $(CASES)/$$name.log \

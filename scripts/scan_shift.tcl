@@ -23,6 +23,7 @@ proc read_record {record} {
   set chains {}
   set file [open $record]
   foreach line [split [string trim [read $file]] \n] {
+    if {[string match #* $line]} continue
     if {![regexp {^chain (\d+) length (\d+) (.*)$} $line -> chain length rest] || $chain != [llength $chains]} {
       puts stderr "SCAN FAIL unexpected line in $record: $line"
       exit 1
