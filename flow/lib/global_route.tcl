@@ -27,17 +27,22 @@ proc route_overflow {args} {
 pin_access
 set overflow [route_overflow -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose]
 
-# repair against the routes
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-repair_modes $setup_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-set overflow [route_overflow -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose]
+# repair against the routes; GRT_REPAIR=0 leaves the layout of the tree stage as it is, so that a
+# level whose repair here takes hours can be routed and measured with the misses of its tree stage
+if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "0"} {
+  puts "no repair after global routing (GRT_REPAIR=0)"
+} else {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  repair_modes $setup_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  set overflow [route_overflow -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose]
+}
 global_connect
 check_placement -verbose
 check_supplies

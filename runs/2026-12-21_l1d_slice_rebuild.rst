@@ -1,0 +1,28 @@
+l1d_slice rebuilt at the flow of a later commit
+===============================================
+
+Commit d415428 changed ``flow/lib/closure.tcl`` (the share of violating end
+points that setup repair works on, which stays 100% for every level but the
+top), so the stamps of the slice's stages from the clock tree on changed. A
+copy of the slice's build folder (the signed-off layout of 505e213 and every
+stage before it) was brought up to date with ``make final-l1d_slice
+BUILD=...`` at 6 threads, which ran the clock tree, global route, detailed
+route, fill, ECO and final stages again with the new flow.
+
+===========  ==========  ============================================
+Stage        Time        Compared with the signed-off build
+===========  ==========  ============================================
+clock tree   393 s       metrics identical
+global route 607 s       metrics identical
+route        2,813 s     metrics identical
+fill         72 s        metrics identical
+ECO          154 s       metrics identical (the same 96 swaps)
+final        193 s       metrics identical; DEF and netlist identical
+                         byte for byte; the GDS differs only in its
+                         header (byte 18, the date of the stream)
+===========  ==========  ============================================
+
+The final metrics of both builds read setup +10.5 ps at SS and hold -1.7 ps
+at FF in the flow's own extraction (sign-off read +5.6 and +2.0 ps on the
+same layout, run ``l1d_slice_full``). The release partition was not rebuilt
+in this way; its stamps changed in the same way.
