@@ -112,3 +112,8 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,tree-clock-wires,cts,-158.2,-88015.8,-2.7,,,7204.4,4.6,fc2a8c7,views of the partitions' global routes; groups 792 to 821 ps at SS before repair; worst path a flop at 874 ps into a queue entry gate enable clocked at 560 ps; hold at l2_req_ready
 2026-12-21,l1d_top,grt-adjust-025,grt,,,,,,,,fc2a8c7,stopped at extra iteration 16 of 50 after 30 min at layer adjustment 0.25; no figure
 2026-12-21,l1d_top,grt-adjust-020,grt,-167.7,-179573.9,,0,,,,53905c9,views of the partitions' global routes; no overflow after 10 iterations; setup repair -273.3 to -167.7 ps in 53 min; stopped in hold repair at -110.0 ps; no database
+2026-12-21,l1d_top,full-pass,place,0.2,0.0,-30.9,,,6601.0,2.9,d415428,views of the partitions' finals after the slice's flop swaps; release chains counted at 2589 so all 16 chains 3067 to 3069 flops; ideal clocks
+2026-12-21,l1d_top,full-pass,cts,-93.8,-16799.5,4.1,,,7084.5,6.3,d415428,setup repair on the worst 20% of violating endpoints; before repair -233.0 ps; 1822 of the misses of the earlier tree started at one copy of the completion read pointer clocked 85 ps after the register tree's mean
+2026-12-21,l1d_top,skew-trial,cts,,,,,,,,d415428,register-tree flops with late launches clocked from a higher tree net through their own BUFx4: 33 flops moved and every one clocked later (long wires from the upper tree); stopped before repair and not kept
+2026-12-21,l1d_top,full-pass-no-repair,grt,-239.0,-253231.5,-79.2,0,,7084.5,6.3,2894129,GRT_REPAIR=0 on the tree of full-pass; zero overflow after 10 extra iterations (19 min); 1640 slew and capacitance misses on global-route parasitics
+2026-12-21,l1d_top,full-pass,grt,-124.1,-82592.8,-93.7,0,,,,d415428,setup repair on 521 of 2609 endpoints in about an hour from -228.4 ps on global-route parasitics; hold repair of 1379 endpoints stopped after 75 min without a line; no database

@@ -1,5 +1,7 @@
 include = "signoff/l1d_top.limits.toml"
 design = "designs/l1d_top.json"
+# the top is read flat with its five partitions, about 123,000 placed cells and 40 SRAMs
+patience = 2
 
 [files]
 synth = "build/l1d_top/1_synth.v"

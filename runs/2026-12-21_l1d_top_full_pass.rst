@@ -1,0 +1,88 @@
+l1d_top from placement to GDS
+=============================
+
+The top was taken from synthesis to its final layout and GDS on views of
+the partitions' final layouts (slice 505e213, release partition 0fc5ea1),
+with the detailed-route gate set aside (``ROUTE_GATE=0``) so that every miss
+of the first full pass is measured on a routed, extracted layout and listed.
+
+Where the misses after the tree come from
+----------------------------------------
+
+The tree database of run ``final-views`` (commit 23ed076, clock tree -93.0
+ps after repair) was read in a scratch session with the partitions' current
+views, clocks propagated and placement parasitics, and the setup misses at
+SS were counted by start point and by end point. Of about 1,900 missing end
+points, 1,822 start at one flop, ``_31783_``, a copy that synthesis kept of
+the completion read pointer's low bit in ``u_config``::
+
+  START _31783_/QN                                   1822    -93.0 clk 834.3 clknet_leaf_2_clk_regs
+  START u_event.asked_q2[0]$_SDFF_PN0_/QN              88    -83.4 clk 795.9 clknet_leaf_13_clk_regs
+  START g_arbiter[0].u_arbiter.promise_q3$_SDFF_PN0_   24    -55.8 clk 794.3 clknet_leaf_15_clk_regs
+
+Its paths run from the read pointer through the completion entry it
+selects, ``done_take``, ``done_withhold`` and ``port_free`` into the
+slot arbitration and from there into the select inputs of the command
+multiplexers, to the ``cmd_data``, ``cmd_be`` and ``cmd_ltag`` inputs of
+all four slices (1,542 of the end points). The flop sits on a leaf of the
+register tree that is clocked at 834 ps, 85 ps after that tree's mean. The
+clock gate enables come next (-32 to -81 ps), then the top's own flops that
+capture slice results.
+
+A trial of useful skew on the register tree
+-------------------------------------------
+
+A scratch script clocked each register-tree flop whose paths out of it
+missed setup, while the paths into it had room, from a net higher in its own
+tree through a BUFx4 of its own beside the flop, choosing the lowest net that
+moved its clock by 15 ps or more and by no more than half the difference of
+the two slacks. On the tree database before repair it moved 59 flops, and
+the total negative slack rose from -295 ns to -484 ns. Run inside the tree
+stage of this pass (log kept outside the repository) it moved 33 flops and
+clocked every one of them later, not earlier: ``_31783_`` went from 804.8 to
+812.8 ps, because the nets higher in the tree are driven from far away and
+the new wire to the flop cost more than the levels that it skipped. The
+stage was stopped before its repair and the script was not kept. Clocking
+these flops earlier needs a leaf buffer of their own near the upper tree's
+buffers, or the arbitration path needs a register stage; the second is an
+RTL change.
+
+Settings of this pass
+---------------------
+
+- Setup repair works on the worst fifth of the violating end points
+  (``repair_tns 20`` in ``flow/l1d_top/setup.tcl``). At the global route of
+  an earlier tree the repair of all of them took 53 minutes for -273.3 to
+  -167.7 ps.
+- The scan settings count a release chain as 2,589 flops, so the 16 chains
+  are 3,067 to 3,069 flops long.
+
+Placement and tree
+------------------
+
+Run ``full-pass`` placed the top on the partitions' final views (setup +0.2
+ps with ideal clocks, 57.2% utilization, 2.9% SLVT, 45,677 cells), and its
+tree stage brought setup from -233.0 ps before repair to -93.8 ps (TNS
+-16.8 ns, against -82.8 ns when every end point was repaired) and hold to
++4.1 ps, with 735.6 ps of insertion and 361.8 ps of skew at SS. The stage
+took 32.5 minutes.
+
+Global route
+------------
+
+``make final-l1d_top ROUTE_GATE=0`` went on into the global route, which
+reached zero overflow after 10 of the router's extra iterations. Its setup
+repair on the worst fifth of the end points (521 of 2,609) took about an hour,
+from -228.4 ps to -124.1 ps on global-route parasitics (TNS -249.5 to -82.6
+ns), and left hold at -93.7 ps over 1,379 end points, the worst at the R6
+tags of the second return path. The hold repair that followed had not
+printed a line after 75 minutes, and the run was stopped there (2 hours 58
+minutes into the stage), with no database written.
+
+So that the top reaches a routed layout within the session, the tree
+database was routed a second time in a build folder of its own with
+``GRT_REPAIR=0`` (commit 2894129), which keeps the tree stage's layout:
+zero overflow after 10 extra iterations in 19 minutes, and on global-route
+parasitics setup -239.0 ps, hold -79.2 ps at FF and 1,640 slew and
+capacitance misses, all of which the tree stage had met on placement
+parasitics.

@@ -104,26 +104,16 @@ Open:
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
   leave the top up to 270 ps short;
-- make writes the partitions' timing models again on every run that
-  reaches them (record `runs/2026-12-21_l1d_top_final_views.rst`). They
-  come out the same, so no later stage reruns, but about six minutes are
-  lost each time, and `make signoff` calls make several times;
-- a partition view written from a stage without extracted parasitics
-  (the global route, say) is timed with an ideal clock, which leaves the
-  partition's own tree out of every arc (the slice's `res_kind[0]` reads
-  174 ps from its clock pin instead of 445 ps). Views from the final
-  stages, which the top now reads and `make signoff` writes, are timed
-  with the clock propagated. The change to `flow/lib/views.tcl` is still open
-  (record `runs/2026-12-21_l1d_top_route.rst`);
-- the top's placement was made on the slice's views from before its last
-  two flop swaps, and its tree on the views after them; a rebuild of the
-  top places it again on the current views;
 - `make signoff` has not been run from a clean checkout as one command.
   The partitions were built from an empty build folder stage by stage with
-  the same targets, which reproduced every earlier figure;
-- the top's scan settings still give the release partition's chains as
-  2,571 flops long (now 2,589), which balances the top's chains within
-  1%; changing it rebuilds the top;
+  the same targets, which reproduced every earlier figure. Since d415428
+  changed `flow/lib/closure.tcl`, a build reruns both partitions from their
+  tree stage; the slice's rerun gave identical metrics, DEF and netlist
+  (record `runs/2026-12-21_l1d_slice_rebuild.rst`), the release
+  partition's was not run;
+- `make lint` stops on 45 Verilator warnings (43 for the latch of the clock gate
+  model, one an instance, and two for procedural assignments to declarations with an initial value in
+  the arbiter and the event register). CI does not run it;
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
