@@ -30,12 +30,17 @@ record is `runs/2026-12-21_partition_finals.rst`.
 
 **The design is not signed off.** The release partition passes its
 sign-off (SIGNOFF PASS, run `l1d_release_full` of 0fc5ea1) and the slice
-passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). The top has a clock
-tree on the partitions' final views that misses setup by 93.0 ps at the
-clock gate enables, and a global route without overflow, but no routed
-layout yet. Every open item stands in `signoff/pending` with its figure.
-The figures below are those of the commits and runs named in each row, up
-to commit 3c6d9d8 and the runs of 2026-12-21.
+passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). The top
+was placed and given its clock tree again on the partitions' final views
+(run `full-pass`, commit d415428): its tree stage misses setup by 93.8 ps
+at SS and meets hold by 4.1 ps. Its global route reaches zero overflow,
+but the repair after it did not end in three hours, so the tree database
+was routed a second time without that repair (`GRT_REPAIR=0`, commit
+2894129); that detailed route had not ended when these figures were
+written, so the top has no routed layout, GDS or sign-off run yet. Every
+open item stands in `signoff/pending` with its figure. The figures below
+are those of the commits and runs named in each row, up to commit 2894129
+and the runs of 2026-12-21.
 
 ## Targets and measured figures
 
@@ -44,8 +49,8 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed -1.3 ps, clock tree -93.0 ps setup (TNS -82.8 ns) and +4.1 ps hold | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows final-views place (d992043) and cts (23ed076) |
-| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of about 3,020 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed +0.2 ps, clock tree -93.8 ps setup (TNS -16.8 ns) and +4.1 ps hold; global route without repair -239.0 ps and -79.2 ps hold on global-route parasitics | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows full-pass place and cts (d415428), full-pass-no-repair grt (2894129) |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of 3,067 to 3,069 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1; chain report of the top's placement full-pass (d415428) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
 | Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 with the final netlist of each partition in place of its RTL in all four slice places, every gate-level run from zeros, three random starts and all ones; not yet on the top's final netlist | sign-off `gatesim` in runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1) |
@@ -55,7 +60,7 @@ macros with a 10% derate, so they are estimates.
 | Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at the floorplan (65.0% final) | `scripts/check_targets.tcl` on the final layouts of 505e213 and 0fc5ea1 |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 with 0 router violations; sign-off `routing` passes on both | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
-| SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.1% after its clock tree | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), final-views cts (23ed076) |
+| SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.3% after its clock tree | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), full-pass cts (d415428) |
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top not analysed | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
@@ -80,7 +85,14 @@ that sign-off does not measure passing on their finals; the ECO stage that
 swaps cells in place on the routed layouts; the top's placement within the
 goal of -50 ps on the partitions' final views; the scan chains of all
 three levels; the project's own checks, each seen to fail on its bad
-inputs in `tests/cases` (rerun today on the slice final); the targets `make handoff` (run for both partitions) and `make signoff` (not yet run as one command).
+inputs in `tests/cases` (rerun today on the slice final); the targets `make handoff` (run for both partitions) and `make signoff` (not yet run as one command). Partition views of a stage with a tree but without extracted parasitics
+are timed with the clock propagated, and make writes a partition's views
+only when their stamp changes. The final stage draws each partition in the
+top's GDS from the partition's own GDS (on a scratch stream of the top's
+placement the merged cells match the partitions' GDS on every layer), and
+the scan shift of the top counts each chain with the partition chain that
+it passes, from the partition's own record; neither has met a top final
+netlist yet.
 
 RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
 release partition's of 3728e25 and the top's of 5be04b0 with the assertion
@@ -89,17 +101,27 @@ reason from a report, a review or a failing test. No RTL has changed
 since.
 
 Open:
-- the top's clock tree: on the partitions' final views it leaves -93.0 ps
-  of setup at SS (TNS -82.8 ns), all at the enables of the ten clock
-  gates, each clocked about 160 ps ahead of its own flops (746 ps of
-  insertion, 363 ps of skew), on enables that carry slice outputs through
-  the top's logic. Moving the gates down to the leaf buffers gained only
-  31 ps on a scratch copy, so the gated groups need a later clock or the
-  enables an earlier launch (record `runs/2026-12-21_l1d_top_final_views.rst`);
-- the top's routing: its global route on the tree reached zero overflow
-  after 14 of the router's extra iterations (26.8 minutes), but the repair
-  that follows it had not ended, so the top has no routed layout, GDS,
-  sign-off run, hand-off views or flat timing yet;
+- the top's timing: its tree stage on the partitions' final views leaves
+  -93.8 ps of setup at SS (TNS -16.8 ns), with 735.6 ps of insertion and
+  361.8 ps of skew. Of the misses of the tree before it, 1,822 of about
+  1,900 started at one flop, a copy of the completion read pointer's low
+  bit that a late leaf of the register tree clocks 85 ps after that tree's
+  mean, through the slot arbitration into the command multiplexers of all
+  four slices; the clock gate enables come next. Clocking such flops from
+  higher in their tree through a buffer of their own clocked every one of
+  them later, since the upper tree's nets are far away, and was not kept.
+  The path needs a register stage between the completion queue and the
+  arbitration, an RTL change, or leaf buffers of their own near the upper
+  tree (record `runs/2026-12-21_l1d_top_full_pass.rst`);
+- the top's routing: the repair after its global route took about an hour
+  for setup (-228.4 to -124.1 ps on global-route parasitics) and then had
+  not ended its hold repair of 1,379 end points (-93.7 ps) after 75 minutes.
+  Routed without that repair, the tree database reads -239.0 ps of setup,
+  -79.2 ps of hold at FF and 1,640 slew and capacitance misses on
+  global-route parasitics; its detailed route had 32,174 violations after
+  its first pass (26 minutes on 8 threads) and had not ended. The top has
+  no routed layout, GDS, sign-off run, hand-off views, flat timing, scan
+  shift or reset simulation on a final netlist yet;
 - the partition port budgets: the placed top needs more than every
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
