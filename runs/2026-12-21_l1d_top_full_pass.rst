@@ -86,3 +86,20 @@ zero overflow after 10 extra iterations in 19 minutes, and on global-route
 parasitics setup -239.0 ps, hold -79.2 ps at FF and 1,640 slew and
 capacitance misses, all of which the tree stage had met on placement
 parasitics.
+
+Detailed route
+--------------
+
+The detailed route of that global route (``flow/lib/route.tcl`` with
+``ROUTE_GATE=0``, 8 threads) began at 20:21::
+
+  [INFO DRT-0199]   Number of violations = 32174.   (first pass, 26 minutes)
+  [INFO DRT-0199]   Number of violations = 10328.   (second pass, 19 minutes)
+      Completing 80% with 9397 violations.          (third pass, 10 minutes in)
+
+The violations fall slowly after the second pass. The global route's zero
+overflow with a fifth of every layer held back leaves the detailed router
+crowded around the cut. The slice's route, for comparison, had 11,309
+violations after its first pass and 1,491 after its second, so its second
+pass removed seven in eight where the top's removed two in three. The route
+had not ended when this record was written.
