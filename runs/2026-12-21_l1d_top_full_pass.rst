@@ -97,9 +97,9 @@ The detailed route of that global route (``flow/lib/route.tcl`` with
   [INFO DRT-0199]   Number of violations = 10328.   (second pass, 19 minutes)
       Completing 80% with 9397 violations.          (third pass, 10 minutes in)
 
-The violations fall slowly after the second pass. The global route's zero
-overflow with a fifth of every layer held back leaves the detailed router
-crowded around the cut. The slice's route, for comparison, had 11,309
+The violations fall slowly after the second pass, which suggests that the
+global route's zero overflow with a fifth of every layer held back leaves
+the detailed router crowded; where the violations lie was not read. The slice's route, for comparison, had 11,309
 violations after its first pass and 1,491 after its second, so its second
 pass removed seven in eight where the top's removed two in three. The route
 had not ended when this record was written.

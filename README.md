@@ -120,8 +120,9 @@ Open:
   -79.2 ps of hold at FF and 1,640 slew and capacitance misses on
   global-route parasitics; its detailed route on 8 threads had 32,174
   violations after its first pass (26 minutes) and 10,328 after its second
-  (19 minutes), and had not ended; the global route's zero overflow at a
-  layer adjustment of 0.2 leaves the detailed router crowded. The top has
+  (19 minutes), and had not ended, which suggests that the global route's
+  zero overflow at a layer adjustment of 0.2 leaves the detailed router
+  crowded. The top has
   no routed layout, GDS, sign-off run, hand-off views, flat timing, scan
   shift or reset simulation on a final netlist yet;
 - the partition port budgets: the placed top needs more than every
