@@ -103,3 +103,17 @@ the detailed router crowded; where the violations lie was not read. The slice's 
 violations after its first pass and 1,491 after its second, so its second
 pass removed seven in eight where the top's removed two in three. The route
 had not ended when this record was written.
+
+The global route that it started from used the layers unevenly::
+
+  Layer         Resource        Demand        Usage (%)
+  M2             2830814       1189394           42.02%
+  M3             3517056       1156876           32.89%
+  M4             2625016       1012614           38.58%
+  M5             2576053        529408           20.55%
+  M6             1924034        519282           26.99%
+  M7             1833906        112291            6.12%
+
+M7 carries 6% of its tracks while M2 to M4 carry a third or more. A layer
+adjustment that holds back more of M2 and M3 than of M5 to M7 would move
+demand up, away from the cells' pins; it was not tried.
