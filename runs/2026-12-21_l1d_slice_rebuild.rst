@@ -6,12 +6,15 @@ points that setup repair works on, which stays 100% for every level but the
 top), so the stamps of the slice's stages from the clock tree on changed. A
 copy of the slice's build folder (the signed-off layout of 505e213 and every
 stage before it) was brought up to date with ``make final-l1d_slice
-BUILD=...`` at 6 threads, which ran the clock tree, global route, detailed
-route, fill, ECO and final stages again with the new flow.
+BUILD=...`` at 6 threads. Since each stamp names its files by path, and the
+copy lies in another folder, every stage after synthesis ran again, from
+the floorplan on; synthesis, whose stamp names only source files, did not.
 
 ===========  ==========  ============================================
 Stage        Time        Compared with the signed-off build
 ===========  ==========  ============================================
+floorplan    40 s        metrics identical
+placement    268 s       metrics identical; chain record identical
 clock tree   393 s       metrics identical
 global route 607 s       metrics identical
 route        2,813 s     metrics identical
@@ -25,4 +28,6 @@ final        193 s       metrics identical; DEF and netlist identical
 The final metrics of both builds read setup +10.5 ps at SS and hold -1.7 ps
 at FF in the flow's own extraction (sign-off read +5.6 and +2.0 ps on the
 same layout, run ``l1d_slice_full``). The release partition was not rebuilt
-in this way; its stamps changed in the same way.
+in this way; its stamps changed in the same way. A build folder moved to
+another path rebuilds every stage after synthesis, since the stamps hold
+the paths.

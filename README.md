@@ -133,9 +133,11 @@ Open:
   The partitions were built from an empty build folder stage by stage with
   the same targets, which reproduced every earlier figure. Since d415428
   changed `flow/lib/closure.tcl`, a build reruns both partitions from their
-  tree stage; the slice's rerun gave identical metrics, DEF and netlist
-  (record `runs/2026-12-21_l1d_slice_rebuild.rst`), the release
-  partition's was not run;
+  tree stage. A copy of the slice's build in another folder, where the
+  stamps' paths differ, ran every stage from the floorplan on again and gave
+  identical metrics, chain record, DEF and netlist (record
+  `runs/2026-12-21_l1d_slice_rebuild.rst`); the release partition's rerun
+  was not run;
 - `make lint` stops on 45 Verilator warnings (43 for the latch of the clock gate
   model, one an instance, and two for procedural assignments to declarations with an initial value in
   the arbiter and the event register). CI does not run it;
