@@ -1,5 +1,5 @@
-l1d_slice rebuilt at the flow of a later commit
-===============================================
+Partitions rebuilt at the flow of a later commit
+================================================
 
 Commit d415428 changed ``flow/lib/closure.tcl`` (the share of violating end
 points that setup repair works on, which stays 100% for every level but the
@@ -27,7 +27,25 @@ final        193 s       metrics identical; DEF and netlist identical
 
 The final metrics of both builds read setup +10.5 ps at SS and hold -1.7 ps
 at FF in the flow's own extraction (sign-off read +5.6 and +2.0 ps on the
-same layout, run ``l1d_slice_full``). The release partition was not rebuilt
-in this way; its stamps changed in the same way. A build folder moved to
-another path rebuilds every stage after synthesis, since the stamps hold
-the paths.
+same layout, run ``l1d_slice_full``). A build folder moved to another path
+rebuilds every stage after synthesis, since the stamps hold the paths.
+
+Release partition
+-----------------
+
+A copy of the release partition's build folder was brought up to the
+global route in the same way (``make grt-l1d_release BUILD=...``, 4
+threads). The first attempt was stopped during the floorplan stage's
+shift-mode check; make then took the floorplan database, already written,
+as done, so that check did not run in the copy.
+
+===========  ==========  ============================================
+Stage        Time        Compared with the signed-off build
+===========  ==========  ============================================
+floorplan    16 s        metrics identical
+placement    179 s       metrics identical; chain record identical
+clock tree   396 s       metrics identical
+global route 616 s       metrics identical
+===========  ==========  ============================================
+
+Its detailed route and later stages were not run again.

@@ -136,8 +136,9 @@ Open:
   tree stage. A copy of the slice's build in another folder, where the
   stamps' paths differ, ran every stage from the floorplan on again and gave
   identical metrics, chain record, DEF and netlist (record
-  `runs/2026-12-21_l1d_slice_rebuild.rst`); the release partition's rerun
-  was not run;
+  `runs/2026-12-21_l1d_slice_rebuild.rst`); a copy of the release
+  partition's build gave identical metrics up to its global route, and its
+  later stages were not run again;
 - `make lint` stops on 45 Verilator warnings (43 for the latch of the clock gate
   model, one an instance, and two for procedural assignments to declarations with an initial value in
   the arbiter and the event register). CI does not run it;
