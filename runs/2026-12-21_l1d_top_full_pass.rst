@@ -95,14 +95,22 @@ The detailed route of that global route (``flow/lib/route.tcl`` with
 
   [INFO DRT-0199]   Number of violations = 32174.   (first pass, 26 minutes)
   [INFO DRT-0199]   Number of violations = 10328.   (second pass, 19 minutes)
-      Completing 80% with 9397 violations.          (third pass, 10 minutes in)
+  [INFO DRT-0199]   Number of violations = 9216.    (third pass)
+  [INFO DRT-0199]   Number of violations = 1348.
+  [INFO DRT-0199]   Number of violations = 338.
+  [INFO DRT-0199]   Number of violations = 96.
+  [INFO DRT-0199]   Number of violations = 34.
+  [INFO DRT-0199]   Number of violations = 25.
+  [INFO DRT-0199]   Number of violations = 25.
+  [INFO DRT-0199]   Number of violations = 0.
 
 The violations fall slowly after the second pass, which suggests that the
 global route's zero overflow with a fifth of every layer held back leaves
 the detailed router crowded; where the violations lie was not read. The slice's route, for comparison, had 11,309
 violations after its first pass and 1,491 after its second, so its second
-pass removed seven in eight where the top's removed two in three. The route
-had not ended when this record was written.
+pass removed seven in eight where the top's removed two in three. After the
+third pass they fell to 1,348, 338, 96, 34, 25 and 25, and the route ended
+with none, and no antenna violation, after 88.6 minutes.
 
 The global route that it started from used the layers unevenly::
 

@@ -36,8 +36,9 @@ was placed and given its clock tree again on the partitions' final views
 at SS and meets hold by 4.1 ps. Its global route reaches zero overflow,
 but the repair after it did not end in three hours, so the tree database
 was routed a second time without that repair (`GRT_REPAIR=0`, commit
-2894129); that detailed route had not ended when these figures were
-written, so the top has no routed layout, GDS or sign-off run yet. Every
+2894129), which the detailed router finished with no violation; the top's
+final stage, GDS and sign-off run had not ended when these figures were
+written. Every
 open item stands in `signoff/pending` with its figure. The figures below
 are those of the commits and runs named in each row, up to commit 2894129
 and the runs of 2026-12-21.
@@ -118,13 +119,11 @@ Open:
   not ended its hold repair of 1,379 end points (-93.7 ps) after 75 minutes.
   Routed without that repair, the tree database reads -239.0 ps of setup,
   -79.2 ps of hold at FF and 1,640 slew and capacitance misses on
-  global-route parasitics; its detailed route on 8 threads had 32,174
-  violations after its first pass (26 minutes) and 10,328 after its second
-  (19 minutes), and had not ended, which suggests that the global route's
-  zero overflow at a layer adjustment of 0.2 leaves the detailed router
-  crowded. The top has
-  no routed layout, GDS, sign-off run, hand-off views, flat timing, scan
-  shift or reset simulation on a final netlist yet;
+  global-route parasitics; its detailed route on 8 threads ended with no
+  violation after 88.6 minutes (32,174 after the first pass, 10,328 and
+  9,216 after the next two, then 1,348 and fewer). The top has no final
+  stage, GDS, sign-off run, hand-off views, flat timing, scan shift or
+  reset simulation on a final netlist yet;
 - the partition port budgets: the placed top needs more than every
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
