@@ -18,15 +18,14 @@ write-back buffer and the L2 channels. `l1d_top` holds the input queues,
 the per-slice arbiters, both crossbars, the configuration decoder and the
 reset pipeline.
 
-![Placed top: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band](doc/l1d_top.png)
+![Final top layout: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band, each partition drawn from its own GDS](doc/l1d_top.png)
 
-The picture is the top's placement of run `final-views` (commit d992043),
-on the views of the partitions' final layouts, drawn by `make
-picture-l1d_top` (`flow/lib/place_picture.tcl`) and scaled to 700 pixels
-and 32 colours with ImageMagick `convert`. The partitions' final layouts,
-drawn from their GDS by the final stage, are in `doc/l1d_slice.png`
-(commit 505e213) and `doc/l1d_release.png` (commit 0fc5ea1); their run
-record is `runs/2026-12-21_partition_finals.rst`.
+The picture is the top's final GDS of run `full-pass-no-repair` (commit
+2894129), drawn by its final stage (`flow/lib/picture.py`) and scaled to
+700 pixels and 32 colours with ImageMagick `convert`. The partitions'
+final layouts, drawn the same way, are in `doc/l1d_slice.png` (commit
+505e213) and `doc/l1d_release.png` (commit 0fc5ea1); their run record is
+`runs/2026-12-21_partition_finals.rst`.
 
 **The design is not signed off.** The release partition passes its
 sign-off (SIGNOFF PASS, run `l1d_release_full` of 0fc5ea1) and the slice
@@ -36,12 +35,13 @@ was placed and given its clock tree again on the partitions' final views
 at SS and meets hold by 4.1 ps. Its global route reaches zero overflow,
 but the repair after it did not end in three hours, so the tree database
 was routed a second time without that repair (`GRT_REPAIR=0`, commit
-2894129), which the detailed router finished with no violation; the top's
-final stage, GDS and sign-off run had not ended when these figures were
-written. Every
-open item stands in `signoff/pending` with its figure. The figures below
-are those of the commits and runs named in each row, up to commit 2894129
-and the runs of 2026-12-21.
+2894129). That layout routed with no violation and reached its final stage
+and GDS: on the flow's own extraction it misses setup by 230.6 ps at SS
+(TNS -265.5 ns) and hold by 87.4 ps at FF, with 3,355 slew and capacitance
+misses. Its sign-off run and the project's checks on it had not ended when
+these figures were written. Every open item stands in `signoff/pending`
+with its figure. The figures below are those of the commits and runs named
+in each row, up to commit 2894129 and the runs of 2026-12-21.
 
 ## Targets and measured figures
 
@@ -50,7 +50,7 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed +0.2 ps, clock tree -93.8 ps setup (TNS -16.8 ns) and +4.1 ps hold; global route without repair -239.0 ps and -79.2 ps hold on global-route parasitics | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows full-pass place and cts (d415428), full-pass-no-repair grt (2894129) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed +0.2 ps, clock tree -93.8 ps setup (TNS -16.8 ns) and +4.1 ps hold; global route without repair -239.0 ps and -79.2 ps hold on global-route parasitics; final layout without that repair -230.6 ps setup (TNS -265.5 ns) at SS and -87.4 ps hold at FF on the flow's extraction | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows full-pass place and cts (d415428), full-pass-no-repair grt and final (2894129) |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of 3,067 to 3,069 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1; chain report of the top's placement full-pass (d415428) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
@@ -121,9 +121,18 @@ Open:
   -79.2 ps of hold at FF and 1,640 slew and capacitance misses on
   global-route parasitics; its detailed route on 8 threads ended with no
   violation after 88.6 minutes (32,174 after the first pass, 10,328 and
-  9,216 after the next two, then 1,348 and fewer). The top has no final
-  stage, GDS, sign-off run, hand-off views, flat timing, scan shift or
-  reset simulation on a final netlist yet;
+  9,216 after the next two, then 1,348 and fewer). Its final stage reads
+  -230.6 ps of setup at SS, -87.4 ps of hold at FF and 3,355 slew and
+  capacitance misses on the flow's extraction, with 747.1 ps of insertion
+  and 447.0 ps of skew. The top's sign-off run, hand-off views, flat timing,
+  scan shift and reset simulation on that final netlist had not ended at
+  landing;
+- the top's final stage could not place 696 nodes of its SPEF (STA-1652,
+  `clkdelayN:M not found`): the delay buffers of the top's clock script
+  and their nets are both named `clkdelay` with a number, and where an
+  instance and a net share a name the reader takes the net's nodes for the
+  instance's pins, so those clock nets are timed without part of their
+  parasitics in the flow's figures;
 - the partition port budgets: the placed top needs more than every
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
