@@ -125,3 +125,24 @@ The global route that it started from used the layers unevenly::
 M7 carries 6% of its tracks while M2 to M4 carry a third or more. A layer
 adjustment that holds back more of M2 and M3 than of M5 to M7 would move
 demand up, away from the cells' pins; it was not tried.
+
+Final stage and checks
+----------------------
+
+Fill (2,738,783 filler cells, 8 minutes) and the final stage (12 minutes)
+followed. On the flow's extraction the final layout reads::
+
+  wns_slow_ps -230.6    tns_ps -265455.9    hold_fast_ps -87.4
+  electrical_violations 3355    insertion_slow_ps 747.1    skew_slow_ps 447.0
+
+The GDS holds both partitions, drawn from their own GDS. The final stage's
+timing could not place 696 nodes of its SPEF (STA-1652, ``pin
+clkdelay76574:8 not found``). The netlist shows why: 34 of the 36 delay
+buffers of the top's clock script have the names of their own output nets
+(``BUFx4_ASAP7_75t_SL clkdelay76574 (... .Y(clkdelay76574))``), since
+``insert_buffer`` was given ``clkdelay`` for both. Verilator then rejects
+the netlist in the top's scan shift (``Found definition of 'clkdelay76572'
+as a CELL but expected a variable``) and Icarus in the reset simulation
+(``'clkdelay76566' has already been declared in this scope``). Both checks
+fail on it. The scan shift's chain lengths came out as recorded less one
+where the slice chain has 2,693 flops, as expected.

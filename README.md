@@ -38,8 +38,10 @@ was routed a second time without that repair (`GRT_REPAIR=0`, commit
 2894129). That layout routed with no violation and reached its final stage
 and GDS: on the flow's own extraction it misses setup by 230.6 ps at SS
 (TNS -265.5 ns) and hold by 87.4 ps at FF, with 3,355 slew and capacitance
-misses. Its sign-off run and the project's checks on it had not ended when
-these figures were written. Every open item stands in `signoff/pending`
+misses. Its netlist names 34 clock delay buffers like their own nets, which
+the simulators reject, so its scan shift and reset simulation fail to
+build; its sign-off run and flat timing had not ended when these figures
+were written. Every open item stands in `signoff/pending`
 with its figure. The figures below are those of the commits and runs named
 in each row, up to commit 2894129 and the runs of 2026-12-21.
 
@@ -124,15 +126,16 @@ Open:
   9,216 after the next two, then 1,348 and fewer). Its final stage reads
   -230.6 ps of setup at SS, -87.4 ps of hold at FF and 3,355 slew and
   capacitance misses on the flow's extraction, with 747.1 ps of insertion
-  and 447.0 ps of skew. The top's sign-off run, hand-off views, flat timing,
-  scan shift and reset simulation on that final netlist had not ended at
-  landing;
-- the top's final stage could not place 696 nodes of its SPEF (STA-1652,
-  `clkdelayN:M not found`): the delay buffers of the top's clock script
-  and their nets are both named `clkdelay` with a number, and where an
-  instance and a net share a name the reader takes the net's nodes for the
-  instance's pins, so those clock nets are timed without part of their
-  parasitics in the flow's figures;
+  and 447.0 ps of skew. The top's sign-off run, hand-off views and flat
+  timing on that layout had not ended at landing;
+- the top's final netlist is not legal Verilog: 34 of the 36 delay buffers
+  that the top's clock script inserts share their names with their own
+  output nets (`clkdelayN`, from `insert_buffer -buffer_name clkdelay
+  -net_name clkdelay`). Verilator and Icarus reject it, so the scan shift
+  and the reset simulation of the top fail to build, and the final stage's
+  timing could not place 696 nodes of its SPEF on those nets (STA-1652).
+  The clock script needs distinct names, which rebuilds the top from its
+  tree stage;
 - the partition port budgets: the placed top needs more than every
   partition budget except the L2 one. The top closes against the
   partitions' real delays, but a partition that used its whole budget would
