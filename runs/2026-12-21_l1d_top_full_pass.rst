@@ -143,6 +143,9 @@ buffers of the top's clock script have the names of their own output nets
 ``insert_buffer`` was given ``clkdelay`` for both. Verilator then rejects
 the netlist in the top's scan shift (``Found definition of 'clkdelay76572'
 as a CELL but expected a variable``) and Icarus in the reset simulation
-(``'clkdelay76566' has already been declared in this scope``). Both checks
-fail on it. The scan shift's chain lengths came out as recorded less one
+(``'clkdelay76566' has already been declared in this scope``), the flat
+timing script stops at the top's SPEF in both runs tried (func at SS, shift
+at FF), and the sign-off run's Yosys cannot read the netlist (``Cannot add
+cell `\clkdelay76566' because a signal with the same name was already
+created``). Each of these checks fails on it. The scan shift's chain lengths came out as recorded less one
 where the slice chain has 2,693 flops, as expected.

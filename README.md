@@ -39,9 +39,9 @@ was routed a second time without that repair (`GRT_REPAIR=0`, commit
 and GDS: on the flow's own extraction it misses setup by 230.6 ps at SS
 (TNS -265.5 ns) and hold by 87.4 ps at FF, with 3,355 slew and capacitance
 misses. Its netlist names 34 clock delay buffers like their own nets, which
-the simulators reject, so its scan shift and reset simulation fail to
-build; its sign-off run and flat timing had not ended when these figures
-were written. Every open item stands in `signoff/pending`
+the simulators, the sign-off run's Yosys and the SPEF reader reject, so its
+scan shift, reset simulation and flat timing fail; its sign-off run had not
+ended when these figures were written. Every open item stands in `signoff/pending`
 with its figure. The figures below are those of the commits and runs named
 in each row, up to commit 2894129 and the runs of 2026-12-21.
 
@@ -126,14 +126,16 @@ Open:
   9,216 after the next two, then 1,348 and fewer). Its final stage reads
   -230.6 ps of setup at SS, -87.4 ps of hold at FF and 3,355 slew and
   capacitance misses on the flow's extraction, with 747.1 ps of insertion
-  and 447.0 ps of skew. The top's sign-off run, hand-off views and flat
-  timing on that layout had not ended at landing;
+  and 447.0 ps of skew. The top's sign-off run on that layout had not
+  ended at landing, and its hand-off views were not written;
 - the top's final netlist is not legal Verilog: 34 of the 36 delay buffers
   that the top's clock script inserts share their names with their own
   output nets (`clkdelayN`, from `insert_buffer -buffer_name clkdelay
   -net_name clkdelay`). Verilator and Icarus reject it, so the scan shift
-  and the reset simulation of the top fail to build, and the final stage's
-  timing could not place 696 nodes of its SPEF on those nets (STA-1652).
+  and the reset simulation of the top fail to build, the sign-off run's
+  Yosys cannot read it, the final stage's timing could not place 696 nodes
+  of its SPEF on those nets (STA-1652), and the flat timing script stops at
+  that SPEF in both runs tried (func at SS, shift at FF).
   The clock script needs distinct names, which rebuilds the top from its
   tree stage;
 - the partition port budgets: the placed top needs more than every
