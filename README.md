@@ -94,8 +94,9 @@ only when their stamp changes. The final stage draws each partition in the
 top's GDS from the partition's own GDS (on a scratch stream of the top's
 placement the merged cells match the partitions' GDS on every layer), and
 the scan shift of the top counts each chain with the partition chain that
-it passes, from the partition's own record; neither has met a top final
-netlist yet.
+it passes, from the partition's own record. The top's final GDS of
+2894129 was streamed so; its scan shift counted the chains as expected but
+did not build on that netlist (see below).
 
 RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
 release partition's of 3728e25 and the top's of 5be04b0 with the assertion
