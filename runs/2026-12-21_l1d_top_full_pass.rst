@@ -149,3 +149,36 @@ at FF), and the sign-off run's Yosys cannot read the netlist (``Cannot add
 cell `\clkdelay76566' because a signal with the same name was already
 created``). Each of these checks fails on it. The scan shift's chain lengths came out as recorded less one
 where the slice chain has 2,693 flops, as expected.
+
+Sign-off run
+------------
+
+``signoff run signoff/l1d_top.toml --out build/signoff/l1d_top_full -j 8``
+on that final layout took 89 minutes and ended ``SIGNOFF FAIL``::
+
+  SIGNOFF FAIL l1d_top (not signed off): 7 passed; failed: placement, macros,
+  grid, routing, antenna, drc, lvs, corners, sdc, constrained, exceptions,
+  levels; open: gatesim, equiv, rtl, structure, crossings, power, ir,
+  parasitics, slack, clocks, electrical, record
+
+Each of the twelve failed checks failed only on its pending row, under
+which nothing failed, so on this layout they pass (drc with 0 judged
+markers, lvs traced to every pin, routing with 0 router violations); those
+rows were removed. The open ones:
+
+- gatesim, equiv, rtl, structure, crossings, power and ir: Yosys cannot
+  read the netlist (``Cannot add cell `\clkdelay76566'``);
+- parasitics: 33 of 55,684 nets, the same clock delay nets, have no or
+  partial parasitics;
+- slack: setup -230.6 ps at SS, ``_31783_/QN`` to ``u_slice0/cmd_data[462]``,
+  2,800 of 16,741 end points; hold -87.4 ps at FF on scan links into
+  ``u_return1.r6_data`` (554 end points);
+- clocks: port skew 78.7 ps at SS (636 of 3,614 port registers over 50 ps)
+  and clock slew 95.0 ps at TT on 25 pins;
+- electrical: 3,353 pins over the slew limit at SS and 1,247 ports that meet
+  logic with no buffer;
+- record: the run was not made with ``--record``.
+
+The bench figures of the run: hit latency 7 cycles at every slice, 2.000
+load hits and 1.000 release rows a cycle, coverage 100% of lines and 99.7%
+of branches, mutants 93.3% and 80.0% in control logic.
