@@ -47,8 +47,8 @@ top's layout. It misses slack (setup -230.6 ps at SS, hold -87.4 ps at
 FF), clocks (port skew 78.7 ps), electrical (3,353 slew pins, 1,247
 unbuffered ports) and parasitics. Every check that reads the netlist stops
 on the names. Its verdict is FAIL, because the pending rows of the twelve
-passing checks still stood; those rows are now removed. Every open item stands in `signoff/pending`
-with its figure. The figures below are those of the commits and runs named
+passing checks still stood; those rows are now removed. Every open item
+stands in `signoff/pending` with its figure. The figures below are those of the commits and runs named
 in each row, up to commit 2894129 and the runs of 2026-12-21.
 
 ## Targets and measured figures
@@ -59,7 +59,7 @@ macros with a 10% derate, so they are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed +0.2 ps, clock tree -93.8 ps setup (TNS -16.8 ns) and +4.1 ps hold; global route without repair -239.0 ps and -79.2 ps hold on global-route parasitics; final layout without that repair -230.6 ps setup (TNS -265.5 ns) at SS and -87.4 ps hold at FF on the flow's extraction | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows full-pass place and cts (d415428), full-pass-no-repair grt and final (2894129) |
-| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of 3,067 to 3,069 flops run through the partitions' chains and are not yet simulated on a final netlist | `make scan-shift-LEVEL` on the finals of 505e213 and 0fc5ea1; chain report of the top's placement full-pass (d415428) |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of 3,067 to 3,069 flops run through the partitions' chains; their simulation on the top's final netlist does not build, since 34 clock delay buffers share their names with their nets | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 2894129 (top); chain report of the top's placement full-pass (d415428) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
 | Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 with the final netlist of each partition in place of its RTL in all four slice places, every gate-level run from zeros, three random starts and all ones; not yet on the top's final netlist | sign-off `gatesim` in runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1) |
@@ -68,7 +68,7 @@ macros with a 10% derate, so they are estimates.
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
 | Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at the floorplan (65.0% final) | `scripts/check_targets.tcl` on the final layouts of 505e213 and 0fc5ea1 |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 with 0 router violations; sign-off `routing` passes on both | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (2894129) |
 | SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.3% after its clock tree | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), full-pass cts (d415428) |
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top not analysed | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
@@ -160,9 +160,10 @@ Open:
   `runs/2026-12-21_l1d_slice_rebuild.rst`); a copy of the release
   partition's build gave identical metrics up to its global route, and its
   later stages were not run again;
-- `make lint` stops on 45 Verilator warnings (43 for the latch of the clock gate
-  model, one an instance, and two for procedural assignments to declarations with an initial value in
-  the arbiter and the event register). CI does not run it;
+- `make lint` stops on 45 Verilator warnings: 43 for the latch of the clock
+  gate model, one for each instance, and two for procedural assignments to
+  declarations with an initial value in the arbiter and the event register.
+  CI does not run it;
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
