@@ -98,7 +98,10 @@ module l1d_top_event
   // the checks wait for four edges of reset, since a simulation from random state can show a
   // short false one in the reset pipeline before the real one
 `ifndef SYNTHESIS
-  bit [2:0] reset_edges = '0;
+  // set at time 0 by an initial block, since a declaration's initial value and a procedural
+  // assignment to the same variable are two drivers to lint
+  bit [2:0] reset_edges;
+  initial reset_edges = '0;
   always_ff @(posedge clk) begin
     if (reset) begin
       reset_edges <= reset_edges == 3'd4 ? reset_edges : reset_edges + 3'd1;

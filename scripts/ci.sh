@@ -45,8 +45,10 @@ level_group() {
   step "early_$level" signoff_step "$out/early_$level" "signoff/$level.toml" --early "build/$level/1_synth.v" -j 1 --out "$out/signoff_early_$level"
 }
 
-# the bench's own port checkers, which the sign-off bench leaves out
+# Verilator's lint of the RTL with every warning on, and the bench's own port checkers, which the
+# sign-off bench leaves out
 bench_group() {
+  step lint make lint
   step bench_checks make test
 }
 

@@ -107,8 +107,11 @@ did not build on that netlist (see below).
 RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
 release partition's of 3728e25 and the top's of 5be04b0 with the assertion
 change of c9098d9, which changes no netlist. A later RTL change needs a
-reason from a report, a review or a failing test. No RTL has changed
-since.
+reason from a report, a review or a failing test. Since then the
+simulation-only reset counters of the arbiter's and the event register's
+assertions were given their zero in an initial block instead of their
+declaration, for two PROCASSINIT warnings of `make lint`; the top's
+synthesized netlist of that RTL is byte for byte the one before.
 
 Open:
 - the top's timing: its tree stage on the partitions' final views leaves
@@ -160,10 +163,6 @@ Open:
   `runs/2026-12-21_l1d_slice_rebuild.rst`); a copy of the release
   partition's build gave identical metrics up to its global route, and its
   later stages were not run again;
-- `make lint` stops on 45 Verilator warnings: 43 for the latch of the clock
-  gate model, one for each instance, and two for procedural assignments to
-  declarations with an initial value in the arbiter and the event register.
-  CI does not run it;
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
@@ -193,7 +192,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the landing checks that `.ci/run` calls (bench, mutants and coverage through sign-off, `make test` with the bench's port checkers, the slice through placement, the floorplan check and its rejected cases, the early sign-off run of every level) |
+| `make ci` | the test command: the landing checks that `.ci/run` calls (bench, mutants and coverage through sign-off, `make lint`, `make test` with the bench's port checkers, the slice through placement, the floorplan check and its rejected cases, the early sign-off run of every level) |
 | `make test` | every bench run with Verilator, one line each and a closing count |
 | `make bench RUN=workload` | one bench run, with its figures |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI, about five minutes) |
