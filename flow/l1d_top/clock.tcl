@@ -39,7 +39,9 @@ repair_clock_nets -max_wire_length 100
 # tree 720 to 840 ps from the clock pin at SS. Each of those groups, and each partition, is delayed
 # at its own clock pin by BUFx4 stages until its mean arrival at SS meets that of the latest
 # partition, whose flops are clocked at its pin's arrival plus the tree path of its slow view. A
-# group later than that stays as it is.
+# group later than that stays as it is. insert_buffer appends a number to each name, so buffers and
+# nets get different stems: with one stem a buffer and its output net could share a name, which no
+# Verilog or SPEF reader accepts.
 proc tree_path {module} {
   global views_dir
   set file [open $views_dir/${module}_slow.lib]
@@ -109,7 +111,7 @@ for {set round 0} {$round < 3} {incr round} {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
-        -location $location -buffer_name clkdelay -net_name clkdelay
+        -location $location -buffer_name clkdelay -net_name clkdelay_net
       [$iterm getNet] setSigType CLOCK
       incr added
     }

@@ -51,7 +51,7 @@ set places [list \
   u_slice1 [expr {$core_right - $slice_width}] $north_y R0 \
   u_slice2 $south_x $core_bottom MX \
   u_slice3 [expr {$south_x + $slice_width + $slice_gap}] $core_bottom MX \
-  u_release $release_x [expr {$core_top - $release_height}] R0]
+  u_release $release_x [expr {$core_top - $release_height - [snap $release_port_band $grid_y up]}] R0]
 foreach {name x y orientation} $places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
@@ -134,7 +134,7 @@ if {$request_top > $channel_top || $return_top > $channel_top} {
 }
 
 # L2 pins straight above the release partition's own, on the same layers, so that each joins its
-# partition pin with a short vertical wire
+# partition pin with a short vertical wire through its port buffer in the rows between them
 set release [$block findInst u_release]
 foreach iterm [$release getITerms] {
   set name [[$iterm getMTerm] getName]
@@ -153,11 +153,6 @@ foreach iterm [$release getITerms] {
 place_pin_row {clk rst_n} [expr {$south_x + $slice_width + $slice_gap / 2 - 0.144}] 0
 place_pin_row [concat scan_en [port_names scan_in*]] [expr {$core_left + 10}] 0
 place_pin_row [port_names scan_out*] [expr {$core_right - 10 - 8 * $pin_slot}] 0
-
-# the L2 nets are plain wires between the top's pins and the partition's, with no port buffers
-foreach net [port_names l2_*] {
-  set_dont_touch [get_nets $net]
-}
 
 # regions of top logic
 proc add_region {name box insts} {

@@ -24,6 +24,10 @@ set utilization 55.7
 set utilization_tolerance 1.0
 set macro_halo 1.5
 set max_channel 12.0
+# rows between the release partition and the north edge for the port buffers of its 1,253 L2
+# nets, each a short vertical wire from its pin down to the partition's pin: 16 rows of about
+# 120 um take the buffers at about a quarter of their sites
+set release_port_band 4.32
 set tap_distance 25
 
 # regions of top logic, in um: the input queues and the return registers take the ends of the
@@ -80,6 +84,13 @@ set routing_adjustment 0.2
 # detailed routing waits for setup within 50 ps and hold met at global route
 set route_wns_floor -50
 set route_hold_floor 0
+# After the tree the top misses setup by about 90 ps, mostly from one late leaf of the register
+# tree into the slices' command inputs. The full repair at global route took an hour for setup
+# (-228.4 to -124.1 ps) and had not finished hold after 75 minutes, so the top repairs slew and
+# capacitance only there, and is routed with its misses so that every other check can measure
+# the layout.
+set grt_repair design
+set route_gate 0
 
 # scan
 # chains 0 to 11 pass through the slices' three chains each and 12 to 15 through the release

@@ -27,21 +27,31 @@ proc route_overflow {args} {
 pin_access
 set overflow [route_overflow -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose]
 
-# repair against the routes; GRT_REPAIR=0 leaves the layout of the tree stage as it is, so that a
-# level whose repair here takes hours can be routed and measured with the misses of its tree stage
-if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "0"} {
-  puts "no repair after global routing (GRT_REPAIR=0)"
+# repair against the routes, as the level's setup.tcl sets grt_repair: all (the default) repairs
+# slew, capacitance, setup and hold; design repairs slew and capacitance only, for a level whose
+# timing repair here took hours; 0 leaves the layout of the tree stage as it is
+set grt_repair [expr {[info exists ::grt_repair] ? $::grt_repair : "all"}]
+if {$grt_repair ni {0 design all}} {
+  error "grt_repair is $grt_repair, not 0, design or all"
+}
+if {$grt_repair eq "0"} {
+  puts "no repair after global routing (grt_repair 0)"
 } else {
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  repair_modes $setup_margin $hold_margin
-  global_route -start_incremental
-  detailed_placement
-  set overflow [route_overflow -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose]
+  if {$grt_repair eq "design"} {
+    puts "slew and capacitance repair only after global routing (grt_repair design)"
+    set overflow [route_overflow -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose]
+  } else {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    repair_modes $setup_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    set overflow [route_overflow -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose]
+  }
 }
 global_connect
 check_placement -verbose

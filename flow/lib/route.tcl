@@ -28,10 +28,10 @@ if {[dict get $grt wns_ps] < $route_wns_floor} {
   lappend misses "setup misses by [dict get $grt wns_ps] ps at global route, beyond $route_wns_floor ps"
 }
 
-# ROUTE_GATE=0 routes a layout whose misses are known and recorded, so that a sign-off run can
-# measure everything else; the misses are still printed
+# a level whose setup.tcl sets route_gate to 0 is routed with misses that are known and recorded,
+# so that a sign-off run can measure everything else; the misses are still printed
 if {[llength $misses]} {
-  if {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "0"} {
+  if {[info exists ::route_gate] && $::route_gate == 0} {
     foreach miss $misses {
       puts "routed despite the gate: $miss"
     }
