@@ -68,10 +68,11 @@ check-targets:
 SIGNOFF_CHECKS := $(foreach level,$(FLOW_LEVELS),check-signoff-$(level) check-scan-$(level) check-reset-$(level)) \
   check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast check-targets
 
-# every level from the checkout to GDS, the top on the routed partitions' views; a failed build
-# step stops the run, and every check runs whatever the others gave
+# every level from the checkout to GDS, the partitions side by side (6 and 4 threads, 6 and 8 to
+# route) and the top on their routed views; a failed build step stops the run, and every check
+# runs whatever the others gave
 signoff:
-	$(MAKE) final-l1d_slice final-l1d_release
+	$(MAKE) -j 2 final-l1d_slice final-l1d_release
 	$(MAKE) views-l1d_slice views-l1d_release VIEW_STAGE=6_final
 	$(MAKE) final-l1d_top VIEW_STAGE=6_final
 	$(MAKE) handoff

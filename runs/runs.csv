@@ -120,3 +120,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,full-pass-no-repair,route,,,,,0,7084.5,6.3,2894129,detailed route of the global route without repair on 8 threads: 32174 violations after the first pass and none after the last; 88.6 min; no antenna violation
 2026-12-21,l1d_top,full-pass-no-repair,final,-230.6,-265455.9,-87.4,,0,7084.5,6.3,2894129,final stage on the flow's extraction; 3355 slew and capacitance misses; insertion 747.1 ps and skew 447.0 ps at SS; GDS with both partitions drawn from their own GDS; 696 SPEF nodes of clkdelay nets not placed (STA-1652)
 2026-12-21,l1d_top,full-pass-no-repair,signoff,-230.6,-265700.0,-87.4,,0,7084.5,6.3,2894129,whole run l1d_top_full: drc lvs routing grid antenna placement macros sdc constrained exceptions corners and levels pass; netlist unreadable by Yosys (clkdelay names); verdict FAIL on twelve pending rows that nothing failed under (removed)
+2026-12-22,l1d_release,rebuild-copy,final,14.5,0.0,1.5,0,0,7264.4,0.9,5d0893d,copy of the build folder from global route to final at the head's flow; every stage's metrics identical to 0fc5ea1; DEF and netlist identical; GDS equal apart from dates
