@@ -1057,6 +1057,9 @@ module l1d_tb;
     walk_after_one_row_victim();
     release_cases();
     evicted_behind_pending_lines();
+    evicted_behind_pending_lines(1, 3, 5);
+    release_beside_a_later_read();
+    owed_rows_at_low_depths();
   endtask
 
   // configuration

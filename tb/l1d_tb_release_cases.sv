@@ -484,3 +484,106 @@
     dropped_victim_rows();
     victim_storm();
   endtask
+
+  // row 0 of a logged line holds half its bytes, and a load of the whole row misses and waits
+  // for a late fill, so the walk's clean of the line waits for that fill. the row's write-back
+  // is accepted long before, and then L2 holds a read of a later load in another slice. the
+  // release's sequence number was taken before that read was queued, so it must return with
+  // the fill and not wait for L2 to take the read. in the second four rounds a whole line is
+  // logged first, so the waiting line takes the upper walk slot of its slice.
+  task automatic release_beside_a_later_read();
+    logic [47:0] line;
+    l1d_tb_request request;
+    l1d_tb_request later;
+    int reads;
+    int writes;
+    int slice;
+    announce("a release whose clean waits for a fill returns while L2 holds a later read");
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      if (round >= 4)
+        write_line(slice % 2, line_address(slice, 2 + slice, fresh_tag()), 1);
+      line = line_address(slice, 3 + slice, fresh_tag());
+      void'(store(slice % 2, line, random.row(), 64'h0000_0000_ffff_ffff, 1));
+      wait_idle();
+      reads = l2.read_addresses.size();
+      writes = l2.write_addresses.size();
+      l2.planned_latency = {200};
+      void'(load(1 - slice % 2, line, ALL_BYTES));
+      wait_reads(reads + 1, "release beside a later read");
+      request = release_scope(slice % 2, 1);
+      step(60);
+      expect_true(l2_writes_of(line, writes) == 1,
+                  $sformatf("row %012h was not written back within 60 cycles of its release", line));
+      l2.hold = 1;
+      later = load(1, line_address((slice + 1) % 4, 9, fresh_tag()), random.byte_enables());
+      wait_returned(request, 300, "release beside a later read");
+      expect_true(later.returned < 0, "the later load returned while L2 held its read");
+      l2.hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // a dirty line V is the only way of its set that does not wait for L2 when a load evicts
+  // it, and its pending entry is the second of the slice. a pinned way holds the first, and a
+  // store that evicted a dirty line of another set held the second until its victim was
+  // written back. loads of other slices fill the miss table, so the evicting load's event and
+  // V's drain wait until the first pinned way has been filled. a store to a new line of the
+  // set, made as that way returns, finds it clean and must not allocate without fetch while
+  // V's rows are still owed.
+  task automatic owed_rows_at_low_depth(int slice, int round, inout int checks);
+    logic [47:0] victim;
+    logic [47:0] others [4];
+    logic [47:0] pinned [3];
+    l1d_tb_request first;
+    l1d_tb_request filled;
+    l1d_tb_request store_owed;
+    int reads;
+    int writes;
+    int set;
+    set = 4 + round;
+    empty_cache();
+    dirty_set(slice, set + 8, 3, others);
+    victim = line_address(slice, set, fresh_tag());
+    write_line(1, victim, 1);
+    wait_idle();
+    reads = l2.read_addresses.size();
+    l2.planned_latency = {150, 400, 400, 400, 400, 400, 400, 400};
+    for (int way = 0; way < 3; way++)
+      pinned[way] = line_address(slice, set, fresh_tag(), way % 2);
+    filled = load(0, pinned[0], random.byte_enables());
+    first = store(0, line_address(slice, set + 8, fresh_tag()), random.row(), ALL_BYTES, 2);
+    void'(load(0, pinned[1], random.byte_enables()));
+    void'(load(0, pinned[2], random.byte_enables()));
+    for (int k = 0; k < 5; k++)
+      void'(load(1, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag()), random.byte_enables()));
+    wait_reads(reads + 8, "owed rows at a low depth");
+    wait_returned(first, 100, "owed rows at a low depth");
+    writes = l2.write_addresses.size();
+    void'(load(1, line_address(slice, set, fresh_tag(), round % 2), random.byte_enables()));
+    while (filled.returned < 0)
+      step(1);
+    step(round % 3);
+    store_owed = store(1, line_address(slice, set, fresh_tag()), random.row(), ALL_BYTES, 0);
+    wait_idle();
+
+    // the drain read that clears V's rows comes at least five edges before their write-back
+    // reaches L2, and the store's tag compare within four edges of its acceptance
+    if (l2_first_write_edge(victim, writes) > store_owed.accepted + 12) begin
+      checks++;
+      expect_true(store_owed.returned - store_owed.accepted > HIT_LATENCY,
+                  $sformatf("%s allocated without fetch while the evicted line %012h still owed its rows",
+                            store_owed.describe(), victim));
+    end
+  endtask
+
+  task automatic owed_rows_at_low_depths();
+    int checks;
+    announce("a store beside an evicted line that owes rows from the second pending entry");
+    checks = 0;
+    for (int round = 0; round < 12; round++)
+      owed_rows_at_low_depth(round % 4, round, checks);
+    $display("%0d %0d stores were made while the evicted line owed its rows", cycle, checks);
+    expect_true(checks >= 4, $sformatf("only %0d stores were made while an evicted line owed its rows", checks));
+  endtask
+

@@ -67,8 +67,9 @@
   // made once V's rows are written back must allocate without fetch. the eviction is made at
   // every depth of the slice's pending lines from 4 to 10, four times each in one slice, once
   // with the new line's read answered soon and the second store made after the release, and
-  // once with that read answered late and the second store made during the release.
-  task automatic evicted_behind_pending_lines();
+  // once with that read answered late and the second store made during the release. the
+  // slices can be shifted and the depths narrowed, so that a depth meets another slice.
+  task automatic evicted_behind_pending_lines(int shift = 0, int first_extra = 0, int last_extra = 6);
     logic [47:0] victim;
     l1d_tb_request request;
     l1d_tb_request store_after;
@@ -85,8 +86,8 @@
     owed_checks = 0;
     for (int late = 0; late < 2; late++) begin
       empty_cache();
-      for (int extra = 0; extra <= 6; extra++) begin
-        slice = extra % 4;
+      for (int extra = first_extra; extra <= last_extra; extra++) begin
+        slice = (extra + shift) % 4;
 
         // a round makes 8 + extra allocations in the slice besides the spacers, so that the
         // victim pointer, and with it V's way, moves on by one way from round to round
@@ -162,7 +163,7 @@
         end
       end
     end
-    expect_true(owed_checks >= 14, $sformatf("only %0d stores were made while an evicted line owed its rows",
+    expect_true(owed_checks >= 2 * (last_extra - first_extra + 1), $sformatf("only %0d stores were made while an evicted line owed its rows",
                                              owed_checks));
   endtask
 
