@@ -74,7 +74,7 @@ macros with a 10% derate, so they are estimates.
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s, with the port checker of the bubble request bound (worst wait 2 edges over 5,994 requests) | `make test` at cf33664 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 17, release partition 26 and 17, top 27 and 16 | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); `--only mutants` run bench_top_3 (ec9f5e9) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 18, release partition 26 and 17, top 28 and 18 | `--only mutants` runs at -j 3 on the bench of b0b96a8, record `runs/2026-12-22_mutant_survivors.rst` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level; the top's run of 2894129 reads 100% of lines and 99.7% of branches | sign-off coverage at fcc5e05 (top), runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (2894129) |
 
 ## Closed and open
@@ -169,10 +169,15 @@ Open:
   (5,860 cycles in one bench experiment), because no rule bounds how long a
   fence waits for a miss-table credit, and a walk slot can likewise wait
   behind a stream of evictions in its set;
-- mutants that survive: 4 of 30 and 3 of 20 in control logic in the
-  release partition's run, 2 and 3 in the slice's, 3 and 4 at the top;
-  with another draw (`--seed 2`) the release partition catches only 22 of
-  30;
+- mutants that survive: 2 of 30 and 2 of 20 in control logic at the top,
+  2 and 2 in the slice's run, 4 and 3 in the release partition's. Of these
+  18 before the latest bench cases, 3 are caught now; 7 were argued to have
+  no effect at the ports and 4 to change only order or timing that the
+  specification leaves free, without a proof; 2 were not reached, 1 was
+  not built and 1 needs a rule that the specification does not state
+  (record `runs/2026-12-22_mutant_survivors.rst`). With another draw
+  (`--seed 2`) the release partition caught only 22 of 30 on an earlier
+  bench;
 - the bubble request checker runs only under `make test`, since the
   sign-off bench may not reach inside the design, and five of the twelve
   runs never offer a port command while a bubble request is held;
