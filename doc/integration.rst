@@ -169,8 +169,9 @@ south  ``clk`` and ``rst_n`` between slices 2 and 3                             
 Request and return pins sit in pairs on M4 and M6 in slots of 0.192 um,
 with the data bytes of both ports interleaved in byte order from the south
 corner upwards and the controls after them. The L2 pins lie straight above
-the release partition's own L2 pins and are joined to them by short wires
-without buffers.
+the release partition's own L2 pins. Each is joined to its partition pin
+by a short vertical wire through a port buffer, which stands in the 16 rows
+(4.32 um) between the partition and the north edge of the core.
 
 Clock and reset
 ---------------

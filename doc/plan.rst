@@ -869,7 +869,9 @@ Interface                   Edge   Pins   Place                                 
 The data bytes of both ports are interleaved from the south corner upwards,
 and the controls follow them. The top's L2 pins use the layers of the
 release partition's own pins, and each joins its partition pin with a short
-vertical wire that carries no buffer.
+vertical wire through a port buffer. The partition stands 16 rows (4.32 um)
+below the north edge of the core to leave room for those buffers at about a
+quarter of the sites.
 
 Every slice has all its signal pins (about 1,370) on the edge that faces the
 channel, on M3 and M5. The data pins of byte group k lie centred under the
@@ -933,8 +935,9 @@ Partition        Ports                Budget outside  Partition keeps
 ``rst_n`` is timed like the other inputs of its partition, and the scan
 ports are timed in shift mode only, with 5 ns outside the partition. The
 slice keeps 150 ps of its inputs' cycle because its R2 registers stand at
-its pins. The L2 budgets are the 550 ps of the top's L2 ports plus 20 ps for
-the 2.2 um between the two pins.
+its pins. The L2 budgets are the 550 ps of the top's L2 ports plus 20 ps
+for the wire between the two pins, which was planned without a port
+buffer.
 
 A path from one partition through the top to another leaves the top the
 cycle less what both partitions keep.
@@ -952,9 +955,9 @@ Measured on the placed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's delays were measured by ``make budgets-l1d_top`` on the placement
-of row ``mux-regions`` of the run table (commit ``0c0e6b4``), with
+of row ``port-buffers`` of the run table (commit ``5d0893d``), with
 ideal clocks, placement parasitics, the func constraints at SS and the
-partitions' placed views. Before a partition input the delay is the arrival
+partitions' final views. Before a partition input the delay is the arrival
 at the pin from the launching clock edge. After an output it is the delay
 from the pin to the capturing flop, setup included. The worst path of each
 interface is given.
@@ -962,15 +965,20 @@ interface is given.
 ==========================  ======  ========  ===================================================
 Interface                   Limit   Measured  Worst path
 ==========================  ======  ========  ===================================================
-slice inputs, from the top  820 ps  915 ps    promise pipeline through a select to slice 2
-slice outputs, to the top   500 ps  733 ps    ``res_data`` to the release-bound event register
-release inputs, from top    780 ps  878 ps    queue head valid to ``relreq_rtag``
-release outputs, to top     600 ps  684 ps    ``done_valid`` to the completion queue
-``l2_*`` in and out         570 ps  554 ps    port to pin, no logic
+slice inputs, from the top  820 ps  928 ps    completion read pointer copy to ``cmd_data`` of slice 3
+slice outputs, to the top   500 ps  763 ps    ``res_data`` to the release-bound event register
+release inputs, from top    780 ps  901 ps    completion read pointer copy to ``relreq_rtag``
+release outputs, to top     600 ps  654 ps    ``done_valid`` to the completion queue
+``l2_*`` inputs             570 ps  599 ps    port through its port buffer to the pin
+``l2_*`` outputs            570 ps  606 ps    pin through its port buffer to the port
 slice to slice              350 ps  none
 slice to release            310 ps  none
 release to slice            450 ps  none
 ==========================  ======  ========  ===================================================
+
+The earlier placement of row ``mux-regions`` (commit ``0c0e6b4``), whose
+L2 nets were plain wires, read 554 ps at the L2 pins. The port buffers that
+sign-off asks for at every switching port add 45 to 52 ps there.
 
 No path runs from one partition through the top to another, because the
 top registers every partition output that steers a grant (see the arbiters
@@ -978,7 +986,7 @@ section). Every wire between the levels carries one path between a
 partition's port register and a top flop or port, and the placement meets
 setup within 1.1 ps with every path timed.
 
-The measured delays still exceed every budget but the L2 one. Setup repair
+The measured delays exceed every budget. Setup repair
 closes each path against the partitions' placed views and stops at zero
 slack, and those views use less of the cycle than the budgets leave them:
 about 200 to 280 ps from clock to output against 470 ps kept, and 50 to

@@ -121,3 +121,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,full-pass-no-repair,final,-230.6,-265455.9,-87.4,,0,7084.5,6.3,2894129,final stage on the flow's extraction; 3355 slew and capacitance misses; insertion 747.1 ps and skew 447.0 ps at SS; GDS with both partitions drawn from their own GDS; 696 SPEF nodes of clkdelay nets not placed (STA-1652)
 2026-12-21,l1d_top,full-pass-no-repair,signoff,-230.6,-265700.0,-87.4,,0,7084.5,6.3,2894129,whole run l1d_top_full: drc lvs routing grid antenna placement macros sdc constrained exceptions corners and levels pass; netlist unreadable by Yosys (clkdelay names); verdict FAIL on twelve pending rows that nothing failed under (removed)
 2026-12-22,l1d_release,rebuild-copy,final,14.5,0.0,1.5,0,0,7264.4,0.9,5d0893d,copy of the build folder from global route to final at the head's flow; every stage's metrics identical to 0fc5ea1; DEF and netlist identical; GDS equal apart from dates
+2026-12-22,l1d_top,port-buffers,place,-0.1,-0.1,-18.3,,,6796.8,2.5,5d0893d,release partition 4.32 um below the north edge; 1247 L2 port buffers in the rows above it (the six constant l2_req_addr bits and six unread req1_addr bits have none); clock delay buffer names apart from their nets; ideal clocks; 944 s
+2026-12-22,l1d_top,port-buffers,cts,-92.0,-84931.3,4.1,,,7307.9,5.1,5d0893d,before repair -346.3 ps setup and -147.7 ps hold; insertion 761.0 ps and skew 387.5 ps at SS; 1292 s
+2026-12-22,l1d_top,port-buffers,grt,-244.0,-221741.0,-107.0,0,,7475.3,5.0,5d0893d,slew and capacitance repair only (grt_repair design): 11 electrical misses left; insertion 815.5 ps and skew 509.2 ps at SS on global-route parasitics; 1652 s
