@@ -115,12 +115,14 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
     count pins partial_count partial_pins]} {
   fail "unreadable annotation report:\n$annotation"
 }
-# the clock tree's dummy loads and a few buffers left by repair drive no load, so they are left out
+# the clock tree's dummy loads, a few buffers left by repair and unread input ports drive no load,
+# so they are left out
 set missing {}
 set unloaded 0
 foreach pin [concat $pins $partial_pins] {
-  if {[llength [get_pins -quiet $pin]]} {
-    set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {[llength [get_pins -quiet $pin]] || [llength [get_ports -quiet $pin]]} {
+    # a port's net carries the port's name
+    set net [expr {[llength [get_pins -quiet $pin]] ? [get_nets -quiet -of_objects [get_pins $pin]] : [get_nets -quiet $pin]}]
     if {$net in {"" NULL} || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
         [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
       incr unloaded

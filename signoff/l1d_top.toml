@@ -84,7 +84,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0, "u_release/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are mapped in synthesis and the chains are stitched in the flow; the RTL ties scan_out low"
+stage = "layout"
+reason = "scan flops are mapped in synthesis, but the 16 chains are stitched through the partitions' chains after global placement; the RTL ties scan_out low and joins the partitions' scan_in to the top's scan_in ports, where the layout has the top's chain links, which reach only the partitions' first scan flops and are held at 0 in the comparison like scan_en"
+
+[[allow]]
+what = "unread_input"
+names = ["req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[3]", "req1_addr[4]", "req1_addr[5]"]
+reason = "request port 1 carries no configuration packets, and its loads and stores address a whole 64-byte row with their byte enables, so the byte bits of its address are never read; the port keeps the interface's 48 bits"
