@@ -64,4 +64,4 @@ steps='^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)$'
 passed=$(cat "$out"/*.out | grep -E "$steps" | grep -c '^PASS')
 failed=$(cat "$out"/*.out | grep -E "$steps" | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
