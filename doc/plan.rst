@@ -993,7 +993,7 @@ about 200 to 280 ps from clock to output against 470 ps kept, and 50 to
 70 ps of setup at an input against 150 ps kept. The top takes the rest, so
 the split of the table holds only for the partitions as they are placed. A
 partition that grows to its budget would leave the top's paths short by the
-difference, up to 270 ps after a slice output. The budgets of the table
+difference, up to 263 ps after a slice output. The budgets of the table
 above stay as they are, and these figures are the excess over them.
 
 Power

@@ -124,3 +124,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_top,port-buffers,place,-0.1,-0.1,-18.3,,,6796.8,2.5,5d0893d,release partition 4.32 um below the north edge; 1247 L2 port buffers in the rows above it (the six constant l2_req_addr bits and six unread req1_addr bits have none); clock delay buffer names apart from their nets; ideal clocks; 944 s
 2026-12-22,l1d_top,port-buffers,cts,-92.0,-84931.3,4.1,,,7307.9,5.1,5d0893d,before repair -346.3 ps setup and -147.7 ps hold; insertion 761.0 ps and skew 387.5 ps at SS; 1292 s
 2026-12-22,l1d_top,port-buffers,grt,-244.0,-221741.0,-107.0,0,,7475.3,5.0,5d0893d,slew and capacitance repair only (grt_repair design): 11 electrical misses left; insertion 815.5 ps and skew 509.2 ps at SS on global-route parasitics; 1652 s
+2026-12-22,l1d_top,port-buffers,route,,,,,0,7475.3,5.0,5d0893d,8 threads; 32541 violations after the first pass then 10030 8448 813 125 36 15 15 and 0; 77.9 min; no antenna violation
+2026-12-22,l1d_top,tree-macro-clusters,cts,-97.1,-73168.3,3.1,,,7236.5,5.4,5d0893d,scratch: the tree builder's macro sinks clustered within 50 um instead of 379 um; insertion 732.1 ps and skew 385.6 ps at SS; not kept in this run
+2026-12-22,l1d_top,tree-macro-clusters,grt,-239.2,-242751.1,-48.9,0,,7406.9,5.3,5d0893d,scratch global route of that tree: hold -48.9 ps against -107.0 ps with the stock clustering; insertion 772.5 ps and skew 454.5 ps at SS against 815.5 and 509.2; 3 electrical misses
+2026-12-22,l1d_top,port-buffers,final,-241.0,-291429.9,-118.6,,0,7475.3,5.0,5d0893d,final stage on the flow's extraction; 1651 slew and capacitance misses; insertion 769.7 ps and skew 511.5 ps at SS; no SPEF node unplaced; scan shift and reset simulation pass on its netlist; flat func at SS -268.1 ps setup and -95.4 ps hold

@@ -93,3 +93,8 @@ reason = "scan flops are mapped in synthesis, but the 16 chains are stitched thr
 what = "unread_input"
 names = ["req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[3]", "req1_addr[4]", "req1_addr[5]"]
 reason = "request port 1 carries no configuration packets, and its loads and stores address a whole 64-byte row with their byte enables, so the byte bits of its address are never read; the port keeps the interface's 48 bits"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.res_status"]
+reason = "every slice result carries STATUS_OK, so each slice ties its res_status outputs and its timing view gives them no clock arc; the values never change"
