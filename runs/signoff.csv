@@ -31,3 +31,19 @@ l1d_slice,setup_slack_ns,0.005563
 l1d_slice,synth_cells,31645
 l1d_slice,timed_endpoints,35422
 l1d_slice,wire_length_um,295346
+l1d_top,bench_hit_latency_cycles,7
+l1d_top,bench_load_hits_per_cycle,2
+l1d_top,bench_release_rows_per_cycle,1
+l1d_top,bench_release_rows_per_cycle_one_slice,0.311
+l1d_top,cell_area_um2,7475.34
+l1d_top,core_area_um2,193622
+l1d_top,die_area_um2,197523
+l1d_top,excepted_endpoints,0
+l1d_top,exceptions,4
+l1d_top,hold_slack_ns,-0.11865
+l1d_top,period_ns,1
+l1d_top,power_mw,277.62
+l1d_top,setup_slack_ns,-0.227015
+l1d_top,synth_cells,22888
+l1d_top,timed_endpoints,36852
+l1d_top,wire_length_um,2.59543e+06

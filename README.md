@@ -20,36 +20,35 @@ reset pipeline.
 
 ![Final top layout: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band, each partition drawn from its own GDS](doc/l1d_top.png)
 
-The picture is the top's final GDS of run `full-pass-no-repair` (commit
-2894129), drawn by its final stage (`flow/lib/picture.py`) and scaled to
-700 pixels and 32 colours with ImageMagick `convert`. The partitions'
-final layouts, drawn the same way, are in `doc/l1d_slice.png` (commit
-505e213) and `doc/l1d_release.png` (commit 0fc5ea1); their run record is
-`runs/2026-12-21_partition_finals.rst`.
+The picture is the top's final GDS of run `port-buffers` (commit
+5d0893d), drawn by its final stage (`flow/lib/picture.py`) and scaled to
+700 pixels and 32 colours with ImageMagick `convert`. The rows of L2 port
+buffers lie between the release partition and the north edge. The
+partitions' final layouts, drawn the same way, are in `doc/l1d_slice.png`
+(commit 505e213) and `doc/l1d_release.png` (commit 0fc5ea1); their run
+record is `runs/2026-12-21_partition_finals.rst`.
 
 **The design is not signed off.** The release partition passes its
 sign-off (SIGNOFF PASS, run `l1d_release_full` of 0fc5ea1) and the slice
-passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). The top
-was placed and given its clock tree again on the partitions' final views
-(run `full-pass`, commit d415428): its tree stage misses setup by 93.8 ps
-at SS and meets hold by 4.1 ps. Its global route reaches zero overflow,
-but the repair after it did not end in three hours, so the tree database
-was routed a second time without that repair (`GRT_REPAIR=0`, commit
-2894129). That layout routed with no violation and reached its final stage
-and GDS: on the flow's own extraction it misses setup by 230.6 ps at SS
-(TNS -265.5 ns) and hold by 87.4 ps at FF, with 3,355 slew and capacitance
-misses. Its netlist names 34 clock delay buffers like their own nets, which
-the simulators, the sign-off run's Yosys and the SPEF reader reject, so its
-scan shift, reset simulation and flat timing fail. Its whole sign-off run
-(`l1d_top_full` on 2894129) passes drc, lvs, routing, grid, antenna,
-placement, macros, sdc, constrained, exceptions, corners and levels on the
-top's layout. It misses slack (setup -230.6 ps at SS, hold -87.4 ps at
-FF), clocks (port skew 78.7 ps), electrical (3,353 slew pins, 1,247
-unbuffered ports) and parasitics. Every check that reads the netlist stops
-on the names. Its verdict is FAIL, because the pending rows of the twelve
-passing checks still stood; those rows are now removed. Every open item
-stands in `signoff/pending` with its figure. The figures below are those of the commits and runs named
-in each row, up to commit 2894129 and the runs of 2026-12-21.
+passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). Both were
+rebuilt in copies of their build folders at the later flow and gave the
+same metrics, DEF and netlist at every stage. The top was taken again from
+synthesis to GDS on the partitions' final views (run `port-buffers`,
+commit 5d0893d), with port buffers on its L2 nets and legal clock delay
+buffer names. Its tree stage misses setup by 92.0 ps at SS, and its final
+layout, routed with no violation, misses setup by 241.0 ps at SS and hold
+by 118.6 ps at FF on the flow's extraction. Its whole sign-off run
+(`l1d_top_full` on 5d0893d) passes 17 checks, drc, lvs, routing, gatesim
+and crossings among them; structure, equiv and rtl pass in runs of their
+own with the settings that it showed were missing. It misses slack, clocks,
+electrical and ir, and the hierarchy check waits on new runs of both
+partitions, whose passing runs predate a change of simulation-only RTL. The
+scan shift through all
+16 chains and the reset simulation pass on its final netlist, and flat
+timing runs and misses in both modes. Every open item stands in
+`signoff/pending` with its figure (record
+`runs/2026-12-22_l1d_top_port_buffers.rst`). The figures below are those
+of the commits and runs named in each row.
 
 ## Targets and measured figures
 
@@ -58,51 +57,52 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed +0.2 ps, clock tree -93.8 ps setup (TNS -16.8 ns) and +4.1 ps hold; global route without repair -239.0 ps and -79.2 ps hold on global-route parasitics; final layout without that repair -230.6 ps setup (TNS -265.5 ns) at SS and -87.4 ps hold at FF on the flow's extraction | sign-off runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1); runs.csv rows full-pass place and cts (d415428), full-pass-no-repair grt and final (2894129) |
-| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589; a pattern shifted through every chain of both final netlists passes; the top's 16 chains of 3,067 to 3,069 flops run through the partitions' chains; their simulation on the top's final netlist does not build, since 34 clock delay buffers share their names with their nets | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 2894129 (top); chain report of the top's placement full-pass (d415428) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF; release partition final layout: setup +14.5 ps, hold +1.5 ps; top on the final views: placed -0.1 ps, clock tree -92.0 ps setup (TNS -84.9 ns) and +4.1 ps hold, global route with slew repair only -244.0 ps and -107.0 ps hold at FF; final layout -241.0 ps setup (TNS -291.4 ns) at SS and -118.6 ps hold at FF on the flow's extraction; sign-off reads -227.0 ps setup at SS and -118.7 ps hold at FF; flat with the partitions' finals -268.1 ps setup and -95.4 ps hold at SS | sign-off runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d); runs.csv rows port-buffers (5d0893d); `make check-flat-func-slow` |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
-| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 902 to 915 ps before a slice input (budget 820), 574 to 733 ps after a slice output (500), 878 ps before a release input (780) and 684 ps after a release output (600); only the L2 budget holds (554 ps against 570). No path crosses the top from one partition to another | `make budgets-l1d_top` on mux-regions (0c0e6b4) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 with the final netlist of each partition in place of its RTL in all four slice places, every gate-level run from zeros, three random starts and all ones; not yet on the top's final netlist | sign-off `gatesim` in runs `l1d_slice_full` (505e213) and `l1d_release_full` (0fc5ea1) |
+| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 on the final netlists: each partition's in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | sign-off `gatesim` in runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
 | Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at the floorplan (65.0% final) | `scripts/check_targets.tcl` on the final layouts of 505e213 and 0fc5ea1 |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (2894129) |
-| SLVT share | at most 32% of cells at every level | slice 1.9% and release partition 0.9% final; top 6.3% after its clock tree | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), full-pass cts (d415428) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top not analysed | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (5d0893d) |
+| SLVT share | at most 32% of cells at every level | slice 1.9%, release partition 0.9% and top 5.0% final | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), port-buffers final (5d0893d) |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV); top 3.45% (24.2 mV) on VDD and 3.37% on VSS, 4.45% in all with the worst partition | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (5d0893d); `make check-targets` |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s, with the port checker of the bubble request bound (worst wait 2 edges over 5,994 requests) | `make test` at cf33664 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 18, release partition 26 and 17, top 28 and 18 | `--only mutants` runs at -j 3 on the bench of b0b96a8, record `runs/2026-12-22_mutant_survivors.rst` |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level; the top's run of 2894129 reads 100% of lines and 99.7% of branches | sign-off coverage at fcc5e05 (top), runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (2894129) |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both partitions; the top's run reads 100% of lines and 99.7% of branches (617 of 619; the two missed are the else branches of the assertions' reset counters) | runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d) |
 
 ## Closed and open
 
 Closed: the specification, the interface specification, the partition
 interfaces and the design-review table (D1 to D52); both Murphi models
-(`make model`); the RTL of all three levels at full size; the
-self-checking testbench with its reference model, a directed case for
-every design-review row that a bench can reach and a port checker of the
-bubble request bound, passing all 12 runs; the mutant and coverage bars at
-every level; the constraints of every level in both modes, with minimum
-input delays at the partitions; both partitions taken from an empty build
-folder to final layouts and GDS, each passing its whole sign-off run
-(SIGNOFF PASS: `l1d_slice_full` on 505e213, `l1d_release_full` on
-0fc5ea1), with scan shift, the four-state reset simulation and the targets
-that sign-off does not measure passing on their finals; the ECO stage that
-swaps cells in place on the routed layouts; the top's placement within the
-goal of -50 ps on the partitions' final views; the scan chains of all
-three levels; the project's own checks, each seen to fail on its bad
-inputs in `tests/cases` (rerun today on the slice final); the targets `make handoff` (run for both partitions) and `make signoff` (not yet run as one command). Partition views of a stage with a tree but without extracted parasitics
-are timed with the clock propagated, and make writes a partition's views
-only when their stamp changes. The final stage draws each partition in the
-top's GDS from the partition's own GDS (on a scratch stream of the top's
-placement the merged cells match the partitions' GDS on every layer), and
-the scan shift of the top counts each chain with the partition chain that
-it passes, from the partition's own record. The top's final GDS of
-2894129 was streamed so; its scan shift counted the chains as expected but
-did not build on that netlist (see below).
+(`make model`); the RTL of all three levels at full size, clean under
+`make lint`; the self-checking testbench with its reference model, a
+directed case for every design-review row that a bench can reach and a
+port checker of the bubble request bound, passing all 12 runs; the mutant
+and coverage bars at every level; the constraints of every level in both
+modes, with minimum input delays at the partitions; both partitions taken
+from an empty build folder to final layouts and GDS, each passing its whole
+sign-off run (SIGNOFF PASS: `l1d_slice_full` on 505e213,
+`l1d_release_full` on 0fc5ea1), with scan shift, the four-state reset
+simulation and the targets that sign-off does not measure passing on their
+finals; the ECO stage that swaps cells in place on the routed partitions;
+the scan chains of all three levels; the top's final layout and GDS with a
+port buffer at every switching port, on which scan shift, the reset
+simulation, the hand-off views and the sign-off checks lock, size,
+structure, design, bench, coverage, equiv, rtl, gatesim, mutants, grid,
+placement, lvs, drc, macros, routing, corners, parasitics, power, sdc,
+constrained, exceptions, crossings and goals pass (runs `l1d_top_full`,
+`l1d_top_netlist` and `l1d_top_crossings` on 5d0893d);
+the project's own checks, each seen to fail on its bad inputs in
+`tests/cases` (rerun today on the slice final); the targets `make handoff`
+(run for every level) and `make signoff` (not yet run as one command).
+The global route's repair and the route gate are settings of each level's
+`setup.tcl`, so that the stamps record them.
 
 RTL freeze is declared at commit c9098d9: the slice's RTL of 5517474, the
 release partition's of 3728e25 and the top's of 5be04b0 with the assertion
@@ -114,55 +114,46 @@ declaration, for two PROCASSINIT warnings of `make lint`; the top's
 synthesized netlist of that RTL is byte for byte the one before.
 
 Open:
-- the top's timing: its tree stage on the partitions' final views leaves
-  -93.8 ps of setup at SS (TNS -16.8 ns), with 735.6 ps of insertion and
-  361.8 ps of skew. Of the misses of the tree before it, 1,822 of about
-  1,900 started at one flop, a copy of the completion read pointer's low
-  bit that a late leaf of the register tree clocks 85 ps after that tree's
-  mean, through the slot arbitration into the command multiplexers of all
-  four slices; the clock gate enables come next. Clocking such flops from
-  higher in their tree through a buffer of their own clocked every one of
-  them later, since the upper tree's nets are far away, and was not kept.
-  The path needs a register stage between the completion queue and the
-  arbitration, an RTL change, or leaf buffers of their own near the upper
-  tree (record `runs/2026-12-21_l1d_top_full_pass.rst`);
-- the top's routing: the repair after its global route took about an hour
-  for setup (-228.4 to -124.1 ps on global-route parasitics) and then had
-  not ended its hold repair of 1,379 end points (-93.7 ps) after 75 minutes.
-  Routed without that repair, the tree database reads -239.0 ps of setup,
-  -79.2 ps of hold at FF and 1,640 slew and capacitance misses on
-  global-route parasitics; its detailed route on 8 threads ended with no
-  violation after 88.6 minutes (32,174 after the first pass, 10,328 and
-  9,216 after the next two, then 1,348 and fewer). Its final stage reads
-  -230.6 ps of setup at SS, -87.4 ps of hold at FF and 3,355 slew and
-  capacitance misses on the flow's extraction, with 747.1 ps of insertion
-  and 447.0 ps of skew. Sign-off reads the same setup and hold. The hold
-  misses lie on scan links into the R6 registers, which the global route's
-  hold repair would have taken. The top's hand-off views were not written;
-- the top's final netlist is not legal Verilog: 34 of the 36 delay buffers
-  that the top's clock script inserts share their names with their own
-  output nets (`clkdelayN`, from `insert_buffer -buffer_name clkdelay
-  -net_name clkdelay`). Verilator and Icarus reject it, so the scan shift
-  and the reset simulation of the top fail to build, the sign-off run's
-  Yosys cannot read it, the final stage's timing could not place 696 nodes
-  of its SPEF on those nets (STA-1652), and the flat timing script stops at
-  that SPEF in both runs tried (func at SS, shift at FF).
-  The clock script needs distinct names, which rebuilds the top from its
-  tree stage;
+- the top's timing. On the final layout of 5d0893d sign-off reads -227.0
+  ps of setup at SS (2,703 end points, from the arbiters' promise
+  registers and the release command register into the slices' command
+  inputs) and -118.7 ps of hold at FF (977 end points, most into the R6
+  registers). The causes found on its global route (record
+  `runs/2026-12-22_l1d_top_port_buffers.rst`) are three. The tree builder
+  clusters the clock gates' pins in groups up to 379 um across, so R6's
+  gate hangs on a long wire and its flops come out about 190 ps after the
+  mean once routed; a scratch tree with those clusters held within 50 um
+  halved the hold lost from the tree to the global route (-48.9 against
+  -107.0 ps). The global route and final stages read the SDC before any
+  parasitics, so the port budgets' reference register is picked without
+  wires and sits 186 ps late there. And repair after the global route is
+  left out at the top (`grt_repair design`), because it took hours; a
+  scratch repair against parasitics written once and read back took 370 s
+  for setup and 70 s for hold;
+- the top's electrical limits: 1,646 pins over the slew limit at SS, the
+  worst the R6 gates' SE pins on the scan enable (571 ps), which the flow's
+  repair leaves alone under case analysis;
+- the top's static IR drop: 3.45% on VDD and 3.37% on VSS against its
+  2.0% share (4.45% with the release partition's 0.99%, against 3.0%),
+  worst inside slices 2 and 1, with the supply fed over the top's 25 M9
+  pin shapes. The grid or the supply pins need more metal;
+- the hierarchy check (`levels`): the partitions' passing runs of 505e213
+  and 0fc5ea1 predate the change of the assertions' reset counters in the
+  arbiter and the event register, which the partitions' benches simulate;
+  their layouts are unchanged, and new whole runs were started on them;
 - the partition port budgets: the placed top needs more than every
-  partition budget except the L2 one. The top closes against the
-  partitions' real delays, but a partition that used its whole budget would
-  leave the top up to 270 ps short;
+  partition budget, the L2 ones now too (599 and 606 ps against 570), since
+  the port buffers that sign-off asks for were not planned. The top closes
+  against the partitions' real delays, but a partition that used its whole
+  budget would leave the top up to 263 ps short;
 - `make signoff` has not been run from a clean checkout as one command.
   The partitions were built from an empty build folder stage by stage with
-  the same targets, which reproduced every earlier figure. Since d415428
-  changed `flow/lib/closure.tcl`, a build reruns both partitions from their
-  tree stage. A copy of the slice's build in another folder, where the
-  stamps' paths differ, ran every stage from the floorplan on again and gave
-  identical metrics, chain record, DEF and netlist (record
-  `runs/2026-12-21_l1d_slice_rebuild.rst`); a copy of the release
-  partition's build gave identical metrics up to its global route, and its
-  later stages were not run again;
+  the same targets, which reproduced every earlier figure, and copies of
+  both partitions' build folders rebuilt at the head's flow gave identical
+  metrics, DEF and netlists at every stage (records
+  `runs/2026-12-21_l1d_slice_rebuild.rst` and
+  `runs/2026-12-22_l1d_release_rebuild.rst`). The top was rebuilt from
+  synthesis by the same targets in the build folder;
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
