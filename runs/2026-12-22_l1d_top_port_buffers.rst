@@ -137,3 +137,37 @@ command register into slice 1's byte enables, where the slice's flops are
 clocked at 669.9 ps and the top's flop at 819.1 ps, and misses hold from
 slice 3's result register into ``u_return0``'s R6 register, clocked at
 978.2 ps.
+
+Sign-off
+--------
+
+The whole run ``l1d_top_full`` (``--record``, ``-j 8``, about 115 minutes)
+ended in SIGNOFF FAIL with 17 checks passing, among them drc (the deck on
+407 of 2,035 windows), lvs, routing, gatesim, power (277.6 mW on the
+workload at TT) and parasitics. The netlist is now read by every check.
+
+==============  ===========================================================
+Check           Result on the final of 5d0893d
+==============  ===========================================================
+slack           setup -227.0 ps at SS (2,703 end points), hold -118.7 ps at
+                FF (977 end points), both modes
+clocks          port skew 62.5 ps at SS on one register; clock slew 139.9 ps
+                at TT on 18 R6 clock pins
+electrical      1,646 pins over the slew limit at SS, worst 571 ps on the R6
+                gates' SE pins; the port buffer item passes
+ir              3.45% on VDD and 3.37% on VSS against 2.0%
+structure       six unread ``req1_addr`` inputs not listed
+equiv, rtl      the chains were declared as inserted in synthesis, so the
+                comparison expected them in the synthesized netlist
+crossings       the slices' tied ``res_status`` outputs taken as asynchronous
+levels          the partitions' passing runs predate a change of
+                simulation-only RTL that their benches read
+==============  ===========================================================
+
+The settings that structure, equiv, rtl and crossings lacked were added
+(the chains inserted at layout, the partitions' ``scan_in`` held at 0 with
+``scan_en``, the six address bits allowed as unread, the tied outputs as a
+static crossing), and runs of those checks alone (``l1d_top_netlist`` and
+``l1d_top_crossings``) then passed on the same layout. The whole run was
+not repeated with them. ``make check-targets`` passes every target but the
+total IR drop (4.45% against 3.0%).
