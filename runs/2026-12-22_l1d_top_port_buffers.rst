@@ -143,8 +143,11 @@ Sign-off
 
 The whole run ``l1d_top_full`` (``--record``, ``-j 8``, about 115 minutes)
 ended in SIGNOFF FAIL with 17 checks passing, among them drc (the deck on
-407 of 2,035 windows), lvs, routing, gatesim, power (277.6 mW on the
-workload at TT) and parasitics. The netlist is now read by every check.
+407 of 2,035 windows), lvs and routing. Gatesim, power (277.6 mW on the
+workload at TT) and parasitics passed every item and failed only on their
+pending rows from the pass before, which are removed. The netlist is now
+read by every check. The record check wrote the run's 16 figures to
+``runs/signoff.csv``.
 
 ==============  ===========================================================
 Check           Result on the final of 5d0893d

@@ -38,14 +38,15 @@ commit 5d0893d), with port buffers on its L2 nets and legal clock delay
 buffer names. Its tree stage misses setup by 92.0 ps at SS, and its final
 layout, routed with no violation, misses setup by 241.0 ps at SS and hold
 by 118.6 ps at FF on the flow's extraction. Its whole sign-off run
-(`l1d_top_full` on 5d0893d) passes 17 checks, drc, lvs, routing, gatesim
-and crossings among them; structure, equiv and rtl pass in runs of their
-own with the settings that it showed were missing. It misses slack, clocks,
-electrical and ir, and the hierarchy check waits on new runs of both
-partitions, whose passing runs predate a change of simulation-only RTL. The
-scan shift through all
-16 chains and the reset simulation pass on its final netlist, and flat
-timing runs and misses in both modes. Every open item stands in
+(`l1d_top_full` on 5d0893d) passes 17 checks, drc, lvs and routing among
+them, and gatesim, power and parasitics failed only on their stale pending
+rows, now removed. Structure, equiv, rtl and crossings pass in runs of
+their own with the settings that it showed were missing. It misses slack,
+clocks, electrical and ir, and the hierarchy check waits on new runs of
+both partitions, whose passing runs predate a change of simulation-only
+RTL. The scan shift through all 16 chains and the reset simulation pass on
+the top's final netlist, and flat timing runs and misses in both modes.
+Every open item stands in
 `signoff/pending` with its figure (record
 `runs/2026-12-22_l1d_top_port_buffers.rst`). The figures below are those
 of the commits and runs named in each row.
