@@ -163,7 +163,7 @@ structure       six unread ``req1_addr`` inputs not listed
 equiv, rtl      the chains were declared as inserted in synthesis, so the
                 comparison expected them in the synthesized netlist
 crossings       the slices' tied ``res_status`` outputs taken as asynchronous
-levels          the partitions' passing runs predate a change of
+levels          the partitions' passing runs predated a change of
                 simulation-only RTL that their benches read
 ==============  ===========================================================
 
@@ -174,3 +174,9 @@ static crossing), and runs of those checks alone (``l1d_top_netlist`` and
 ``l1d_top_crossings``) then passed on the same layout. The whole run was
 not repeated with them. ``make check-targets`` passes every target but the
 total IR drop (4.45% against 3.0%).
+
+Both partitions were then run whole again on their unchanged finals
+(``l1d_slice_full`` and ``l1d_release_full`` at 334fe3a, ``-j 7`` each,
+about 25 and 30 minutes). Each passed with 27 checks, and the figures that
+they recorded equal those of their earlier runs. The hierarchy check then
+passed in a run of its own (``l1d_top_levels``).

@@ -129,3 +129,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_top,tree-macro-clusters,grt,-239.2,-242751.1,-48.9,0,,7406.9,5.3,5d0893d,scratch global route of that tree: hold -48.9 ps against -107.0 ps with the stock clustering; insertion 772.5 ps and skew 454.5 ps at SS against 815.5 and 509.2; 3 electrical misses
 2026-12-22,l1d_top,port-buffers,final,-241.0,-291429.9,-118.6,,0,7475.3,5.0,5d0893d,final stage on the flow's extraction; 1651 slew and capacitance misses; insertion 769.7 ps and skew 511.5 ps at SS; no SPEF node unplaced; scan shift and reset simulation pass on its netlist; flat func at SS -268.1 ps setup and -95.4 ps hold
 2026-12-22,l1d_top,port-buffers,signoff,-227.0,-213000.0,-118.7,,0,7475.3,5.0,5d0893d,whole run l1d_top_full with --record: 17 checks pass (drc lvs routing gatesim power parasitics among them); slack clocks electrical ir miss; structure equiv rtl crossings pass in --only runs with the settings of 5ec2d12 and 8fb2539; levels waits on partition reruns
+2026-12-22,l1d_slice,rerun,signoff,5.6,0.0,2.0,,0,6053.2,1.9,334fe3a,whole run l1d_slice_full on the unchanged final of 505e213 after the change of simulation-only top RTL and the new bench cases: SIGNOFF PASS with 27 checks; the recorded figures unchanged
+2026-12-22,l1d_release,rerun,signoff,14.5,0.0,1.5,,0,7264.4,0.9,334fe3a,whole run l1d_release_full on the unchanged final of 0fc5ea1 after the same changes: SIGNOFF PASS with 27 checks; the recorded figures unchanged

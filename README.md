@@ -29,8 +29,9 @@ partitions' final layouts, drawn the same way, are in `doc/l1d_slice.png`
 record is `runs/2026-12-21_partition_finals.rst`.
 
 **The design is not signed off.** The release partition passes its
-sign-off (SIGNOFF PASS, run `l1d_release_full` of 0fc5ea1) and the slice
-passes its own (SIGNOFF PASS, run `l1d_slice_full` of 505e213). Both were
+sign-off (SIGNOFF PASS, run `l1d_release_full` on the layout of 0fc5ea1)
+and the slice passes its own (SIGNOFF PASS, run `l1d_slice_full` on the
+layout of 505e213), both last run at 334fe3a. Both were
 rebuilt in copies of their build folders at the later flow and gave the
 same metrics, DEF and netlist at every stage. The top was taken again from
 synthesis to GDS on the partitions' final views (run `port-buffers`,
@@ -42,9 +43,12 @@ by 118.6 ps at FF on the flow's extraction. Its whole sign-off run
 them, and gatesim, power and parasitics failed only on their stale pending
 rows, now removed. Structure, equiv, rtl and crossings pass in runs of
 their own with the settings that it showed were missing. It misses slack,
-clocks, electrical and ir, and the hierarchy check waits on new runs of
-both partitions, whose passing runs predate a change of simulation-only
-RTL. The scan shift through all 16 chains and the reset simulation pass on
+clocks, electrical and ir. Its hierarchy check failed because the
+partitions' passing runs predated a change of simulation-only RTL that
+their benches read; both partitions were run whole again on their
+unchanged layouts at 334fe3a and passed (SIGNOFF PASS, 27 checks each,
+with the same recorded figures), and the hierarchy check then passed in a
+run of its own. The scan shift through all 16 chains and the reset simulation pass on
 the top's final netlist, and flat timing runs and misses in both modes.
 Every open item stands in
 `signoff/pending` with its figure (record
@@ -97,8 +101,9 @@ port buffer at every switching port, on which scan shift, the reset
 simulation, the hand-off views and the sign-off checks lock, size,
 structure, design, bench, coverage, equiv, rtl, gatesim, mutants, grid,
 placement, lvs, drc, macros, routing, corners, parasitics, power, sdc,
-constrained, exceptions, crossings and goals pass (runs `l1d_top_full`,
-`l1d_top_netlist` and `l1d_top_crossings` on 5d0893d);
+constrained, exceptions, crossings, levels and goals pass (runs
+`l1d_top_full`, `l1d_top_netlist`, `l1d_top_crossings` and
+`l1d_top_levels` on 5d0893d);
 the project's own checks, each seen to fail on its bad inputs in
 `tests/cases` (rerun today on the slice final); the targets `make handoff`
 (run for every level) and `make signoff` (not yet run as one command).
@@ -138,10 +143,6 @@ Open:
   2.0% share (4.45% with the release partition's 0.99%, against 3.0%),
   worst inside slices 2 and 1, with the supply fed over the top's 25 M9
   pin shapes. The grid or the supply pins need more metal;
-- the hierarchy check (`levels`): the partitions' passing runs of 505e213
-  and 0fc5ea1 predate the change of the assertions' reset counters in the
-  arbiter and the event register, which the partitions' benches simulate;
-  their layouts are unchanged, and new whole runs were started on them;
 - the partition port budgets: the placed top needs more than every
   partition budget, the L2 ones now too (599 and 606 ps against 570), since
   the port buffers that sign-off asks for were not planned. The top closes
