@@ -120,14 +120,20 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 set missing {}
 set unloaded 0
 foreach pin [concat $pins $partial_pins] {
-  if {[llength [get_pins -quiet $pin]] || [llength [get_ports -quiet $pin]]} {
+  set driver [get_pins -quiet $pin]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $pin]]} {
     # a port's net carries the port's name
-    set net [expr {[llength [get_pins -quiet $pin]] ? [get_nets -quiet -of_objects [get_pins $pin]] : [get_nets -quiet $pin]}]
-    if {$net in {"" NULL} || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-        [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
-      incr unloaded
-      continue
-    }
+    set net [get_nets -quiet $pin]
+  } else {
+    lappend missing $pin
+    continue
+  }
+  if {$net in {"" NULL} || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+    incr unloaded
+    continue
   }
   lappend missing $pin
 }
