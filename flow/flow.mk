@@ -1,15 +1,16 @@
 FLOW_LEVELS := l1d_slice l1d_release l1d_top
 
 # the placer and router give the same result only at the same thread count, so it is fixed for
-# each level, and the three levels together fit the build machine's 15 cores
+# each level, and the levels that run side by side fit the build machine's 15 cores
 FLOW_THREADS.l1d_slice := 6
 FLOW_THREADS.l1d_release := 4
-FLOW_THREADS.l1d_top := 4
+FLOW_THREADS.l1d_top := 6
 # the release partition's detailed route runs while the top waits for the partitions, and the
-# top's once the partitions are done, each on the other's threads as well; a route's result is
-# as repeatable as any other stage's at its fixed count
+# top's once the partitions and their checks are done, on 12 threads, where 8 took more than
+# 100 minutes for seven passes; a route's result is as repeatable as any other stage's at its
+# fixed count
 ROUTE_THREADS.l1d_release := 8
-ROUTE_THREADS.l1d_top := 8
+ROUTE_THREADS.l1d_top := 12
 route_threads = $(or $(ROUTE_THREADS.$*),$(FLOW_THREADS.$*))
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS.$*)
 YOSYS := TMPDIR=/tmp yosys
@@ -80,8 +81,10 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sha
 # global route, which decides whether detailed routing starts; a level whose setup.tcl sets
 # grt_repair to spef repairs its timing in a second session
 grt_repair = $(shell sed -n 's/^set grt_repair \(.*\)/\1/p' flow/$(1)/setup.tcl)
+# grt_timing.tcl is an input only where it runs
 $(BUILD)/%/5_1_grt.sha: $(BUILD)/%/4_cts.odb FORCE
-	$(call stamp,$< $(level_files) flow/lib/closure.tcl flow/lib/global_route.tcl flow/lib/grt_timing.tcl)
+	$(call stamp,$< $(level_files) flow/lib/closure.tcl flow/lib/global_route.tcl \
+	  $(if $(filter spef,$(call grt_repair,$*)),flow/lib/grt_timing.tcl))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sha
 	$(call run_stage,5_1_grt,$(stage_env) $(OPENROAD) flow/lib/global_route.tcl)

@@ -77,3 +77,14 @@ budgets-l1d_top: $(BUILD)/l1d_top/3_place.odb
 scan-shift-l1d_top: $(BUILD)/l1d_top/6_final.odb
 	tclsh scripts/scan_shift.tcl $(BUILD)/l1d_top/6_final.v $(BUILD)/l1d_top/reports/scan_chains.txt $(BUILD)/l1d_top/scan_shift \
 	  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/reports/scan_chains.txt)
+
+# the parasitics that the repair after global routing gives a changed net: the probe passes with
+# the placement estimate under the SPEF and must fail without it
+probe-grt-estimate-%: $(BUILD)/%/5_1_grt.odb
+	@mkdir -p $(BUILD)/probes/$*
+	$(stage_env) OUT=$(BUILD)/probes/$* STEP=write $(OPENROAD) flow/probes/grt_estimate.tcl > $(BUILD)/probes/$*/write.log 2>&1
+	$(stage_env) OUT=$(BUILD)/probes/$* STEP=read ESTIMATE=none $(OPENROAD) flow/probes/grt_estimate.tcl > $(BUILD)/probes/$*/none.log 2>&1
+	! grep -q "GRT ESTIMATE PASS" $(BUILD)/probes/$*/none.log
+	grep "GRT ESTIMATE FAIL" $(BUILD)/probes/$*/none.log
+	$(stage_env) OUT=$(BUILD)/probes/$* STEP=read ESTIMATE=placement $(OPENROAD) flow/probes/grt_estimate.tcl > $(BUILD)/probes/$*/placement.log 2>&1
+	grep -B1 "GRT ESTIMATE PASS" $(BUILD)/probes/$*/placement.log

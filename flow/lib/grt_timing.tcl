@@ -15,8 +15,13 @@ if {![grt::have_routes]} {
 }
 
 # parasitics of the global route, written for each corner by the session that routed it
-# With no estimate in this session, the repair times each change on these parasitics instead of
-# routing it again; in the top's session that had estimated them, setup repair alone took an hour.
+# With the global route as the estimate's source in this session, the repair routed and estimated
+# every change again, and at the top setup repair alone took an hour; here it times each change on
+# these parasitics instead. The placement estimate comes first, so that a net that the repair
+# makes or changes gets the wire of its Steiner tree: with the SPEF alone such a net had no wire
+# at all, and at the top the repair stopped at -82.0 ps of setup that read -186.8 ps once routed.
+# Every net that the SPEF holds keeps the SPEF's parasitics (flow/probes/grt_estimate.tcl).
+estimate_parasitics -placement
 read_spef -corner slow $build/5_1_grt_design_slow.spef
 read_spef -corner fast $build/5_1_grt_design_fast.spef
 read_constraints func
