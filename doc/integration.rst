@@ -82,10 +82,12 @@ routed, and from the final stage with its SPEF when ``VIEW_STAGE`` is
 Sign-off run
 ~~~~~~~~~~~~
 
-``make signoff`` builds the final stages of both partitions, their views
-from those stages, the top's final stage and the hand-off views, and stops
-at the first build step that fails. It then runs every check below, whatever
-the others give, and lists the result of each in
+``make signoff`` builds the final stages of both partitions and their views
+from those stages. It then builds the top's final stage while the
+partitions' hand-off views and checks run beside it, then the top's hand-off
+views and checks, and the targets check last, since that reads every
+level's sign-off reports. It stops at the first build step that fails; each
+check runs whatever the others give, and the result of each is listed in
 ``build/handoff/results.txt``. A check that cannot run fails.
 
 =============================  ============================================================  ====================================

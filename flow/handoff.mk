@@ -8,7 +8,7 @@ CHECK_LOGS := $(HANDOFF)/logs
 HANDOFF_FROM ?= $(BUILD)
 SIGNOFF_JOBS ?= 4
 
-.PHONY: handoff signoff check-targets check-scripts-bad
+.PHONY: handoff signoff top-built check-targets check-scripts-bad
 
 # hand-off views of one level, each timing model in a session of its own
 define handoff_view
@@ -65,23 +65,35 @@ check-flat-%:
 check-targets:
 	$(call record,check-targets,openroad -exit -no_init -threads 1 scripts/check_targets.tcl,^TARGETS PASS)
 
-SIGNOFF_CHECKS := $(foreach level,$(FLOW_LEVELS),check-signoff-$(level) check-scan-$(level) check-reset-$(level)) \
-  check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast check-targets
+PARTITION_CHECKS := $(foreach level,$(PARTITIONS),check-signoff-$(level) check-scan-$(level) check-reset-$(level))
+TOP_CHECKS := check-signoff-l1d_top check-scan-l1d_top check-reset-l1d_top \
+  check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
+SIGNOFF_CHECKS := $(PARTITION_CHECKS) $(TOP_CHECKS) check-targets
 
-# every level from the checkout to GDS, the partitions side by side (6 and 4 threads, 6 and 8 to
-# route) and the top on their routed views; a failed build step stops the run, and every check
-# runs whatever the others gave
+# every level from the checkout to GDS: the partitions side by side (6 and 4 threads, 6 and 8 to
+# route), then the top on their routed views, while the partitions' checks and hand-off views run
+# beside the top's flow; the top's checks follow it, and the targets check, which reads every
+# level's sign-off reports, comes last. A failed build step stops the run, and every check runs
+# whatever the others gave.
 signoff:
 	$(MAKE) -j 2 final-l1d_slice final-l1d_release
 	$(MAKE) views-l1d_slice views-l1d_release VIEW_STAGE=6_final
-	$(MAKE) final-l1d_top VIEW_STAGE=6_final
-	$(MAKE) handoff
-	rm -rf $(RESULTS)
-	-$(MAKE) -k $(SIGNOFF_CHECKS) VIEW_STAGE=6_final
+	rm -rf $(RESULTS) $(HANDOFF)/top_built
+	-$(MAKE) -j 3 -k top-built handoff-l1d_slice handoff-l1d_release $(PARTITION_CHECKS) VIEW_STAGE=6_final
+	@test -f $(HANDOFF)/top_built || { echo "the top's flow stopped"; exit 1; }
+	$(MAKE) handoff-l1d_top
+	-$(MAKE) -j 3 -k $(TOP_CHECKS) VIEW_STAGE=6_final
+	-$(MAKE) check-targets VIEW_STAGE=6_final
 	@for check in $(SIGNOFF_CHECKS); do \
 	  cat $(RESULTS)/$$check 2>/dev/null || echo "FAIL $$check (no result)"; \
 	done | tee $(HANDOFF)/results.txt
 	@! grep -q '^FAIL' $(HANDOFF)/results.txt
+
+# the top's flow inside make signoff, marked once it has a final stage
+top-built:
+	$(MAKE) final-l1d_top VIEW_STAGE=6_final
+	@mkdir -p $(HANDOFF)
+	touch $(HANDOFF)/top_built
 
 # each bad input in tests/cases must fail its check with the failure that it names, on the
 # slice's final stage
