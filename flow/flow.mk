@@ -24,12 +24,13 @@ stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_THREADS=$(FLOW_THREADS.$*)
 level_files = flow/lib/common.tcl flow/$*/setup.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so
-# a stage reruns on new content and never on a new date.
+# a stage reruns on new content and never on a new date. Each make writes its own scratch file,
+# since make signoff runs makes side by side that read the same stamps, and with one shared name
+# one make could remove the file while another was writing it.
 define stamp
 	@mkdir -p $(@D)/logs
-	@sha256sum $(1) > $@.new
-	@echo "$(2)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo "$(2)" >> $$new \
+	  && { if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi; } || { rm -f $$new; exit 1; }
 endef
 
 define run_stage
