@@ -141,3 +141,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_top,empty-build,cts,-80.2,-8806.2,3.2,,,,4.4,f6851a4,before repair -364.2 ps and -117.0 ps; insertion 698.9 ps and skew 358.9 ps at SS; worst path an arbiter register clocked at 794.8 ps into a queue entry clock gate enable clocked at 490.7 ps; 54813 cells; 1178 s
 2026-12-22,l1d_top,empty-build,grt,-186.8,-99179.6,-17.0,0,,,6.1,f6851a4,second session: -218.2 ps and -62.7 ps on the written SPEF before repair and -82.0 ps and +5.0 ps after (572 hold buffers); -186.8 ps and -17.0 ps once re-estimated after the incremental route; nets that the repair makes or changes have no SPEF parasitics; 4 electrical misses; insertion 739.4 ps and skew 403.4 ps at SS; 57885 cells; 950 s
 2026-12-22,l1d_top,empty-build,route,,,,,,,,f6851a4,8 threads from 17:00; 41001 violations after the first pass then 14803 13079 2718 1253 878 and 754 after the seventh at 18:33; still running at the last record
+2026-12-22,l1d_slice,second-empty-build,final,10.5,0.0,-1.7,0,0,6053.2,1.9,9f91af1,another new machine and empty build folder; the partitions' flow unchanged since f6851a4; every stage's metrics equal to 505e213 again (96 swaps); sign-off l1d_slice_full SIGNOFF PASS with the recorded figures unchanged
+2026-12-22,l1d_release,second-empty-build,final,14.5,0.0,1.5,0,0,7264.4,0.9,9f91af1,another new machine and empty build folder; detailed route on 8 threads 2772 s; before the ECO as at 0fc5ea1, 18 swaps, final +14.5 ps and +1.5 ps as at 0fc5ea1 where the first empty build read +12.6 and +0.9; sign-off l1d_release_full SIGNOFF PASS
+2026-12-22,l1d_top,grt-estimate,place,3.0,0.0,-18.4,,,,,9f91af1,on the views of the second empty build's partition finals; 46913 cells as in run spef-repair; utilization 57.3%; ideal clocks; 835 s on 6 threads
