@@ -88,3 +88,10 @@ probe-grt-estimate-%: $(BUILD)/%/5_1_grt.odb
 	grep "GRT ESTIMATE FAIL" $(BUILD)/probes/$*/none.log
 	$(stage_env) OUT=$(BUILD)/probes/$* STEP=read ESTIMATE=placement $(OPENROAD) flow/probes/grt_estimate.tcl > $(BUILD)/probes/$*/placement.log 2>&1
 	grep -B1 "GRT ESTIMATE PASS" $(BUILD)/probes/$*/placement.log
+
+# the top's setup misses after the tree, by kind and by partition input bus
+probe-top-paths: $(BUILD)/l1d_top/4_cts.odb
+	@mkdir -p $(BUILD)/probes/l1d_top
+	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$<) FLOW_THREADS=2 \
+	  openroad -exit -no_init -threads 2 flow/probes/top_paths.tcl > $(BUILD)/probes/l1d_top/top_paths.log 2>&1
+	@grep -v '^\[\|^$$' $(BUILD)/probes/l1d_top/top_paths.log

@@ -29,18 +29,19 @@ partitions' final layouts, drawn the same way, are in `doc/l1d_slice.png`
 `doc/l1d_release.png` (the empty build of f6851a4, which passes its
 sign-off, record `runs/2026-12-22_empty_build.rst`).
 
-**The design is not signed off.** Both partitions were built again from
-an empty build folder on a new build machine, with the flow of f6851a4, in
-61 minutes side by side (record `runs/2026-12-22_empty_build.rst`), and
-each passes its whole sign-off run on that layout (SIGNOFF PASS, 27
-checks each: `l1d_slice_full` and `l1d_release_full`, figures recorded in
-`runs/signoff.csv`). The slice came out equal to its earlier final of
-505e213 at every stage. The release partition equalled its earlier stages
-up to global routing, but its detailed route gave another layout, and its
-final now reads +12.6 ps of setup at SS and +0.9 ps of hold at FF (+14.5
-and +1.5 ps on the final of 0fc5ea1). Scan shift, the reset simulation and
-the hand-off views pass on both finals, and every bad input in
-`tests/cases` is still rejected.
+**The design is not signed off.** The build machine was replaced twice,
+and both partitions were each time built again from an empty build folder
+with the flow of f6851a4 (records `runs/2026-12-22_empty_build.rst` and
+`runs/2026-12-22_l1d_top_grt_estimate.rst`). Each build passes its whole
+sign-off run (SIGNOFF PASS, 27 checks each: `l1d_slice_full` and
+`l1d_release_full`, figures recorded in `runs/signoff.csv`), with scan
+shift, the reset simulation and the hand-off views, and every bad input in
+`tests/cases` is still rejected. The slice came out equal to its final of
+505e213 both times. The release partition's detailed route gave +12.6 ps
+of setup at SS and +0.9 ps of hold at FF on the first of these builds, and
++14.5 and +1.5 ps, the figures of its final of 0fc5ea1, on the second: on
+the same 8 threads it did not give the same layout both times, and why was
+not looked into.
 
 The top's last final layout is that of run `port-buffers` (commit
 5d0893d), routed with no violation: it misses setup by 241.0 ps at SS and
@@ -51,15 +52,15 @@ their own, and missed slack, clocks, electrical and ir. Every open item
 stands in `signoff/pending` with its figure (record
 `runs/2026-12-22_l1d_top_port_buffers.rst`). The flow of 7d4a845 and
 f6851a4 changes the top's clock tree, its repair after global routing and
-its power grid; its first run (`spef-repair`) reached global routing at
--197.4 ps of setup and +3.5 ps of hold, against -244.0 and -107.0 ps, and
-was cut off in detailed routing with its machine (record
-`runs/2026-12-22_l1d_top_spef_repair.rst`). The top was built again on the
-rebuilt partitions (run `empty-build`) through global routing (-186.8 ps
-of setup, -17.0 ps of hold) into detailed routing, 754 violations after
-its seventh pass at the last record; its figures are in `runs/runs.csv`. No final layout of the top's new flow exists yet, so the
-top's pending rows keep the figures of 5d0893d. The figures below are
-those of the commits and runs named in each row.
+its power grid. Two runs of it (`spef-repair` and `empty-build`) reached
+global routing at -197.4 and -186.8 ps of setup and were cut off in
+detailed routing with their machines. Their repair after global routing
+timed every net that it made or changed with no wire; since 9f91af1 such a
+net gets the placement estimate (`make probe-grt-estimate-l1d_slice`).
+The top's run on that flow, `grt-estimate`, is under way; its figures so
+far are in `runs/runs.csv`. The top's pending rows keep the figures of
+5d0893d. The figures below are those of the commits and runs named in each
+row.
 
 ## Targets and measured figures
 
@@ -215,7 +216,9 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make views-l1d_slice`, `views-l1d_release` | partition abstracts and timing models for the top |
 | `signoff run signoff/LEVEL.toml --out build/signoff/NAME` | the sign-off of one level |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
-| `make signoff` | every level from the checkout to GDS, then the sign-off command and the project's own checks (hours) |
+| `make signoff` | every level from the checkout to GDS, then the sign-off command and the project's own checks; the partitions' checks run beside the top's flow (hours) |
+| `make probe-grt-estimate-LEVEL` | shows the wire that the repair after global routing gives a net that it makes: must fail without the placement estimate and pass with it |
+| `make probe-top-paths` | the top's setup misses after the tree, by kind and by partition input bus, with the worst path (`DB=` for another database) |
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 
 `.ci/run` passed with an empty HOME on a fresh clone of commit ae05cab (11 of 11 steps, about 7 minutes on this machine).
