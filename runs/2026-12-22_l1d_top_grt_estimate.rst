@@ -53,3 +53,37 @@ Build notes
   chain; it was stopped. Each make now writes its stamps through a scratch
   file of its own (9f32d93), and ``make signoff`` runs the partitions'
   checks only once their finals are built.
+
+The top's misses after the tree
+-------------------------------
+
+Run ``grt-estimate`` placed the top at +3.0 ps (46,913 cells, 835 s on 6
+threads) and left the tree stage at -124.9 ps of setup at SS (TNS
+-52.0 ns) and +4.2 ps of hold at FF, from -428.0 and -126.1 ps before
+repair, with 756.9 ps of insertion and 334.1 ps of skew at SS (1,896 s).
+Placement and tree stage equal those of run ``spef-repair``, which ran on
+views of the same release layout.
+
+``make probe-top-paths`` (``flow/probes/top_paths.tcl``) sorted the setup
+misses of that tree stage's database, on its own placement estimate with
+the clock wires as M5 (worst -124.9 ps, as the stage reads):
+
+- 1,558 end at the slices' command inputs, 84 at top registers and 8 at
+  clock gate enables;
+- by input bus, the worst are ``u_slice1/cmd_data`` (-86.3 ps, 463 end
+  points), ``u_slice1/cmd_set`` (-77.2 ps), ``u_slice1/cmd_be``
+  (-73.7 ps), ``u_slice2/cmd_data`` (-67.1 ps, 173) and
+  ``u_slice3/cmd_data`` (-61.4 ps, 430), all launched by top registers of
+  the arbiters and the release command register;
+- the worst path runs from the arbiter register ``_31783_`` into the
+  enable of ``u_queue1.u_entry0_gate``: the register is clocked at
+  815.3 ps at SS and has 218.1 ps to spare at its own D input, while the
+  gate is clocked about 300 ps earlier than the registers behind it.
+
+The register tree reaches its leaves through a chain of fifteen BUFx12
+delay buffers that the tree builder put ahead of it to meet the partitions'
+insertion, then the hand balancing's BUFx4 stages. The launching registers
+of the command paths are thus clocked with the partitions' flops, and none
+of the slack at their inputs is used. Clocking those registers earlier
+(useful skew) is the change that these figures point to; it was not tried
+in this run.
