@@ -87,3 +87,32 @@ of the command paths are thus clocked with the partitions' flops, and none
 of the slack at their inputs is used. Clocking those registers earlier
 (useful skew) is the change that these figures point to; it was not tried
 in this run.
+
+A trial of an earlier register tree
+-----------------------------------
+
+A scratch session (script outside the repository) read the tree stage's
+database before repair (``4_1_tree.odb`` of run ``grt-estimate``), moved
+the register tree's root buffer (``clkbuf_regs_0_clk``) up the chain of
+nineteen single buffers above it, read the SDC and timed it on the
+placement estimate with clock wires as M5. Nothing was repaired, so the
+figures compare only with each other:
+
+=====================  ==========  ==========  =======================  =====================
+Register tree          Setup TNS   Hold at FF  Setup misses (partition  Hold misses (register
+                       at SS                   / register / gate)       / partition)
+=====================  ==========  ==========  =======================  =====================
+as built               -191.8 ns   -126.1 ps   2,428 / 131 / 9          2,780 / 89
+4 buffers earlier      -77.9 ns    -218.2 ps   1,780 / 197 / 7          2,890 / 202
+(about 105 ps)
+8 buffers earlier      -90.1 ns    -297.0 ps   1,780 / 240 / 7          3,505 / 350
+(about 210 ps)
+=====================  ==========  ==========  =======================  =====================
+
+The worst setup path before repair (-428.0 ps) is not on the register
+tree and did not move. The hold column is the worst at either corner. With
+the register tree about 105 ps earlier, setup TNS before repair falls to
+two fifths, and the hold misses grow by about a tenth, mostly into the
+partitions. An earlier register tree of about 100 ps, with the hold repair
+that it needs, is the next change for the top's tree; it is not in the flow
+yet.
