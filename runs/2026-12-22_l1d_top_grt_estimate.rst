@@ -99,7 +99,7 @@ placement estimate with clock wires as M5. Nothing was repaired, so the
 figures compare only with each other:
 
 =====================  ==========  ==========  =======================  =====================
-Register tree          Setup TNS   Hold at FF  Setup misses (partition  Hold misses (register
+Register tree          Setup TNS   Worst hold  Setup misses (partition  Hold misses (register
                        at SS                   / register / gate)       / partition)
 =====================  ==========  ==========  =======================  =====================
 as built               -191.8 ns   -126.1 ps   2,428 / 131 / 9          2,780 / 89
@@ -110,7 +110,8 @@ as built               -191.8 ns   -126.1 ps   2,428 / 131 / 9          2,780 / 
 =====================  ==========  ==========  =======================  =====================
 
 The worst setup path before repair (-428.0 ps) is not on the register
-tree and did not move. The hold column is the worst at either corner. With
+tree and did not move. The worst hold is that of either corner (at FF alone
+-84.7, -138.1 and -184.6 ps). With
 the register tree about 105 ps earlier, setup TNS before repair falls to
 two fifths, and the hold misses grow by about a tenth, mostly into the
 partitions. An earlier register tree of about 100 ps, with the hold repair
