@@ -69,7 +69,7 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF (505e213, and again on the empty build of f6851a4); release partition final layout of the empty build: setup +12.6 ps, hold +0.9 ps (+14.5 and +1.5 ps on 0fc5ea1); top run spef-repair (f6851a4) at global route -197.4 ps setup and +3.5 ps hold; top run port-buffers on the final views of 505e213 and 0fc5ea1: placed -0.1 ps, clock tree -92.0 ps setup (TNS -84.9 ns) and +4.1 ps hold, global route with slew repair only -244.0 ps and -107.0 ps hold at FF; final layout -241.0 ps setup (TNS -291.4 ns) at SS and -118.6 ps hold at FF on the flow's extraction; sign-off reads -227.0 ps setup at SS and -118.7 ps hold at FF; flat with the partitions' finals -268.1 ps setup and -95.4 ps hold at SS | sign-off runs `l1d_slice_full` and `l1d_release_full` (empty build, f6851a4) and `l1d_top_full` (5d0893d); runs.csv rows port-buffers (5d0893d) and spef-repair (f6851a4); `make check-flat-func-slow` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF (505e213, and again on the empty build of f6851a4); release partition final layout: setup +14.5 ps, hold +1.5 ps on 0fc5ea1 and on the second empty build, +12.6 and +0.9 ps on the first; top run spef-repair (f6851a4) at global route -197.4 ps setup and +3.5 ps hold; top run port-buffers on the final views of 505e213 and 0fc5ea1: placed -0.1 ps, clock tree -92.0 ps setup (TNS -84.9 ns) and +4.1 ps hold, global route with slew repair only -244.0 ps and -107.0 ps hold at FF; final layout -241.0 ps setup (TNS -291.4 ns) at SS and -118.6 ps hold at FF on the flow's extraction; sign-off reads -227.0 ps setup at SS and -118.7 ps hold at FF; flat with the partitions' finals -268.1 ps setup and -95.4 ps hold at SS | sign-off runs `l1d_slice_full` and `l1d_release_full` (both empty builds, f6851a4 and 9f91af1) and `l1d_top_full` (5d0893d); runs.csv rows port-buffers (5d0893d) and spef-repair (f6851a4); `make check-flat-func-slow` |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
@@ -137,18 +137,22 @@ Open:
   `runs/2026-12-22_l1d_top_port_buffers.rst`: clock gate clusters up to
   379 um across, the SDC read before the parasitics, no timing repair after
   global routing) are answered by the flow of 7d4a845 and f6851a4, whose
-  run `spef-repair` reached global routing at -197.4 ps of setup (TNS
-  -127.2 ns) and +3.5 ps of hold and was cut off in detailed routing. Its
-  worst path starts at an arbiter register on the register tree's latest
-  leaf, clocked about 108 ps after the tree's mean with 197 ps to spare at
-  its own input; no useful skew is applied yet. The repair after global
-  routing times the nets that it makes or changes with no wire (they are
-  not in the SPEF that it reads): in run `empty-build` it read -82.0 ps of
-  setup and +5.0 ps of hold after its repair, and -186.8 ps and -17.0 ps
-  once the changed nets were routed and estimated again (record
-  `runs/2026-12-22_empty_build.rst`). The routed ECO stage
-  (`flow/lib/eco_route.tcl`) exists but is left out of the top's flow,
-  because its detailed route ran over the whole die;
+  runs reached global routing at -197.4 and -186.8 ps of setup and were cut
+  off in detailed routing. That repair after global routing timed the nets
+  that it made or changed with no wire, and read -82.0 ps where the routed
+  layout then read -186.8 ps (record `runs/2026-12-22_empty_build.rst`);
+  since 9f91af1 those nets get the placement estimate, and in run
+  `grt-estimate` the setup repair with it ran far longer than the 370 s of
+  the repair without it (record
+  `runs/2026-12-22_l1d_top_grt_estimate.rst`). After the tree, 1,558 of
+  the 1,650 setup misses end at the slices' command inputs, launched by top
+  registers that the tree clocks with the partitions' flops; the worst
+  launching register has 218 ps to spare at its own input. In a scratch
+  trial a register tree about 105 ps earlier cut setup TNS before repair
+  from -191.8 to -77.9 ns, for about a tenth more hold misses; no useful
+  skew is in the flow yet. The routed ECO stage (`flow/lib/eco_route.tcl`)
+  exists but is left out of the top's flow, because its detailed route ran
+  over the whole die;
 - the top's electrical limits: 1,646 pins over the slew limit at SS, the
   worst the R6 gates' SE pins on the scan enable (571 ps), which the flow's
   repair leaves alone under case analysis;
@@ -164,14 +168,13 @@ Open:
   against the partitions' real delays, but a partition that used its whole
   budget would leave the top up to 263 ps short;
 - `make signoff` has not been run from a clean checkout as one command;
-  it would take longer than a working session. On a new build machine both
-  partitions were built from an empty build folder by its first step
-  (`make -j 2 final-l1d_slice final-l1d_release`, 61 minutes), then its
-  view, hand-off and partition check steps, and the top by its own
-  targets (record `runs/2026-12-22_empty_build.rst`). The slice came out
-  equal to its earlier final; the release partition's detailed route, at
-  the same 8 threads on the new machine, did not (see above), and why was
-  not looked into;
+  it would take longer than a working session. Since a6e0b63 it runs the
+  partitions' checks beside the top's flow instead of after it. On two new
+  build machines both partitions were built from an empty build folder by
+  its first step (`make -j 2 final-l1d_slice final-l1d_release`, about an
+  hour), then its view, hand-off and partition check steps, and the top by
+  its own targets (records `runs/2026-12-22_empty_build.rst` and
+  `runs/2026-12-22_l1d_top_grt_estimate.rst`);
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
