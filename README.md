@@ -224,7 +224,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make probe-top-paths` | the top's setup misses after the tree, by kind and by partition input bus, with the worst path (`DB=` for another database) |
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit ae05cab (11 of 11 steps, about 7 minutes on this machine).
+`.ci/run` passed with an empty HOME on a fresh clone of commit 424390a (11 of 11 steps, about 24 minutes beside a top run on 6 threads; about 7 minutes on an idle machine at ae05cab).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
