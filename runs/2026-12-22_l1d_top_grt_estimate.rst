@@ -117,3 +117,32 @@ two fifths, and the hold misses grow by about a tenth, mostly into the
 partitions. An earlier register tree of about 100 ps, with the hold repair
 that it needs, is the next change for the top's tree; it is not in the flow
 yet.
+
+The top's global route with the estimate
+----------------------------------------
+
+The first session of the global-route stage routed with zero overflow. The
+second read the written SPEF with the placement estimate under it:
+
+====================================  ==========  ============  ==========
+Point in the second session           Setup WNS   Setup TNS     Hold WNS
+                                      at SS       at SS         at FF
+====================================  ==========  ============  ==========
+before repair, on the SPEF            -190.4 ps   -175.0 ns     -87.8 ps
+after repair, on SPEF and estimate    -159.6 ps   -102.6 ns     +2.8 ps
+after the incremental route,          -179.7 ps   -178.0 ns     -4.7 ps
+estimated from the global route
+====================================  ==========  ============  ==========
+
+The gap between the repair's own figure and the routed one fell from
+104.8 ps (-82.0 to -186.8 ps, run ``empty-build``) to 20.1 ps, so the
+repair now stops on figures close to those that follow. It did not gain
+much: setup repair, which works on the worst fifth of the violating end
+points, took about 45 minutes instead of 370 s and moved the worst slack
+by 10.7 ps once routed, and TNS read 3 ns worse after the stage than
+before it, with 1,176 hold buffers added for hold. The repair's time and
+its small gain point back at the tree: the misses that it is asked to
+remove come from registers clocked with the partitions' flops (see above),
+which no repair after global routing moves. The stage took 3,272 s for
+both sessions; 0 electrical misses remain, with 803.8 ps of insertion and
+420.5 ps of skew at SS. Detailed routing started at 23:43 on 12 threads.

@@ -144,3 +144,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_slice,second-empty-build,final,10.5,0.0,-1.7,0,0,6053.2,1.9,9f91af1,another new machine and empty build folder; the partitions' flow unchanged since f6851a4; every stage's metrics equal to 505e213 again (96 swaps); sign-off l1d_slice_full SIGNOFF PASS with the recorded figures unchanged
 2026-12-22,l1d_release,second-empty-build,final,14.5,0.0,1.5,0,0,7264.4,0.9,9f91af1,another new machine and empty build folder; detailed route on 8 threads 2772 s; before the ECO as at 0fc5ea1, 18 swaps, final +14.5 ps and +1.5 ps as at 0fc5ea1 where the first empty build read +12.6 and +0.9; sign-off l1d_release_full SIGNOFF PASS
 2026-12-22,l1d_top,grt-estimate,place,3.0,0.0,-18.4,,,,,9f91af1,on the views of the second empty build's partition finals; 46913 cells as in run spef-repair; utilization 57.3%; ideal clocks; 835 s on 6 threads
+2026-12-22,l1d_top,grt-estimate,cts,-124.9,-51962.8,4.2,,,,4.5,9f91af1,before repair -428.0 ps and -126.1 ps; insertion 756.9 ps and skew 334.1 ps at SS; 54508 cells; equal to run spef-repair's tree stage; 1896 s on 6 threads
+2026-12-22,l1d_top,grt-estimate,grt,-179.7,-178009.3,-4.7,0,,8184.5,5.3,9f91af1,second session with the placement estimate under the written SPEF: -190.4 ps (TNS -175.0 ns) and -87.8 ps before repair and -159.6 ps (TNS -102.6 ns) and +2.8 ps after (setup repair about 45 min; 1176 hold buffers); -179.7 ps (TNS -178.0 ns) and -4.7 ps once re-estimated after the incremental route; 0 electrical misses; insertion 803.8 ps and skew 420.5 ps at SS; 57694 cells; 3272 s for both sessions
