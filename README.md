@@ -57,8 +57,10 @@ global routing at -197.4 and -186.8 ps of setup and were cut off in
 detailed routing with their machines. Their repair after global routing
 timed every net that it made or changed with no wire; since 9f91af1 such a
 net gets the placement estimate (`make probe-grt-estimate-l1d_slice`).
-The top's run on that flow, `grt-estimate`, is under way; its figures so
-far are in `runs/runs.csv`. The top's pending rows keep the figures of
+The top's run on that flow, `grt-estimate`, reached global routing at
+-179.7 ps of setup (TNS -178.0 ns) and -4.7 ps of hold, with the repair's
+own figure now 20 ps from the routed one where it was 105 ps, and went into
+detailed routing; its figures are in `runs/runs.csv`. The top's pending rows keep the figures of
 5d0893d. The figures below are those of the commits and runs named in each
 row.
 
@@ -141,9 +143,10 @@ Open:
   off in detailed routing. That repair after global routing timed the nets
   that it made or changed with no wire, and read -82.0 ps where the routed
   layout then read -186.8 ps (record `runs/2026-12-22_empty_build.rst`);
-  since 9f91af1 those nets get the placement estimate, and in run
-  `grt-estimate` the setup repair with it ran far longer than the 370 s of
-  the repair without it (record
+  since 9f91af1 those nets get the placement estimate. In run
+  `grt-estimate` the repair's figure (-159.6 ps) then came within 20 ps of
+  the routed one (-179.7 ps), but its setup repair took about 45 minutes
+  instead of 370 s and gained little (record
   `runs/2026-12-22_l1d_top_grt_estimate.rst`). After the tree, 1,558 of
   the 1,650 setup misses end at the slices' command inputs, launched by top
   registers that the tree clocks with the partitions' flops; the worst
