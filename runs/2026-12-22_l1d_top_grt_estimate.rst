@@ -146,3 +146,45 @@ remove come from registers clocked with the partitions' flops (see above),
 which no repair after global routing moves. The stage took 3,272 s for
 both sessions; 0 electrical misses remain, with 803.8 ps of insertion and
 420.5 ps of skew at SS. Detailed routing started at 23:43 on 12 threads.
+
+The top's tree stage with an earlier register tree
+--------------------------------------------------
+
+The change, kept apart from the running flow on a branch of its own, moves
+the register tree's root (``clkbuf_regs_0_clk``) up the chain of single
+buffers above it until it is clocked ``register_tree_advance`` (100 ps)
+earlier at SS, removes the buffers that it passes, and delays the register
+tree's port registers back at their own clock pins. Five of the 2,311 port
+registers hang on the register tree: ``req0_ready``, ``req1_ready``,
+``ret0_valid``, ``ret1_valid`` and ``rst_n_q1``; 419 other registers do.
+
+Its tree stage was run once by hand, on 3 threads beside the top's detailed
+route, from the placed database of run ``grt-estimate`` (outside make, into
+a build folder of its own). The root moved past five buffers, 119.8 ps
+earlier at SS, and each of the five port registers got six BUFx4 stages.
+
+=========================  ====================  ====================
+Tree stage                 grt-estimate          earlier register
+                           (as built)            tree (trial)
+=========================  ====================  ====================
+setup before repair, SS    -428.0 ps,            -428.0 ps,
+                           TNS -191.8 ns         TNS -80.5 ns
+hold before repair         -126.1 ps             -239.1 ps
+setup after repair, SS     -124.9 ps,            -66.0 ps,
+                           TNS -52.0 ns          TNS -0.4 ns
+hold after repair, FF      +4.2 ps               +1.3 ps
+cells                      54,508                55,359
+insertion / skew at SS     756.9 / 334.1 ps      765.6 / 349.6 ps
+port registers' offset     50.1 ps               82.1 ps
+from the mean at SS
+run time                   1,896 s, 6 threads    1,264 s, 3 threads
+=========================  ====================  ====================
+
+Setup after the tree's repair came to -66.0 ps with TNS -0.4 ns, where
+the flow as built left -124.9 ps and -52.0 ns, for 851 more cells. The
+port registers' offset from the mean rose to 82.1 ps, over the 50 ps that
+sign-off allows for port skew: six stages at a nominal 20 ps delayed them
+more than the 119.8 ps that the root gained. The change was then made to
+delay each port register back one stage at a time, measuring its arrival
+after each, until it lies within half a stage of its arrival before the
+advance.
