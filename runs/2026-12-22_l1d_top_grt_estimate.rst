@@ -182,8 +182,8 @@ run time                   1,896 s, 6 threads    1,264 s, 3 threads
 
 Setup after the tree's repair came to -66.0 ps with TNS -0.4 ns, where
 the flow as built left -124.9 ps and -52.0 ns, for 851 more cells. The
-port registers' offset from the mean rose to 82.1 ps, over the 50 ps that
-sign-off allows for port skew: six stages at a nominal 20 ps delayed them
+port registers' offset from the mean (the flow's own figure) rose to
+82.1 ps, where sign-off allows 50 ps of port skew: six stages at a nominal 20 ps delayed them
 more than the 119.8 ps that the root gained. The change was then made to
 delay each port register back one stage at a time, measuring its arrival
 after each, until it lies within half a stage of its arrival before the
