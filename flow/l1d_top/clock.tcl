@@ -129,6 +129,109 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$added} break
 }
 
+# useful skew for the register tree
+# After the tree, 1,558 of the top's 1,650 setup misses ended at the slices' command inputs,
+# launched by registers of the register tree, which the balance above clocks with the partitions'
+# flops; the worst launching register had 218 ps to spare at its own D input. The register tree's
+# root is therefore moved up the chain of single buffers above it until it is clocked
+# register_tree_advance ps earlier at SS, and the buffers that it passes are removed. Its five
+# port registers are delayed back at their own clock pins, since the port budgets count from the
+# mean arrival.
+proc slow_arrival {inst_name pin_name} {
+  set pin [get_pins [string map {\\ {}} $inst_name]/$pin_name]
+  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e12}]
+}
+
+proc advance_register_tree {advance} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_regs_* [[$driver getInst] getName]]} {
+      lappend roots $inst
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "the register tree has [llength $roots] roots, not one"
+  }
+  set root [lindex $roots 0]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set start [slow_arrival [$root getName] A]
+
+  # climb while each net has one load: the root, then the buffer that it passes
+  set passed {}
+  set tap ""
+  set net [[$root findITerm A] getNet]
+  while {[llength [$net getITerms]] == 2 && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set buffer [$driver getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
+    lappend passed $buffer
+    set net [[$buffer findITerm A] getNet]
+    if {$start - [slow_arrival [$buffer getName] A] >= $advance} {
+      set tap $net
+      break
+    }
+  }
+  if {$tap eq ""} {
+    error "the chain above the register tree gives less than $advance ps"
+  }
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect $tap
+  foreach buffer $passed {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set gained [expr {$start - [slow_arrival [$root getName] A]}]
+  puts [format "register tree root moved up past %d buffers: %.1f ps earlier at SS" [llength $passed] $gained]
+  return [list $root $gained]
+}
+
+set register_tree_advance [expr {[info exists ::register_tree_advance] ? $::register_tree_advance : 0}]
+if {$register_tree_advance > 0} {
+  # the port registers below the register tree's root, with their arrival before the advance
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ports [port_flops]
+  set port_arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set flop [string map {\\ {}} [$inst getName]]
+    if {![dict exists $ports $flop]} continue
+    set group [group_pin [$inst findITerm CLK]]
+    if {![string match clkbuf_regs_* [[$group getInst] getName]]} continue
+    dict set port_arrivals $flop [slow_arrival $flop CLK]
+  }
+  lassign [advance_register_tree $register_tree_advance] regs_root gained
+
+  # each is delayed back one BUFx4 at a time until it is within half a stage of its arrival before
+  dict for {flop before} $port_arrivals {
+    set pin [get_pins $flop/CLK]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set stages 0
+    while {[slow_arrival $flop CLK] < $before - $stage_delay / 2.0} {
+      if {[incr stages] > 20} {
+        error "port register $flop still early after 20 stages"
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+        -location $location -buffer_name clkdelay -net_name clkdelay_net
+      [$iterm getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+    puts [format "port register %s on the register tree delayed back by %d stages: %.1f ps at SS, %.1f ps before" \
+      $flop $stages [slow_arrival $flop CLK] $before]
+  }
+}
+
 # arrival of each group
 estimate_parasitics -placement
 dict for {iterm mean} [group_arrivals] {

@@ -68,6 +68,10 @@ set slvt_max_share 32
 # that is nearest the mean clock arrival with its wires
 set constraints_after_parasitics 1
 
+# the register tree is clocked this much earlier than the partitions' flops, in ps at SS, for the
+# command paths that it launches into the slices (flow/l1d_top/clock.tcl)
+set register_tree_advance 100
+
 # repair margins after the tree, in ps
 set setup_margin 5
 set hold_margin 5
