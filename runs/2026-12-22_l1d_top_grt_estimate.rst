@@ -188,3 +188,14 @@ more than the 119.8 ps that the root gained. The change was then made to
 delay each port register back one stage at a time, measuring its arrival
 after each, until it lies within half a stage of its arrival before the
 advance.
+
+With that change a second trial of the same kind gave the same setup and
+hold (-66.0 ps, TNS -0.4 ns, +1.3 ps; 55,353 cells, 1,493 s on 3
+threads). Each port register got five stages and came within 3.4 to
+11.5 ps of its arrival before the advance; the port registers' offset from
+the mean read 57.8 ps at SS (50.1 ps as built): the 419 registers that
+moved earlier pull the mean about 8 ps earlier, away from the port
+registers on the clock gates' trees. Skew at SS read 325.3 ps (334.1 ps as
+built). The change joined the flow with ``register_tree_advance`` at
+100 ps, after run ``grt-estimate`` had passed its tree stage, so that run
+does not have it; no run has taken it past the tree stage yet.
