@@ -60,7 +60,9 @@ net gets the placement estimate (`make probe-grt-estimate-l1d_slice`).
 The top's run on that flow, `grt-estimate`, reached global routing at
 -179.7 ps of setup (TNS -178.0 ns) and -4.7 ps of hold, with the repair's
 own figure now 20 ps from the routed one where it was 105 ps, and went into
-detailed routing; its figures are in `runs/runs.csv`. The top's pending rows keep the figures of
+detailed routing, which was still running when this was written; its
+figures are in `runs/runs.csv`. An earlier register tree, in the flow since
+67a9fa5, took the tree stage from -124.9 to -66.0 ps of setup in a trial. The top's pending rows keep the figures of
 5d0893d. The figures below are those of the commits and runs named in each
 row.
 
@@ -152,8 +154,13 @@ Open:
   registers that the tree clocks with the partitions' flops; the worst
   launching register has 218 ps to spare at its own input. In a scratch
   trial a register tree about 105 ps earlier cut setup TNS before repair
-  from -191.8 to -77.9 ns, for about a tenth more hold misses; no useful
-  skew is in the flow yet. The routed ECO stage (`flow/lib/eco_route.tcl`)
+  from -191.8 to -77.9 ns, for about a tenth more hold misses. Since
+  67a9fa5 the top's tree stage clocks the register tree about 100 ps
+  earlier (`register_tree_advance`) and delays its five port registers
+  back; a trial of that tree stage by hand read -66.0 ps of setup (TNS
+  -0.4 ns) and +1.3 ps of hold after repair, where the flow before it read
+  -124.9 ps (TNS -52.0 ns) and +4.2 ps. No run has taken it past the tree
+  stage yet. The routed ECO stage (`flow/lib/eco_route.tcl`)
   exists but is left out of the top's flow, because its detailed route ran
   over the whole die;
 - the top's electrical limits: 1,646 pins over the slew limit at SS, the
