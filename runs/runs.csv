@@ -148,3 +148,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_top,grt-estimate,grt,-179.7,-178009.3,-4.7,0,,8184.5,5.3,9f91af1,second session with the placement estimate under the written SPEF: -190.4 ps (TNS -175.0 ns) and -87.8 ps before repair and -159.6 ps (TNS -102.6 ns) and +2.8 ps after (setup repair about 45 min; 1176 hold buffers); -179.7 ps (TNS -178.0 ns) and -4.7 ps once re-estimated after the incremental route; 0 electrical misses; insertion 803.8 ps and skew 420.5 ps at SS; 57694 cells; 3272 s for both sessions
 2026-12-22,l1d_top,register-tree-advance,cts,-66.0,-368.3,1.3,,,7808.3,4.9,67a9fa5,trial of the tree stage by hand on the placed database of run grt-estimate: register tree root 119.8 ps earlier and its five port registers delayed back; before repair -428.0 ps (TNS -80.5 ns) and -239.1 ps; insertion 765.6 ps and skew 325.3 ps at SS; port offset 57.8 ps; 55353 cells; 1493 s on 3 threads beside the top's route
 2026-12-22,l1d_top,grt-estimate,route,,,,,0,8184.5,5.3,9f91af1,12 threads; violations 42478 after the first pass then 14807 12704 1930 678 419 290 276 223 139 51 17 5 5 and 0; 78.8 min; no antenna violation
+2026-12-22,l1d_top,grt-estimate,final,-209.4,-218393.9,-5.9,,0,8184.5,5.3,9f91af1,final stage on the flow's extraction; 0 slew and capacitance misses (1651 at 5d0893d); insertion 763.8 ps and skew 432.0 ps at SS; port offset 70.6 ps at SS; fill 438 s and final 703 s; fill and final ran under the setup.tcl of 67a9fa5, whose change is read only by the tree stage

@@ -20,8 +20,8 @@ reset pipeline.
 
 ![Final top layout: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band, each partition drawn from its own GDS](doc/l1d_top.png)
 
-The picture is the top's final GDS of run `port-buffers` (commit
-5d0893d), drawn by its final stage (`flow/lib/picture.py`) and scaled to
+The picture is the top's final GDS of run `grt-estimate` (commit
+9f91af1), drawn by its final stage (`flow/lib/picture.py`) and scaled to
 700 pixels and 32 colours with ImageMagick `convert`. The rows of L2 port
 buffers lie between the release partition and the north edge. The
 partitions' final layouts, drawn the same way, are in `doc/l1d_slice.png`
