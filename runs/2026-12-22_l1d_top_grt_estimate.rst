@@ -199,3 +199,32 @@ registers on the clock gates' trees. Skew at SS read 325.3 ps (334.1 ps as
 built). The change joined the flow with ``register_tree_advance`` at
 100 ps, after run ``grt-estimate`` had passed its tree stage, so that run
 does not have it; no run has taken it past the tree stage yet.
+
+The top's route and final stage
+-------------------------------
+
+Detailed routing of run ``grt-estimate`` took 78.8 minutes on 12 threads
+and ended with no violation and no antenna violation (42,478 violations
+after the first pass, then 14,807, 12,704, 1,930, 678 and down to 0 in the
+fifteenth). Fill took 438 s and the final stage 703 s. The earlier
+register tree was merged while this run was routing, so its fill and final
+stages ran under the ``setup.tcl`` of 67a9fa5, whose only change is the
+setting that the tree stage reads; their stamps record that file, so a
+later make of the top starts again at the tree stage.
+
+=====================================  ==================  ==================
+Final stage, flow's extraction         port-buffers        grt-estimate
+                                       (5d0893d)           (9f91af1)
+=====================================  ==================  ==================
+setup at SS                            -241.0 ps           -209.4 ps
+setup TNS at SS                        -291.4 ns           -218.4 ns
+hold at FF                             -118.6 ps           -5.9 ps
+slew and capacitance misses            1,651               0
+insertion / skew at SS                 769.7 / 511.5 ps    763.8 / 432.0 ps
+cells                                  not recorded        57,694
+SLVT share                             5.0%                5.3%
+=====================================  ==================  ==================
+
+Setup read -179.7 ps at global route and -209.4 ps on the extraction of the
+final layout, 29.7 ps worse, where the partitions' final stages read
+better than at global route.
