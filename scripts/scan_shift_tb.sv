@@ -1,5 +1,5 @@
 // the netlists' clock gates, which the Liberty reader leaves out: a latch open while the clock is
-// low; the top's gates are LVT, the partitions' RVT
+// low; the top's gates are LVT, and SLVT where setup repair swapped them, the partitions' RVT
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -20,6 +20,22 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 
 module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .GCLK(GCLK),
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK)
+  );
+
+endmodule
+
+module ICGx1_ASAP7_75t_SL (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
