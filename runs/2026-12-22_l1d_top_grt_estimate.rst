@@ -228,3 +228,40 @@ SLVT share                             5.0%                5.3%
 Setup read -179.7 ps at global route and -209.4 ps on the extraction of the
 final layout, 29.7 ps worse, where the partitions' final stages read
 better than at global route.
+
+Checks on the top's final of run grt-estimate
+---------------------------------------------
+
+These were run on the final layout by hand commands, not through make,
+because the merged register-tree change would have started make's top
+flow again at the tree stage. Nothing was run whole; the top's whole
+sign-off run (drc, lvs, gatesim and the rest) is still to do on this
+layout.
+
+=====================================  ===================================================
+Check                                  Result
+=====================================  ===================================================
+``signoff run ... --only timing``      SIGNOFF FAIL (``l1d_top_timing``, 2,844 s, -j 4):
+                                       corners, parasitics, sdc, constrained and exceptions
+                                       pass; slack open: setup -209.4 ps at SS (2,797 end
+                                       points), hold -5.9 ps at FF (7); clocks open: port
+                                       skew 100.1 ps at SS (1,278 of 3,614 port registers
+                                       over 50 ps) and 65.8 ps at TT, clock slew 174.4 ps
+                                       at TT on 56 clock pins; electrical fails only on its
+                                       pending row, since nothing under it fails any more
+``signoff run ... --only ir``          ``l1d_top_ir``: 1.363% on VDD and 1.252% on VSS
+                                       against the top's 2.0%, worst in slice 2; it fails
+                                       only on its pending row, which is now removed
+scan shift (scripts/scan_shift.tcl)    first failed to build: setup repair had swapped two
+                                       clock gates to ICGx1_ASAP7_75t_SL, for which the
+                                       simulations had no model; with the model, SCAN PASS
+reset simulation                       same first failure; then RESET PASS
+flat timing, func                      -214.0 / +0.6 ps at SS, +124.8 / -11.2 ps at FF
+flat timing, shift                     hold -0.1 ps at SS, +1.4 ps at FF
+=====================================  ===================================================
+
+The port skew is new: the final's port registers lie up to 100 ps from the
+mean arrival, where the layout of 5d0893d had one register over 50 ps.
+Its cause was not looked into. signoff/pending now has the figures of this
+layout for slack, clocks and flat timing. The ir and electrical rows are
+removed, and the targets row says that the check was not run here.

@@ -60,10 +60,14 @@ net gets the placement estimate (`make probe-grt-estimate-l1d_slice`).
 The top's run on that flow, `grt-estimate`, reached global routing at
 -179.7 ps of setup (TNS -178.0 ns) and -4.7 ps of hold, with the repair's
 own figure now 20 ps from the routed one where it was 105 ps, and went into
-detailed routing, which was still running when this was written; its
-figures are in `runs/runs.csv`. An earlier register tree, in the flow since
-67a9fa5, took the tree stage from -124.9 to -66.0 ps of setup in a trial. The top's pending rows keep the figures of
-5d0893d. The figures below are those of the commits and runs named in each
+was routed with no violation in 78.8 minutes on 12 threads. Its final
+layout reads -209.4 ps of setup at SS and -5.9 ps of hold at FF, with no
+slew or capacitance miss. In sign-off runs of timing and ir alone,
+electrical and ir pass (1.36% of drop against 2.0%), and slack and clocks
+miss: port skew reads 100.1 ps against 50. Scan shift and the reset
+simulation pass on it; the whole sign-off run is still to do. signoff/pending
+holds these figures (record `runs/2026-12-22_l1d_top_grt_estimate.rst`). An earlier register tree, in the flow since
+67a9fa5, took the tree stage from -124.9 to -66.0 ps of setup in a trial. The figures below are those of the commits and runs named in each
 row.
 
 ## Targets and measured figures
