@@ -167,15 +167,14 @@ Open:
   stage yet. The routed ECO stage (`flow/lib/eco_route.tcl`)
   exists but is left out of the top's flow, because its detailed route ran
   over the whole die;
-- the top's electrical limits: 1,646 pins over the slew limit at SS, the
-  worst the R6 gates' SE pins on the scan enable (571 ps), which the flow's
-  repair leaves alone under case analysis;
-- the top's static IR drop: 3.45% on VDD and 3.37% on VSS on the final of
-  5d0893d against its 2.0% share (4.45% with the release partition's
-  0.99%, against 3.0%). The grid of 7d4a845 (M8 at 5.4 um and one M7 pair
-  over each partition's supply pins) read 1.36% and 1.25% in a scratch
-  analysis of that layout with its grid rebuilt; no routed layout with it
-  has been judged;
+- the top's electrical limits and static IR drop: on the final of 5d0893d
+  1,646 pins missed the slew limit and the drop was 3.45%; on the final of
+  run `grt-estimate` both pass in sign-off runs of those groups alone
+  (drop 1.36% on VDD against 2.0%), but no whole run has judged that
+  layout, and the targets check was not run on it;
+- the top's port skew and clock slew on the final of run `grt-estimate`:
+  100.1 ps of port skew at SS against 50 ps, and 174.4 ps of clock slew at
+  TT on 56 clock pins against 60 ps; the cause was not looked into;
 - the partition port budgets: the placed top needs more than every
   partition budget, the L2 ones now too (599 and 606 ps against 570), since
   the port buffers that sign-off asks for were not planned. The top closes
