@@ -112,7 +112,8 @@ exec yosys -q -s $out/cells.ys >& $out/cells.log
 # build and run
 exec timeout 1200 verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   -DCHAINS=[llength $lengths] -DDUT=$top --top-module scan_shift_tb -Mdir $out/obj -o Vscan_shift_tb \
-  $out/cells.v $netlist {*}$partition_netlists [file dirname [info script]]/scan_shift_tb.sv >& $out/build.log
+  $out/cells.v {*}[glob tb/models/ICGx1_ASAP7_75t_*.v] $netlist {*}$partition_netlists \
+  [file dirname [info script]]/scan_shift_tb.sv >& $out/build.log
 set arguments {}
 for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
   lappend arguments +length$chain=[lindex $lengths $chain]
