@@ -95,3 +95,11 @@ probe-top-paths: $(BUILD)/l1d_top/4_cts.odb
 	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$<) FLOW_THREADS=2 \
 	  openroad -exit -no_init -threads 2 flow/probes/top_paths.tcl > $(BUILD)/probes/l1d_top/top_paths.log 2>&1
 	@grep -v '^\[\|^$$' $(BUILD)/probes/l1d_top/top_paths.log
+
+# the top's registers' clock arrivals at SS by clock gate or register tree, against their mean
+# (SPEF_SLOW= reads a slow-corner SPEF in place of the placement estimate)
+probe-port-skew: $(BUILD)/l1d_top/6_final.odb
+	@mkdir -p $(BUILD)/probes/l1d_top
+	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$<) SPEF_SLOW=$(SPEF_SLOW) FLOW_THREADS=2 \
+	  openroad -exit -no_init -threads 2 flow/probes/port_skew.tcl > $(BUILD)/probes/l1d_top/port_skew.log 2>&1
+	@grep -v '^\[\|^$$' $(BUILD)/probes/l1d_top/port_skew.log

@@ -38,6 +38,96 @@ set_propagated_clock [all_clocks]
 # of slew at the leaf buffers' inputs, so clock wires longer than 100 um get buffers.
 repair_clock_nets -max_wire_length 100
 
+# long leaves
+# A few leaf clusters come out far wider than the 30 um asked for: on the layout of run
+# grt-estimate, one leaf of R6 drove 6 flops over 133 um and another 21 over 144 um, and those
+# flops read up to 174 ps of clock slew at TT, against the 60 ps that sign-off allows. Each leaf
+# net whose flops span more than leaf_span_limit um (half perimeter) is split at the widest gap
+# along its longer side, again until each group is within the limit, and each group gets a BUFx8
+# of its own at its centre, so all of the leaf's flops keep the same number of stages; the tree
+# builder's dummy loads stay on the leaf.
+set leaf_span_limit 60.0
+proc pin_spread {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {$dx + $dy}] [expr {$dx >= $dy ? 0 : 1}] $xs $ys]
+}
+set split_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  # flops, and the tree builder's dummy loads, which stay on the leaf
+  set sinks {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      incr others
+    }
+  }
+  if {[llength $sinks] < 2 || $others} continue
+  lassign [pin_spread $sinks] span axis xs ys
+  if {$span <= $leaf_span_limit} continue
+  # split at the widest gap along the longer side until each group is within the limit
+  set done {}
+  set work [list $sinks]
+  while {[llength $work]} {
+    set work [lassign $work group]
+    lassign [pin_spread $group] group_span group_axis gxs gys
+    if {[llength $group] < 2 || $group_span <= $leaf_span_limit} {
+      lappend done $group
+      continue
+    }
+    set keyed {}
+    foreach iterm $group x $gxs y $gys {
+      lappend keyed [list [expr {$group_axis == 0 ? $x : $y}] $iterm]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set cut 1
+    set widest -1.0
+    for {set k 1} {$k < [llength $keyed]} {incr k} {
+      set gap [expr {[lindex $keyed $k 0] - [lindex $keyed [expr {$k - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $k
+      }
+    }
+    lappend work [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 1}]
+    lappend work [lmap item [lrange $keyed $cut end] {lindex $item 1}]
+  }
+  set net_name [$net getName]
+  foreach group $done {
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    lassign [pin_spread $group] group_span group_axis gxs gys
+    foreach iterm $group x $gxs y $gys {
+      lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]] \
+      -buffer_name clkleaf -net_name clkleaf_net
+  }
+  foreach iterm $sinks {
+    [$iterm getNet] setSigType CLOCK
+  }
+  puts [format "leaf %s: %d flops over %.1f um split into %d groups" $net_name [llength $sinks] $span [llength $done]]
+  incr split_leaves
+}
+puts "$split_leaves long leaves split"
+
 # balance by hand
 # The tree builder's pads land coarsely, and left the flops of the ten gated trees and the register
 # tree 720 to 840 ps from the clock pin at SS. Each of those groups, and each partition, is delayed
@@ -134,9 +224,8 @@ for {set round 0} {$round < 3} {incr round} {
 # launched by registers of the register tree, which the balance above clocks with the partitions'
 # flops; the worst launching register had 218 ps to spare at its own D input. The register tree's
 # root is therefore moved up the chain of single buffers above it until it is clocked
-# register_tree_advance ps earlier at SS, and the buffers that it passes are removed. Its five
-# port registers are delayed back at their own clock pins, since the port budgets count from the
-# mean arrival.
+# register_tree_advance ps earlier at SS, and the buffers that it passes are removed. Its
+# registers on port paths are then delayed back, as below.
 proc slow_arrival {inst_name pin_name} {
   set pin [get_pins [string map {\\ {}} $inst_name]/$pin_name]
   return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e12}]
@@ -156,8 +245,7 @@ proc advance_register_tree {advance} {
     error "the register tree has [llength $roots] roots, not one"
   }
   set root [lindex $roots 0]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  # the caller has estimated the placement and timed the design
   set start [slow_arrival [$root getName] A]
 
   # climb while each net has one load: the root, then the buffer that it passes
@@ -194,41 +282,123 @@ proc advance_register_tree {advance} {
   return [list $root $gained]
 }
 
+# Registers on port paths are held by the sign-off's clocks check to within 50 ps of the mean
+# arrival at every corner, since the port budgets count from that mean. On the run whose tree
+# first took this advance, the register tree's flops came 107.5 ps before the mean, and the five
+# port registers, delayed back to their arrival before it, 80 ps after: both outside. So every
+# register of the register tree with a timing path from an input port or to an output port (the
+# five next to a port, and others behind logic, such as the queues' head valid flags) is delayed
+# back by BUFx4 stages at its own clock pin towards port_register_lead ps before the mean, which
+# keeps most of the advance for its other paths. A stage's delay is taken at stage_delay in the
+# first round and as measured on that register after it; the whole top is estimated once a round.
+set port_register_lead 30.0
+
+proc register_tree_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match clkbuf_regs_* [[[group_pin $clock] getInst] getName]]} {
+      lappend flops [string map {\\ {}} [$inst getName]]
+    }
+  }
+  return $flops
+}
+
+proc port_path_flops {flops} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+  set next_to_port [port_flops]
+  set cells [get_cells $flops]
+  set found {}
+  foreach flop $flops {
+    if {[dict exists $next_to_port $flop]} {
+      dict set found $flop 1
+    }
+  }
+  # one search each way, one path for each end point
+  set count [expr {10 * [llength $flops] + 1000}]
+  foreach path [find_timing_paths -from $inputs -to $cells -path_delay max -group_path_count $count -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [$path pin]]] 1
+  }
+  foreach path [find_timing_paths -from $cells -to $outputs -path_delay max -group_path_count $count \
+                  -endpoint_path_count $count -unique_paths_to_endpoint] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return [dict keys $found]
+}
+
+proc mean_arrival {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend times [dict get $corners slow]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+
 set register_tree_advance [expr {[info exists ::register_tree_advance] ? $::register_tree_advance : 0}]
 if {$register_tree_advance > 0} {
-  # the port registers below the register tree's root, with their arrival before the advance
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set ports [port_flops]
-  set port_arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set flop [string map {\\ {}} [$inst getName]]
-    if {![dict exists $ports $flop]} continue
-    set group [group_pin [$inst findITerm CLK]]
-    if {![string match clkbuf_regs_* [[$group getInst] getName]]} continue
-    dict set port_arrivals $flop [slow_arrival $flop CLK]
-  }
   lassign [advance_register_tree $register_tree_advance] regs_root gained
 
-  # each is delayed back one BUFx4 at a time until it is within half a stage of its arrival before
-  dict for {flop before} $port_arrivals {
-    set pin [get_pins $flop/CLK]
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-    set stages 0
-    while {[slow_arrival $flop CLK] < $before - $stage_delay / 2.0} {
-      if {[incr stages] > 20} {
-        error "port register $flop still early after 20 stages"
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set port_registers [port_path_flops [register_tree_flops]]
+  if {![llength $port_registers]} {
+    error "no register of the register tree is on a port path"
+  }
+  set target [expr {[mean_arrival] - $port_register_lead}]
+  puts [format "%d registers of the register tree on port paths, target %.1f ps at SS" [llength $port_registers] $target]
+  set stages {}
+  set per_stage {}
+  foreach flop $port_registers {
+    dict set per_stage $flop $stage_delay
+  }
+  for {set round 0} {1} {incr round} {
+    set added 0
+    foreach flop $port_registers {
+      set arrival [slow_arrival $flop CLK]
+      set gap [expr {$target - $arrival}]
+      set step [dict get $per_stage $flop]
+      if {$gap < $step / 2.0} continue
+      if {$round >= 4} {
+        error [format "port register %s still %.1f ps early after %d rounds" $flop $gap $round]
       }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
-        -location $location -buffer_name clkdelay -net_name clkdelay_net
-      [$iterm getNet] setSigType CLOCK
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
+      set count [expr {max(1, int(round($gap / $step)))}]
+      set pin [get_pins $flop/CLK]
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+          -location $location -buffer_name clkdelay -net_name clkdelay_net
+        [$iterm getNet] setSigType CLOCK
+      }
+      dict incr stages $flop $count
+      dict set last $flop [list $arrival $count]
+      incr added $count
     }
-    puts [format "port register %s on the register tree delayed back by %d stages: %.1f ps at SS, %.1f ps before" \
-      $flop $stages [slow_arrival $flop CLK] $before]
+    if {!$added} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {flop item} $last {
+      lassign $item arrival count
+      set measured [expr {([slow_arrival $flop CLK] - $arrival) / $count}]
+      if {$measured > 1.0} {
+        dict set per_stage $flop $measured
+      }
+    }
+    set last {}
+  }
+  foreach flop $port_registers {
+    puts [format "port register %s on the register tree delayed back by %d stages: %.1f ps at SS" \
+      $flop [expr {[dict exists $stages $flop] ? [dict get $stages $flop] : 0}] [slow_arrival $flop CLK]]
   }
 }
 

@@ -1,0 +1,112 @@
+The top's port skew and clock slew, and a run with the earlier register tree
+=============================================================================
+
+Run ``grt-estimate`` left the top's final layout with two misses in the
+sign-off's clocks check (run ``l1d_top_timing``, timing group alone):
+port skew of 100.1 ps at SS, 1,278 of 3,614 port registers over the 50 ps
+allowed, and 174.4 ps of clock slew at TT on 56 register clock pins, where
+60 ps are allowed. This record gives their causes as measured, the changes
+to the top's tree stage that follow from them, and run ``port-registers``,
+the first top run whose tree stage takes the earlier register tree.
+
+Port skew on the final of run grt-estimate
+------------------------------------------
+
+``make probe-port-skew`` (``flow/probes/port_skew.tcl``) groups the top's
+register clock pins by the clock gate, or the register tree, above them and
+gives each group's earliest, mean and latest arrival at SS against the mean
+over all of them, which the port budgets count from. On the final layout of
+run ``grt-estimate`` with the sign-off's SS parasitics, and on that run's
+tree stage database with the placement estimate:
+
+=============================  =========  ====================  ====================
+Group                          Registers  Tree stage: mean,     Final, sign-off SPEF:
+                                          offset               mean, offset
+=============================  =========  ====================  ====================
+``u_queue0.u_entry0_gate``     641        717.9 ps, -39.1       704.6 ps, -59.4
+``u_queue1.u_entry0_gate``     635        717.3 ps, -39.8       704.6 ps, -59.5
+``u_queue1.u_entry1_gate``     635        733.8 ps, -23.2       726.1 ps, -38.0
+``u_queue0.u_entry1_gate``     641        759.4 ps, +2.3        744.3 ps, -19.7
+register tree                  424        776.4 ps, +19.4       769.2 ps, +5.2
+``u_return0.u_r6_gate``        522        770.3 ps, +13.3       821.1 ps, +57.1
+``u_return1.u_r6_gate``        522        772.3 ps, +15.2       799.4 ps, +35.4
+all registers                  6,413      757.0 ps              764.0 ps
+=============================  =========  ====================  ====================
+
+The register that sign-off names, ``u_queue0.entry0_n[362]``, is one of
+the 1,276 flops behind the two entry-0 clock gates, which came out about
+40 ps early at the tree stage and 60 ps early once routed. The tree stage's
+own balance had put both groups at or above 746.3 ps; its log shows them
+there before repair. Both gates are ``ICGx1_ASAP7_75t_SL`` in that run's
+databases from the tree stage on, where the flow places them as LVT: the
+setup repair swapped them to SLVT to meet their enables (the worst paths
+of that stage end there), and the faster gate clocks its whole tree
+earlier. The flow's own port-register list (``port_flops``, registers
+reached from a port through buffers alone) held 2,311 registers and left
+the entry-0 flops out, since their D inputs pass a multiplexer; so the
+flow's port offset figure did not show this.
+
+Clock slew on the same final
+----------------------------
+
+The pin that sign-off names, ``u_return1.r6_data[1]``, hangs on
+``clknet_leaf_26_u_return1.r6_clk``: a BUFx8 leaf driving four flops and a
+dummy load of the tree builder, one of them 125 um from the others (133 um
+half perimeter). The tree builder was asked for leaf clusters of at most
+30 um. On that run's tree stage database, 20 leaf nets spanned more than
+60 um, 15 of them on R6 (``clknet_leaf_14_u_return1.r6_clk``: 20 flops over
+144.2 um), the rest on the release command register, R7 and the register
+tree. The same leaves stand, with the same spans, in the final layout.
+
+Changes to the top's tree stage
+-------------------------------
+
+In ``flow/l1d_top/clock.tcl``:
+
+- Long leaves: each leaf net whose flops span more than 60 um (half
+  perimeter) is split at the widest gap along its longer side until each
+  group is within 60 um, and each group gets a BUFx8 at its centre, so
+  all of the leaf's flops keep one stage count; dummy loads stay on the
+  leaf. A session on the tree stage database of the first attempt below
+  split the same 20 leaves into 2 to 4 groups each.
+- Registers of the register tree on port paths: the first attempt below
+  showed that with the register tree advanced, its flops sat 107.5 ps
+  before the mean and its five port registers, delayed back to their
+  arrival before the advance, 80 ps after it. The stage now finds every
+  register of the register tree with a timing path from an input port or
+  to an output port (one search each way), which gave 18: the five next to
+  a port, and the queues' ``head_from_second``, ``older0``, ``older1`` and
+  head valid flags and an arbiter's ``same_row`` register, which sit behind
+  logic. Each is delayed back towards 30 ps before the mean, the first
+  round at a nominal stage and later rounds at the stage delay measured on
+  that register; the top is estimated once a round rather than once a
+  buffer. A first version searched once per register and had not ended
+  after about eight minutes, when it was stopped; the single search each
+  way took 9.8 s on the first attempt's database. Sign-off counts 3,614
+  port registers; the 2,311 of ``port_flops``, the 1,276 entry-0 flops and
+  these 13 make 3,600, so its list holds 14 registers that no figure here
+  accounts for.
+- Clock gates keeping their flavour was tried and dropped: with every
+  clock gate marked dont_touch once the tree was built, setup repair ended
+  at -76.3 ps (87 violating end points, the worst at the enable of
+  ``u_queue1.u_entry0_gate``), and the electrical repair after it stopped
+  the stage with RSZ-3006, since it could not buffer the scan enable net
+  at a gate's SE pin. Nothing in the flow now keeps repair from swapping a
+  gate to SLVT; the gates' flavour is read again on each layout
+  (``make probe-port-skew`` and the netlist).
+
+First attempt (stopped after its tree stage)
+--------------------------------------------
+
+The flow of the register tree advance (67a9fa5) with the stage-count
+mend to the delay-back loop ran from the floorplan, since ``setup.tcl``
+is an input of every top stage: place 829 s (+3.0 ps, as before), tree
+stage 924 s on 6 threads. The tree stage read -66.0 ps of setup at SS
+(TNS -0.37 ns) and +1.3 ps of hold after repair, the figures of the hand
+trial, with 55,359 cells. No clock gate was swapped. The register tree's
+root moved up past five buffers (119.8 ps) and each of the five port
+registers got six stages, which left them 30 to 36 ps later than before
+the advance: the flow's port offset read 82.1 ps at SS. ``make
+probe-port-skew`` on that database gave the register tree's 424 flops a
+mean 107.5 ps before the mean of all (421 over 50 ps). The run was stopped
+in its global route to take the changes above.

@@ -235,6 +235,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff` | every level from the checkout to GDS, then the sign-off command and the project's own checks; the partitions' checks run beside the top's flow (hours) |
 | `make probe-grt-estimate-LEVEL` | shows the wire that the repair after global routing gives a net that it makes: must fail without the placement estimate and pass with it |
 | `make probe-top-paths` | the top's setup misses after the tree, by kind and by partition input bus, with the worst path (`DB=` for another database) |
+| `make probe-port-skew` | the top's registers' clock arrivals at SS by clock gate or register tree against their mean, and how many lie over 50 ps from it (`DB=`, `SPEF_SLOW=` for a slow-corner SPEF) |
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 
 `.ci/run` passed with an empty HOME on a fresh clone of commit 424390a (11 of 11 steps, about 24 minutes beside a top run on 6 threads; about 7 minutes on an idle machine at ae05cab).
