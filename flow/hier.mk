@@ -89,17 +89,18 @@ probe-grt-estimate-%: $(BUILD)/%/5_1_grt.odb
 	$(stage_env) OUT=$(BUILD)/probes/$* STEP=read ESTIMATE=placement $(OPENROAD) flow/probes/grt_estimate.tcl > $(BUILD)/probes/$*/placement.log 2>&1
 	grep -B1 "GRT ESTIMATE PASS" $(BUILD)/probes/$*/placement.log
 
-# the top's setup misses after the tree, by kind and by partition input bus
-probe-top-paths: $(BUILD)/l1d_top/4_cts.odb
+# the top's setup misses after the tree, by kind and by partition input bus. The probes name no
+# database as a prerequisite, so that one started beside a top run never builds its stages.
+probe-top-paths:
 	@mkdir -p $(BUILD)/probes/l1d_top
-	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$<) FLOW_THREADS=2 \
+	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$(BUILD)/l1d_top/4_cts.odb) FLOW_THREADS=2 \
 	  openroad -exit -no_init -threads 2 flow/probes/top_paths.tcl > $(BUILD)/probes/l1d_top/top_paths.log 2>&1
 	@grep -v '^\[\|^$$' $(BUILD)/probes/l1d_top/top_paths.log
 
 # the top's registers' clock arrivals at SS by clock gate or register tree, against their mean
 # (SPEF_SLOW= reads a slow-corner SPEF in place of the placement estimate)
-probe-port-skew: $(BUILD)/l1d_top/6_final.odb
+probe-port-skew:
 	@mkdir -p $(BUILD)/probes/l1d_top
-	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$<) SPEF_SLOW=$(SPEF_SLOW) FLOW_THREADS=2 \
+	LEVEL=l1d_top BUILD_DIR=$(BUILD)/probes/l1d_top VIEWS_DIR=$(VIEWS) DB=$(or $(DB),$(BUILD)/l1d_top/6_final.odb) SPEF_SLOW=$(SPEF_SLOW) FLOW_THREADS=2 \
 	  openroad -exit -no_init -threads 2 flow/probes/port_skew.tcl > $(BUILD)/probes/l1d_top/port_skew.log 2>&1
 	@grep -v '^\[\|^$$' $(BUILD)/probes/l1d_top/port_skew.log

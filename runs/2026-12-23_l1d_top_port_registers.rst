@@ -110,3 +110,42 @@ the advance: the flow's port offset read 82.1 ps at SS. ``make
 probe-port-skew`` on that database gave the register tree's 424 flops a
 mean 107.5 ps before the mean of all (421 over 50 ps). The run was stopped
 in its global route to take the changes above.
+
+Second attempt (stopped in its global route)
+--------------------------------------------
+
+With the changes above (4ff58d3), the tree stage ran again on the same
+placement: 1,188 s on 6 threads, -67.4 ps of setup at SS (TNS -0.53 ns),
++3.5 ps of hold, 54,691 cells. It split 20 leaves and found 18 registers
+of the register tree on port paths, which one round of two to three stages
+(six for ``rst_n_q1``) brought to 739.4 to 774.1 ps at SS against a target
+of 733.7 ps; the balance's own figures put every gated group between
+758.8 and 781.9 ps before repair.
+
+``make probe-port-skew`` on the stage's database told another story. The
+mean of all registers read 729.0 ps, 36.8 ps below the first attempt's,
+and the groups lay between -69.1 ps (register tree, 217 flops over 50 ps)
+and +34.6 ps (event register) from it, with ``u_queue1.u_entry0_gate`` at
+-46.5 ps and ``u_queue1.u_entry1_gate`` at -29.9 ps. The setup repair had
+swapped the clock root's buffer ``clkbuf_0_clk`` and three BUFx12 below
+it, a leaf buffer, seven of the balance's BUFx4 delay buffers and the
+clock gate of ``u_queue1`` entry 0 to SLVT. The first attempt's database
+holds no such swap. Every buffer and inverter that drives a clock net is
+now marked dont_touch at the end of the top's tree script, after a
+global_connect (a session on the first attempt's database held 578). The
+clock gates stay free, so a gate may still be swapped.
+
+A make mistake
+--------------
+
+The probe targets named a database as a make prerequisite. ``make
+probe-port-skew`` with ``DB=`` pointing elsewhere still made
+``build/l1d_top/6_final.odb`` up to date, beside the running top make, and
+with the default ``VIEW_STAGE`` it wrote the partitions' views from their
+placed databases (zero tree path), then placed the top again on them and
+began its tree stage. The bash job was stopped but the make went on until
+it was found at 05:03. The views were written again from the partitions'
+finals (``make views-l1d_slice views-l1d_release VIEW_STAGE=6_final``,
+3.4 minutes), and the top's run starts again at its floorplan. The probe
+targets now have no prerequisite and take their database as ``DB`` or the
+build folder's file.

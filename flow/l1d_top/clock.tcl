@@ -407,3 +407,24 @@ estimate_parasitics -placement
 dict for {iterm mean} [group_arrivals] {
   puts [format "%s: flops at %.1f ps at SS" [[$iterm getInst] getName] $mean]
 }
+
+# the tree's buffers are held as built
+# On the first run with the changes above, the setup repair after the tree swapped the clock root's
+# buffers (clkbuf_0_clk and three below it), a leaf buffer and seven of the balance's delay buffers
+# to SLVT, and one entry-0 clock gate too; why it took clock buffers was not looked into. The
+# register mean moved from 765.8 to 729.0 ps at SS, where the first attempt without those changes
+# had no such swap, and the gated groups came to lie between 46.5 ps before it and 34.6 ps after.
+# Every buffer and inverter that drives a clock net is therefore marked dont_touch here, once its
+# supplies are connected, since global_connect passes over dont_touch cells. The clock gates are
+# left free: marked too, they stopped the electrical repair (RSZ-3006), which buffers the scan
+# enable at their SE pins.
+global_connect
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  $inst setDoNotTouch 1
+  incr held
+}
+puts "$held clock tree buffers and inverters held"
