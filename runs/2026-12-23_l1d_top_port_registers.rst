@@ -149,3 +149,24 @@ finals (``make views-l1d_slice views-l1d_release VIEW_STAGE=6_final``,
 3.4 minutes), and the top's run starts again at its floorplan. The probe
 targets now have no prerequisite and take their database as ``DB`` or the
 build folder's file.
+
+Run port-registers
+------------------
+
+The flow of c74c2d7, from the floorplan on the partitions' final views, on
+6 threads (8 to 12 for the route):
+
+- place: 850 s, +3.0 ps of setup with ideal clocks, as before;
+- tree stage: 1,065 s; 20 leaves split, 18 port-path registers of the
+  register tree delayed back (target 733.7 ps at SS), 632 clock tree
+  buffers and inverters held. After repair -64.6 ps of setup at SS (TNS
+  -0.36 ns) and +0.5 ps of hold, 55,462 cells, 4.9% SLVT; insertion
+  764.2 ps and skew 334.6 ps at SS; the flow's port offset 41.0 ps.
+
+``make probe-port-skew`` on its tree stage database (placement estimate):
+mean 764.4 ps at SS; every gated group within -6.4 and +19.2 ps of it; the
+register tree at -104.6 ps, whose 18 port-path registers were delayed
+back; R6 of both return units spread from 719.7 to 832.7 ps (21 and 54
+flops over 50 ps; R6 is not on a port path). No clock buffer is SLVT.
+The clock gate of ``u_queue1`` entry 0 was swapped to SLVT again by the
+repair; its group sits at +7.4 ps.
