@@ -149,7 +149,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_top,register-tree-advance,cts,-66.0,-368.3,1.3,,,7808.3,4.9,67a9fa5,trial of the tree stage by hand on the placed database of run grt-estimate: register tree root 119.8 ps earlier and its five port registers delayed back; before repair -428.0 ps (TNS -80.5 ns) and -239.1 ps; insertion 765.6 ps and skew 325.3 ps at SS; port offset 57.8 ps; 55353 cells; 1493 s on 3 threads beside the top's route
 2026-12-22,l1d_top,grt-estimate,route,,,,,0,8184.5,5.3,9f91af1,12 threads; violations 42478 after the first pass then 14807 12704 1930 678 419 290 276 223 139 51 17 5 5 and 0; 78.8 min; no antenna violation
 2026-12-22,l1d_top,grt-estimate,final,-209.4,-218393.9,-5.9,,0,8184.5,5.3,9f91af1,final stage on the flow's extraction; 0 slew and capacitance misses (1651 at 5d0893d); insertion 763.8 ps and skew 432.0 ps at SS; port offset 70.6 ps at SS; fill 438 s and final 703 s; fill and final ran under the setup.tcl of 67a9fa5, whose change is read only by the tree stage
-2026-12-23,l1d_top,port-registers-first,cts,-66.0,-368.3,1.3,,,7808.9,4.9,4ff58d3,first attempt: flow of 67a9fa5 with the stage-count mend; five port registers delayed back six stages each; flow's port offset 82.1 ps; probe: register tree 107.5 ps before the mean; 55359 cells; 924 s on 6 threads; stopped in its global route
+2026-12-23,l1d_top,port-registers-first,cts,-66.0,-368.3,1.3,,,7808.9,4.9,67a9fa5,first attempt: flow of 67a9fa5 with the stage-count mend of the delay-back loop (not committed alone); five port registers delayed back six stages each; flow's port offset 82.1 ps; probe: register tree 107.5 ps before the mean; 55359 cells; 924 s on 6 threads; stopped in its global route
 2026-12-23,l1d_top,port-registers-second,cts,-67.4,-532.5,3.5,,,7743.7,5.0,4ff58d3,leaves split and 18 port-path registers delayed back; setup repair swapped the clock root buffer and seven delay buffers and one clock gate to SLVT; probe: register mean 729.0 ps and groups from -69.1 to +34.6 ps of it; 54691 cells; 1188 s; stopped in its global route
 2026-12-23,l1d_top,port-registers,place,3.0,0.0,-18.4,,,,,c74c2d7,placed again after a stray make had placed the top on views with zero tree path; 850 s on 6 threads
 2026-12-23,l1d_top,port-registers,cts,-64.6,-359.4,0.5,,,7822.3,4.9,c74c2d7,20 leaves split; 18 port-path registers delayed back; 632 clock buffers and inverters held dont_touch; insertion 764.2 ps and skew 334.6 ps at SS; flow's port offset 41.0 ps; probe: gated groups within -6.4 and +19.2 ps of the mean; u_queue1 entry-0 clock gate swapped to SLVT; 55462 cells; 1065 s on 6 threads
