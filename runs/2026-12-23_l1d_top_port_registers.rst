@@ -170,3 +170,46 @@ back; R6 of both return units spread from 719.7 to 832.7 ps (21 and 54
 flops over 50 ps; R6 is not on a port path). No clock buffer is SLVT.
 The clock gate of ``u_queue1`` entry 0 was swapped to SLVT again by the
 repair; its group sits at +7.4 ps.
+
+Its global route (first session) routed with zero overflow in 9.6
+minutes (2,757,535 um). The electrical repair that follows then ran for
+over an hour with its first pass unfinished (61,539 nets to check); a
+backtrace of the process showed it in ``repair_design`` inserting
+repeaters along one long wire, each repeater routed again incrementally
+(``RepairDesign::repairNetWire``, ``Resizer::resizeToTargetSlew``,
+``GlobalRouter::updateDirtyRoutes``). The tree stage of run
+``grt-estimate`` held neither the split leaves nor the dont_touch clock
+buffers, and its first global-route session was over in about ten minutes.
+Which net it was, and whether the held clock buffers cause it, was not
+found before the session's end.
+
+The whole sign-off run on the final of run grt-estimate
+--------------------------------------------------------
+
+``signoff run signoff/l1d_top.toml --out build/signoff/l1d_top_full -j 7
+--record`` on the final layout of run ``grt-estimate`` (9f91af1), with the
+partitions' views written again from their finals: SIGNOFF OPEN, 27
+checks passed in 7,208 s, open slack and clocks; frozen, antenna, rebuilt,
+faults and record not applicable. drc, lvs, routing, ir, electrical,
+power, grid, placement, macros, gatesim, equiv, crossings, mutants,
+coverage, bench, sdc, constrained, exceptions, corners, parasitics,
+levels and goals pass.
+
+- slack: setup -209.4 ps at SS (2,797 of 16,741 end points, worst
+  ``_31783_`` into the enable of ``u_queue1.u_entry0_gate``), hold -5.9 ps
+  at FF in both modes (7 end points, from ``u_release/cmd_rtag0[7]``);
+- clocks: port skew 100.1 ps at SS (1,278 of 3,614 over 50 ps) and
+  65.8 ps at TT (1 over), 44.7 ps at FF; clock slew 174.4 ps at TT on 56
+  of 6,413 pins;
+- the figures equal those of the sign-off runs of the timing and ir
+  groups alone on the same layout.
+
+``make check-targets`` then read the three levels' whole runs: TARGETS
+PASS. Utilization 54.7% and 55.1% at the partitions' floorplans; SLVT
+1.9%, 0.9% and 5.3% (57,694 cells at the top); widest plain channels
+3.9, 0.3 and 10.4 um; the top's aspect 1.500; IR drop 2.35% in all, from
+the top's 1.36% and the release partition's 0.99%, against 3.0%. The
+top's floorplan that it read is that of run ``port-registers``, whose
+inputs differ from those of ``grt-estimate`` only in the register tree
+setting of ``setup.tcl``, which only the tree stage reads; the two
+floorplans were not compared.

@@ -43,32 +43,34 @@ of setup at SS and +0.9 ps of hold at FF on the first of these builds, and
 the same 8 threads it did not give the same layout both times, and why was
 not looked into.
 
-The top's last final layout is that of run `port-buffers` (commit
-5d0893d), routed with no violation: it misses setup by 241.0 ps at SS and
-hold by 118.6 ps at FF on the flow's extraction, and its whole sign-off run
-(`l1d_top_full` on 5d0893d) passed 17 checks, drc, lvs and routing among
-them, with structure, equiv, rtl, crossings and levels passing in runs of
-their own, and missed slack, clocks, electrical and ir. Every open item
-stands in `signoff/pending` with its figure (record
-`runs/2026-12-22_l1d_top_port_buffers.rst`). The flow of 7d4a845 and
-f6851a4 changes the top's clock tree, its repair after global routing and
-its power grid. Two runs of it (`spef-repair` and `empty-build`) reached
-global routing at -197.4 and -186.8 ps of setup and were cut off in
-detailed routing with their machines. Their repair after global routing
-timed every net that it made or changed with no wire; since 9f91af1 such a
-net gets the placement estimate (`make probe-grt-estimate-l1d_slice`).
-The top's run on that flow, `grt-estimate`, reached global routing at
--179.7 ps of setup (TNS -178.0 ns) and -4.7 ps of hold, with the repair's
-own figure now 20 ps from the routed one where it was 105 ps, and went into
-was routed with no violation in 78.8 minutes on 12 threads. Its final
-layout reads -209.4 ps of setup at SS and -5.9 ps of hold at FF, with no
-slew or capacitance miss. In sign-off runs of timing and ir alone,
-electrical and ir pass (1.36% of drop against 2.0%), and slack and clocks
-miss: port skew reads 100.1 ps against 50. Scan shift and the reset
-simulation pass on it; the whole sign-off run is still to do. signoff/pending
-holds these figures (record `runs/2026-12-22_l1d_top_grt_estimate.rst`). An earlier register tree, in the flow since
-67a9fa5, took the tree stage from -124.9 to -66.0 ps of setup in a trial. The figures below are those of the commits and runs named in each
-row.
+The top's last final layout is that of run `grt-estimate` (commit
+9f91af1), routed with no violation. Its whole sign-off run
+(`l1d_top_full`, 7,208 s) is SIGNOFF OPEN with 27 checks passed, drc,
+lvs, routing, ir (1.36% of drop on VDD against 2.0%), electrical, gatesim,
+equiv and crossings among them, and two open: slack (setup -209.4 ps at
+SS, 2,797 end points, most of them the slices' command inputs; hold
+-5.9 ps at FF on 7) and clocks (port skew 100.1 ps at SS against 50 ps;
+clock slew 174.4 ps at TT on 56 pins against 60 ps). Scan shift, the
+reset simulation and `make check-targets` (TARGETS PASS, 2.35% of drop in
+all against 3.0%) pass on it. Every open item stands in `signoff/pending`
+with its figure (records `runs/2026-12-22_l1d_top_grt_estimate.rst` and
+`runs/2026-12-23_l1d_top_port_registers.rst`).
+
+`make probe-port-skew` found both clock misses' causes: setup repair had
+swapped the two entry-0 clock gates to SLVT, which clocked their 1,276
+flops on port paths about 60 ps before the mean once routed, and a few
+leaf clusters of the tree spanned up to 144 um. The top's tree stage of
+c74c2d7 clocks the register tree about 100 ps earlier, delays its 18
+registers on port paths back towards 30 ps before the mean, splits leaves
+wider than 60 um and holds the tree's buffers dont_touch. Its run
+`port-registers` read -64.6 ps of setup (TNS -0.36 ns) and +0.5 ps of
+hold after the tree stage, where the flow of `grt-estimate` read
+-124.9 ps (TNS -52.0 ns), with every gated group within 20 ps of the
+register mean; the repair still swaps one clock gate to SLVT. That run's
+global route has zero overflow, but its electrical repair afterwards had
+not finished its first pass after an hour, and the run has not reached a
+final layout. The figures below are those of the commits and runs named
+in each row.
 
 ## Targets and measured figures
 
@@ -77,24 +79,24 @@ macros with a 10% derate, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF (505e213, and again on the empty build of f6851a4); release partition final layout: setup +14.5 ps, hold +1.5 ps on 0fc5ea1 and on the second empty build, +12.6 and +0.9 ps on the first; top run spef-repair (f6851a4) at global route -197.4 ps setup and +3.5 ps hold; top run port-buffers on the final views of 505e213 and 0fc5ea1: placed -0.1 ps, clock tree -92.0 ps setup (TNS -84.9 ns) and +4.1 ps hold, global route with slew repair only -244.0 ps and -107.0 ps hold at FF; final layout -241.0 ps setup (TNS -291.4 ns) at SS and -118.6 ps hold at FF on the flow's extraction; sign-off reads -227.0 ps setup at SS and -118.7 ps hold at FF; flat with the partitions' finals -268.1 ps setup and -95.4 ps hold at SS | sign-off runs `l1d_slice_full` and `l1d_release_full` (both empty builds, f6851a4 and 9f91af1) and `l1d_top_full` (5d0893d); runs.csv rows port-buffers (5d0893d) and spef-repair (f6851a4); `make check-flat-func-slow` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | slice final layout, extracted: setup +5.6 ps at SS, hold +2.0 ps at FF (505e213, and again on the empty build of f6851a4); release partition final layout: setup +14.5 ps, hold +1.5 ps on 0fc5ea1 and on the second empty build, +12.6 and +0.9 ps on the first; top final layout of run grt-estimate (9f91af1): sign-off reads -209.4 ps setup at SS (2,797 end points) and -5.9 ps hold at FF (7), the flow's extraction the same; flat with the partitions' finals -214.0 ps setup and +0.6 ps hold at SS, +124.8 ps and -11.2 ps at FF; top tree stage of run port-registers (c74c2d7) -64.6 ps setup (TNS -0.36 ns) and +0.5 ps hold after repair; earlier top final of 5d0893d -227.0 ps and -118.7 ps in sign-off | sign-off runs `l1d_slice_full` and `l1d_release_full` (both empty builds, f6851a4 and 9f91af1) and `l1d_top_full` (9f91af1, run grt-estimate); runs.csv rows grt-estimate and port-registers; flat timing by `scripts/flat_timing.tcl` on the grt-estimate final |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 on the final netlists: each partition's in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | sign-off `gatesim` in runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on RTL, and 7 on the final netlists: each partition's in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | sign-off `gatesim` in runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d, and again on 9f91af1, run grt-estimate) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
 | Utilization | 54% slice, 55% release partition | slice 54.7% at the floorplan (60.0% final); release partition 55.1% at the floorplan (65.0% final) | `scripts/check_targets.tcl` on the final layouts of 505e213 and 0fc5ea1 |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (5d0893d) |
-| SLVT share | at most 32% of cells at every level | slice 1.9%, release partition 0.9% (both again on the empty build) and top 5.0% final | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), port-buffers final (5d0893d) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV), on 0fc5ea1 and again on the empty build; top 3.45% (24.2 mV) on VDD and 3.37% on VSS, 4.45% in all with the worst partition | `l1d_slice_full` (505e213 and f6851a4), `l1d_release_full` (0fc5ea1 and f6851a4), `l1d_top_full` (5d0893d); `make check-targets`; the top's new grid is judged only in scratch analyses so far (record `runs/2026-12-22_l1d_top_spef_repair.rst`) |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (9f91af1, run grt-estimate) |
+| SLVT share | at most 32% of cells at every level | slice 1.9%, release partition 0.9% (both again on the empty build) and top 5.3% final (57,694 cells) | runs.csv rows slvt-swap-flop final (505e213), slvt-swap final (0fc5ea1), grt-estimate final (9f91af1); `make check-targets` |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV), on 0fc5ea1 and again on the empty build; top 1.36% on VDD and 1.25% on VSS on the final of run grt-estimate, 2.35% in all with the worst partition (3.45% and 4.45% on the earlier grid of 5d0893d) | `l1d_slice_full` (505e213 and f6851a4), `l1d_release_full` (0fc5ea1 and f6851a4), `l1d_top_full` (9f91af1, run grt-estimate); `make check-targets` on those three runs |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,645 (8,080 flops), release partition 34,321 (10,356 flops), top 22,888 (6,413 flops); limits 46,000, 36,000, 26,000 | synthesis at 29e4a17 (slice, release) and d992043 (top), with the frozen RTL |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at eba9e59 |
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 10 s, with the port checker of the bubble request bound (worst wait 2 edges over 5,994 requests) | `make test` at cf33664 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | slice 28 and 18, release partition 26 and 17, top 28 and 18 | `--only mutants` runs at -j 3 on the bench of b0b96a8, record `runs/2026-12-22_mutant_survivors.rst` |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both partitions; the top's run reads 100% of lines and 99.7% of branches (617 of 619; the two missed are the else branches of the assertions' reset counters) | runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d) |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both partitions; the top's run reads 100% of lines and 99.7% of branches (617 of 619; the two missed are the else branches of the assertions' reset counters) | runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d, and again on 9f91af1) |
 
 ## Closed and open
 
@@ -112,15 +114,16 @@ sign-off run (SIGNOFF PASS: `l1d_slice_full` on 505e213,
 simulation and the targets that sign-off does not measure passing on their
 finals, and built again from an empty build folder at f6851a4, where both
 pass their whole sign-off runs, scan shift and the reset simulation again
-(the targets check, which also reads the top, was not run on that build); the ECO stage that swaps cells in place on the routed partitions;
-the scan chains of all three levels; the top's final layout and GDS with a
-port buffer at every switching port, on which scan shift, the reset
-simulation, the hand-off views and the sign-off checks lock, size,
-structure, design, bench, coverage, equiv, rtl, gatesim, mutants, grid,
-placement, lvs, drc, macros, routing, corners, parasitics, power, sdc,
-constrained, exceptions, crossings, levels and goals pass (runs
-`l1d_top_full`, `l1d_top_netlist`, `l1d_top_crossings` and
-`l1d_top_levels` on 5d0893d);
+(the targets check, which also reads the top, passed on it together
+with the top's final of run `grt-estimate`); the ECO stage that swaps
+cells in place on the routed partitions; the scan chains of all three
+levels; the top's final layout and GDS of run `grt-estimate` (9f91af1),
+with a port buffer at every switching port, on which scan shift, the reset
+simulation and, in one whole sign-off run (`l1d_top_full`), the checks
+lock, size, structure, design, bench, coverage, equiv, rtl, gatesim,
+mutants, grid, placement, lvs, drc, macros, routing, corners, parasitics,
+power, ir, electrical, sdc, constrained, exceptions, crossings, levels and
+goals pass;
 the project's own checks, each seen to fail on its bad inputs in
 `tests/cases` (rerun today on the slice final); the targets `make handoff`
 (run for every level) and `make signoff` (not yet run as one command).
@@ -163,18 +166,25 @@ Open:
   earlier (`register_tree_advance`) and delays its five port registers
   back; a trial of that tree stage by hand read -66.0 ps of setup (TNS
   -0.4 ns) and +1.3 ps of hold after repair, where the flow before it read
-  -124.9 ps (TNS -52.0 ns) and +4.2 ps. No run has taken it past the tree
-  stage yet. The routed ECO stage (`flow/lib/eco_route.tcl`)
+  -124.9 ps (TNS -52.0 ns) and +4.2 ps. Run `port-registers` (c74c2d7)
+  took the tree stage to -64.6 ps and +0.5 ps, then stalled in the
+  electrical repair after global routing, and has not reached a final
+  layout. The final of run `grt-estimate` reads -209.4 ps of setup and
+  -5.9 ps of hold in its whole sign-off run. The routed ECO stage (`flow/lib/eco_route.tcl`)
   exists but is left out of the top's flow, because its detailed route ran
   over the whole die;
-- the top's electrical limits and static IR drop: on the final of 5d0893d
-  1,646 pins missed the slew limit and the drop was 3.45%; on the final of
-  run `grt-estimate` both pass in sign-off runs of those groups alone
-  (drop 1.36% on VDD against 2.0%), but no whole run has judged that
-  layout, and the targets check was not run on it;
 - the top's port skew and clock slew on the final of run `grt-estimate`:
   100.1 ps of port skew at SS against 50 ps, and 174.4 ps of clock slew at
-  TT on 56 clock pins against 60 ps; the cause was not looked into;
+  TT on 56 clock pins against 60 ps. The causes are found (entry-0 clock
+  gates swapped to SLVT by setup repair; leaf clusters up to 144 um wide)
+  and the tree stage of c74c2d7 answers the second and the clock buffers'
+  share of the first, but the repair may still swap a clock gate, and no
+  final layout has that tree stage yet;
+- the electrical repair after the top's global route in run
+  `port-registers` had not ended its first pass after an hour, inserting
+  repeaters along a long wire with an incremental global route for each;
+  which net, and whether the dont_touch clock buffers cause it, is not
+  known;
 - the partition port budgets: the placed top needs more than every
   partition budget, the L2 ones now too (599 and 606 ps against 570), since
   the port buffers that sign-off asks for were not planned. The top closes
