@@ -180,8 +180,28 @@ repeaters along one long wire, each repeater routed again incrementally
 ``GlobalRouter::updateDirtyRoutes``). The tree stage of run
 ``grt-estimate`` held neither the split leaves nor the dont_touch clock
 buffers, and its first global-route session was over in about ten minutes.
-Which net it was, and whether the held clock buffers cause it, was not
-found before the session's end.
+Which net it was was not found. Three scratch sessions then ran the
+stage's first part (the same script with the database named, 4 threads,
+with the partitions' views written again from their finals):
+
+=================================  ===========  ==============================
+Tree stage database                Route        Electrical repair
+=================================  ===========  ==============================
+run port-registers, as written     8.2 min      first pass unfinished after
+                                                36 min, when stopped
+run port-registers, dont_touch     8.2 min      first pass unfinished after
+cleared on its 632 instances                    36 min, when stopped
+run grt-estimate                   8.1 min      first pass unfinished after
+                                                17 min, when stopped
+=================================  ===========  ==============================
+
+The held clock buffers are thus not the cause: the database of run
+``grt-estimate``, whose own global route stage had finished its first
+session in about ten minutes on 6 threads, now stalls the same way. What
+differs from that run was not found; the partitions' views were written
+again this session after the make mistake below, and a sign-off run on
+them gave the same figures as before on the grt-estimate final, but the
+views themselves were not compared with the earlier ones, which are gone.
 
 The whole sign-off run on the final of run grt-estimate
 --------------------------------------------------------

@@ -181,10 +181,11 @@ Open:
   share of the first, but the repair may still swap a clock gate, and no
   final layout has that tree stage yet;
 - the electrical repair after the top's global route in run
-  `port-registers` had not ended its first pass after an hour, inserting
-  repeaters along a long wire with an incremental global route for each;
-  which net, and whether the dont_touch clock buffers cause it, is not
-  known;
+  `port-registers` had not ended its first pass after more than an hour,
+  inserting repeaters along a long wire with an incremental global route
+  for each. Scratch sessions stall the same way with the dont_touch
+  cleared and on the tree stage database of run `grt-estimate`, whose own
+  stage finished that step in minutes; the cause is not known;
 - the partition port budgets: the placed top needs more than every
   partition budget, the L2 ones now too (599 and 606 ps against 570), since
   the port buffers that sign-off asks for were not planned. The top closes
