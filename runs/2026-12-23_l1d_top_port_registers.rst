@@ -172,36 +172,48 @@ The clock gate of ``u_queue1`` entry 0 was swapped to SLVT again by the
 repair; its group sits at +7.4 ps.
 
 Its global route (first session) routed with zero overflow in 9.6
-minutes (2,757,535 um). The electrical repair that follows then ran for
-over an hour with its first pass unfinished (61,539 nets to check); a
-backtrace of the process showed it in ``repair_design`` inserting
-repeaters along one long wire, each repeater routed again incrementally
-(``RepairDesign::repairNetWire``, ``Resizer::resizeToTargetSlew``,
-``GlobalRouter::updateDirtyRoutes``). The tree stage of run
-``grt-estimate`` held neither the split leaves nor the dont_touch clock
-buffers, and its first global-route session was over in about ten minutes.
-Which net it was was not found. Three scratch sessions then ran the
-stage's first part (the same script with the database named, 4 threads,
-with the partitions' views written again from their finals):
+minutes (2,757,535 um). The electrical repair that follows took about 105
+minutes (05:59 to 07:44): 1,186 slew violations, 1,943 buffers inserted in
+1,113 nets, 125 cells resized. A backtrace of the process during it showed
+``repair_design`` inserting repeaters along one long wire, each repeater
+routed again incrementally (``RepairDesign::repairNetWire``,
+``Resizer::resizeToTargetSlew``, ``GlobalRouter::updateDirtyRoutes``). The
+stage of run ``grt-estimate``, whose tree stage held neither the split
+leaves nor the dont_touch clock buffers, had finished its first session in
+about ten minutes.
+
+The second session (``grt_timing.tcl``, 614 s) read -1,543.3 ps of setup
+at SS (TNS -63.5 ns) before repair on the written SPEF, -61.6 ps (TNS
+-2.6 ns) and +4.6 ps of hold after it, and -1,385.2 ps of setup (TNS
+-43.4 ns), +3.5 ps of hold and 37 electrical misses once the changed nets
+were routed and estimated again; insertion 810.4 ps and skew 430.9 ps at
+SS. The detailed route started on that database at 07:54 and was stopped
+at 08:17, since a route of it can't meet timing. Where the -1.4 ns comes
+from was not looked into.
+
+While the first session ran, three scratch sessions ran the same first
+part (global route and electrical repair, the script with the database
+named, 4 threads, on the partitions' views written again from their
+finals) and were stopped at the session's end:
 
 =================================  ===========  ==============================
 Tree stage database                Route        Electrical repair
 =================================  ===========  ==============================
 run port-registers, as written     8.2 min      first pass unfinished after
-                                                36 min, when stopped
+                                                about 30 min
 run port-registers, dont_touch     8.2 min      first pass unfinished after
-cleared on its 632 instances                    36 min, when stopped
+cleared on its 632 instances                    about 30 min
 run grt-estimate                   8.1 min      first pass unfinished after
-                                                17 min, when stopped
+                                                about 14 min
 =================================  ===========  ==============================
 
-The held clock buffers are thus not the cause: the database of run
-``grt-estimate``, whose own global route stage had finished its first
-session in about ten minutes on 6 threads, now stalls the same way. What
-differs from that run was not found; the partitions' views were written
-again this session after the make mistake below, and a sign-off run on
-them gave the same figures as before on the grt-estimate final, but the
-views themselves were not compared with the earlier ones, which are gone.
+So the tree stage database of run ``grt-estimate`` is slow in this step now
+too, and clearing the held clock buffers does not make it quick; none of
+the three was run to its end. What differs from the run ``grt-estimate``
+was not found. The partitions' views were written again this session
+after the make mistake below; a sign-off run on them gave the same figures
+as before on the grt-estimate final, but the views were not compared with
+the earlier ones, which are gone.
 
 The whole sign-off run on the final of run grt-estimate
 --------------------------------------------------------

@@ -153,3 +153,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-23,l1d_top,port-registers-second,cts,-67.4,-532.5,3.5,,,7743.7,5.0,4ff58d3,leaves split and 18 port-path registers delayed back; setup repair swapped the clock root buffer and seven delay buffers and one clock gate to SLVT; probe: register mean 729.0 ps and groups from -69.1 to +34.6 ps of it; 54691 cells; 1188 s; stopped in its global route
 2026-12-23,l1d_top,port-registers,place,3.0,0.0,-18.4,,,,,c74c2d7,placed again after a stray make had placed the top on views with zero tree path; 850 s on 6 threads
 2026-12-23,l1d_top,port-registers,cts,-64.6,-359.4,0.5,,,7822.3,4.9,c74c2d7,20 leaves split; 18 port-path registers delayed back; 632 clock buffers and inverters held dont_touch; insertion 764.2 ps and skew 334.6 ps at SS; flow's port offset 41.0 ps; probe: gated groups within -6.4 and +19.2 ps of the mean; u_queue1 entry-0 clock gate swapped to SLVT; 55462 cells; 1065 s on 6 threads
+2026-12-23,l1d_top,port-registers,grt,-1385.2,-43355.5,3.5,0,,,,c74c2d7,zero overflow; electrical repair about 105 min (1186 slew violations; 1943 buffers in 1113 nets); second session -1543.3 ps before repair and -61.6 ps (TNS -2.6 ns) and +4.6 ps after on the written SPEF; -1385.2 ps and 37 electrical misses once re-estimated; 58004 cells; insertion 810.4 ps and skew 430.9 ps at SS; detailed route started on it and stopped

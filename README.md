@@ -66,10 +66,11 @@ wider than 60 um and holds the tree's buffers dont_touch. Its run
 `port-registers` read -64.6 ps of setup (TNS -0.36 ns) and +0.5 ps of
 hold after the tree stage, where the flow of `grt-estimate` read
 -124.9 ps (TNS -52.0 ns), with every gated group within 20 ps of the
-register mean; the repair still swaps one clock gate to SLVT. That run's
-global route has zero overflow, but its electrical repair afterwards had
-not finished its first pass after an hour, and the run has not reached a
-final layout. The figures below are those of the commits and runs named
+register mean; the repair still swaps one clock gate to SLVT. Its global
+route has zero overflow, but the electrical repair after it took 105
+minutes, and once the setup repair's changes were routed and estimated
+again the stage read -1,385.2 ps of setup at SS; the detailed route started
+on it was stopped, and the run has not reached a final layout. The figures below are those of the commits and runs named
 in each row.
 
 ## Targets and measured figures
@@ -167,9 +168,8 @@ Open:
   back; a trial of that tree stage by hand read -66.0 ps of setup (TNS
   -0.4 ns) and +1.3 ps of hold after repair, where the flow before it read
   -124.9 ps (TNS -52.0 ns) and +4.2 ps. Run `port-registers` (c74c2d7)
-  took the tree stage to -64.6 ps and +0.5 ps, then stalled in the
-  electrical repair after global routing, and has not reached a final
-  layout. The final of run `grt-estimate` reads -209.4 ps of setup and
+  took the tree stage to -64.6 ps and +0.5 ps; its global-route stage
+  read -1,385.2 ps (see below), and it has not reached a final layout. The final of run `grt-estimate` reads -209.4 ps of setup and
   -5.9 ps of hold in its whole sign-off run. The routed ECO stage (`flow/lib/eco_route.tcl`)
   exists but is left out of the top's flow, because its detailed route ran
   over the whole die;
@@ -180,12 +180,13 @@ Open:
   and the tree stage of c74c2d7 answers the second and the clock buffers'
   share of the first, but the repair may still swap a clock gate, and no
   final layout has that tree stage yet;
-- the electrical repair after the top's global route in run
-  `port-registers` had not ended its first pass after more than an hour,
-  inserting repeaters along a long wire with an incremental global route
-  for each. Scratch sessions stall the same way with the dont_touch
-  cleared and on the tree stage database of run `grt-estimate`, whose own
-  stage finished that step in minutes; the cause is not known;
+- the top's global-route stage in run `port-registers`: its electrical
+  repair took 105 minutes, inserting repeaters along long wires with an
+  incremental global route for each (scratch sessions were as slow with
+  the dont_touch cleared and on the tree stage database of run
+  `grt-estimate`, whose own stage took minutes for it), and after its setup
+  repair the re-estimated route read -1,385.2 ps of setup against -61.6 ps
+  on the repair's own parasitics; neither cause is known;
 - the partition port budgets: the placed top needs more than every
   partition budget, the L2 ones now too (599 and 606 ps against 570), since
   the port buffers that sign-off asks for were not planned. The top closes
