@@ -252,7 +252,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make probe-port-skew` | the top's registers' clock arrivals at SS by clock gate or register tree against their mean, and how many lie over 50 ps from it (`DB=`, `SPEF_SLOW=` for a slow-corner SPEF) |
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit 4ff58d3 (11 of 11 steps, about 9 minutes beside the top's tree stage on 6 threads; about 7 minutes on an idle machine at ae05cab).
+`.ci/run` passed with an empty HOME on a fresh clone of commit 561c9a3 (11 of 11 steps, 6.6 minutes on an idle machine).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
