@@ -7,6 +7,8 @@ CHECK_LOGS := $(HANDOFF)/logs
 # and make signoff builds them first
 HANDOFF_FROM ?= $(BUILD)
 SIGNOFF_JOBS ?= 4
+# the top's run comes after every build step, with only the flat checks beside it
+SIGNOFF_JOBS.l1d_top ?= 8
 
 .PHONY: handoff signoff top-built check-targets check-scripts-bad
 
@@ -50,7 +52,7 @@ endef
 
 # signoff exits 0 on an open verdict too, so only its PASS line passes here
 check-signoff-%:
-	$(call record,check-signoff-$*,signoff run signoff/$*.toml --out $(BUILD)/signoff/$*_full -j $(SIGNOFF_JOBS),^SIGNOFF PASS)
+	$(call record,check-signoff-$*,signoff run signoff/$*.toml --out $(BUILD)/signoff/$*_full -j $(or $(SIGNOFF_JOBS.$*),$(SIGNOFF_JOBS)),^SIGNOFF PASS)
 
 check-scan-%:
 	$(call record,check-scan-$*,$(MAKE) scan-shift-$*,^SCAN PASS)

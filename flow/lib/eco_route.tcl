@@ -89,8 +89,15 @@ puts "ECO: $changed cells new, resized or moved, on [dict size $nets] nets; $rer
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
+# a level whose setup.tcl sets route_gate to 0 keeps its layout with the router's violations, as
+# its main route does, so that a sign-off run measures everything else and lists them; the top's
+# second ECO route ended with 27 and, refused here, left no final layout at all
 if {$violations > 0} {
-  error "$violations router violations after the ECO"
+  if {[info exists ::route_gate] && $::route_gate == 0} {
+    puts "routed despite the gate: $violations router violations after the ECO"
+  } else {
+    error "$violations router violations after the ECO"
+  }
 }
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
