@@ -50,9 +50,10 @@ define record
 	fi
 endef
 
-# signoff exits 0 on an open verdict too, so only its PASS line passes here
+# signoff exits 0 on an open verdict too, so only its PASS line passes here; each run writes its
+# figures to runs/signoff.csv
 check-signoff-%:
-	$(call record,check-signoff-$*,signoff run signoff/$*.toml --out $(BUILD)/signoff/$*_full -j $(or $(SIGNOFF_JOBS.$*),$(SIGNOFF_JOBS)),^SIGNOFF PASS)
+	$(call record,check-signoff-$*,signoff run signoff/$*.toml --out $(BUILD)/signoff/$*_full -j $(or $(SIGNOFF_JOBS.$*),$(SIGNOFF_JOBS)) --record,^SIGNOFF PASS)
 
 check-scan-%:
 	$(call record,check-scan-$*,$(MAKE) scan-shift-$*,^SCAN PASS)
