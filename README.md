@@ -29,9 +29,15 @@ partitions' final layouts, drawn the same way, are in `doc/l1d_slice.png`
 `doc/l1d_release.png` (the empty build of f6851a4, which passes its
 sign-off, record `runs/2026-12-22_empty_build.rst`).
 
-**The design is not signed off.** The build machine was replaced twice,
-and both partitions were each time built again from an empty build folder
-with the flow of f6851a4 (records `runs/2026-12-22_empty_build.rst` and
+**The design is not signed off.** The build machine was replaced three
+times. On the third, slower machine `make signoff` was started on an empty
+build folder (run `make-signoff`, record `runs/2026-12-24_make_signoff.rst`,
+flow of c1142ae): both partitions came out with the figures of the earlier
+builds and again pass their whole sign-off runs (SIGNOFF PASS, 28 checks
+each), with scan shift and the reset simulation; the top's flow was still
+running when this was written, and at this machine's speed it takes longer
+than a working session. On the first two machines both partitions were each
+time built again from an empty build folder with the flow of f6851a4 (records `runs/2026-12-22_empty_build.rst` and
 `runs/2026-12-22_l1d_top_grt_estimate.rst`). Each build passes its whole
 sign-off run (SIGNOFF PASS, 27 checks each: `l1d_slice_full` and
 `l1d_release_full`, figures recorded in `runs/signoff.csv`), with scan
@@ -79,7 +85,14 @@ the global route's guides. That second route ended after its 57th pass with
 27 violations (26 on M1, 19 of them on one line at x = 352 um in the
 channel), which the stage refuses, so `make final-l1d_top` now stops in
 the ECO stage, no final layout of the ECO exists, and none of these
-figures has been judged by sign-off. The earlier final
+figures has been judged by sign-off. Since c1142ae the stage keeps its
+layout with the router's violations where the level routes past its gate
+(`route_gate 0`, as the top's main route does), so that the final and its
+sign-off run measure them; that stage has not run yet. The line of
+violations lies on a tap column (x = 351.4 um) at the east edge of the
+command multiplexer regions of `u_slice1` and `u_slice3` (x = 352.5 um),
+where global placement packs the most cell area of the channel; that this
+causes them was not shown. The earlier final
 of run `grt-estimate` (9f91af1) had SIGNOFF OPEN with 27 checks passed.
 Every open item stands in `signoff/pending` with its figure. The figures below are those of the commits and runs named
 in each row.
@@ -217,8 +230,16 @@ Open:
   the port buffers that sign-off asks for were not planned. The top closes
   against the partitions' real delays, but a partition that used its whole
   budget would leave the top up to 263 ps short;
-- `make signoff` has not been run from a clean checkout as one command;
-  it would take longer than a working session. Since a6e0b63 it runs the
+- `make signoff` has not been run to its end from a clean checkout; it
+  takes longer than a working session. Run `make-signoff` started it on an
+  empty build folder of the third machine, whose stages take 2.2 to 2.9
+  times as long, and reached the top's flow (record
+  `runs/2026-12-24_make_signoff.rst`);
+- the top's ECO stage routes the whole top again after its repair: a
+  scratch ECO of the changed nets alone on the slice stopped in its third
+  pass on pins without access point (DRT-1231) of two flops that it had
+  not touched, as the top's first ECO did, and the repair's buffer removal move crashed OpenROAD there (signal
+  11) with a 40 ps setup margin; Since a6e0b63 it runs the
   partitions' checks beside the top's flow instead of after it. On two new
   build machines both partitions were built from an empty build folder by
   its first step (`make -j 2 final-l1d_slice final-l1d_release`, about an
@@ -276,7 +297,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 | `make check-strip-blockages` | the top's blockages over the partitions' open edges on a small abstract in `tests/cases`: a good one gets its strips, one with a pin in an open strip is rejected |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit 0ee4f21 (12 of 12 steps, about 11 minutes), and before on 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
+`.ci/run` passed with an empty HOME on a fresh clone of commit c1142ae (12 of 12 steps, about 18 minutes on the slower third machine, beside both partitions' flows), and before on 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
