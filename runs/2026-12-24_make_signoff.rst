@@ -77,11 +77,26 @@ their figures are not in ``signoff.csv``; they are in the run logs
 The top
 -------
 
-The top's views of the partitions come from these finals. Since the
-release partition's final is not the one that run ``strip-blockages``
-read, the top's flow does not repeat that run: its placement read -0.6 ps
-of setup and -15.9 ps of hold (1,504 s on 6 threads), where run
-``port-registers``, on the earlier views, read +3.0 and -18.4 ps.
+The top's views of the partitions come from these finals. Its stages so
+far (stage metrics in ``build/l1d_top/reports``):
+
+- placement: -0.6 ps of setup, -15.9 ps of hold, 1,504 s on 6 threads;
+- tree stage: -62.1 ps (TNS -0.94 ns) and +2.0 ps after repair, from
+  -364.2 and -244.4 ps; insertion 730.6 ps and skew 328.1 ps at SS;
+  2,543 s;
+- global route: zero overflow; -170.9 ps of setup (TNS -74.1 ns) and
+  +1.9 ps of hold after the repair on the route's parasitics, from -227.5
+  and -65.1 ps; 53 electrical violations left (65 before); about 32
+  minutes for the route and its electrical repair and 1,575 s for the
+  timing session;
+- detailed route: started at 02:26 UTC on 12 threads; at 03:13 its
+  first pass stood at 32,941 violations at 80% of the die.
+
+The release partition's final is not the one that run ``strip-blockages``
+read, so the top's flow does not repeat that run: its placement read
+-0.6 ps and -15.9 ps where run ``port-registers``, on the earlier views,
+read +3.0 and -18.4 ps, and its global route -170.9 ps where run
+``strip-blockages`` read -176.7 ps.
 
 What stands where the ECO's route left its violations
 -----------------------------------------------------
@@ -134,6 +149,11 @@ runs).
   filled layout; only the filler cells beside them are gone, as the stage
   takes every filler away. So the route stops on pins of cells that the
   ECO did not touch, on the slice as on the top, and why was not found.
+
+- A third scratch session ran the same stage from the slice's routed
+  database before fill (``5_2_route.odb``), which never held a filler:
+  the same 2,725 and 599 violations, and the same stop on the same two
+  pins. The fill stage is not the cause, and the fault repeats exactly.
 
 This gives a case of the fault on a partition that stops within about 50
 minutes on 3 threads of this machine, where the top's took 55 minutes of

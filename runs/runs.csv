@@ -169,4 +169,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-24,l1d_release,make-signoff,final,12.6,,0.9,,0,,0.9,c1142ae,same run; figures of the first empty build of f6851a4 (414 SLVT cells); whole sign-off run SIGNOFF PASS with 28 checks (setup +12.6 ps; hold +0.9 ps)
 2026-12-24,l1d_top,make-signoff,place,-0.6,-1.6,-15.9,,,,2.2,c1142ae,same run on the views of these partition finals; 1504 s on 6 threads
 2026-12-24,l1d_top,make-signoff,cts,-62.1,-940.6,2.0,,,7744.4,4.5,c1142ae,same run; before repair -364.2 ps and hold -244.4 ps; insertion 730.6 ps and skew 328.1 ps at SS; 2543 s on 6 threads
-2026-12-24,l1d_slice,eco-changed-nets,eco,14.4,,,,,,,c1142ae,scratch: the top's ECO stage on the slice's filled layout with 40 ps setup and 10 ps hold margins and the wires of the changed nets alone taken away; buffer removal crashed OpenROAD (signal 11) and was skipped; 1318 resized for setup; 2725 violations after the first pass (26 min on 3 threads) then 599; stopped in the third pass on DRT-1231 at two flops that the ECO had not touched, at push_event[675]/D and r4_word[132]/SE
+2026-12-24,l1d_slice,eco-changed-nets,eco,14.4,,,,,,,c1142ae,scratch: the top's ECO stage on the slice's filled layout with 40 ps setup and 10 ps hold margins and the wires of the changed nets alone taken away; buffer removal crashed OpenROAD (signal 11) and was skipped; 1318 resized for setup; 2725 violations after the first pass (26 min on 3 threads) then 599; stopped in the third pass on DRT-1231 at two flops that the ECO had not touched, at push_event[675]/D and r4_word[132]/SE; the same from the routed database before fill: same counts and the same two pins
+2026-12-24,l1d_top,make-signoff,grt,-170.9,-74138.3,1.9,0,,8104.2,7.1,c1142ae,same run; zero overflow; before repair -227.5 ps and hold -65.1 ps; 53 electrical violations left at global route (65 before); first session about 32 min and timing session 1575 s on 6 threads; the route gate is open (route_gate 0)
