@@ -36,8 +36,9 @@ flow of c1142ae): both partitions came out with the figures of the earlier
 builds and again pass their whole sign-off runs (SIGNOFF PASS, 28 checks
 each), with scan shift and the reset simulation; the top's flow was still
 running when this was written, and at this machine's speed it takes longer
-than a working session. On the first two machines both partitions were each
-time built again from an empty build folder with the flow of f6851a4 (records `runs/2026-12-22_empty_build.rst` and
+than a working session. On the first two machines both partitions were
+each time built again from an empty build folder with the flow of f6851a4
+(records `runs/2026-12-22_empty_build.rst` and
 `runs/2026-12-22_l1d_top_grt_estimate.rst`). Each build passes its whole
 sign-off run (SIGNOFF PASS, 27 checks each: `l1d_slice_full` and
 `l1d_release_full`, figures recorded in `runs/signoff.csv`), with scan
@@ -231,21 +232,24 @@ Open:
   against the partitions' real delays, but a partition that used its whole
   budget would leave the top up to 263 ps short;
 - `make signoff` has not been run to its end from a clean checkout; it
-  takes longer than a working session. Run `make-signoff` started it on an
-  empty build folder of the third machine, whose stages take 2.2 to 2.9
-  times as long, and reached the top's flow (record
+  takes longer than a working session. Since a6e0b63 it runs the
+  partitions' checks beside the top's flow instead of after it. On the
+  first two build machines both partitions were built from an empty build
+  folder by its first step (`make -j 2 final-l1d_slice
+  final-l1d_release`, about an hour), then its view, hand-off and
+  partition check steps, and the top by its own targets (records
+  `runs/2026-12-22_empty_build.rst` and
+  `runs/2026-12-22_l1d_top_grt_estimate.rst`). Run `make-signoff` started
+  it on an empty build folder of the third machine, whose stages take 2.2
+  to 2.9 times as long, and reached the top's detailed route (record
   `runs/2026-12-24_make_signoff.rst`);
-- the top's ECO stage routes the whole top again after its repair: a
-  scratch ECO of the changed nets alone on the slice stopped in its third
-  pass on pins without access point (DRT-1231) of two flops that it had
-  not touched, as the top's first ECO did, and the repair's buffer removal move crashed OpenROAD there (signal
-  11) with a 40 ps setup margin; Since a6e0b63 it runs the
-  partitions' checks beside the top's flow instead of after it. On two new
-  build machines both partitions were built from an empty build folder by
-  its first step (`make -j 2 final-l1d_slice final-l1d_release`, about an
-  hour), then its view, hand-off and partition check steps, and the top by
-  its own targets (records `runs/2026-12-22_empty_build.rst` and
-  `runs/2026-12-22_l1d_top_grt_estimate.rst`);
+- the top's ECO stage routes the whole top again after its repair, about
+  80 minutes on the second machine. A scratch ECO of the changed nets
+  alone on the slice stopped in its third pass on pins without access
+  point (DRT-1231) of two flops that it had not touched, as the top's
+  first ECO did, and the same from the routed database before fill; the
+  repair's buffer removal move crashed OpenROAD there (signal 11) with a
+  40 ps setup margin;
 - synthesized cell counts are 32% to 91% above the planned figures, within
   the sign-off size limits;
 - a release can wait behind a stream of later stores that miss in one slice
