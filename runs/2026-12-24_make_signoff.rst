@@ -89,8 +89,9 @@ far (stage metrics in ``build/l1d_top/reports``):
   and -65.1 ps; 53 electrical violations left (65 before); about 32
   minutes for the route and its electrical repair and 1,575 s for the
   timing session;
-- detailed route: started at 02:26 UTC on 12 threads; at 03:13 its
-  first pass stood at 32,941 violations at 80% of the die.
+- detailed route: started at 02:26 UTC on 12 threads; its first pass
+  left 45,743 violations (43,755 in run ``strip-blockages``), and it was
+  in its second pass when this record was written.
 
 The release partition's final is not the one that run ``strip-blockages``
 read, so the top's flow does not repeat that run: its placement read
