@@ -23,14 +23,16 @@ that the top's ECO stage keeps its layout with the router's violations
 The machine
 -----------
 
-15 cores of an AMD EPYC at 2.0 GHz and 47 GB. Every stage took 2.2 to 2.9
-times as long as on the machine of the earlier empty builds (record
-``2026-12-22_empty_build.rst``), at the same thread counts: the slice's
-placement 504 s against 187 s, its detailed route 3,895 s against
-1,633 s. The partitions took 2 hours 21 minutes side by side, where they
-had taken 60.5 minutes. At that rate the top's flow (about 4 hours there)
-takes about 9 hours, longer than this working session, so ``make signoff``
-cannot end in it.
+15 cores of an AMD EPYC at 2.0 GHz and 47 GB. At the same thread counts
+the partitions' stages took 1.8 to 3.6 times as long as on the machine of
+the first earlier empty build (record ``2026-12-22_empty_build.rst``): the
+slice's placement 504 s against 187 s, its tree stage 865 s against 243 s
+(both beside the CI run), its detailed route 3,895 s against 1,633 s, the
+release partition's detailed route 4,762 s against 2,183 s. The
+partitions took 2 hours 21 minutes side by side, where they had taken
+60.5 minutes. The top's flow took about 4 hours on the machine before
+this one; at these rates it takes about 9 hours, longer than this working
+session, so ``make signoff`` cannot end in it.
 
 Partitions
 ----------

@@ -165,7 +165,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-23,l1d_top,trial-d,grt,,,,,,,,9020310,scratch: tree stage database of run strip-blockages with a region adjustment of 0.05 on M2 to M7 over the channel; the router's resource table read negative reductions on M3 to M7; stopped before its route; 95 nets over twice their half perimeter plus 30 um on trial B's first route by a coarser count
 2026-12-23,l1d_top,strip-blockages-flat-fast,final,144.8,,-33.2,,,,,463f405,flat timing at FF with both partitions' finals (make check-flat-func-fast): hold from u_slice2/res_rtag0[3] into u_return0.r6_tag[3]; shift at FF hold -23.8 ps from rst_n into rst_n_q1
 2026-12-23,l1d_top,eco,eco,-76.1,-14807.4,2.7,,27,,,46e2ad6,same repair as eco-first; every signal wire taken away; detailed route on 12 threads (peak 37.9 GB) 44464 violations after the first pass and 27 after the 57th (16 metal spacing and 11 shorts; 26 on M1 within x 333-371 um and y 146-250 um); the stage stopped on them and wrote no database
-2026-12-24,l1d_slice,make-signoff,final,10.5,,-1.7,,0,,1.9,c1142ae,make signoff from an empty build folder on the third machine (2.0 GHz; stages 2.2 to 2.9 times as long); every figure as in the earlier builds; whole sign-off run SIGNOFF PASS with 28 checks (setup +5.6 ps; hold +2.0 ps)
+2026-12-24,l1d_slice,make-signoff,final,10.5,,-1.7,,0,,1.9,c1142ae,make signoff from an empty build folder on the machine of the third replacement (2.0 GHz; partition stages 1.8 to 3.6 times as long as in the first empty build of f6851a4); every figure as in the earlier builds; whole sign-off run SIGNOFF PASS with 28 checks (setup +5.6 ps; hold +2.0 ps)
 2026-12-24,l1d_release,make-signoff,final,12.6,,0.9,,0,,0.9,c1142ae,same run; figures of the first empty build of f6851a4 (414 SLVT cells); whole sign-off run SIGNOFF PASS with 28 checks (setup +12.6 ps; hold +0.9 ps)
 2026-12-24,l1d_top,make-signoff,place,-0.6,-1.6,-15.9,,,,2.2,c1142ae,same run on the views of these partition finals; 1504 s on 6 threads
 2026-12-24,l1d_top,make-signoff,cts,-62.1,-940.6,2.0,,,7744.4,4.5,c1142ae,same run; before repair -364.2 ps and hold -244.4 ps; insertion 730.6 ps and skew 328.1 ps at SS; 2543 s on 6 threads

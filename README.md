@@ -30,13 +30,13 @@ partitions' final layouts, drawn the same way, are in `doc/l1d_slice.png`
 sign-off, record `runs/2026-12-22_empty_build.rst`).
 
 **The design is not signed off.** The build machine was replaced three
-times. On the third, slower machine `make signoff` was started on an empty
+times. On the latest, slower machine `make signoff` was started on an empty
 build folder (run `make-signoff`, record `runs/2026-12-24_make_signoff.rst`,
 flow of c1142ae): both partitions came out with the figures of the earlier
 builds and again pass their whole sign-off runs (SIGNOFF PASS, 28 checks
 each), with scan shift and the reset simulation; the top's flow was still
 running when this was written, and at this machine's speed it takes longer
-than a working session. On the first two machines both partitions were
+than a working session. After the first two replacements both partitions were
 each time built again from an empty build folder with the flow of f6851a4
 (records `runs/2026-12-22_empty_build.rst` and
 `runs/2026-12-22_l1d_top_grt_estimate.rst`). Each build passes its whole
@@ -234,17 +234,17 @@ Open:
 - `make signoff` has not been run to its end from a clean checkout; it
   takes longer than a working session. Since a6e0b63 it runs the
   partitions' checks beside the top's flow instead of after it. On the
-  first two build machines both partitions were built from an empty build
+  two earlier new build machines both partitions were built from an empty build
   folder by its first step (`make -j 2 final-l1d_slice
   final-l1d_release`, about an hour), then its view, hand-off and
   partition check steps, and the top by its own targets (records
   `runs/2026-12-22_empty_build.rst` and
   `runs/2026-12-22_l1d_top_grt_estimate.rst`). Run `make-signoff` started
-  it on an empty build folder of the third machine, whose stages take 2.2
-  to 2.9 times as long, and reached the top's detailed route (record
+  it on an empty build folder of the latest machine, whose partition stages took 1.8
+  to 3.6 times as long, and reached the top's detailed route (record
   `runs/2026-12-24_make_signoff.rst`);
 - the top's ECO stage routes the whole top again after its repair, about
-  80 minutes on the second machine. A scratch ECO of the changed nets
+  80 minutes on the machine before the latest. A scratch ECO of the changed nets
   alone on the slice stopped in its third pass on pins without access
   point (DRT-1231) of two flops that it had not touched, as the top's
   first ECO did, and the same from the routed database before fill; the
@@ -301,7 +301,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 | `make check-strip-blockages` | the top's blockages over the partitions' open edges on a small abstract in `tests/cases`: a good one gets its strips, one with a pin in an open strip is rejected |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit 6f85c82 (12 of 12 steps, about 24 minutes on the slower third machine, beside the top's detailed route on 12 threads), and before on c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
+`.ci/run` passed with an empty HOME on a fresh clone of commit 6f85c82 (12 of 12 steps, about 24 minutes on the slower latest machine, beside the top's detailed route on 12 threads), and before on c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
