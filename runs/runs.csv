@@ -104,7 +104,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-21,l1d_top,final-views,cts,-93.0,-82797.2,4.1,,,7124.4,6.1,23ed076,groups delayed at their clock pins to the latest partition's flops; insertion 746 ps and skew 363 ps at SS; before repair -301.5 ps at the clock gate enables; 770 hold buffers
 2026-12-21,l1d_slice,signoff-pass,signoff,5.6,0.0,2.0,,0,6053.2,1.9,505e213,SIGNOFF PASS: 27 checks; IR 0.61%; mutants 28 of 30 and 17 of 20; recorded in runs/signoff.csv
 2026-12-21,l1d_release,signoff-pass,signoff,14.5,0.0,1.5,,0,7264.4,0.9,0fc5ea1,SIGNOFF PASS: 27 checks; IR 0.99%; mutants 26 of 30 and 17 of 20; recorded in runs/signoff.csv
-2026-12-21,l1d_top,final-views,grt,,,,0,,,,23ed076,global route of the tree database: zero overflow after 14 of 50 extra iterations (26.8 min); stopped in the repair that follows it, read by mistake as a router still iterating
+2026-12-21,l1d_top,final-views,grt,,,,0,,,,23ed076,"global route of the tree database: zero overflow after 14 of 50 extra iterations (26.8 min); stopped in the repair that follows it, read by mistake as a router still iterating"
 2026-12-21,l1d_top,place-routability,place,-4.1,-5.0,1.6,,,6606.3,2.7,4d9b737,routability mode (committed in 330200d) on placed views; scratch global route without repair overflowed 3712 of which 2948 on nine R6 nets routed across slice 3 from flops placed in the gap between slices 2 and 3
 2026-12-21,l1d_top,reset-region,place,-4.6,-46.6,-33.0,,,6672.9,2.6,330200d,views of the partitions' global routes with propagated clocks; gap between slices 2 and 3 a region holding only rst_n_q1; scratch global route without repair 750 overflow; hold with ideal clocks
 2026-12-21,l1d_top,tree-builder-scratch,cts,-464.2,-344598.1,-149.5,,,,,4d9b737,scratch tree of the 29e4a17 clock script before repair; top flop groups 721 to 838 ps at SS; 66 delay buffers; slices within 13 ps and release 34 ps of their targets
@@ -142,13 +142,13 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-22,l1d_top,empty-build,grt,-186.8,-99179.6,-17.0,0,,,6.1,f6851a4,second session: -218.2 ps and -62.7 ps on the written SPEF before repair and -82.0 ps and +5.0 ps after (572 hold buffers); -186.8 ps and -17.0 ps once re-estimated after the incremental route; nets that the repair makes or changes have no SPEF parasitics; 4 electrical misses; insertion 739.4 ps and skew 403.4 ps at SS; 57885 cells; 950 s
 2026-12-22,l1d_top,empty-build,route,,,,,,,,f6851a4,8 threads from 17:00; 41001 violations after the first pass then 14803 13079 2718 1253 878 and 754 after the seventh at 18:33; still running at the last record
 2026-12-22,l1d_slice,second-empty-build,final,10.5,0.0,-1.7,0,0,6053.2,1.9,9f91af1,another new machine and empty build folder; the partitions' flow unchanged since f6851a4; every stage's metrics equal to 505e213 again (96 swaps); sign-off l1d_slice_full SIGNOFF PASS with the recorded figures unchanged
-2026-12-22,l1d_release,second-empty-build,final,14.5,0.0,1.5,0,0,7264.4,0.9,9f91af1,another new machine and empty build folder; detailed route on 8 threads 2772 s; before the ECO as at 0fc5ea1, 18 swaps, final +14.5 ps and +1.5 ps as at 0fc5ea1 where the first empty build read +12.6 and +0.9; sign-off l1d_release_full SIGNOFF PASS
+2026-12-22,l1d_release,second-empty-build,final,14.5,0.0,1.5,0,0,7264.4,0.9,9f91af1,"another new machine and empty build folder; detailed route on 8 threads 2772 s; before the ECO as at 0fc5ea1, 18 swaps, final +14.5 ps and +1.5 ps as at 0fc5ea1 where the first empty build read +12.6 and +0.9; sign-off l1d_release_full SIGNOFF PASS"
 2026-12-22,l1d_top,grt-estimate,place,3.0,0.0,-18.4,,,,,9f91af1,on the views of the second empty build's partition finals; 46913 cells as in run spef-repair; utilization 57.3%; ideal clocks; 835 s on 6 threads
 2026-12-22,l1d_top,grt-estimate,cts,-124.9,-51962.8,4.2,,,,4.5,9f91af1,before repair -428.0 ps and -126.1 ps; insertion 756.9 ps and skew 334.1 ps at SS; 54508 cells; equal to run spef-repair's tree stage; 1896 s on 6 threads
 2026-12-22,l1d_top,grt-estimate,grt,-179.7,-178009.3,-4.7,0,,8184.5,5.3,9f91af1,second session with the placement estimate under the written SPEF: -190.4 ps (TNS -175.0 ns) and -87.8 ps before repair and -159.6 ps (TNS -102.6 ns) and +2.8 ps after (setup repair about 45 min; 1176 hold buffers); -179.7 ps (TNS -178.0 ns) and -4.7 ps once re-estimated after the incremental route; 0 electrical misses; insertion 803.8 ps and skew 420.5 ps at SS; 57694 cells; 3272 s for both sessions
 2026-12-22,l1d_top,register-tree-advance,cts,-66.0,-368.3,1.3,,,7808.3,4.9,67a9fa5,trial of the tree stage by hand on the placed database of run grt-estimate: register tree root 119.8 ps earlier and its five port registers delayed back; before repair -428.0 ps (TNS -80.5 ns) and -239.1 ps; insertion 765.6 ps and skew 325.3 ps at SS; port offset 57.8 ps; 55353 cells; 1493 s on 3 threads beside the top's route
 2026-12-22,l1d_top,grt-estimate,route,,,,,0,8184.5,5.3,9f91af1,12 threads; violations 42478 after the first pass then 14807 12704 1930 678 419 290 276 223 139 51 17 5 5 and 0; 78.8 min; no antenna violation
-2026-12-22,l1d_top,grt-estimate,final,-209.4,-218393.9,-5.9,,0,8184.5,5.3,9f91af1,final stage on the flow's extraction; 0 slew and capacitance misses (1651 at 5d0893d); insertion 763.8 ps and skew 432.0 ps at SS; port offset 70.6 ps at SS; fill 438 s and final 703 s; fill and final ran under the setup.tcl of 67a9fa5, whose change is read only by the tree stage
+2026-12-22,l1d_top,grt-estimate,final,-209.4,-218393.9,-5.9,,0,8184.5,5.3,9f91af1,"final stage on the flow's extraction; 0 slew and capacitance misses (1651 at 5d0893d); insertion 763.8 ps and skew 432.0 ps at SS; port offset 70.6 ps at SS; fill 438 s and final 703 s; fill and final ran under the setup.tcl of 67a9fa5, whose change is read only by the tree stage"
 2026-12-23,l1d_top,port-registers-first,cts,-66.0,-368.3,1.3,,,7808.9,4.9,67a9fa5,first attempt: flow of 67a9fa5 with the stage-count mend of the delay-back loop (not committed alone); five port registers delayed back six stages each; flow's port offset 82.1 ps; probe: register tree 107.5 ps before the mean; 55359 cells; 924 s on 6 threads; stopped in its global route
 2026-12-23,l1d_top,port-registers-second,cts,-67.4,-532.5,3.5,,,7743.7,5.0,4ff58d3,leaves split and 18 port-path registers delayed back; setup repair swapped the clock root buffer and seven delay buffers and one clock gate to SLVT; probe: register mean 729.0 ps and groups from -69.1 to +34.6 ps of it; 54691 cells; 1188 s; stopped in its global route
 2026-12-23,l1d_top,port-registers,place,3.0,0.0,-18.4,,,,,c74c2d7,placed again after a stray make had placed the top on views with zero tree path; 850 s on 6 threads
@@ -158,7 +158,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-23,l1d_top,strip-blockages-trial-b,grt,-206.8,,,0,,,,c74c2d7,scratch: same database and blockages; electrical repair on the route's SPEF with the placement estimate beneath 17 s (1296 buffers in 1072 nets) and one incremental route 41 s; -207.0 ps and 240 electrical misses before the repair and -206.8 ps and 29 misses after it once re-estimated (setup before timing repair)
 2026-12-23,l1d_top,strip-blockages,cts,-64.6,-359.4,0.5,,,7822.3,4.9,489ea10,tree stage of c74c2d7 with the 84 strip blockages added at its end; every figure as in run port-registers; 1001 s on 6 threads
 2026-12-23,l1d_top,strip-blockages,grt,-176.7,-30916.0,3.8,0,,8105.8,6.4,489ea10,first session: route and incremental route zero overflow; 1296 buffers in 1072 nets; second session (697 s) -206.2 ps (TNS -61.5 ns) and -58.3 ps and 28 electrical misses before repair; -60.4 ps (TNS -6.9 ns) and +5.0 ps after; -176.7 ps and 17 electrical misses once re-estimated; 57321 cells; insertion 807.8 ps and skew 418.5 ps at SS; 20 nets of up to four pins routed over twice their half perimeter plus 30 um
-2026-12-23,l1d_top,strip-blockages-trial-c,grt,-190.4,-35221.3,2.3,0,,,,489ea10,scratch: the stage of run strip-blockages with the constraints read before the route and global_route -critical_nets_percentage 10 on 3 threads; -268.1 ps before repair, -63.9 ps (TNS -1.5 ns) after it on the written SPEF, -190.4 ps (TNS -35.2 ns) and 26 electrical misses once re-estimated, against -176.7 ps without the option; not taken
+2026-12-23,l1d_top,strip-blockages-trial-c,grt,-190.4,-35221.3,2.3,0,,,,489ea10,"scratch: the stage of run strip-blockages with the constraints read before the route and global_route -critical_nets_percentage 10 on 3 threads; -268.1 ps before repair, -63.9 ps (TNS -1.5 ns) after it on the written SPEF, -190.4 ps (TNS -35.2 ns) and 26 electrical misses once re-estimated, against -176.7 ps without the option; not taken"
 2026-12-23,l1d_top,strip-blockages,route,,,,,0,,,489ea10,12 threads; 0 violations at the end; no antenna violation; 4359 s; fill 403 s
 2026-12-23,l1d_top,strip-blockages,final,-176.6,-76789.6,-32.2,,0,,,61a4e07,final stage on the flow's extraction; hold -32.2 ps at SS and -27.5 ps at FF (u_slice2/res_rtag0[3] into u_return0.r6_tag[3]; capture clock 583.4 ps against the slice's 280.3 at FF); 67 electrical misses; insertion 765.8 ps and skew 441.9 ps at SS; flow's port offset 49.1 ps at SS; 57321 cells; the first final stage stopped on the GDS stream's warnings for the blockages (purpose BLK) and ran again with final.tcl of 61a4e07; 620 s
 2026-12-23,l1d_top,eco-first,eco,-76.1,-14807.4,2.7,,,,,9020310,on the filled layout of run strip-blockages and the flow's extraction; 7 clock buffers above R6 loads over 150 ps of slew at SS; repair 2401 resized (1866 flavour) 95 cloned 224 hold buffers (figures from the repair's own timing where new nets have no wire); detailed route of the 1677 changed nets stopped in its third pass on DRT-1231 at u_return1.r6_data[72]/SI
@@ -169,5 +169,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-24,l1d_release,make-signoff,final,12.6,,0.9,,0,,0.9,c1142ae,same run; figures of the first empty build of f6851a4 (414 SLVT cells); whole sign-off run SIGNOFF PASS with 28 checks (setup +12.6 ps; hold +0.9 ps)
 2026-12-24,l1d_top,make-signoff,place,-0.6,-1.6,-15.9,,,,2.2,c1142ae,same run on the views of these partition finals; 1504 s on 6 threads
 2026-12-24,l1d_top,make-signoff,cts,-62.1,-940.6,2.0,,,7744.4,4.5,c1142ae,same run; before repair -364.2 ps and hold -244.4 ps; insertion 730.6 ps and skew 328.1 ps at SS; 2543 s on 6 threads
-2026-12-24,l1d_slice,eco-changed-nets,eco,14.4,,,,,,,c1142ae,scratch: the top's ECO stage on the slice's filled layout with 40 ps setup and 10 ps hold margins and the wires of the changed nets alone taken away; buffer removal crashed OpenROAD (signal 11) and was skipped; 1318 resized for setup; 2725 violations after the first pass (26 min on 3 threads) then 599; stopped in the third pass on DRT-1231 at two flops that the ECO had not touched, at push_event[675]/D and r4_word[132]/SE; the same from the routed database before fill: same counts and the same two pins
+2026-12-24,l1d_slice,eco-changed-nets,eco,14.4,,,,,,,c1142ae,"scratch: the top's ECO stage on the slice's filled layout with 40 ps setup and 10 ps hold margins and the wires of the changed nets alone taken away; buffer removal crashed OpenROAD (signal 11) and was skipped; 1318 resized for setup; 2725 violations after the first pass (26 min on 3 threads) then 599; stopped in the third pass on DRT-1231 at two flops that the ECO had not touched, at push_event[675]/D and r4_word[132]/SE; the same from the routed database before fill: same counts and the same two pins"
 2026-12-24,l1d_top,make-signoff,grt,-170.9,-74138.3,1.9,0,,8104.2,7.1,c1142ae,same run; zero overflow; before repair -227.5 ps and hold -65.1 ps; 53 electrical violations left at global route (65 before); first session about 32 min and timing session 1575 s on 6 threads; the route gate is open (route_gate 0)
