@@ -24,7 +24,7 @@ set_load 5 [all_outputs]
 
 # every partition input is captured next to its pin and every output leaves a flop, so each wire of
 # the top between this partition and a slice is a flop-to-flop path of its own. The budgets are those
-# of the specification (Port budgets), where the slices keep 270 ps after their inputs and 470 ps
+# of the specification (Port budgets), where the slices keep 150 ps after their inputs and 470 ps
 # before their outputs. The L2 ports reach the top's pins through a few micrometres of wire, so they
 # take the top's 550 ps at L2 and 20 ps more.
 set input_budget 780

@@ -57,7 +57,7 @@ set route_hold_floor -1.0
 # scan
 set scan_chains 3
 
-# repair margins after the tree, in ps; a hold margin of 15 ps left no room for setup on the
-# inputs into R2, whose budget gives them 270 ps, so hold keeps 10 ps for the estimates
+# repair margins after the tree, in ps; hold keeps 10 ps for the estimates and no more, because
+# the hold stages that it adds on the inputs into R2 take setup from the 150 ps that they keep
 set setup_margin 5
 set hold_margin 10
