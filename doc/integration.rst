@@ -127,8 +127,11 @@ constraints, whose port budgets count from the mean clock arrival at the
 registers, and again after them, since the loads that the constraints set
 are timed wrongly until they are. It runs in one session
 for each mode and corner, with the top's SDC of that mode and the 10% derate
-of the partitions' typical-only macros. Every net with a load must carry
-parasitics, and setup and hold slack must not be negative.
+of the partitions' typical-only macros. In shift mode the ``scan_en``
+constant is moved to the scan flops as described under Scan. Every net with
+a load must carry parasitics, setup and hold must be timed into the SI pin
+of every scan flop in shift mode, and setup and hold slack must not be
+negative.
 
 The targets check reads each level's databases and sign-off report.
 
@@ -238,6 +241,16 @@ Scan
 The macro has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Every
 flop is a mux-D scan flop, and ``scan_en`` at 1 selects shift and enables
 every clock gate. ``scan_en`` must be held at 0 in functional operation.
+
+The shift SDC holds the ``scan_en`` port at 1. With the kit's view of
+``ICGx1_ASAP7_75t_R``, OpenSTA passes no clock edge through a clock gate
+whose SE is held at 1, so the flops behind the gates are unclocked and
+their chain links untimed when the SDC is timed as it stands. The shift SDC
+must therefore be timed with the constant removed from the ``scan_en`` port
+and set to 1 on the SE pin of every scan flop (the ``SDF*`` cells) of all
+three levels, which leaves the gates' SE pins free and their clocks
+propagating. A clock-gate view that passes the clock while SE is 1 can be
+used instead.
 
 ========  =============  ==================================
 Chains    Partition      Partition flops in each chain

@@ -101,6 +101,18 @@ foreach macro [lsort -unique $all_macros] {
 }
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so in shift mode the
+# constant moves from scan_en to the SE pins of every scan flop in the hierarchy. The gates' SE stays
+# free, and their clocks reach the flops behind them.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+  if {![llength $scan_flops]} {
+    fail "$top has no scan flops"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+
 # a bad input from tests/cases, which may change what is read below
 if {[info exists ::env(CASE)]} {
   puts "case $::env(CASE)"
@@ -141,6 +153,24 @@ if {[llength $missing]} {
   fail "[llength $missing] loaded nets lack parasitics, such as\n[join [lrange $missing 0 9] \n]"
 }
 puts "parasitics on every loaded net ($unloaded outputs without a load left out)"
+
+# every chain link timed for setup and hold
+if {$mode eq "shift"} {
+  set untimed {}
+  foreach pin [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"] {
+    foreach side {slack_max slack_min} {
+      set slack [get_property $pin $side]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        lappend untimed [get_full_name $pin]
+        break
+      }
+    }
+  }
+  if {[llength $untimed]} {
+    fail "[llength $untimed] of [llength $scan_flops] scan inputs have no timed setup or hold path, such as\n[join [lrange $untimed 0 9] \n]"
+  }
+  puts "setup and hold timed into all [llength $scan_flops] scan inputs"
+}
 
 # setup and hold
 set name ${top}_${mode}_$corner
