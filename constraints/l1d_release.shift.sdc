@@ -5,7 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan_en is held high, so the chains through SI are timed and the clock gates pass every edge
+# scan_en is held high to select the chains. OpenSTA passes no clock edge through an ICG whose SE
+# is held at 1, so the flow and the flat timing script move this constant to the scan flops' SE pins.
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
