@@ -60,9 +60,10 @@ Requests
 --------
 
 A request is transferred at an edge at which ``reqN_valid`` and
-``reqN_ready`` are both high. ``reqN_ready`` does not depend on
-``reqN_valid`` in the same cycle, and it stays high under a stream of one
-request per cycle as long as the requests are granted at once.
+``reqN_ready`` are both high. Until it is transferred, a request may be
+withdrawn or changed. ``reqN_ready`` does not depend on ``reqN_valid`` in
+the same cycle, and it stays high under a stream of one request per cycle as
+long as the requests are granted at once.
 
 ====  ================  ===============================================  ===================================================
 Kind  Constant          Operation                                        Fields used
@@ -70,7 +71,7 @@ Kind  Constant          Operation                                        Fields 
 0     ``KIND_LOAD``     read the enabled bytes of the row at addr[47:6]  ``addr[47:6]``, ``be``, ``tag``
 1     ``KIND_STORE``    write the enabled bytes into scope opcode[1:0]   ``addr[47:6]``, ``data``, ``be``, ``tag``
 2     ``KIND_RELEASE``  write back scope opcode[1:0] to L2               ``tag``
-3     ``KIND_CONFIG``   configuration access, port 0 only                ``addr[7:0]``, ``data[31:0]``, ``be[3:0]``, ``tag``
+3     ``KIND_CONFIG``   read or write the register at addr[7:0]          ``addr[7:0]``, ``data[31:0]``, ``be[3:0]``, ``tag``
 ====  ================  ===============================================  ===================================================
 
 Fields that a kind does not use are ignored, and so is the scope of a load.
@@ -106,6 +107,8 @@ contention. It is never returned earlier.
 A load hits when its line is in the cache, no access to the line waits in
 the miss table, and every byte that it enables is valid. A byte is valid
 once it has been filled from L2 or stored since the line was allocated. A
+store to a row that holds no dirty byte, however, leaves valid only its own
+bytes of that row, unless they and the row's valid bytes cover the row. A
 store hits when its line is in the cache, no access to the line waits in the
 miss table and no release holds the line between its first drain read and
 its clean. A store to a missing line also hits when its set has an invalid
@@ -116,7 +119,8 @@ because it allocates without fetch.
 A request meets contention, and is returned whole cycles later, when an
 older request of its port is still queued, when the other port wins its
 slice in the round-robin, when its slice lacks a credit or takes an empty
-cycle, when a release command takes its slice, or when its port's return
+cycle that it asks for to write back its store-merge buffer or its tag write
+buffer, when a release command takes its slice, or when its port's return
 slot is taken. The release partition takes at most four consecutive slots of
 a slice while a port request waits for it.
 
@@ -139,7 +143,8 @@ Ordering
 Requests on one port are performed in that port's order, and a request
 accepted after another request's return is ordered after it, whatever its
 port. Every other pair of requests on different ports may be performed in
-either order. The table gives the outcome wherever requests meet on one
+either order. Stores to one row are returned in the order in which they are
+performed. The table gives the outcome wherever requests meet on one
 address or resource.
 
 .. list-table::
@@ -174,8 +179,8 @@ address or resource.
      - The round-robin grants one, and the other follows one cycle later
        when nothing else contends.
    * - A fill and a store to one row
-     - The store's bytes win. The fill supplies only the bytes that no
-       store has written since the line was allocated.
+     - The store's bytes win. The fill supplies only the bytes of the row
+       that are not valid.
    * - A store to a line that a release is draining
      - The store is held in the miss table from the line's first drain
        read until its clean. It then dirties and logs the line again, so
@@ -194,8 +199,6 @@ address or resource.
    * - A release arriving while another release runs
      - It is queued and served after it. Releases are served and returned
        in the order of their acceptance, across both ports.
-   * - A configuration access on port 1
-     - Returned with ``STATUS_ERROR``. No register changes.
    * - A write of ``CFG_FORCE_WALK`` and a release of an affected scope
      - A release accepted after the write's return uses the new value.
        Otherwise the order is free.
@@ -220,15 +223,15 @@ holds no entry appended by a store that the release covers. A release whose
 log overflowed, or whose ``CFG_FORCE_WALK`` bit is set, walks every tag of
 every slice and writes back every dirty row of the cache.
 
-The target rate of a release of lines spread over the four slices, with L2
-always ready, is one row per cycle. The rates that the testbench measures,
-for spread lines and for lines that all sit in one slice, are given in the
-specification.
+The target rate of a release of lines spread over the four slices is one row
+per cycle. The specification defines the rate and gives the rates that the
+testbench measures, for spread lines and for lines that all sit in one
+slice.
 
 Configuration registers
 -----------------------
 
-Configuration accesses are legal on port 0 only. ``addr[7:0]`` selects the
+Configuration accesses are served on port 0. ``addr[7:0]`` selects the
 register and the upper address bits are ignored. An access with ``be[3:0]``
 not zero is a write of the bytes of ``data[31:0]`` that ``be[3:0]`` enables,
 and any other access is a read. Unused register bits read as zero and ignore

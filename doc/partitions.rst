@@ -5,8 +5,7 @@ Freistadt-L1 is built from three levels. ``l1d_slice`` is placed four times
 (``u_slice0`` to ``u_slice3``), ``l1d_release`` once (``u_release``), and
 ``l1d_top`` holds the request and return crossbars, the per-slice arbiters,
 the configuration decoder and the reset pipeline. This page fixes the ports
-between the levels and the cycle on which each one is valid. Constants
-(opcodes, event kinds, depths) are those of ``rtl/l1d_pkg.sv``.
+between the levels and the cycle on which each one is valid.
 
 Every partition input is captured in a flop next to its pin, and every
 partition output comes from a flop. The top's wires between partitions
@@ -37,6 +36,35 @@ hit latency of seven cycles. All state changes of an access (store-merge
 buffer, tag write buffer, pending table, miss queue) take effect at edge
 ``g + 3``, and the decision that makes them is taken in the cycle before it,
 called the R5 decision.
+
+Constants
+---------
+
+The slice's encodings and the depths of the queues and tables of both
+partitions are constants of the package ``l1d_pkg``. The release partition's
+``cmd_`` and ``evt_`` ports carry the same encodings.
+
+=====  ======================  ==============  ================
+Value  ``cmd_op``, ``res_op``  ``res_kind``    ``res_ev_kind``
+=====  ======================  ==============  ================
+0      ``OP_LOAD``             ``RES_RETURN``  ``EV_MISS_LINE``
+1      ``OP_STORE``            ``RES_DRAIN``   ``EV_MISS_ROW``
+2      ``OP_FILL``             ``RES_EVENT``   ``EV_JOIN``
+3      ``OP_DRAIN``                            ``EV_HELD``
+4      ``OP_FENCE``                            ``EV_NO_WAY``
+5                                              ``EV_FENCE``
+=====  ======================  ==============  ================
+
+=================  =====  ==============================================
+Depth              Value  Entries of
+=================  =====  ==============================================
+``MISSQ_DEPTH``    5      the slice's miss queue
+``TAGWB_DEPTH``    5      the slice's tag write buffer
+``PENDING_DEPTH``  13     the slice's pending table
+``SMB_ENTRIES``    1      the slice's store-merge buffer (``SMB_DEPTH``)
+``MISS_ENTRIES``   8      the release partition's miss table
+``RELQ_DEPTH``     4      the release partition's release queue
+=================  =====  ==============================================
 
 ``l1d_slice`` ports
 -------------------
@@ -283,12 +311,15 @@ a free data cycle. Loads and drains read through the buffer.
 
 Each row has a present bit in the tag word. A row that is not present has no
 valid bytes and its mask is ignored. A store to a clean or absent row starts
-a new mask from its own byte enables. A store to a dirty row adds its bytes
+a new mask from its own byte enables, and the row's other bytes stay valid
+only if the row is full afterwards. A store to a dirty row adds its bytes
 to the mask. A fill writes the bytes that the mask does not cover, where the
 mask is the dirty mask of a dirty row and the valid bytes of a clean row,
-and sets the row present. A row is full when every byte is valid. A load hits
-when its line matches, is not pending, the row is present, and the row is full
-or the mask covers the load's byte enables.
+and sets the row present. A row is full when every byte is valid. A store or
+fill leaves the row full exactly when its bytes and the row's valid bytes
+before it cover the row. A load hits when its line matches, is not pending,
+the row is present, and the row is full or the mask covers the load's byte
+enables.
 
 ``l1d_release`` ports
 ---------------------

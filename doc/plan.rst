@@ -26,10 +26,10 @@ l1d_top      top                           input queues, arbiters, both crossbar
 ===========  ============================  =========================================================================================
 
 The ports between the levels, the cycle at which each one is valid, the
-credit rules and the reset count are fixed in the partition interfaces, and
-the constants are those of ``rtl/l1d_pkg.sv``. What is seen at the top's
-ports is specified in the interface specification, and the integration notes
-describe the hand-off views.
+credit rules, the reset count and the values of the opcodes, result kinds,
+event kinds and depths are fixed in the partition interfaces. What is seen
+at the top's ports is specified in the interface specification, and the
+integration notes describe the hand-off views.
 
 Stores allocate without fetching the line, and a partial store is a
 read-merge-write of its row. Every line that a store dirties is logged in
@@ -289,10 +289,9 @@ macros in a cycle whose R3 holds no command that reads them, raises
 ``bubble_req`` to get such cycles, and returns the credit when the write has
 landed. Loads and drains read through the buffer.
 
-A store to a clean or absent row starts a new mask from its own byte
-enables, and a store to a dirty row adds its bytes to the mask. A fill
-writes the bytes that the mask does not cover, so bytes stored after the
-miss win over the fill.
+The mask, present and full bits that a store or a fill leaves in its row
+are given in the partition interfaces, under Store-merge buffer and row
+contents.
 
 The depth is the parameter ``SMB_DEPTH`` of ``l1d_slice``, which takes its
 value from the package constant ``SMB_ENTRIES``. The top's credit counter
@@ -600,6 +599,10 @@ release returns early in that model.
 Release rate
 ------------
 
+The rate of a release is the number of rows written back divided by the
+cycles from its first write-back to its last, both included, with L2 always
+ready and no other traffic.
+
 A release whose lines are spread over the slices, as consecutive lines are,
 has a target of one row per cycle. The release partition sends one command
 per cycle. A clean goes in a cycle that carries no operation for its slice,
@@ -656,7 +659,7 @@ bit and no log entry refers to them after reset.
 Configuration registers
 -----------------------
 
-The decoder answers configuration accesses on port 0. ``CFG_FORCE_WALK``
+The decoder answers configuration accesses. ``CFG_FORCE_WALK``
 sets, for each scope, that every release of the scope walks every tag.
 ``CFG_LOG_STATUS0`` to ``CFG_LOG_STATUS3`` show the fill level and the
 overflow bit of each log. The addresses, fields and error rules are in the
@@ -677,8 +680,9 @@ shift  10.0 ns  1            scan shift
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. No
 timing exception is planned. SLVT cells are kept at or below 32% of the
-cells at every level, and only the setup repair of the placement stage may
-bring them in.
+cells at every level. They enter only through the setup repairs of the flow,
+from placement to the top's routed ECO, and through the partitions' ECO
+swaps.
 
 Every flop is a mux-D scan flop with a synchronous reset, because ASAP7 has
 no scan flop with an asynchronous reset. The top has 16 chains, and each
