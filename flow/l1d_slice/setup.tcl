@@ -6,7 +6,7 @@ set hard_modules {}
 set macros {fakeram_256x128 fakeram_256x64 fakeram_32x46}
 set clock_period 1000
 
-# cell flavours, the first one for flops; setup repair alone may use SLVT
+# cell flavours, the first one for flops; only setup repairs and the ECO swaps may use SLVT
 set synth_vts {LVT RVT}
 set flow_vts {LVT RVT SLVT}
 

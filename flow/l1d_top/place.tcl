@@ -39,7 +39,7 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# setup repair, the only step that may bring in SLVT cells
+# setup repair, the only step of placement that may bring in SLVT cells
 if {$slvt} {
   unset_dont_use *_SL
 }

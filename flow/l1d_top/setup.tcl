@@ -9,7 +9,7 @@ set clock_period 1000
 # abstracts and timing models of the partitions
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 
-# cell flavours, the first one for flops; setup repair alone may use SLVT
+# cell flavours, the first one for flops; only setup repairs may use SLVT
 set synth_vts {LVT RVT}
 set flow_vts {LVT RVT SLVT}
 
