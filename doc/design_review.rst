@@ -10,7 +10,7 @@ the partition interfaces, D39 to D43 are counterexamples of the message
 model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
 that raised the release rate, and D52 from the top's placement timing. The protocol models are described in the
-specification.
+specification. D54 came from driving the top's ports with legal input.
 
 Each row gives the failing case, its severity, the fix, and the bench case
 or flow run that covers it. A bench case is named by its run and by the label
@@ -593,3 +593,26 @@ says so.
        only in a slot promised four edges before and that at most one
        release-bound result is selected a cycle; top placement runs
        ``registered-outputs`` (-2.6 ps) and ``mux-regions`` (-1.1 ps)
+   * - D54
+     - The miss table takes events in arrival order, up to eight, and its
+       entries could wait for an event still in a slice's miss queue, which
+       the top asks for only while an entry is free. Stores of one set with
+       releases between them filled the table with stores withheld by a
+       walk's hold (through the stale way of joins and ``EV_NO_WAY``
+       events), while the walk read a drain with ``res_victim`` again until
+       the victim's event, still queued, had an entry. Loads and stores of
+       thirteen lines of one set filled it with ``EV_NO_WAY`` accesses and
+       their joins, while the four ways stayed pinned by lines whose events
+       were all queued. Nothing returned again in either case.
+     - high
+     - A walk drain whose victim event has not reached the table is taken
+       as done, and its slot is cleaned and kept without a hold until the
+       event arrives, which the release waits for. Only an event that
+       reports its line's way withholds a replayed store for a hold. While
+       the table holds an ``EV_NO_WAY`` access of a slice, the top grants
+       that slice no port access or fence, so at most six of its entries
+       wait for a way. Two slices that do this at once are not covered.
+     - bench run ``test=review``, cases "D54 stores to one set with
+       releases between them, miss table full of waiting entries" and "D54
+       thirteen lines of one set with L2 answering late, miss table full of
+       entries without a way"

@@ -116,8 +116,9 @@ because it allocates without fetch.
 A request meets contention, and is returned whole cycles later, when an
 older request of its port is still queued, when the other port wins its
 slice in the round-robin, when its slice lacks a credit or takes an empty
-cycle, when a release command takes its slice, or when its port's return
-slot is taken. The release partition takes at most four consecutive slots of
+cycle, when a release command takes its slice, when its port's return
+slot is taken, or while an access to its slice that found every way of its
+set in use waits in the miss table. The release partition takes at most four consecutive slots of
 a slice while a port request waits for it.
 
 Return slots

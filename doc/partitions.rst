@@ -204,6 +204,12 @@ was empty the slice loads nothing and the top restores the credit. A fence
 takes no miss-table entry: ``u_release`` returns its credit through
 ``mt_credit`` when it arrives.
 
+The top grants no port access and no fence to slice s from the edge after
+an ``EV_NO_WAY`` event of slice s leaves its event register until its
+registered copy of ``mt_no_way[s]`` falls. ``u_release`` raises
+``mt_no_way[s]`` at the third edge after it receives the event, and the top
+holds the four edges in between from its own record of the event.
+
 While any slice reports ``evq_nonempty`` and no ``evq_send`` could be issued
 for eight cycles, the top raises no ``slot_ok`` bit for one cycle, so that
 the release path frees up. This and the hold-off below bound how long the
@@ -340,6 +346,7 @@ cmd_slice[1:0]         slice of the operation
 cmd_clean_slice[1:0]   slice of the clean, never that of an operation in the same cycle
 cmd_*                  the slice's command fields, same names
 mt_credit              one miss-table credit returned
+mt_no_way[3:0]         the miss table holds an ``EV_NO_WAY`` access of slice s
 done_valid             a release has completed
 done_port              its port
 done_rtag[7:0]         its request tag

@@ -416,7 +416,32 @@ An access that finds all four ways of its set pending or held
 (``EV_NO_WAY``) is replayed after a way of its set is unpinned and after
 every clean, because a clean is the only other event that frees a way. The
 release partition withholds a replayed store to a line that it knows to be
-held, from the first walk drain result of the line until its clean.
+held, from the first walk drain result of the line until its clean. It
+knows this only from an event that reports the way of the store's own
+line. A join or an ``EV_NO_WAY`` event does not, so such a store is
+replayed and learns of the hold from its ``EV_HELD`` result.
+
+No entry may wait for an event that is still in a slice's miss queue,
+because the top asks for a queue head only while an entry is free, and a
+table full of such entries would never take that event. Two entries could
+otherwise wait for a queued event:
+
+* A walk drain that reports owed victim rows (``res_victim``) while the
+  victim's event has not reached the table. The walk treats the drain as
+  done, cleans the line, which ends its hold, and keeps the slot without a
+  hold until the event arrives. The release waits for that event and for
+  its victim rows as for any other reported victim.
+* An ``EV_NO_WAY`` access, whose set may be pinned by lines whose events
+  are all queued. While the table holds an ``EV_NO_WAY`` access of a slice,
+  the top grants no port access and no fence to that slice, from the
+  cycle after the event leaves the top's event register. The slice then has
+  at most ``MISSQ_DEPTH`` (5) events outside the table, so at most six of
+  its entries can wait for a way, and the events that free the ways find
+  room.
+
+This bound holds for one slice at a time. Two slices that each have a set
+with more lines in flight than ways could together fill the table with
+entries that wait for a way, and no rule prevents that.
 
 Write-back buffer and L2 sequencing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +521,9 @@ models.
   comes back with ``res_victim``. The release partition also counts a walk
   drain as ``res_victim`` while the miss table holds an unfinished victim
   entry for that way, because a victim row that was read and then dropped at
-  a full buffer is no longer owed in the slice. The sequence number of the
+  a full buffer is no longer owed in the slice. A reported way whose victim
+  event has not yet reached the miss table is counted once that event
+  arrives. The sequence number of the
   release is taken after the walk's last drain has been queued and once the
   rows of every way reported with ``res_victim`` are in the write-back
   buffer. The release returns when L2 has accepted every request up to that

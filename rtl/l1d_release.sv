@@ -76,6 +76,7 @@ module l1d_release
   output logic [WAY_W-1:0] cmd_clean_way,
 
   output logic mt_credit,
+  output logic [3:0] mt_no_way,
   output logic done_valid,
   output logic done_port,
   output logic [TAG_W-1:0] done_rtag,
@@ -301,11 +302,12 @@ module l1d_release
   assign flight_head = flight_heads[evt_slice_q];
 
   // drained rows into the write-back buffer. a walk drain that reports owed
-  // victim rows whose event has not arrived yet is read again later.
+  // victim rows whose event has not arrived yet marks its slot, which the
+  // release then waits for.
   logic victim_match;
   logic victim_waiting;
   logic drain_victim;
-  logic drain_missed;
+  logic drain_due;
   logic drain_write;
   logic drain_take;
   logic drain_done;
@@ -318,10 +320,10 @@ module l1d_release
   logic [2:0] accepted_count;
 
   assign drain_victim = flight_head[4];
-  assign drain_missed = !drain_victim & evt_victim_q & !victim_match;
-  assign drain_write = evt_drain & evt_mask_q != '0 & !drain_missed;
+  assign drain_due = !drain_victim & evt_victim_q & !victim_match;
+  assign drain_write = evt_drain & evt_mask_q != '0;
   assign drain_take = drain_write & !second_valid;
-  assign drain_done = !drain_missed & (evt_mask_q == '0 | !second_valid);
+  assign drain_done = evt_mask_q == '0 | !second_valid;
   assign read_allowed = !drain_write & !second_valid;
   assign take = drain_take | (read_valid & read_allowed);
 
@@ -395,6 +397,8 @@ module l1d_release
   logic [SET_W-1:0] line_set;
   logic [7:0] slot_set_victim;
   logic line_set_victim;
+  logic [7:0] slot_victim_due;
+  logic [7:0] slot_victim_arrived;
   logic [3:0] drain_ready;
   logic [3:0] drain_slot;
   logic [3:0] drain_row;
@@ -434,6 +438,8 @@ module l1d_release
     .line_set(line_set),
     .slot_set_victim(slot_set_victim),
     .line_set_victim(line_set_victim),
+    .slot_victim_due(slot_victim_due),
+    .slot_victim_arrived(slot_victim_arrived),
     .drain_ready(drain_ready),
     .drain_slot(drain_slot),
     .drain_row(drain_row),
@@ -447,6 +453,7 @@ module l1d_release
     .result_slot({evt_slice_q, flight_head[1]}),
     .result_row(flight_head[0]),
     .result_done(drain_done),
+    .result_due(drain_due),
     .victim_waiting(victim_waiting),
     .queued_count(queued_count),
     .accepted_count(accepted_count),
@@ -461,6 +468,7 @@ module l1d_release
   logic [3:0] offer_smb;
   logic miss_issue;
   logic response_room;
+  logic [3:0] no_way_slices;
   logic [2:0] miss_op;
   logic miss_replay;
   logic miss_victim;
@@ -525,6 +533,9 @@ module l1d_release
     .line_set(line_set),
     .slot_set_victim(slot_set_victim),
     .line_set_victim(line_set_victim),
+    .slot_victim_due(slot_victim_due),
+    .slot_victim_arrived(slot_victim_arrived),
+    .no_way_slices(no_way_slices),
     .wake(rtr_valid_q | slot_freed),
     .read_allowed(read_allowed),
     .read_valid(read_valid),
@@ -718,6 +729,15 @@ module l1d_release
     end else begin
       mt_credit <= credit_sum != 4'd0;
       credit_owed <= credit_sum - 4'(credit_sum != 4'd0);
+    end
+  end
+
+  // slices with an access in the miss table that found no free way
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mt_no_way <= 4'd0;
+    end else begin
+      mt_no_way <= no_way_slices;
     end
   end
 

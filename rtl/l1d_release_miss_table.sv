@@ -59,6 +59,9 @@ module l1d_release_miss_table
   input  logic [SET_W-1:0] line_set,
   output logic [7:0] slot_set_victim,
   output logic line_set_victim,
+  input  logic [7:0] slot_victim_due,
+  output logic [7:0] slot_victim_arrived,
+  output logic [3:0] no_way_slices,
   input  logic wake,
 
   // L2 reads and responses
@@ -120,6 +123,7 @@ module l1d_release_miss_table
   logic [ENTRIES-1:0][TAG_W-1:0] entry_rtag1;
   logic [ENTRIES-1:0][1:0] entry_scope;
   logic [ENTRIES-1:0] entry_no_way;
+  logic [ENTRIES-1:0] entry_way_known;
   logic [ENTRIES-1:0] entry_retry;
   logic [ENTRIES-1:0][LTAG_W-1:0] entry_vtag;
   logic [ENTRIES-1:0][1:0] entry_vneed;
@@ -216,9 +220,10 @@ module l1d_release_miss_table
       assign slot_match[index][slot] = slot_set_match[index][slot] & entry_way[index] == slot_way[slot];
     end
     // a flop, since a hold that is one cycle stale only costs a replay that
-    // comes back as EV_HELD
+    // comes back as EV_HELD. a join or an access without a way carries no way
+    // of its line, so it is not withheld and learns of a hold from its replay.
     always_ff @(posedge clk) begin
-      hold_block[index] <= (slot_match[index] & slot_holding) != 8'd0;
+      hold_block[index] <= (slot_match[index] & slot_holding) != 8'd0 & entry_way_known[index];
     end
 
     assign fill_owed[index] = entry_valid[index] &
@@ -248,6 +253,21 @@ module l1d_release_miss_table
   end
 
   assign event_owes_fill = event_valid & !event_store & (event_kind == EV_MISS_LINE | event_kind == EV_MISS_ROW);
+
+  // the victim event that a walk slot waits for
+  logic event_due;
+
+  assign slot_victim_arrived = event_evicts ? event_slots : 8'd0;
+  assign event_due = (slot_victim_arrived & slot_victim_due) != 8'd0;
+
+  always_comb begin
+    no_way_slices = 4'd0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (entry_valid[index] & entry_no_way[index]) begin
+        no_way_slices[entry_slice[index]] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [7:0] owed;
@@ -611,6 +631,7 @@ module l1d_release_miss_table
     logic [TAG_W-1:0] rtag1;
     logic [1:0] scope;
     logic no_way;
+    logic way_known;
     logic retry;
     logic [LTAG_W-1:0] vtag;
     logic [1:0] vneed;
@@ -692,10 +713,11 @@ module l1d_release_miss_table
         state <= event_state;
         way <= event_way;
         no_way <= event_kind == EV_NO_WAY;
+        way_known <= event_kind != EV_JOIN & event_kind != EV_NO_WAY;
         vtag <= event_vtag;
         vneed <= (event_kind == EV_MISS_LINE & event_victim) ? event_vdirty : 2'b00;
         vissued <= 2'b00;
-        release_wait <= 1'b0;
+        release_wait <= event_due;
         victims_ahead <= (event_kind == EV_MISS_LINE & event_victim) ? event_set_victims : '0;
       end else begin
         victims_ahead <= victims_ahead & victim_state;
@@ -745,6 +767,7 @@ module l1d_release_miss_table
     assign entry_rtag1[index] = rtag1;
     assign entry_scope[index] = scope;
     assign entry_no_way[index] = no_way;
+    assign entry_way_known[index] = way_known;
     assign entry_retry[index] = retry;
     assign entry_vtag[index] = vtag;
     assign entry_vneed[index] = vneed;

@@ -37,6 +37,8 @@ module l1d_release_walk
   output logic [4:0] line_set,
   input  logic [7:0] slot_set_victim,
   input  logic line_set_victim,
+  output logic [7:0] slot_victim_due,
+  input  logic [7:0] slot_victim_arrived,
 
   // commands offered for each slice
   output logic [3:0] drain_ready,
@@ -54,6 +56,7 @@ module l1d_release_walk
   input  logic [2:0] result_slot,
   input  logic result_row,
   input  logic result_done,
+  input  logic result_due,
 
   // completion
   input  logic victim_waiting,
@@ -170,14 +173,19 @@ module l1d_release_walk
   logic [7:0] slot_drain_ready;
   logic [7:0] slot_row;
   logic [7:0] slot_victim_wait;
+  logic [7:0] slot_due;
+  logic clean_sent;
 
-  assign slot_holding = slot_valid & slot_started;
+  assign slot_holding = slot_valid & slot_started & ~slot_cleaning;
+  assign slot_victim_due = slot_valid & slot_due;
 
   // a clean is sent only in a cycle in which its slice gets no operation, so
   // it reaches the tags before any later drain of that slice, and its slot
-  // is free as soon as it has been sent
+  // is free as soon as it has been sent. a slot whose drain reported victim
+  // rows that the miss table has no event for yet is kept, without a hold,
+  // until that event arrives, so that the release still waits for the rows.
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_state
-    assign slot_free[slot] = slot_valid[slot] & slot_cleaning[slot];
+    assign slot_free[slot] = slot_valid[slot] & slot_cleaning[slot] & !slot_due[slot];
     assign slot_clean_ready[slot] = slot_valid[slot] & !slot_cleaning[slot] & slot_done[slot] == 2'b11 &
                                     !slot_fill_pending[slot];
     assign slot_row[slot] = slot_issued[slot][0] | slot_done[slot][0];
@@ -197,7 +205,15 @@ module l1d_release_walk
     assign clean_ready[slice] = slot_clean_ready[2 * slice] | slot_clean_ready[2 * slice + 1];
   end
 
-  assign slot_freed = slot_free != 8'd0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clean_sent <= 1'b0;
+    end else begin
+      clean_sent <= clean_issue;
+    end
+  end
+
+  assign slot_freed = clean_sent;
 
   // next line to walk, from the log or from the counter of a full walk
   logic [3:0] buffer_valid;
@@ -298,6 +314,7 @@ module l1d_release_walk
     logic started;
     logic cleaning;
     logic victim_wait;
+    logic due;
 
     assign placed = place & line_slice == 2'(SLICE) & place_upper == slot[0];
     assign drained = drain_issue & drain_issue_slice == 2'(SLICE) & drain_slot[SLICE] == slot[0];
@@ -322,6 +339,7 @@ module l1d_release_walk
         done <= 2'b00;
         started <= 1'b0;
         cleaning <= 1'b0;
+        due <= 1'b0;
       end else begin
         if (slot_free[OTHER]) begin
           newer <= 1'b0;
@@ -330,6 +348,11 @@ module l1d_release_walk
         done <= done | ((returned & result_done) ? 2'b01 << result_row : 2'b00);
         if (drained) begin
           started <= 1'b1;
+        end
+        if (returned & result_due) begin
+          due <= 1'b1;
+        end else if (slot_victim_arrived[slot]) begin
+          due <= 1'b0;
         end
         if (clean_issue & clean_issue_slice == 2'(SLICE) & clean_slot[SLICE] == slot[0]) begin
           cleaning <= 1'b1;
@@ -352,10 +375,12 @@ module l1d_release_walk
     assign slot_started[slot] = started;
     assign slot_cleaning[slot] = cleaning;
     assign slot_victim_wait[slot] = victim_wait;
+    assign slot_due[slot] = due;
   end
 
   // phases of the head release
   logic rows_done;
+  logic victims_due;
   logic [2:0] target;
   logic reached;
 
@@ -367,6 +392,8 @@ module l1d_release_walk
       end
     end
   end
+
+  assign victims_due = slot_victim_due != 8'd0;
 
   // later requests can pass the target while cleans are still going out
 
@@ -401,7 +428,7 @@ module l1d_release_walk
           end
         end
         DRAIN: begin
-          if (rows_done & !victim_waiting) begin
+          if (rows_done & !victim_waiting & !victims_due) begin
             phase <= SEQUENCE;
           end
         end

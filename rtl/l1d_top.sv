@@ -257,6 +257,11 @@ module l1d_top
   logic [1:0] evt_slice;
   logic miss_idle;
   logic mt_credit;
+  logic [3:0] mt_no_way;
+  logic [3:0] no_way_q;
+  logic [3:0] no_way_sent;
+  logic [3:0][3:0] no_way_recent;
+  logic [3:0] way_wait;
   logic [1:0] app_valid;
   logic [3:0] app_scope;
   logic [17:0] app_entry;
@@ -524,7 +529,7 @@ module l1d_top
       .release_busy(release_busy),
       .smb_request(smb_request[slice]),
       .slot_enable(slot_enable),
-      .evq_block(evq_block[slice]),
+      .evq_block(evq_block[slice] | way_wait[slice]),
       .port_free(port_free),
       .same_row(same_row),
       .head0_target(head0_target[slice]),
@@ -1075,6 +1080,7 @@ module l1d_top
     .cmd_clean_set(rel_out_clean_set),
     .cmd_clean_way(rel_out_clean_way),
     .mt_credit(mt_credit),
+    .mt_no_way(mt_no_way),
     .done_valid(done_valid),
     .done_port(done_port),
     .done_rtag(done_rtag),
@@ -1090,6 +1096,30 @@ module l1d_top
     .l2_rsp_data(l2_rsp_data),
     .l2_rsp_mask(l2_rsp_mask)
   );
+
+  // a slice takes no port access while the miss table holds one of its
+  // accesses that found no free way, because the entries that wait for a way
+  // must leave room for the events of the lines that pin the ways. the event
+  // is seen here as it leaves for the release partition, and the recent ones
+  // stand in for the registered flag until it has caught up.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      no_way_sent[slice] = evt_valid & evt_kind == RES_EVENT & evt_ev_kind == EV_NO_WAY & !evt_replay &
+                           evt_slice == 2'(slice);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      no_way_q <= 4'd0;
+      no_way_recent <= '0;
+    end else begin
+      no_way_q <= mt_no_way;
+      no_way_recent <= {no_way_recent[2:0], no_way_sent};
+    end
+  end
+
+  assign way_wait = no_way_q | no_way_recent[0] | no_way_recent[1] | no_way_recent[2] | no_way_recent[3];
 
   // chains are stitched in the flow
   assign scan_out = 16'd0;

@@ -2747,6 +2747,8 @@ module l1d_tb;
     review_d49();
     review_d50();
     review_d51();
+    review_d54_stores_and_releases();
+    review_d54_one_set_overflow();
     review_d6();
   endtask
 

@@ -10,6 +10,7 @@ class l1d_tb_l2;
   int latency;
   int jitter;
   int planned_latency[$];
+  longint planned_edge[$];
   bit junk;
   bit trace;
 
@@ -139,7 +140,9 @@ class l1d_tb_l2;
         read_addresses.push_back(addr);
         queue_row.push_back(row);
         queue_data.push_back(model.memory_row(row));
-        if (planned_latency.size() > 0)
+        if (planned_edge.size() > 0)
+          queue_due.push_back(planned_edge.pop_front());
+        else if (planned_latency.size() > 0)
           queue_due.push_back(now + planned_latency.pop_front());
         else
           queue_due.push_back(now + latency + ((jitter > 0) ? random.below(jitter + 1) : 0));

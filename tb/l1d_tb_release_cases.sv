@@ -587,3 +587,114 @@
     expect_true(checks >= 4, $sformatf("only %0d stores were made while an evicted line owed its rows", checks));
   endtask
 
+
+  // a request of a replayed schedule, presented for acceptance at an edge counted from edge 0
+  // of the last reset
+  function automatic l1d_tb_request scheduled(l1d_tb_request request, longint edge_number);
+    request.not_before = reset_edge + edge_number;
+    return request;
+  endfunction
+
+  // every request of a schedule must return within the limit after the last one was accepted.
+  // a cache that hangs is reset, so that the cases after it still run.
+  task automatic schedule_returns(l1d_tb_request requests [$], longint edges [$], int limit, string what);
+    int late;
+    int moved;
+    longint last;
+    wait_until_edge(reset_edge + edges[$]);
+    last = cycle;
+    while (cycle < last + limit) begin
+      late = 0;
+      foreach (requests[i])
+        if (requests[i].returned < 0)
+          late++;
+      if (late == 0)
+        break;
+      step(1);
+    end
+    moved = 0;
+    foreach (requests[i])
+      if (requests[i].accepted - reset_edge != edges[i])
+        moved++;
+    $display("%0d %s: %0d of %0d requests accepted at other edges than scheduled", cycle, what, moved,
+             requests.size());
+    foreach (requests[i])
+      if (requests[i].returned < 0)
+        fail($sformatf("%s: %s has not returned %0d cycles after the last request", what,
+                       requests[i].describe(), limit));
+    if (late > 0) begin
+      apply_reset(MIN_RESET_EDGES);
+      wait_reset_done();
+    end
+  endtask
+
+  // stores of one set with releases between them. a walk drain that meets the owed rows of a
+  // victim whose event still waits in the miss queue must not keep its hold, and stores that
+  // joined lines without a way must not be withheld by the way they recorded.
+  task automatic review_d54_stores_and_releases();
+    l1d_tb_request requests [$];
+    longint edges [$];
+    logic [47:0] addresses [$];
+    logic [63:0] enables [$];
+    announce("D54 stores to one set with releases between them, miss table full of waiting entries");
+    empty_cache();
+    edges = {40, 49, 54, 57, 58, 61, 65, 72, 78, 83, 85, 88, 95, 100, 105, 110, 115, 120, 121, 125, 133, 138,
+             204, 209, 244, 249, 250, 313, 318, 344, 374, 452};
+    addresses = {48'h000005232d40, 48'h000005fd6d40, 48'h00000491ad00, 48'h0, 48'h0000056bed40,
+                 48'h000004da6d00, 48'h000005b4ad00, 48'h000005232d40, 48'h0, 48'h0000056bed00,
+                 48'h00000448ed00, 48'h000004da6d00, 48'h000005b4ad00, 48'h000004002d00, 48'h000005b4ad40,
+                 48'h00000491ad00, 48'h0, 48'h000004002d00, 48'h000005232d00, 48'h000005fd6d40,
+                 48'h000005b4ad00, 48'h00000491ad00, 48'h000004002d00, 48'h000005fd6d00, 48'h0,
+                 48'h00000448ed40, 48'h0000056bed40, 48'h0000056bed40, 48'h0, 48'h000004002d00,
+                 48'h00000491ad00, 48'h000005b4ad40};
+    enables = {ALL_BYTES, ALL_BYTES, ALL_BYTES, 64'h0, ALL_BYTES, 64'hc9fa25c8b76534d7, ALL_BYTES, ALL_BYTES,
+               64'h0, 64'h00000000ffffffff, ALL_BYTES, 64'hffffffff00000000, ALL_BYTES, 64'hb90fc34aada554b5,
+               64'h744b22abb2d349fd, ALL_BYTES, 64'h0, ALL_BYTES, 64'ha6a815ff0c3ddb01, ALL_BYTES, ALL_BYTES,
+               ALL_BYTES, 64'hffffffff00000000, 64'h28c8e7d50440386b, 64'h0, 64'h00000000ffffffff, ALL_BYTES,
+               ALL_BYTES, 64'h0, ALL_BYTES, 64'h5155b3da624ae6e1, 64'hffffffff00000000};
+    foreach (edges[i])
+      if (enables[i] == 0)
+        requests.push_back(scheduled(release_scope(0, 0), edges[i]));
+      else
+        requests.push_back(scheduled(store(0, addresses[i], random.row(), enables[i], 0), edges[i]));
+    schedule_returns(requests, edges, 3000, "D54");
+  endtask
+
+  // loads and stores of thirteen lines of one set and no release. four lines pinned by events
+  // still in the miss queue must not be kept out by entries that wait for a free way.
+  task automatic review_d54_one_set_overflow();
+    l1d_tb_request requests [$];
+    longint edges [$];
+    int ports [$];
+    bit stores [$];
+    logic [47:0] addresses [$];
+    logic [63:0] enables [$];
+    announce("D54 thirteen lines of one set with L2 answering late, miss table full of entries without a way");
+    empty_cache();
+    edges = {40, 40, 41, 41, 42, 44, 49, 50, 56, 67, 68, 69, 69, 72, 77, 82, 87, 92, 109, 114, 159, 288, 289, 289,
+             290, 295, 300, 316, 322, 500, 675};
+    ports = {0, 1, 0, 1, 0, 0, 1, 1, 0, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 1, 1};
+    stores = {1, 1, 0, 0, 1, 1, 0, 1, 0, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0};
+    addresses = {48'hf0eb0000d459, 48'h52ad40011403, 48'heafac001945d, 48'hcf3c4001547c, 48'hd6990003547b,
+                 48'h3aa200005466, 48'hd54e8000946c, 48'h9c790002d440, 48'heafac0019465, 48'hd8378001d457,
+                 48'hbfe500025441, 48'hbfe500025461, 48'hd54e80009417, 48'hd8378001d439, 48'hbfe500025452,
+                 48'hcf3c40015460, 48'h3aa200005477, 48'hd8378001d40b, 48'hd69900035435, 48'h9c790002d42b,
+                 48'hf0eb0000d432, 48'h9c790002d414, 48'heafac001941e, 48'heafac0019407, 48'h0c0a00031471,
+                 48'h2ab9c0029479, 48'h0c0a00031405, 48'hf03000021458, 48'hd54e80009409, 48'hd6990003543e,
+                 48'h52ad40011467};
+    enables = {64'h8000000000000000, 64'h0008900204408800, 64'hb2d5606f862299ca, 64'h0000000000008000,
+               64'h0000000002000000, ALL_BYTES, ALL_BYTES, 64'hbf74fb7bfabffeff, 64'h0000008000000000,
+               64'h1658e1e59a9f5f19, 64'h00000000ffffffff, ALL_BYTES, 64'hffffffffffffffe0, 64'hfff74df3ef6b7bdd,
+               ALL_BYTES, 64'hdfdfc77defee6ecd, 64'h820769a594b1c11f, 64'h0000000000000001, 64'h3698bd358c81076d,
+               64'h0001ffffffffc000, ALL_BYTES, 64'h0808200240000000, 64'h0004000000000000, ALL_BYTES,
+               64'h0000000001000000, 64'hbd7ceffdd5ff8d79, 64'h0000000000000001, 64'h00000000ffffffff, ALL_BYTES,
+               64'hffffffff00000000, 64'h0200000000000000};
+    l2.planned_edge = {reset_edge + 214, reset_edge + 215, reset_edge + 221, reset_edge + 477, reset_edge + 651};
+    foreach (edges[i])
+      if (stores[i])
+        requests.push_back(scheduled(store(ports[i], addresses[i], random.row(), enables[i], i % 4), edges[i]));
+      else
+        requests.push_back(scheduled(load(ports[i], addresses[i], enables[i]), edges[i]));
+    schedule_returns(requests, edges, 3000, "D54");
+    l2.planned_edge.delete();
+  endtask
