@@ -9,7 +9,8 @@ the plan. D24 to D38 come from working cases through the first version of
 the partition interfaces, D39 to D43 are counterexamples of the message
 model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
-that raised the release rate, and D52 from the top's placement timing. The protocol models are described in the
+that raised the release rate, and D52 from the top's placement timing. D55
+came from driving the top at its ports with legal input. The protocol models are described in the
 specification.
 
 Each row gives the failing case, its severity, the fix, and the bench case
@@ -593,3 +594,26 @@ says so.
        only in a slot promised four edges before and that at most one
        release-bound result is selected a cycle; top placement runs
        ``registered-outputs`` (-2.6 ps) and ``mux-regions`` (-1.1 ps)
+   * - D55
+     - Port 0 loads full rows of slice 1 in every cycle, and port 1 loads an
+       absent line of slice 2 whose L2 read takes 30 cycles. One busy flag
+       for all four arbiters makes slice 1 promise release slots that are
+       never used, and a credit that comes back unused is promised again in
+       the same cycle. One of the five tag write credits of slice 1 stays in
+       promises, and one hit in five returns at a + 8. A walk of another
+       slice does the same. A slice that is idle when the flag rises loses
+       four credits, and a stream of hits into it is then granted once every
+       five cycles.
+     - medium
+     - The release partition sends ``cmd_slot_request``, one bit for each
+       slice with a walked line, a ready drain or clean, or a miss-table entry
+       with a command to send. An entry that waits for an L2 read does not
+       count. Each arbiter makes promises, and stops its port grants after
+       seven cycles without one, only while its own bit or
+       ``cmd_smb_request`` is high. ``slot_ok_smb`` depends only on its
+       slice's ``cmd_smb_request`` and needs no change.
+     - bench run ``test=review``, case "D55 hits on one slice while a miss
+       or a walk of another slice waits", which also streams hits into the
+       slice of a miss and its join while L2 holds their read. Every hit
+       must return at a + 7. The workload run measures 1.000 and 0.311 rows
+       per cycle for the spread and one-slice releases.

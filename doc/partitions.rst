@@ -336,6 +336,7 @@ To the top
 Port                   Description
 =====================  ===============================================
 cmd_smb_request[3:0]   a fill or replayed store for slice s asks for a store-merge buffer credit
+cmd_slot_request[3:0]  slice s has work of the release partition and asks for slots
 cmd_slice[1:0]         slice of the operation
 cmd_clean_slice[1:0]   slice of the clean, never that of an operation in the same cycle
 cmd_*                  the slice's command fields, same names
@@ -349,7 +350,14 @@ The top loads ``slot_ok[s]`` at an edge ``e`` to promise slice s's command
 slot at edge ``e + 4``. ``u_release`` captures it at edge ``e + 1`` and loads
 its command flops at edge ``e + 2``. The top loads the command into its own
 release command register at edge ``e + 3`` and registers it into slice s at
-edge ``e + 4``. The promise reserves one tag write credit, which covers
+edge ``e + 4``. The top raises ``slot_ok[s]`` only while its registered copy
+of ``cmd_slot_request[s]`` or ``cmd_smb_request[s]`` is high. ``u_release``
+loads ``cmd_slot_request[s]`` high while the walk holds a line of slice s or
+has a drain or a clean ready for it, and while the miss table holds an entry
+of slice s with victim rows to drain, a fill to write or a replay to send.
+A replay waiting behind an access of its line whose row is still being read
+from L2 does not count, and neither does an ``EV_NO_WAY`` entry waiting for
+a way. The promise reserves one tag write credit, which covers
 either an operation or a clean. It also reserves one store-merge buffer
 credit, and the top loads ``slot_ok_smb[s]`` with it, when the top's
 registered copy of ``cmd_smb_request[s]`` is high and the credit is free.

@@ -98,7 +98,13 @@ Arbiters
 Each slice has its own arbiter with three sources: port 0, port 1 and the
 release partition. Between the ports the arbiter is round-robin. The release
 partition has priority through ``slot_ok``, which promises a slice's command
-slot four edges ahead. A promise carries a store-merge buffer credit
+slot four edges ahead. The top makes promises to a slice only while the
+release partition asks for its slots (``cmd_slot_request`` or
+``cmd_smb_request``), and while it asks, seven cycles in which no promise
+could be made stop the port grants into that slice until one is made. A
+slice that the release partition has no work for keeps every credit for its
+ports, and its hits meet no contention from misses or walks in other slices.
+A promise carries a store-merge buffer credit
 (``slot_ok_smb``) only when the release partition asks for one for a fill or
 a replayed store, so drains, cleans and replayed loads never wait for the
 buffer. The top drops a slice's ``slot_ok`` for one cycle
@@ -138,6 +144,8 @@ Output                   Registered in the top as
 =======================  ===========================================================
 release ``cmd_*``        the release command register, one for all four slices
                          (659 flops, the operation without its high bit)
+release request flags    two flags in each arbiter, set by either request bit of
+                         its slice and by ``cmd_smb_request`` alone
 slice ``crd_*``          the credit counters, which add them at the next edge
 slice ``bubble_req``     each arbiter's registered bubble request
 slice ``evq_nonempty``   a registered copy in the event logic

@@ -53,6 +53,7 @@ module l1d_release
 
   // commands to the slices
   output logic [3:0] cmd_smb_request,
+  output logic [3:0] cmd_slot_request,
   output logic [1:0] cmd_slice,
   output logic [1:0] cmd_clean_slice,
   output logic cmd_valid,
@@ -459,6 +460,7 @@ module l1d_release
   logic [3:0] offer_valid;
   logic [3:0][1:0] offer_kind;
   logic [3:0] offer_smb;
+  logic [3:0] miss_need;
   logic miss_issue;
   logic response_room;
   logic [2:0] miss_op;
@@ -537,6 +539,7 @@ module l1d_release
     .offer_kind(offer_kind),
     .offer_smb(offer_smb),
     .smb_request(cmd_smb_request),
+    .slot_need(miss_need),
     .issue_pick(miss_pick),
     .command_op(miss_op),
     .command_replay(miss_replay),
@@ -703,6 +706,23 @@ module l1d_release
   always_ff @(posedge command_data_clk) begin
     cmd_be <= miss_be;
     cmd_data <= miss_data;
+  end
+
+  // slices with a miss-table entry or a walked line that still needs a
+  // command. the top promises slots only to these, so that a slice that the
+  // release partition does not use keeps every credit for its ports.
+  logic [3:0] walk_holding;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_holding
+    assign walk_holding[slice] = slot_holding[2 * slice] | slot_holding[2 * slice + 1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmd_slot_request <= 4'd0;
+    end else begin
+      cmd_slot_request <= miss_need | drain_ready | clean_ready | walk_holding;
+    end
   end
 
   // miss-table credits, one for each freed entry and each fence

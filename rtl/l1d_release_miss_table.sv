@@ -75,6 +75,7 @@ module l1d_release_miss_table
   output logic [3:0][1:0] offer_kind,
   output logic [3:0] offer_smb,
   output logic [3:0] smb_request,
+  output logic [3:0] slot_need,
   input  logic [3:0] issue_pick,
   output logic [2:0] command_op,
   output logic command_replay,
@@ -364,6 +365,31 @@ module l1d_release_miss_table
     end else begin
       offer_valid <= next_valid & ~issue_pick;
       smb_request <= next_valid & next_smb;
+    end
+  end
+
+  // slices with an entry whose next command goes through a slot, also while
+  // it waits behind an older replay of its line. an entry whose line is
+  // still being read from L2, and a retry that waits for a way, need none.
+  logic [ENTRIES-1:0] fetching;
+  logic [ENTRIES-1:0] entry_need;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_need
+    assign fetching[index] = entry_valid[index] & (entry_state[index] == READ | entry_state[index] == WAIT);
+    assign entry_need[index] = entry_valid[index] &
+                               (entry_state[index] == VICTIM | entry_state[index] == FILL |
+                                (entry_state[index] == READY & (!entry_no_way[index] | entry_retry[index]) &
+                                 (entry_ahead[index] & fetching) == '0));
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      slot_need[slice] = 1'b0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (entry_need[index] & entry_slice[index] == 2'(slice)) begin
+          slot_need[slice] = 1'b1;
+        end
+      end
     end
   end
 

@@ -154,7 +154,6 @@ module l1d_top
   logic [1:0] replay_withhold;
   logic [1:0] done_withhold;
   logic [1:0] port_free;
-  logic release_busy;
   logic slot_enable;
 
   logic [3:0][1:0] grant;
@@ -162,6 +161,7 @@ module l1d_top
   logic [3:0] slot_ok;
   logic [3:0] slot_ok_smb;
   logic [3:0] smb_request;
+  logic [3:0] slot_request;
   logic [3:0] sent;
   logic [1:0] fence_candidate;
   logic fence_clear;
@@ -255,7 +255,6 @@ module l1d_top
   logic [1:0] evt_vdirty;
   logic evt_valid;
   logic [1:0] evt_slice;
-  logic miss_idle;
   logic mt_credit;
   logic [1:0] app_valid;
   logic [3:0] app_scope;
@@ -505,7 +504,6 @@ module l1d_top
   end
 
   assign slot_enable = open_q & !fence_drop & !evq_drop;
-  assign release_busy = !miss_idle | relq_count != 3'(RELQ_DEPTH);
 
   // configuration accesses need no slice
   assign config_grant = head0_valid & head0_config & port_free[0] & !fence_grant[1];
@@ -521,7 +519,7 @@ module l1d_top
     ) u_arbiter (
       .clk(clk),
       .reset(reset),
-      .release_busy(release_busy),
+      .slot_request(slot_request[slice]),
       .smb_request(smb_request[slice]),
       .slot_enable(slot_enable),
       .evq_block(evq_block[slice]),
@@ -983,7 +981,6 @@ module l1d_top
     .evq_nonempty(slice_evq_nonempty),
     .evq_send(evq_send),
     .mt_credit(mt_credit),
-    .miss_idle(miss_idle),
     .evq_drop(evq_drop),
     .evq_block(evq_block),
     .evt_valid(evt_valid),
@@ -1053,6 +1050,7 @@ module l1d_top
     .slot_ok(slot_ok),
     .slot_ok_smb(slot_ok_smb),
     .cmd_smb_request(smb_request),
+    .cmd_slot_request(slot_request),
     .cmd_slice(rel_out_slice),
     .cmd_clean_slice(rel_out_clean_slice),
     .cmd_valid(rel_out_valid),

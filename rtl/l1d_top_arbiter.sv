@@ -5,7 +5,7 @@ module l1d_top_arbiter
 ) (
   input  logic clk,
   input  logic reset,
-  input  logic release_busy,
+  input  logic slot_request,
   input  logic smb_request,
   input  logic slot_enable,
   input  logic evq_block,
@@ -93,6 +93,7 @@ module l1d_top_arbiter
 
   logic bubble_q;
   logic smb_request_q;
+  logic release_need;
   logic promise_q1;
   logic promise_q2;
   logic promise_q3;
@@ -145,9 +146,11 @@ module l1d_top_arbiter
     if (reset) begin
       bubble_q <= 1'b0;
       smb_request_q <= 1'b0;
+      release_need <= 1'b0;
     end else begin
       bubble_q <= bubble_req;
       smb_request_q <= smb_request;
+      release_need <= slot_request | smb_request;
     end
   end
 
@@ -265,22 +268,22 @@ module l1d_top_arbiter
   end
 
   // ports alone can keep the credits below a promise for as long as they
-  // stream into this slice. while the release partition has work, seven
-  // cycles without a promise that carries what it asks for block port grants
-  // until one is made.
+  // stream into this slice. while the release partition has a command for
+  // this slice, seven cycles without a promise that carries what it asks for
+  // block port grants until one is made.
   assign starve_block = starve_count == 3'd7;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       starve_count <= 3'd0;
-    end else if (!release_busy | (tagwb_credit & (smb_credit | !smb_request_q))) begin
+    end else if (!release_need | (tagwb_credit & (smb_credit | !smb_request_q))) begin
       starve_count <= 3'd0;
     end else if (!starve_block) begin
       starve_count <= starve_count + 3'd1;
     end
   end
 
-  assign promise_next = slot_enable & release_busy & tagwb_credit & !bubble_q &
+  assign promise_next = slot_enable & release_need & tagwb_credit & !bubble_q &
                         !(waiting & holdoff_next + outstanding >= 3'd4);
   assign promise_smb_next = promise_next & smb_request_q & smb_credit;
 

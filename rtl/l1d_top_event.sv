@@ -39,7 +39,6 @@ module l1d_top_event
   input  logic [3:0] evq_nonempty,
   output logic [3:0] evq_send,
   input  logic mt_credit,
-  output logic miss_idle,
   output logic evq_drop,
   output logic [3:0] evq_block,
 
@@ -214,8 +213,6 @@ module l1d_top_event
       miss_count <= miss_next;
     end
   end
-
-  assign miss_idle = miss_count == 4'(MISS_ENTRIES);
 
   // after eight cycles in which a waiting head could not be asked for, no
   // slot is promised for one cycle. that slot arrives four edges later, and

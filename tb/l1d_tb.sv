@@ -2704,6 +2704,95 @@ module l1d_tb;
     end
   endtask
 
+  // port 0 loads full rows of one slice in every cycle, and every load must return at a + 7
+  task automatic hit_stream(logic [47:0] rows [8], int count, output l1d_tb_request loads [$]);
+    loads.delete();
+    for (int i = 0; i < count; i++)
+      loads.push_back(load(0, rows[i % 8], random.byte_enables()));
+  endtask
+
+  // a late hit is counted rather than failed one by one, so that a fault gives one line a phase
+  task automatic expect_stream_on_time(l1d_tb_request loads [$], string what);
+    int late;
+    int worst;
+    longint first_late;
+    late = 0;
+    worst = HIT_LATENCY;
+    first_late = -1;
+    foreach (loads[i]) begin
+      if (loads[i].returned - loads[i].accepted == HIT_LATENCY)
+        continue;
+      late++;
+      if (first_late < 0)
+        first_late = loads[i].accepted;
+      if (loads[i].returned - loads[i].accepted > worst)
+        worst = int'(loads[i].returned - loads[i].accepted);
+    end
+    expect_true(late == 0, $sformatf("D55: %0d of %0d hits %s took up to %0d cycles, the first accepted at edge %0d",
+                                     late, loads.size(), what, worst, first_late));
+  endtask
+
+  // hits on one slice while the release partition works only for another slice: first a load
+  // miss whose L2 read takes 30 cycles, then a walk of logged lines
+  task automatic review_d55();
+    logic [47:0] rows [8];
+    l1d_tb_request loads [$];
+    l1d_tb_request miss;
+    l1d_tb_request request;
+    int other;
+    announce("D55 hits on one slice while a miss or a walk of another slice waits");
+    empty_cache();
+    for (int slice = 0; slice < 4; slice++) begin
+      other = (slice + 1) % 4;
+      for (int k = 0; k < 4; k++) begin
+        rows[2 * k] = line_address(slice, 10 + k, fresh_tag());
+        rows[2 * k + 1] = rows[2 * k] | 48'd64;
+        write_line(k % 2, rows[2 * k], 0);
+      end
+      wait_idle();
+      step(20);
+
+      // the miss is presented with the sixth load of the stream
+      l2.latency = 30;
+      hit_stream(rows, 120, loads);
+      step(5);
+      miss = load(1, line_address(other, 20, fresh_tag(), slice % 2), random.byte_enables());
+      wait_idle();
+      l2.latency = 6;
+      expect_true(miss.accepted == loads[5].accepted && miss.returned < loads[$].accepted,
+                  $sformatf("D55: the miss of slice %0d, accepted at edge %0d and returned at edge %0d, did not fall within the stream",
+                            other, miss.accepted, miss.returned));
+      expect_stream_on_time(loads, $sformatf("of slice %0d while a miss of slice %0d waited", slice, other));
+
+      // the release is on port 1 and its fence has passed before the stream starts
+      for (int i = 0; i < 24; i++)
+        write_line(i % 2, line_address(other, i, fresh_tag()), 1);
+      wait_idle();
+      step(10);
+      request = release_scope(1, 1);
+      step(20);
+      hit_stream(rows, 200, loads);
+      wait_idle();
+      expect_true(request.returned > loads[0].accepted && request.returned < loads[$].accepted,
+                  $sformatf("D55: the walk of slice %0d, returned at edge %0d, did not fall within the stream",
+                            other, request.returned));
+      expect_stream_on_time(loads, $sformatf("of slice %0d while a walk of slice %0d ran", slice, other));
+
+      // a miss of the same slice and a load that joins it wait in the miss table while L2 holds
+      // the read, and the stream starts once both events have left the slice
+      l2.hold = 1;
+      miss = load(1, line_address(slice, 21, fresh_tag()), random.byte_enables());
+      void'(load(1, miss.address | 48'd64, random.byte_enables()));
+      step(20);
+      hit_stream(rows, 60, loads);
+      wait_returned(loads[$], 200, "D55");
+      expect_true(miss.returned < 0, "D55: the miss returned while L2 held its read");
+      l2.hold = 0;
+      wait_idle();
+      expect_stream_on_time(loads, $sformatf("of slice %0d while a miss of the slice and its join waited", slice));
+    end
+  endtask
+
   task automatic run_review();
     review_d1();
     review_d2();
@@ -2747,6 +2836,7 @@ module l1d_tb;
     review_d49();
     review_d50();
     review_d51();
+    review_d55();
     review_d6();
   endtask
 
