@@ -9,8 +9,9 @@ the plan. D24 to D38 come from working cases through the first version of
 the partition interfaces, D39 to D43 are counterexamples of the message
 model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
-that raised the release rate, and D52 from the top's placement timing. The protocol models are described in the
-specification.
+that raised the release rate, D52 from the top's placement timing, and D53
+from driving the top and a slice at their ports. The protocol models are
+described in the specification.
 
 Each row gives the failing case, its severity, the fix, and the bench case
 or flow run that covers it. A bench case is named by its run and by the label
@@ -593,3 +594,16 @@ says so.
        only in a slot promised four edges before and that at most one
        release-bound result is selected a cycle; top placement runs
        ``registered-outputs`` (-2.6 ps) and ``mux-regions`` (-1.1 ps)
+   * - D53
+     - A full walk drains an invalid way with ``cmd_hold`` and holds it, and
+       a store to an absent line of that set allocates the held way without
+       fetch while other ways are free, because the victim choice took any
+       invalid way without looking at the holds. The walk's clean of the way
+       then clears the dirty and logged bits of the store's line, and the
+       release of the store's scope returns without its row in L2.
+     - high
+     - The victim choice takes an invalid way only when it is not held, and
+       otherwise falls through to the clean and then the dirty ways, none
+       of them pending or held.
+     - bench run ``test=review``, case "D53 stores to a set whose only
+       invalid way a walk holds"

@@ -109,7 +109,7 @@ once it has been filled from L2 or stored since the line was allocated. A
 store hits when its line is in the cache, no access to the line waits in the
 miss table and no release holds the line between its first drain read and
 its clean. A store to a missing line also hits when its set has an invalid
-way, or a clean way that no waiting access or release is using, and no line
+or clean way that no waiting access or release is using, and no line
 evicted from its set is still waiting for its dirty rows to be written back,
 because it allocates without fetch.
 

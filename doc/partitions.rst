@@ -223,8 +223,8 @@ the line that its allocation evicted. At the R5 decision, in this order:
 * a load that matches a present line but lacks bytes of its row leaves as
   ``EV_MISS_ROW`` and makes the line pending;
 * a load or store that matches no line allocates a way at once: an invalid way
-  first, then a clean way that is neither pending nor held, then a dirty way
-  that is neither. A store with a clean or invalid victim completes at once
+  first, then a clean way, then a dirty way, and in each class never one that
+  is pending or held. A store with a clean or invalid victim completes at once
   (allocation without fetch) when no pending entry of its set still owes rows
   of an evicted line: the new tag word has valid set, pending clear, and only
   the store's row present and dirty, with the store's byte enables as its
@@ -254,10 +254,10 @@ line's pending bit and table entry are cleared. A replay that cannot complete
 returns as an event with ``res_replay`` and ``res_mid`` and leaves the count
 as it is.
 
-``OP_DRAIN`` with ``cmd_hold`` marks the line at ``{cmd_set, cmd_way}`` held
-until a clean of that line. ``u_release`` holds at most two lines in one
-slice. A clean clears the dirty bits, the logged bits of every scope and the
-hold of the line. A held or pending way is never chosen as a victim.
+``OP_DRAIN`` with ``cmd_hold`` marks the way at ``{cmd_set, cmd_way}`` held
+until its clean, whether it holds a line or is invalid. ``u_release`` holds
+at most two lines in one slice. A clean clears the dirty bits, the logged
+bits of every scope and the hold of the line.
 ``u_release`` sends a clean only in a cycle in which the slice gets no
 operation, so the clean has released its hold before the R5 decision of any
 drain sent to that slice after it.

@@ -437,12 +437,12 @@ a time in arrival order. For each log entry up to the snapshot, the walker
 drains both rows of the line at {slice, set, way}, the first drain with
 ``cmd_hold``. It works on one line at a time in each way, and it starts no
 line in a way whose earlier clean has not yet been sent. A walk drain of an
-invalid way holds that way as well, so that it is not allocated between the
-drains of its two rows. Once the buffer has accepted both rows, the walker
-sends the clean of the line on ``cmd_clean_valid`` next to a later command
-for the same slice, or alone when there is none. A full walk visits every
-way of every set of every slice and drains every dirty row. The order of the
-walk is free.
+invalid way holds that way as well, so that no line is allocated in it before
+its clean, which would clear the dirty and logged bits of that line. Once the
+buffer has accepted both rows, the walker sends the clean of the line on
+``cmd_clean_valid`` next to a later command for the same slice, or alone when
+there is none. A full walk visits every way of every set of every slice and
+drains every dirty row. The order of the walk is free.
 
 Ordering rules
 --------------

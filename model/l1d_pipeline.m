@@ -696,7 +696,7 @@ var word: tag_word_t;
 begin
   for w: way_t do
     word := view(w);
-    if !word.valid then return w; end;
+    if !word.valid & !held[w] then return w; end;
   end;
   for w: way_t do
     word := view(w);

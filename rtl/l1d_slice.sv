@@ -701,8 +701,10 @@ module l1d_slice
     .drained_row(r4_row)
   );
 
-  // victim choice
+  // victim choice: an invalid way, then a clean way, then a dirty way, never one that is
+  // pending or held. a walk drain holds an invalid way as well, until its clean
   logic [WAY_W-1:0] victim_pointer;
+  logic [3:0] victim_invalid;
   logic [3:0] victim_clean;
   logic [3:0] victim_dirty;
   logic [3:0] victim_class;
@@ -711,12 +713,13 @@ module l1d_slice
   logic [TAGWORD_W-1:0] victim_word;
   logic victim_has_dirty;
 
+  assign victim_invalid = ~view_valid & ~held_way;
   assign victim_clean = view_valid & ~view_dirty_any & ~view_pending & ~held_way;
   assign victim_dirty = view_valid & view_dirty_any & ~view_pending & ~held_way;
 
   always_comb begin
-    if (!(&view_valid))
-      victim_class = ~view_valid;
+    if (|victim_invalid)
+      victim_class = victim_invalid;
     else if (|victim_clean)
       victim_class = victim_clean;
     else

@@ -2704,6 +2704,53 @@ module l1d_tb;
     end
   endtask
 
+  // a walk drain of an invalid way holds the way until its clean, and a store to an absent
+  // line of that set must not allocate it: the clean would clear the dirty and logged bits
+  // of the store's row, which would then never reach L2. after the reset every way is
+  // invalid and each slice's victim pointer is at way 0, so three loads to each of sets 1
+  // to 4 fill three ways with clean lines and leave way (3 * set) % 4 as the only invalid
+  // one. a full walk of a cache without dirty rows reaches set s about 32.2 * s cycles
+  // after the release and drains a way about every 7.7 cycles. each store is timed for the
+  // hold of the invalid way of its set, three cycles later in each slice than in the one
+  // before, so that the sixteen stores cover a window of several cycles around each hold.
+  task automatic review_d53();
+    l1d_tb_request walk;
+    l1d_tb_request stores [$];
+    longint due;
+    int lost;
+    announce("D53 stores to a set whose only invalid way a walk holds");
+    empty_cache();
+    for (int set = 1; set <= 4; set++)
+      for (int slice = 0; slice < 4; slice++)
+        for (int way = 0; way < 3; way++)
+          void'(load(slice % 2, line_address(slice, set, fresh_tag(), way % 2)));
+    wait_idle();
+    void'(config_write(0, CFG_FORCE_WALK, 32'h4));
+    walk = release_scope(0, 2);
+    while (walk.accepted < 0)
+      step(1);
+    for (int set = 1; set <= 4; set++)
+      for (int slice = 0; slice < 4; slice++) begin
+        due = walk.accepted + 18 + (322 * set + 77 * ((3 * set) % 4)) / 10 + 3 * slice;
+        while (cycle < due)
+          step(1);
+        stores.push_back(store(slice % 2, line_address(slice, set, fresh_tag(), random.below(2)), random.row(),
+                               ALL_BYTES, 1));
+      end
+    wait_returned(walk, 3000, "D53");
+    wait_idle();
+    void'(release_scope(0, 1));
+    wait_idle();
+    lost = 0;
+    foreach (stores[i])
+      if (model.memory_row(row_of(stores[i].address)) != stores[i].data)
+        lost++;
+    expect_true(lost == 0, $sformatf("D53: %0d of %0d rows stored during a walk are not in L2 after their release",
+                                     lost, stores.size()));
+    void'(config_write(0, CFG_FORCE_WALK, 32'h0));
+    wait_idle();
+  endtask
+
   task automatic run_review();
     review_d1();
     review_d2();
@@ -2747,6 +2794,7 @@ module l1d_tb;
     review_d49();
     review_d50();
     review_d51();
+    review_d53();
     review_d6();
   endtask
 
