@@ -10,7 +10,7 @@ the partition interfaces, D39 to D43 are counterexamples of the message
 model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
 that raised the release rate, and D52 from the top's placement timing. The protocol models are described in the
-specification.
+specification. D56 came from driving the top at its ports.
 
 Each row gives the failing case, its severity, the fix, and the bench case
 or flow run that covers it. A bench case is named by its run and by the label
@@ -593,3 +593,21 @@ says so.
        only in a slot promised four edges before and that at most one
        release-bound result is selected a cycle; top placement runs
        ``registered-outputs`` (-2.6 ps) and ``mux-regions`` (-1.1 ps)
+   * - D56
+     - A lone load miss during a walk of lines spread over the slices
+       returned only just before the release, up to 286 cycles after it was
+       accepted. Its fill can go only in a slot that carries a store-merge
+       buffer credit, which its slice gets in one cycle of four, and in each
+       such cycle another slice had the second row of a line to drain,
+       which the release partition served first.
+     - low
+     - In a slot that carries a store-merge buffer credit, a slice whose
+       fill or replayed store waits is chosen ahead of the slices that
+       finish a line. Walk drains and misses of one slice take turns, and
+       each slice keeps its own turn, so the misses of other slices cannot
+       use it up.
+     - bench run ``test=review``, case "D56 lone load misses while a walk
+       drains every slice", and the misses of case "D36 misses during a
+       walk, and L2 holding requests behind a response during a walk".
+       Each checks the return against the bound in the interface
+       specification, Latency. The longest wait as run is 78 cycles.

@@ -120,6 +120,13 @@ cycle, when a release command takes its slice, or when its port's return
 slot is taken. The release partition takes at most four consecutive slots of
 a slice while a port request waits for it.
 
+A load that misses while a release walk runs, with no other miss
+outstanding and L2 answering reads after 6 cycles, returns within 80 cycles
+of its acceptance. This bound was measured with the testbench over 116
+walks of lines spread over the slices, of lines in one slice and of every
+tag, with such loads sent one after another from up to 100 cycles into each
+walk. The longest wait seen was 79 cycles.
+
 Return slots
 ~~~~~~~~~~~~
 

@@ -366,6 +366,7 @@ module l1d_release
   logic [3:0] clean_allowed;
   logic [3:0] operation;
   logic [3:0] finishing;
+  logic [3:0] merging;
   logic [3:0] candidates;
   logic [3:0] chosen;
   logic [4:0][3:0] clean_picks;
@@ -376,7 +377,7 @@ module l1d_release
   logic [3:0][SET_W-1:0] clean_set;
   logic [3:0][WAY_W-1:0] clean_way;
   logic issue;
-  logic prefer_walk;
+  logic [3:0] prefer_walk;
   logic use_walk;
   logic [3:0] walk_pick;
   logic [3:0] miss_pick;
@@ -565,12 +566,15 @@ module l1d_release
     assign clean_allowed[slice] = slot_q[slice] & clean_ready[slice];
     assign operation[slice] = slot_q[slice] & (miss_ready[slice] | walk_ready[slice]);
     assign finishing[slice] = slot_q[slice] & walk_ready[slice] & drain_row[slice];
+    assign merging[slice] = slot_smb_q[slice] & offer_valid[slice] & offer_smb[slice];
   end
 
   // a slice with the second row of a line to drain goes first, which frees
   // its hold soonest. otherwise the slice served longest ago goes first,
-  // which spreads the commands of each slice over time.
-  assign candidates = (finishing != 4'd0) ? finishing : operation;
+  // which spreads the commands of each slice over time. a fill or replayed
+  // store goes ahead of both in a slot that carries a store-merge buffer
+  // entry, because its slice gets such slots only now and then.
+  assign candidates = (merging != 4'd0) ? merging : (finishing != 4'd0) ? finishing : operation;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_choice
     assign chosen[slice] = candidates[slice] & (candidates & ~served_before[slice]) == 4'd0;
@@ -586,7 +590,7 @@ module l1d_release
   end
 
   assign issue = operation != 4'd0;
-  assign walk_pick = chosen & walk_ready & (~miss_ready | {4{prefer_walk}});
+  assign walk_pick = chosen & walk_ready & (~miss_ready | prefer_walk);
   assign miss_pick = chosen & ~walk_pick;
   assign use_walk = walk_pick != 4'd0;
   assign miss_issue = miss_pick != 4'd0;
@@ -626,11 +630,15 @@ module l1d_release
 
   assign clean_issue = clean_pick != 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      prefer_walk <= 1'b0;
-    end else if ((chosen & walk_ready & miss_ready) != 4'd0) begin
-      prefer_walk <= !use_walk;
+  // walk and miss take turns in each slice. a turn shared by all slices can
+  // fall to the walk in the same slice every time.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_turn
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        prefer_walk[slice] <= 1'b0;
+      end else if (chosen[slice] & walk_ready[slice] & miss_ready[slice]) begin
+        prefer_walk[slice] <= !walk_pick[slice];
+      end
     end
   end
 

@@ -2504,6 +2504,9 @@ module l1d_tb;
       expect_true(read_edge - misses[s].accepted <= 48 && read_edge < request.returned,
                   $sformatf("D36: a miss in slice %0d accepted at edge %0d read L2 at edge %0d, during a walk that returned at edge %0d",
                             s, misses[s].accepted, read_edge, request.returned));
+      expect_true(misses[s].returned - misses[s].accepted <= WALK_MISS_RETURN && misses[s].returned < request.returned,
+                  $sformatf("D36: a miss in slice %0d accepted at edge %0d returned at edge %0d, during a walk that returned at edge %0d",
+                            s, misses[s].accepted, misses[s].returned, request.returned));
     end
 
     // L2 takes a request only while no response waits, and takes few, so drains are dropped
@@ -2747,6 +2750,7 @@ module l1d_tb;
     review_d49();
     review_d50();
     review_d51();
+    review_d56();
     review_d6();
   endtask
 

@@ -587,3 +587,44 @@
     expect_true(checks >= 4, $sformatf("only %0d stores were made while an evicted line owed its rows", checks));
   endtask
 
+  // lone loads to absent lines, one at a time, while a release walks 128 lines spread over the
+  // slices. a fill goes only in a slot that carries a store-merge buffer entry, which its slice
+  // gets in one cycle of four, while the other slices finish lines in most cycles. each round
+  // starts the loads at another offset from the release and on the other port.
+  task automatic review_d56();
+    l1d_tb_request request;
+    l1d_tb_request probe;
+    int offsets [4] = '{1, 13, 51, 29};
+    int latency;
+    int worst;
+    int probes;
+    announce("D56 lone load misses while a walk drains every slice");
+    empty_cache();
+    worst = 0;
+    probes = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 128; i++)
+        write_line(i % 2, line_address(i % 4, i / 4, fresh_tag()), 1);
+      wait_idle();
+      step(10);
+      request = release_scope(0, 1);
+      step(offsets[round]);
+      for (int k = 0; request.returned < 0; k++) begin
+        probe = load(round % 2, line_address((round + k) % 4, (7 * k + round) % 32, fresh_tag(), k % 2),
+                     random.byte_enables());
+        wait_returned(probe, 1000, "D56");
+        if (request.returned >= 0 && probe.accepted >= request.returned)
+          break;
+        probes++;
+        latency = int'(probe.returned - probe.accepted);
+        if (latency > worst)
+          worst = latency;
+        expect_true(latency <= WALK_MISS_RETURN,
+                    $sformatf("D56: %s returned after %0d cycles, behind a release accepted at edge %0d",
+                              probe.describe(), latency, request.accepted));
+      end
+      wait_idle();
+    end
+    $display("%0d %0d lone load misses under a walk returned within %0d cycles", cycle, probes, worst);
+    expect_true(probes >= 12, $sformatf("D56: only %0d lone loads were made during the walks", probes));
+  endtask
