@@ -654,3 +654,21 @@ says so.
        slice of a miss and its join while L2 holds their read. Every hit
        must return at a + 7. The workload run measures 1.000 and 0.311 rows
        per cycle for the spread and one-slice releases.
+   * - D56
+     - A lone load miss during a walk of lines spread over the slices
+       returned only just before the release, up to 286 cycles after it was
+       accepted. Its fill can go only in a slot that carries a store-merge
+       buffer credit, which its slice gets in one cycle of four, and in each
+       such cycle another slice had the second row of a line to drain,
+       which the release partition served first.
+     - low
+     - In a slot that carries a store-merge buffer credit, a slice whose
+       fill or replayed store waits is chosen ahead of the slices that
+       finish a line. Walk drains and misses of one slice take turns, and
+       each slice keeps its own turn, so the misses of other slices cannot
+       use it up.
+     - bench run ``test=review``, case "D56 lone load misses while a walk
+       drains every slice", and the misses of case "D36 misses during a
+       walk, and L2 holding requests behind a response during a walk".
+       Each checks the return against the bound in the interface
+       specification, Latency. The longest wait as run is 78 cycles.
