@@ -122,15 +122,14 @@ slice in the round-robin, when its slice lacks a credit or takes an empty
 cycle that it asks for to write back its store-merge buffer or its tag write
 buffer, when a release command takes its slice, when its port's return
 slot is taken, or while an access to its slice that found every way of its
-set in use waits in the miss table. The release partition takes at most four consecutive slots of
-a slice while a port request waits for it.
+set in use waits in the miss table. The release partition takes at most
+four consecutive slots of a slice while a port request waits for it.
 
 A load that misses while a release walk runs, with no other miss
 outstanding and L2 answering reads after 6 cycles, returns within 80 cycles
-of its acceptance. This bound was measured with the testbench over 116
-walks of lines spread over the slices, of lines in one slice and of every
-tag, with such loads sent one after another from up to 100 cycles into each
-walk. The longest wait seen was 79 cycles.
+of its acceptance. The bench run ``test=review`` checks this bound in its
+case D56, with loads sent one after another under four walks of 128 lines
+spread over the slices, and in its case D36.
 
 Return slots
 ~~~~~~~~~~~~
