@@ -39,8 +39,8 @@ set_input_delay {*}$outside -max $input_budget [get_ports {evt_* app_* rtr_* rel
 set_input_delay {*}$outside -min $input_minimum [get_ports {evt_* app_* rtr_* relreq_* slot_ok* force_walk*}]
 
 # commands, credits, completions and log status to the top
-set_output_delay {*}$outside -max $output_budget [get_ports {cmd_* mt_credit done_* log_count* log_overflow*}]
-set_output_delay {*}$outside -min 0 [get_ports {cmd_* mt_credit done_* log_count* log_overflow*}]
+set_output_delay {*}$outside -max $output_budget [get_ports {cmd_* mt_* done_* log_count* log_overflow*}]
+set_output_delay {*}$outside -min 0 [get_ports {cmd_* mt_* done_* log_count* log_overflow*}]
 
 # L2 channels
 set_input_delay {*}$outside -max $l2_budget [get_ports {l2_req_ready l2_rsp_valid l2_rsp_addr* l2_rsp_data* l2_rsp_mask*}]

@@ -15,7 +15,7 @@ proc fail {message} {
 set controls {
   l1d_top {req0_ready req1_ready ret0_valid ret1_valid l2_req_valid l2_rsp_ready}
   l1d_slice {init_done res_valid crd_missq crd_smb crd_tagwb bubble_req evq_nonempty}
-  l1d_release {cmd_valid cmd_clean_valid cmd_smb_request cmd_slot_request mt_credit done_valid l2_req_valid l2_rsp_ready}
+  l1d_release {cmd_valid cmd_clean_valid cmd_smb_request cmd_slot_request mt_credit mt_no_way done_valid l2_req_valid l2_rsp_ready}
 }
 if {![dict exists $controls $level]} {
   fail "unknown level $level"

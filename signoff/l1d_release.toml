@@ -70,7 +70,7 @@ name = ["scan_in*"]
 input_ns = [0.02, 0.78]
 
 [[timing.port]]
-name = ["cmd_*", "mt_credit", "done_*", "log_*", "scan_out*"]
+name = ["cmd_*", "mt_*", "done_*", "log_*", "scan_out*"]
 output_ns = [0.0, 0.6]
 
 [[inserted]]

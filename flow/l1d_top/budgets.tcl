@@ -16,7 +16,7 @@ set interfaces {
   l1d_slice inputs {cmd_* evq_send rst_n} 820 150
   l1d_slice outputs {res_* crd_* bubble_req evq_nonempty init_done} 500 470
   l1d_release inputs {evt_* app_* rtr_* relreq_* slot_ok* force_walk* rst_n} 780 190
-  l1d_release outputs {cmd_* mt_credit done_* log_count* log_overflow*} 600 370
+  l1d_release outputs {cmd_* mt_* done_* log_count* log_overflow*} 600 370
   l1d_release l2_inputs {l2_req_ready l2_rsp_valid l2_rsp_addr* l2_rsp_data* l2_rsp_mask*} 570 400
   l1d_release l2_outputs {l2_req_valid l2_req_write l2_req_addr* l2_req_data* l2_req_mask* l2_rsp_ready} 570 400
 }
