@@ -61,3 +61,6 @@ set scan_chains 3
 # the hold stages that it adds on the inputs into R2 take setup from the 150 ps that they keep
 set setup_margin 5
 set hold_margin 10
+# slew margin of repair_design, in percent: a buffer that met the 320 ps limit on the global
+# route's estimate with 102 loads reached 356 ps once routed and extracted
+set design_slew_margin 20
