@@ -625,8 +625,10 @@ says so.
        event arrives, which the release waits for. Only an event that
        reports its line's way withholds a replayed store for a hold. While
        the table holds an ``EV_NO_WAY`` access of a slice, the top grants
-       that slice no port access or fence, so at most six of its entries
-       wait for a way. Two slices that do this at once are not covered.
+       that slice no port access or fence. By the count in the
+       specification (Miss table) at most two entries of each such slice
+       wait for a way. Four slices in that state at once could fill the
+       table, and this is not covered.
      - bench run ``test=review``, cases "D54 stores to one set with
        releases between them, miss table full of waiting entries" and "D54
        thirteen lines of one set with L2 answering late, miss table full of

@@ -442,13 +442,17 @@ otherwise wait for a queued event:
   are all queued. While the table holds an ``EV_NO_WAY`` access of a slice,
   the top grants no port access and no fence to that slice, from the
   cycle after the event leaves the top's event register. The slice then has
-  at most ``MISSQ_DEPTH`` (5) events outside the table, so at most six of
-  its entries can wait for a way, and the events that free the ways find
-  room.
+  at most ``MISSQ_DEPTH`` (5) events outside the table.
 
-This bound holds for one slice at a time. Two slices that each have a set
-with more lines in flight than ways could together fill the table with
-entries that wait for a way, and no rule prevents that.
+A set stays pinned only while each of its four ways holds a line with an
+access outside the table, because a line whose accesses are all in the
+table is filled and replayed and frees its way. Of the slice's five events
+outside the table, four must then be such accesses, so at most one access
+besides the first ``EV_NO_WAY`` access can enter the table and wait for a
+way. Two slices in this state keep at least four entries free for the
+events that unpin their ways. Four slices in this state at once could fill
+the table exactly, and no rule prevents that. This count assumes that an
+entry waits for no other event of a slice's queue, which is not proven.
 
 Write-back buffer and L2 sequencing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
