@@ -3,3 +3,6 @@
 # own extraction, so every path keeps 12 ps. Hold keeps the 5 ps that flat timing of the top can
 # read worse inside a block.
 set swaps [swap_to_slvt 12.0 5.0]
+
+# scan links that the route left under hold at FF
+incr swaps [swap_for_hold 2.0 12.0]

@@ -60,3 +60,41 @@ proc swap_to_slvt {setup_target hold_floor} {
   puts "ECO: $swaps cells swapped to SLVT"
   return $swaps
 }
+
+# Launching flops of the paths under the hold target are swapped from LVT to RVT, whose slower
+# clock-to-output at FF lengthens every path that they start, as long as every path through the
+# flop's output keeps the setup target. These are mostly scan links, where QN drives the next SI
+# over a short wire and no delay cell can go in without routing again.
+proc swap_for_hold {hold_target setup_target} {
+  set flops {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_target] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[regexp {^(.*)/[A-Z]+$} $start -> flop] && [get_cells -quiet $flop] ne "" && $flop ni $flops} {
+      lappend flops $flop
+    }
+  }
+  puts "ECO: [llength $flops] flops launch paths under $hold_target ps of hold"
+
+  set swaps 0
+  foreach flop $flops {
+    set master [get_property [get_cells $flop] ref_name]
+    if {![regexp {^(SDF.*)_ASAP7_75t_L$} $master -> base]} {
+      puts "ECO: $flop ($master) left as it is"
+      continue
+    }
+    set output [get_pins -of_objects [get_cells $flop] -filter "direction == output"]
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    replace_cell $flop ${base}_ASAP7_75t_R
+    set setup_after [get_property $output slack_max]
+    if {$setup_after < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_before} {
+      replace_cell $flop $master
+      puts [format "ECO: %s kept, setup from it would be %.1f ps" $flop $setup_after]
+      continue
+    }
+    puts [format "ECO: %s %s -> %s_ASAP7_75t_R, setup from it %.1f ps" $flop $master $base $setup_after]
+    incr swaps
+  }
+  puts "ECO: $swaps flops swapped to RVT for hold"
+  return $swaps
+}
