@@ -4,5 +4,5 @@
 # read worse inside a block.
 set swaps [swap_to_slvt 12.0 5.0]
 
-# scan links that the route left under hold at FF
+# scan links and port inputs that the route left under hold at FF
 incr swaps [swap_for_hold 2.0 12.0]

@@ -61,40 +61,52 @@ proc swap_to_slvt {setup_target hold_floor} {
   return $swaps
 }
 
-# Launching flops of the paths under the hold target are swapped from LVT to RVT, whose slower
-# clock-to-output at FF lengthens every path that they start, as long as every path through the
-# flop's output keeps the setup target. These are mostly scan links, where QN drives the next SI
-# over a short wire and no delay cell can go in without routing again.
+# Cells of each path under the hold target at FF are swapped from LVT to RVT, whose slower delay
+# lengthens the path, launching flop first, as long as every path through the cell keeps the setup
+# target. These are scan links, where QN drives the next SI over a short wire, and port inputs
+# behind their hold buffers, where no delay cell can go in without routing again.
 proc swap_for_hold {hold_target setup_target} {
-  set flops {}
+  set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $hold_target] {
-    set start [get_full_name [get_property $path startpoint]]
-    if {[regexp {^(.*)/[A-Z]+$} $start -> flop] && [get_cells -quiet $flop] ne "" && $flop ni $flops} {
-      lappend flops $flop
-    }
+    lappend endpoints [get_full_name [get_property $path endpoint]]
   }
-  puts "ECO: [llength $flops] flops launch paths under $hold_target ps of hold"
+  puts "ECO: [llength $endpoints] endpoints under $hold_target ps of hold"
 
   set swaps 0
-  foreach flop $flops {
-    set master [get_property [get_cells $flop] ref_name]
-    if {![regexp {^(SDF.*)_ASAP7_75t_L$} $master -> base]} {
-      puts "ECO: $flop ($master) left as it is"
-      continue
+  foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    set hold_before [get_property $pin slack_min]
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {![regexp {^(.*)/[A-Z0-9]+$} $name -> inst] || [get_cells -quiet $inst] eq ""
+          || [get_property [get_pins $name] direction] ne "output"} continue
+      set master [get_property [get_cells $inst] ref_name]
+      if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(DFF|DHL|DLL|ICG)} $master]
+          && [lsearch -exact -index 0 $cells $inst] < 0} {
+        lappend cells [list $inst $master ${base}_ASAP7_75t_R $name]
+      }
     }
-    set output [get_pins -of_objects [get_cells $flop] -filter "direction == output"]
-    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    replace_cell $flop ${base}_ASAP7_75t_R
-    set setup_after [get_property $output slack_max]
-    if {$setup_after < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_before} {
-      replace_cell $flop $master
-      puts [format "ECO: %s kept, setup from it would be %.1f ps" $flop $setup_after]
-      continue
+
+    set swapped {}
+    foreach cell $cells {
+      if {[get_property $pin slack_min] >= $hold_target} break
+      lassign $cell inst master flavour output
+      set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      replace_cell $inst $flavour
+      if {[get_property [get_pins $output] slack_max] < $setup_target
+          || [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($worst_hold, $hold_target)} {
+        replace_cell $inst $master
+        continue
+      }
+      lappend swapped "$inst $master -> $flavour"
+      incr swaps
     }
-    puts [format "ECO: %s %s -> %s_ASAP7_75t_R, setup from it %.1f ps" $flop $master $base $setup_after]
-    incr swaps
+    puts [format "ECO: %s hold %.1f -> %.1f ps, %s" $endpoint $hold_before [get_property $pin slack_min] \
+      [join $swapped ", "]]
   }
-  puts "ECO: $swaps flops swapped to RVT for hold"
+  puts "ECO: $swaps cells swapped to RVT for hold"
   return $swaps
 }
