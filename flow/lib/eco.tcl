@@ -12,6 +12,11 @@ set_thread_count $::env(FLOW_THREADS)
 lassign $::env(SPEF_FILES) slow_spef fast_spef
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
+
+# the port budgets count from the register nearest the mean clock arrival, which the SDC picks as
+# it is read; read before the parasitics it picked one about 20 ps early in the slice
+read_constraints func
+set_propagated_clock [all_clocks]
 # without a fanout report first, the fanout count of timing_figures crashes OpenSTA here
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_electrical_before.rpt
 set before [timing_figures]

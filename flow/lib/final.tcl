@@ -81,10 +81,8 @@ if {[llength $warnings]} {
 extract_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
-if {[late_constraints]} {
-  read_constraints func
-  set_propagated_clock [all_clocks]
-}
+read_constraints func
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

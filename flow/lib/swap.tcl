@@ -11,7 +11,11 @@ proc swap_to_slvt {setup_target hold_floor} {
 
   set swaps 0
   foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      puts "ECO: $endpoint is a port, left as it is"
+      continue
+    }
     set setup_before [get_property $pin slack_max]
     set hold_before [get_property $pin slack_min]
 
@@ -75,7 +79,11 @@ proc swap_for_hold {hold_target setup_target} {
 
   set swaps 0
   foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      puts "ECO: $endpoint is a port, left as it is"
+      continue
+    }
     set hold_before [get_property $pin slack_min]
     set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
     set cells {}
