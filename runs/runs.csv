@@ -171,3 +171,9 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-24,l1d_top,make-signoff,cts,-62.1,-940.6,2.0,,,7744.4,4.5,c1142ae,same run; before repair -364.2 ps and hold -244.4 ps; insertion 730.6 ps and skew 328.1 ps at SS; 2543 s on 6 threads
 2026-12-24,l1d_slice,eco-changed-nets,eco,14.4,,,,,,,c1142ae,"scratch: the top's ECO stage on the slice's filled layout with 40 ps setup and 10 ps hold margins and the wires of the changed nets alone taken away; buffer removal crashed OpenROAD (signal 11) and was skipped; 1318 resized for setup; 2725 violations after the first pass (26 min on 3 threads) then 599; stopped in the third pass on DRT-1231 at two flops that the ECO had not touched, at push_event[675]/D and r4_word[132]/SE; the same from the routed database before fill: same counts and the same two pins"
 2026-12-24,l1d_top,make-signoff,grt,-170.9,-74138.3,1.9,0,,8104.2,7.1,c1142ae,same run; zero overflow; before repair -227.5 ps and hold -65.1 ps; 53 electrical violations left at global route (65 before); first session about 32 min and timing session 1575 s on 6 threads; the route gate is open (route_gate 0)
+2026-12-24,l1d_slice,rtl-mends-first,final,-2.4,-2.4,-1.5,,0,6101.7,2.1,5133d07,"first layout of the slice RTL with the mends of D53 to D56, from an empty build folder; 62 pins over the slew limit at SS, all loads of one placement buffer of 102 loads (356 ps against 320); hold -5.0 ps on port inputs into R2 before the ECO"
+2026-12-24,l1d_release,rtl-mends-first,final,12.1,0.0,-2.3,,0,7296.5,0.8,5133d07,"release partition RTL with the mends of D53 to D56, from an empty build folder; 34,710 cells synthesized; 30 ECO swaps to SLVT; hold -2.3 ps at FF on three scan links"
+2026-12-24,l1d_slice,rtl-mends-early-reference,final,0.7,0.0,-1.7,,0,6102.9,2.1,3bf69c1,"the ECO read the SDC before the parasitics, so its port budgets counted from a register about 20 ps early (sign-off read -22.4 ps of setup on 323 end points); 20% slew margin in repair_design, then the ECO's hold swap to RVT (176 cells) after 145 swaps to SLVT; 0 electrical violations; worst hold scan_in[0] into r2_data[14]/SI with setup +0.7 ps"
+2026-12-24,l1d_release,rtl-mends-early-reference,eco,12.1,0.0,2.0,,0,7296.5,0.8,3bf69c1,same layout with the SDC read before the parasitics; the ECO's hold swap to RVT on 21 cells of scan links
+2026-12-24,l1d_slice,rtl-mends,final,-3.3,-7.1,3.0,,0,6102.9,4.5,424abc7,"the ECO with the SDC read after the parasitics: -37.7 ps (TNS -2.87 ns) before it, 1,195 cells to SLVT and 2 to RVT for hold"
+2026-12-24,l1d_release,rtl-mends,final,4.1,0.0,2.0,,0,7296.5,0.8,424abc7,"the ECO with the SDC read after the parasitics: -19.9 ps before it; 49 cells swapped, one port end point left to the repair before it"
