@@ -97,7 +97,8 @@ final layouts and GDS of the present RTL (run `rtl-mends`), on which
 sign-off's setup now equals the flow's; the partitions' ECO stage, which swaps cells in place on the routed layout,
 to SLVT for setup and to RVT for hold; the scan chains of all three levels;
 the project's own checks, each seen to fail on its bad inputs in
-`tests/cases`, flat timing in shift mode now with every chain link timed;
+`tests/cases`, flat timing among them, which in shift mode now fails unless
+every chain link is timed;
 the targets `make handoff` and `make signoff`.
 
 RTL freeze was declared at commit c9098d9. The RTL changed after it only
