@@ -124,8 +124,12 @@ this record was written (22:35):
   slack among them;
 - the slice's scan shift and reset simulation had passed.
 
-Their remaining checks (mutants, gatesim, drc and rtl) were still running,
-and their verdicts and figures go to ``runs/signoff.csv``.
+The slice's run then ended SIGNOFF FAIL on those two checks, with 25
+passed (gatesim, rtl, drc and mutants at 28 of 30 and 18 of 20 among
+them, static drop 0.646%); both partitions' scan shift and reset
+simulations passed. The release partition's run was still in its last
+checks when this record landed; its verdict and figures go to
+``runs/signoff.csv``.
 
 The top
 -------
