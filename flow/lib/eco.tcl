@@ -4,8 +4,6 @@ source flow/lib/closure.tcl
 read_views
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
 set_thread_count $::env(FLOW_THREADS)
 
 # extracted parasitics of this layout, one file for each corner

@@ -4,10 +4,6 @@ source flow/lib/closure.tcl
 read_views
 read_db $build/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
-if {![late_constraints]} {
-  read_constraints func
-  set_propagated_clock [all_clocks]
-}
 global_connect
 check_supplies
 

@@ -1,21 +1,30 @@
+# end points under a slack target, of setup (max) or hold (min); ports are left to the repairs
+# before the ECO
+proc endpoints_under {delay target} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $target] {
+    set name [get_full_name [get_property $path endpoint]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "ECO: $name is a port, left as it is"
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
 # Cells of each path under the setup target are swapped to SLVT, slowest first, as long as hold
 # at FF keeps the floor, at the path's endpoint and at every other endpoint that has it. A flavour
 # swap keeps the cell's footprint and pins, so the routed wires stay as they are.
 proc swap_to_slvt {setup_target hold_floor} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max $setup_target] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-  }
+  set endpoints [endpoints_under max $setup_target]
   puts "ECO: [llength $endpoints] endpoints under $setup_target ps of setup"
 
   set swaps 0
-  foreach endpoint $endpoints {
-    set pin [get_pins -quiet $endpoint]
-    if {$pin eq ""} {
-      puts "ECO: $endpoint is a port, left as it is"
-      continue
-    }
+  foreach pin $endpoints {
+    set endpoint [get_full_name $pin]
     set setup_before [get_property $pin slack_max]
     set hold_before [get_property $pin slack_min]
 
@@ -70,20 +79,12 @@ proc swap_to_slvt {setup_target hold_floor} {
 # target. These are scan links, where QN drives the next SI over a short wire, and port inputs
 # behind their hold buffers, where no delay cell can go in without routing again.
 proc swap_for_hold {hold_target setup_target} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max $hold_target] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-  }
+  set endpoints [endpoints_under min $hold_target]
   puts "ECO: [llength $endpoints] endpoints under $hold_target ps of hold"
 
   set swaps 0
-  foreach endpoint $endpoints {
-    set pin [get_pins -quiet $endpoint]
-    if {$pin eq ""} {
-      puts "ECO: $endpoint is a port, left as it is"
-      continue
-    }
+  foreach pin $endpoints {
+    set endpoint [get_full_name $pin]
     set hold_before [get_property $pin slack_min]
     set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
     set cells {}
