@@ -127,9 +127,16 @@ this record was written (22:35):
 The slice's run then ended SIGNOFF FAIL on those two checks, with 25
 passed (gatesim, rtl, drc and mutants at 28 of 30 and 18 of 20 among
 them, static drop 0.646%); both partitions' scan shift and reset
-simulations passed. The release partition's run was still in its last
-checks when this record landed; its verdict and figures go to
-``runs/signoff.csv``.
+simulations passed. The release partition's run ended SIGNOFF FAIL on mutants alone, with 26
+checks passed, slack among them:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2268 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+One of its five survivors (17, the slice decode of ``mt_no_way``) is in the
+logic of the D54 mend. No better test was written before this landed.
 
 The top
 -------

@@ -3,18 +3,18 @@ l1d_release,bench_hit_latency_cycles,7
 l1d_release,bench_load_hits_per_cycle,2
 l1d_release,bench_release_rows_per_cycle,1
 l1d_release,bench_release_rows_per_cycle_one_slice,0.311
-l1d_release,cell_area_um2,7264.41
+l1d_release,cell_area_um2,7296.47
 l1d_release,core_area_um2,12690.4
 l1d_release,die_area_um2,13716.9
 l1d_release,excepted_endpoints,0
 l1d_release,exceptions,2
-l1d_release,hold_slack_ns,0.001484
+l1d_release,hold_slack_ns,0.001994
 l1d_release,period_ns,1
-l1d_release,power_mw,32.8015
-l1d_release,setup_slack_ns,0.014479
-l1d_release,synth_cells,34321
-l1d_release,timed_endpoints,44544
-l1d_release,wire_length_um,353708
+l1d_release,power_mw,32.8991
+l1d_release,setup_slack_ns,0.004218
+l1d_release,synth_cells,34710
+l1d_release,timed_endpoints,44668
+l1d_release,wire_length_um,358186
 l1d_slice,bench_hit_latency_cycles,7
 l1d_slice,bench_load_hits_per_cycle,2
 l1d_slice,bench_release_rows_per_cycle,1

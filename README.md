@@ -48,9 +48,10 @@ started by `make signoff`, read the same setup. The slice's run
 (`l1d_slice_full`) is SIGNOFF FAIL on slack and on clock slew (82.4 ps at
 TT on 7 clock pins, against 60 ps), with its 25 other checks passed,
 gatesim, mutants and drc among them (figures in `runs/signoff.csv`). The
-release partition's run had passed all of the 19 checks that it had
-reached when this was written and was still going. Scan shift and the
-reset simulation pass on both partitions. The top's flow on these partitions was started by the
+release partition's run (`l1d_release_full`) is SIGNOFF FAIL on mutants
+alone (25 of 30 caught, against 85%; the control mutants pass), with its
+26 other checks passed, slack among them. Scan shift and the reset
+simulation pass on both partitions. The top's flow on these partitions was started by the
 same command and was in its placement stage when this was written.
 Every figure of the top below is of its layouts of the earlier RTL (runs
 `strip-blockages`, 61a4e07, and `grt-estimate`, 9f91af1), and is marked
@@ -81,7 +82,7 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 34,710 (10,383 flops), top 22,943 (6,437 flops); limits 46,000, 36,000, 26,000 | synthesis of the present RTL, run `rtl-mends` |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D56) in about 3 s, with the port checker of the bubble request bound (worst wait 2 edges over 6,645 requests) | `make test` on the present RTL, run `rtl-mends` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, top 28 and 17; the release partition's run had not reached its mutants when this was written. Earlier RTL: release partition 26 and 17 | `l1d_slice_full` of run rtl-mends; CI's sign-off run of the top (149ead3); `--only mutants` runs on the bench of b0b96a8, record `runs/2026-12-22_mutant_survivors.rst` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, release partition 25 (under the bar) and 16, top 28 and 17. Earlier RTL: release partition 26 and 17 | `l1d_slice_full` and `l1d_release_full` of run rtl-mends; CI's sign-off run of the top (149ead3); record `runs/2026-12-22_mutant_survivors.rst` |
 | Coverage | 90% of lines and branches | present RTL: the top's run reads 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters), and the slice's coverage check passes | CI's sign-off run of the top (149ead3); `l1d_slice_full` and `l1d_release_full` of run rtl-mends |
 
 ## Closed and open
@@ -93,7 +94,7 @@ interfaces and the design-review table (D1 to D56); both Murphi models
 directed case for every design-review row that a bench can reach and a
 port checker of the bubble request bound, passing all 12 runs; the
 coverage bar at every level and the mutant bar at the top and the slice
-on the present RTL; the constraints of every level in both
+on the present RTL (the release partition misses it, see Open); the constraints of every level in both
 modes, with minimum input delays at the partitions; both partitions'
 final layouts and GDS of the present RTL (run `rtl-mends`), on which
 sign-off's setup now equals the flow's; the partitions' ECO stage, which swaps cells in place on the routed layout,
@@ -170,8 +171,8 @@ Open:
   control logic at the top, 2 and 2 in the slice's run, 4 and 3 in the
   release partition's (record `runs/2026-12-22_mutant_survivors.rst`); on
   the present RTL the top's CI run reads 28 of 30 and 17 of 20 and the
-  slice's run 28 and 18, and the release partition's run had not reached
-  its mutants when this was written;
+  slice's run 28 and 18, and the release partition's run 25 of 30, under
+  the 85% bar (survivors in `signoff/pending`; no better test yet);
 - the bubble request checker runs only under `make test`, since the
   sign-off bench may not reach inside the design, and five of the twelve
   runs never offer a port command while a bubble request is held;
