@@ -632,7 +632,9 @@ says so.
      - bench run ``test=review``, cases "D54 stores to one set with
        releases between them, miss table full of waiting entries" and "D54
        thirteen lines of one set with L2 answering late, miss table full of
-       entries without a way"
+       entries without a way". Bench run ``test=d54_four_slices``, which is
+       not among the runs of ``make test``, puts four slices in that state
+       at once, and 24 of its 40 loads never return.
    * - D55
      - Port 0 loads full rows of slice 1 in every cycle, and port 1 loads an
        absent line of slice 2 whose L2 read takes 30 cycles. One busy flag

@@ -3074,6 +3074,7 @@ module l1d_tb;
       "l2hold": run_l2hold();
       "reset": run_reset();
       "review": run_review();
+      "d54_four_slices": review_d54_four_slices();
       "random": run_random();
       "workload": run_workload();
       default: begin

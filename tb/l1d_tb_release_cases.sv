@@ -699,6 +699,44 @@
     l2.planned_edge.delete();
   endtask
 
+  // in every slice four loads of one set and two loads of a fifth line of it on port 0, then a
+  // load of each of the four lines on port 1. L2 answers each round of four reads after the
+  // loads of the next round have joined. the fifth lines and the loads behind them then hold all
+  // eight miss-table entries, waiting for a way, while the joins that pin the ways wait in the
+  // miss queues. the miss path hangs on this, so the run is not among the bench runs.
+  task automatic review_d54_four_slices();
+    logic [47:0] lines [4][5];
+    l1d_tb_request requests [$];
+    longint edges [$];
+    announce("D54 four slices each with a load without a way and a load behind it");
+    empty_cache();
+    for (int slice = 0; slice < 4; slice++)
+      for (int index = 0; index < 5; index++)
+        lines[slice][index] = line_address(slice, 5, fresh_tag());
+    l2.planned_latency = {60, 60, 60, 60, 100, 100, 100, 100, 65, 65, 65, 65, 75, 75, 75, 75};
+
+    // pinning loads, then the fifth line twice
+    for (int index = 0; index < 5; index++)
+      for (int slice = 0; slice < 4; slice++) begin
+        requests.push_back(scheduled(load(0, lines[slice][index]), 40));
+        edges.push_back(40);
+      end
+    for (int slice = 0; slice < 4; slice++) begin
+      requests.push_back(scheduled(load(0, lines[slice][4] | 48'd64), 40));
+      edges.push_back(40);
+    end
+
+    // joins that keep the four ways pinned
+    for (int way = 0; way < 4; way++)
+      for (int slice = 0; slice < 4; slice++) begin
+        requests.push_back(scheduled(load(1, lines[slice][way] | 48'd64), 80));
+        edges.push_back(80);
+      end
+
+    schedule_returns(requests, edges, 1500, "D54");
+    l2.planned_latency.delete();
+  endtask
+
   // lone loads to absent lines, one at a time, while a release walks 128 lines spread over the
   // slices. a fill goes only in a slot that carries a store-merge buffer entry, which its slice
   // gets in one cycle of four, while the other slices finish lines in most cycles. each round

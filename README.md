@@ -151,10 +151,13 @@ Open:
 - the top's ECO stage routes the whole top again after its repair, because
   an ECO route of the changed nets alone stopped on pins without access
   point (DRT-1231) at flops that it had not touched;
-- four slices that each have a set with more lines in flight than ways at
-  once could fill the miss table with accesses waiting for a way; the
-  specification's count covers one to three such slices, and a random
-  search found no hang (record `runs/2026-12-24_rtl_mends.rst`);
+- four slices at once, each with an access that found no free way and a
+  second access behind it, fill the miss table with eight entries that
+  wait for a way, while the joins that keep those ways pinned wait in the
+  miss queues, and the miss path hangs. The bench run
+  `test=d54_four_slices` reaches that state with L2 answering its reads
+  after 60 to 100 cycles, and 24 of its 40 loads never return. It is not
+  among the runs of `make test` until the miss path changes;
 - while the release partition has work for a slice but sends it nothing
   (a walked line waiting for its drain results, for example), its unused
   slot promises can still hold up to four of that slice's five tag write
