@@ -627,14 +627,15 @@ says so.
        the table holds an ``EV_NO_WAY`` access of a slice, the top grants
        that slice no port access or fence. By the count in the
        specification (Miss table) at most two entries of each such slice
-       wait for a way. Four slices in that state at once could fill the
-       table, and this is not covered.
+       wait for a way. The top asks a slice outside that state for its queue
+       head only while fewer than two other slices are in it or were asked
+       in the last four edges, so at most four entries wait for a way.
      - bench run ``test=review``, cases "D54 stores to one set with
-       releases between them, miss table full of waiting entries" and "D54
+       releases between them, miss table full of waiting entries", "D54
        thirteen lines of one set with L2 answering late, miss table full of
-       entries without a way". Bench run ``test=d54_four_slices``, which is
-       not among the runs of ``make test``, puts four slices in that state
-       at once, and 24 of its 40 loads never return.
+       entries without a way", "D54 four slices each with a load without a
+       way and a load behind it" and "D54 three slices each with a load
+       without a way, and misses of a fourth slice"
    * - D55
      - Port 0 loads full rows of slice 1 in every cycle, and port 1 loads an
        absent line of slice 2 whose L2 read takes 30 cycles. One busy flag

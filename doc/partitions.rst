@@ -225,22 +225,27 @@ these hold:
 * no release-sourced command was registered into any slice at edge
   ``e - 1``, so the release path is free;
 * no other slice is asked at the same edge;
-* a miss-table credit is free, and the top takes it.
+* a miss-table credit is free, and the top takes it;
+* slice s is in the no-way state (below), or fewer than two other slices
+  are in it or had ``evq_send`` loaded at one of the edges ``e - 4`` to
+  ``e - 1``, and no slice outside the state is held back by such asks alone.
 
 The top forwards the head to ``u_release`` at edge ``e + 3``. If the queue
 was empty the slice loads nothing and the top restores the credit. A fence
 takes no miss-table entry: ``u_release`` returns its credit through
 ``mt_credit`` when it arrives.
 
-The top grants no port access and no fence to slice s from the edge after
-an ``EV_NO_WAY`` event of slice s leaves its event register until its
-registered copy of ``mt_no_way[s]`` falls. ``u_release`` raises
-``mt_no_way[s]`` at the third edge after it receives the event, and the top
-holds the four edges in between from its own record of the event.
+Slice s is in the no-way state from the edge after an ``EV_NO_WAY`` event
+of slice s leaves its event register until its registered copy of
+``mt_no_way[s]`` falls. ``u_release`` raises ``mt_no_way[s]`` at the third
+edge after it receives the event, and the top holds the four edges in
+between from its own record of the event. The top grants no port access and
+no fence to a slice in this state.
 
-While any slice reports ``evq_nonempty`` and no ``evq_send`` could be issued
-for eight cycles, the top raises no ``slot_ok`` bit for one cycle, so that
-the release path frees up. This and the hold-off below bound how long the
+While any slice that is not held back by two other slices in the no-way
+state reports ``evq_nonempty`` and no ``evq_send`` could be issued for eight
+cycles, the top raises no ``slot_ok`` bit for one cycle, so that the release
+path frees up. This and the hold-off below bound how long the
 release partition can keep a slice or the path.
 
 Pending lines, holds and unpinning

@@ -449,10 +449,21 @@ access outside the table, because a line whose accesses are all in the
 table is filled and replayed and frees its way. Of the slice's five events
 outside the table, four must then be such accesses, so at most one access
 besides the first ``EV_NO_WAY`` access can enter the table and wait for a
-way. Two slices in this state keep at least four entries free for the
-events that unpin their ways. Four slices in this state at once could fill
-the table exactly, and no rule prevents that. This count assumes that an
-entry waits for no other event of a slice's queue, which is not proven.
+way. The top therefore keeps at most two slices in this state at once. It
+asks a slice outside the state for its queue head only while fewer than two
+other slices are in the state or were asked at one of the last four edges,
+because the kind of a head is known only once it reaches the top's event
+register. A slice in the state is asked as before. At most four entries
+then wait for a way, and the other four are free or hold accesses that
+finish without a queued event, so the slices in the state always get the
+events that unpin their ways into the table and leave the state. A slice
+that is not asked waits only for one of them to leave it, and its events
+then follow in their order. While a slice outside the state is held back by
+asks in flight alone, no other slice outside the state is asked, so that
+two slices asked in turn cannot keep it waiting. The event logic asserts
+the count in simulation. This count assumes that an entry waits for no
+other event of a slice's queue, and that only an access taken from a queue
+head brings a slice into this state, which is not proven.
 
 Write-back buffer and L2 sequencing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -986,6 +986,7 @@ module l1d_top
     .evq_nonempty(slice_evq_nonempty),
     .evq_send(evq_send),
     .mt_credit(mt_credit),
+    .way_wait(way_wait),
     .evq_drop(evq_drop),
     .evq_block(evq_block),
     .evt_valid(evt_valid),

@@ -39,6 +39,7 @@ module l1d_top_event
   input  logic [3:0] evq_nonempty,
   output logic [3:0] evq_send,
   input  logic mt_credit,
+  input  logic [3:0] way_wait,
   output logic evq_drop,
   output logic [3:0] evq_block,
 
@@ -78,6 +79,11 @@ module l1d_top_event
   logic release_sent_q1;
   logic [3:0] asked_q1;
   logic [3:0] asked_q2;
+  logic [3:0] asked_q3;
+  logic [3:0] way_risk;
+  logic [3:0] way_hold;
+  logic [3:0] state_hold;
+  logic ask_stall;
   logic [3:0] eligible;
   logic [1:0] ask_pointer;
   logic [1:0] ask_index;
@@ -107,6 +113,7 @@ module l1d_top_event
     end else if (reset_edges == 3'd4) begin
       assert ($onehot0(source));
       assert ((bound & ~source) == 4'd0);
+      assert ($countones(way_risk) <= 2);
     end
   end
 `endif
@@ -156,11 +163,13 @@ module l1d_top_event
       release_sent_q1 <= 1'b0;
       asked_q1 <= 4'd0;
       asked_q2 <= 4'd0;
+      asked_q3 <= 4'd0;
     end else begin
       sent_q1 <= sent;
       release_sent_q1 <= release_sent;
       asked_q1 <= evq_send;
       asked_q2 <= asked_q1;
+      asked_q3 <= asked_q2;
     end
   end
 
@@ -178,8 +187,37 @@ module l1d_top_event
   // evq_send, and the registered copy follows one edge later. a slice asked
   // at the last three edges still shows its old evq_nonempty, so it is not
   // asked again yet.
-  assign eligible = waiting & ~sent_q1 & ~evq_send & ~asked_q1 & ~asked_q2 &
-                    {4{!release_sent_q1 & miss_count != 4'd0}};
+  assign eligible = waiting & ~way_hold & (way_wait | {4{!ask_stall}}) & ~sent_q1 & ~evq_send & ~asked_q1 &
+                    ~asked_q2 & {4{!release_sent_q1 & miss_count != 4'd0}};
+
+  // at most two slices may have accesses in the miss table that wait for a way, because four
+  // such slices can fill it while the events that unpin their ways wait in the miss queues.
+  // the kind of a head is seen only in the event register, so every slice asked in the last
+  // four edges counts until way_wait has caught up.
+  assign way_risk = way_wait | evq_send | asked_q1 | asked_q2 | asked_q3;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [1:0] risky;
+      logic [1:0] waiting_way;
+      risky = 2'd0;
+      waiting_way = 2'd0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != slice & way_risk[other] & risky != 2'd2) begin
+          risky = risky + 2'd1;
+        end
+        if (other != slice & way_wait[other] & waiting_way != 2'd2) begin
+          waiting_way = waiting_way + 2'd1;
+        end
+      end
+      way_hold[slice] = !way_wait[slice] & risky == 2'd2;
+      state_hold[slice] = !way_wait[slice] & waiting_way == 2'd2;
+    end
+  end
+
+  // a head held back only by asks in flight stops the asks of the other slices outside the
+  // state until those have been seen. two slices asked in turn would otherwise keep it out.
+  assign ask_stall = (waiting & way_hold & ~state_hold) != 4'd0;
 
   always_comb begin
     ask_index = ask_pointer;
@@ -218,14 +256,14 @@ module l1d_top_event
   // slot is promised for one cycle. that slot arrives four edges later, and
   // port grants into the waiting slices stop in the same cycle, so the next
   // edge can ask.
-  assign evq_drop = wait_count == 3'd7 & waiting != 4'd0 & eligible == 4'd0;
+  assign evq_drop = wait_count == 3'd7 & (waiting & ~state_hold) != 4'd0 & eligible == 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_count <= 3'd0;
       drop_q <= 4'd0;
     end else begin
-      if (waiting == 4'd0 | eligible != 4'd0 | evq_drop) begin
+      if ((waiting & ~state_hold) == 4'd0 | eligible != 4'd0 | evq_drop) begin
         wait_count <= 3'd0;
       end else begin
         wait_count <= wait_count + 3'd1;

@@ -2889,6 +2889,8 @@ module l1d_tb;
     review_d53();
     review_d54_stores_and_releases();
     review_d54_one_set_overflow();
+    review_d54_four_slices();
+    review_d54_three_slices();
     review_d55();
     review_d56();
     review_d6();
@@ -3074,7 +3076,6 @@ module l1d_tb;
       "l2hold": run_l2hold();
       "reset": run_reset();
       "review": run_review();
-      "d54_four_slices": review_d54_four_slices();
       "random": run_random();
       "workload": run_workload();
       default: begin

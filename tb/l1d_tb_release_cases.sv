@@ -701,9 +701,9 @@
 
   // in every slice four loads of one set and two loads of a fifth line of it on port 0, then a
   // load of each of the four lines on port 1. L2 answers each round of four reads after the
-  // loads of the next round have joined. the fifth lines and the loads behind them then hold all
-  // eight miss-table entries, waiting for a way, while the joins that pin the ways wait in the
-  // miss queues. the miss path hangs on this, so the run is not among the bench runs.
+  // loads of the next round have joined. if every slice got its fifth lines into the miss table,
+  // they and the loads behind them would hold all eight entries, waiting for a way, while the
+  // joins that pin the ways wait in the miss queues.
   task automatic review_d54_four_slices();
     logic [47:0] lines [4][5];
     l1d_tb_request requests [$];
@@ -732,6 +732,54 @@
         requests.push_back(scheduled(load(1, lines[slice][way] | 48'd64), 80));
         edges.push_back(80);
       end
+
+    schedule_returns(requests, edges, 1500, "D54");
+    l2.planned_latency.delete();
+  endtask
+
+  // the pattern of the four-slice case in slices 0 to 2, while slice 3 sends misses of its own
+  // and a store between them. at most two slices may have accesses waiting for a way in the miss
+  // table, so the events of the third slice and of slice 3 wait in their miss queues until one of
+  // the first two has its way, and then go in arrival order.
+  task automatic review_d54_three_slices();
+    logic [47:0] lines [3][5];
+    logic [47:0] others [3];
+    l1d_tb_request requests [$];
+    longint edges [$];
+    announce("D54 three slices each with a load without a way, and misses of a fourth slice");
+    empty_cache();
+    for (int slice = 0; slice < 3; slice++)
+      for (int index = 0; index < 5; index++)
+        lines[slice][index] = line_address(slice, 5, fresh_tag());
+    for (int index = 0; index < 3; index++)
+      others[index] = line_address(3, 9 + index, fresh_tag());
+    l2.planned_latency = {60, 60, 60, 100, 100, 100, 65, 65, 65, 75, 75, 75};
+
+    for (int index = 0; index < 5; index++)
+      for (int slice = 0; slice < 3; slice++) begin
+        requests.push_back(scheduled(load(0, lines[slice][index]), 40));
+        edges.push_back(40);
+      end
+    for (int slice = 0; slice < 3; slice++) begin
+      requests.push_back(scheduled(load(0, lines[slice][4] | 48'd64), 40));
+      edges.push_back(40);
+    end
+    for (int way = 0; way < 4; way++)
+      for (int slice = 0; slice < 3; slice++) begin
+        requests.push_back(scheduled(load(1, lines[slice][way] | 48'd64), 80));
+        edges.push_back(80);
+      end
+
+    // slice 3 outside the state, a load, a store and a load of one line at a time
+    for (int index = 0; index < 3; index++) begin
+      longint edge_number = 215 + 20 * index;
+      requests.push_back(scheduled(load(0, others[index], 64'h00000000ffff0000), edge_number));
+      requests.push_back(scheduled(store(0, others[index], random.row(), 64'h000000000ff00ff0, 1), edge_number + 1));
+      requests.push_back(scheduled(load(0, others[index]), edge_number + 2));
+      edges.push_back(edge_number);
+      edges.push_back(edge_number + 1);
+      edges.push_back(edge_number + 2);
+    end
 
     schedule_returns(requests, edges, 1500, "D54");
     l2.planned_latency.delete();

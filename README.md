@@ -151,13 +151,12 @@ Open:
 - the top's ECO stage routes the whole top again after its repair, because
   an ECO route of the changed nets alone stopped on pins without access
   point (DRT-1231) at flops that it had not touched;
-- four slices at once, each with an access that found no free way and a
-  second access behind it, fill the miss table with eight entries that
-  wait for a way, while the joins that keep those ways pinned wait in the
-  miss queues, and the miss path hangs. The bench run
-  `test=d54_four_slices` reaches that state with L2 answering its reads
-  after 60 to 100 cycles, and 24 of its 40 loads never return. It is not
-  among the runs of `make test` until the miss path changes;
+- the top's RTL keeps at most two slices at once with accesses in the miss
+  table that wait for a way, so that four slices can no longer fill the
+  table with them while the joins that pin their ways wait in the miss
+  queues, and the review run of `make test` covers that case. The
+  partitions are unchanged, but the top's layout does not yet include this
+  rule;
 - while the release partition has work for a slice but sends it nothing
   (a walked line waiting for its drain results, for example), its unused
   slot promises can still hold up to four of that slice's five tag write
