@@ -632,7 +632,9 @@ says so.
      - bench run ``test=review``, cases "D54 stores to one set with
        releases between them, miss table full of waiting entries" and "D54
        thirteen lines of one set with L2 answering late, miss table full of
-       entries without a way"
+       entries without a way", and case "an access without a way at every
+       depth of the miss table, and hits of the other slices", in which
+       every hit of the other three slices returns at a + 7
    * - D55
      - Port 0 loads full rows of slice 1 in every cycle, and port 1 loads an
        absent line of slice 2 whose L2 read takes 30 cycles. One busy flag

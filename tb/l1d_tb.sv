@@ -2891,6 +2891,7 @@ module l1d_tb;
     review_d54_one_set_overflow();
     review_d55();
     review_d56();
+    review_m17();
     review_d6();
   endtask
 

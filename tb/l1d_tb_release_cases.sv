@@ -740,3 +740,71 @@
     $display("%0d %0d lone load misses under a walk returned within %0d cycles", cycle, probes, worst);
     expect_true(probes >= 12, $sformatf("D56: only %0d lone loads were made during the walks", probes));
   endtask
+
+  // an access that found every way of its set pinned waits in the miss table at each depth,
+  // and only its own slice is withheld from the ports: hits of port 0 into the other three
+  // slices must return at a + 7. long misses of its slice fill the entries below it. for a
+  // depth below four a store that evicts a dirty line holds the entry that it then takes, since
+  // it needs no L2 read and so does not wait behind the responses of the long misses.
+  task automatic review_m17();
+    logic [47:0] rows [6];
+    logic [47:0] pinned [4];
+    logic [47:0] victims [4];
+    l1d_tb_request loads [$];
+    l1d_tb_request hole;
+    l1d_tb_request waiting;
+    int slice;
+    int below;
+    int late;
+    int reads;
+    announce("an access without a way at every depth of the miss table, and hits of the other slices");
+    empty_cache();
+    for (int depth = 0; depth < 8; depth++) begin
+      slice = depth % 4;
+      for (int k = 0; k < 3; k++) begin
+        rows[2 * k] = line_address((slice + 1 + k) % 4, 31, fresh_tag());
+        rows[2 * k + 1] = rows[2 * k] | 48'd64;
+        write_line(k % 2, rows[2 * k], 0);
+      end
+      wait_idle();
+
+      if (depth < 4)
+        dirty_set(slice, 24 + depth, 3, victims);
+      below = (depth < 4) ? depth : depth - 4;
+      reads = l2.read_addresses.size();
+      l2.planned_latency.delete();
+      for (int k = 0; k < below; k++) begin
+        l2.planned_latency.push_back(200);
+        void'(load(1, line_address(slice, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
+      end
+      if (depth < 4)
+        hole = store(1, line_address(slice, 24 + depth, fresh_tag()), random.row(), ALL_BYTES, 3);
+      for (int way = 0; way < 4; way++) begin
+        l2.planned_latency.push_back(200);
+        pinned[way] = line_address(slice, depth, fresh_tag(), way % 2);
+        void'(load(1, pinned[way], random.byte_enables()));
+      end
+      wait_reads(reads + below + 4, "no-way depth");
+      if (depth < 4)
+        wait_returned(hole, 100, "no-way depth");
+
+      waiting = load(1, line_address(slice, depth, fresh_tag()), random.byte_enables());
+      while (waiting.accepted < 0)
+        step(1);
+      step(12);
+      loads.delete();
+      for (int i = 0; i < 48; i++)
+        loads.push_back(load(0, rows[i % 6], random.byte_enables()));
+      wait_returned(loads[$], 200, "no-way depth");
+      expect_true(waiting.returned < 0,
+                  $sformatf("the access without a way at depth %0d returned before its set was unpinned", depth));
+
+      late = 0;
+      foreach (loads[i])
+        if (loads[i].returned < 0 || loads[i].returned - loads[i].accepted != HIT_LATENCY)
+          late++;
+      expect_true(late == 0, $sformatf("%0d of %0d hits of slices other than %0d did not return at a + 7 while its access without a way waited at depth %0d",
+                                       late, loads.size(), slice, depth));
+      wait_idle();
+    end
+  endtask
