@@ -329,6 +329,11 @@ cache holds every ``l2_req_`` field steady.
 * ``l2_rsp_ready`` never waits for ``l2_req_ready``, so L2 may hold
   ``l2_req_ready`` low until the cache has accepted a response. It can be
   low for other reasons, such as during reset.
+* Once it has risen after a reset, ``l2_rsp_ready`` falls only after a
+  response has met a store that enters the miss table, because both write
+  the entry data and the store goes first. The response then waits in a
+  hold register, and one such store holds ``l2_rsp_ready`` low for at most
+  one cycle.
 
 Scan
 ----

@@ -2892,6 +2892,7 @@ module l1d_tb;
     review_d55();
     review_d56();
     review_m17();
+    review_m8();
     review_d6();
   endtask
 

@@ -808,3 +808,50 @@
       wait_idle();
     end
   endtask
+
+  // a store that joins a pending line enters the miss table while L2 answers six reads in
+  // consecutive cycles. the store's data takes the entry write port and the response waits in
+  // the hold register, so l2_rsp_ready may fall, but for one cycle only. each round moves the
+  // store one cycle later against the responses.
+  task automatic review_m8();
+    logic [47:0] lines [6];
+    longint due;
+    int run;
+    int low;
+    int longest;
+    int rounds_low;
+    announce("a store entering the miss table while L2 answers reads back to back");
+    empty_cache();
+    longest = 0;
+    rounds_low = 0;
+    for (int round = 0; round < 16; round++) begin
+      due = cycle + 30;
+      for (int k = 0; k < 6; k++) begin
+        lines[k] = line_address(k % 4, round, fresh_tag(), k % 2);
+        l2.planned_edge.push_back(due);
+        void'(load(k % 2, lines[k], random.byte_enables()));
+      end
+      wait_until_edge(due - 15 + round);
+      void'(store(0, lines[0], random.row(), random.byte_enables(), 0));
+      run = 0;
+      low = 0;
+      while (cycle < due + 30) begin
+        @(negedge clk);
+        if (l2_rsp_ready !== 1'b1) begin
+          run++;
+          low++;
+        end else begin
+          run = 0;
+        end
+        if (run > longest)
+          longest = run;
+      end
+      if (low > 0)
+        rounds_low++;
+      wait_idle();
+      l2.planned_edge.delete();
+    end
+    $display("%0d l2_rsp_ready fell in %0d of 16 rounds, for at most %0d cycles", cycle, rounds_low, longest);
+    expect_true(longest <= 1, $sformatf("l2_rsp_ready stayed low for %0d cycles behind one store", longest));
+    expect_true(rounds_low > 0, "no round had the store meet a response");
+  endtask
