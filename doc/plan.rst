@@ -650,6 +650,14 @@ when the release partition asks for one for a fill or a replayed store. The
 bench's workload run in the landing checks at commit ``3702fa5`` measures
 1.000 rows per cycle (``FIGURE release_rows_per_cycle``).
 
+A line is listed twice in its log when the clean of a release of another
+scope has cleared its logged bit and a store has logged it again. It is
+walked once. The walker passes over the second entry in one cycle, also
+while both held lines of its slice are still being drained, so a spread
+release keeps at least 0.9 rows per cycle when half of its lines are listed
+twice with a line of the same slice between the two entries. The bench's
+review run measures 0.970 for such a release of 16 lines.
+
 A release whose lines all sit in one slice is bounded by that slice. The
 slice holds at most two lines at a time, and a held line is freed only by
 its clean. A hold lasts about 12 to 13 cycles: two drains, eight cycles from

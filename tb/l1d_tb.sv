@@ -2893,6 +2893,7 @@ module l1d_tb;
     review_d56();
     review_m17();
     review_m8();
+    review_m27();
     review_d6();
   endtask
 

@@ -855,3 +855,34 @@
     expect_true(longest <= 1, $sformatf("l2_rsp_ready stayed low for %0d cycles behind one store", longest));
     expect_true(rounds_low > 0, "no round had the store meet a response");
   endtask
+
+  // half of the lines of a release are listed twice in its log, with a line of the same slice
+  // between, because a release of another scope cleaned them and a store logged them again.
+  // the second entry comes while both held lines of its slice are being drained, and the
+  // walker passes over it at once, so the release keeps the rate of lines spread over the
+  // slices.
+  task automatic review_m27();
+    logic [47:0] first;
+    logic [47:0] second;
+    real rate;
+    int rows;
+    announce("a release whose log lists half of its lines twice");
+    empty_cache();
+    for (int k = 0; k < 8; k++) begin
+      first = line_address(k % 4, k, fresh_tag());
+      second = line_address(k % 4, k + 8, fresh_tag());
+      write_line(0, first, 1);
+      write_line(0, first, 2);
+      wait_idle();
+      void'(release_scope(0, 2));
+      wait_idle();
+      write_line(0, second, 1);
+      write_line(0, first, 1);
+      wait_idle();
+    end
+    step(10);
+    release_rate(0, 1, rate, rows);
+    $display("%0d the release of 16 lines listed 24 times drained %0d rows at %0.3f rows per cycle", cycle, rows, rate);
+    expect_true(rows == 32, $sformatf("the release of 16 dirty lines drained %0d rows", rows));
+    expect_true(rate >= 0.9, $sformatf("the release whose log lists half of its lines twice drained %0.3f rows per cycle", rate));
+  endtask
