@@ -618,7 +618,10 @@ says so.
        the victim's event, still queued, had an entry. Loads and stores of
        thirteen lines of one set filled it with ``EV_NO_WAY`` accesses and
        their joins, while the four ways stayed pinned by lines whose events
-       were all queued. Nothing returned again in either case.
+       were all queued. Nothing returned again in either case. Once each
+       slice had at most two such entries, four slices at once, each with
+       an ``EV_NO_WAY`` load and a load behind it, still filled the table,
+       while the joins that pinned their ways waited in the miss queues.
      - high
      - A walk drain whose victim event has not reached the table is taken
        as done, and its slot is cleaned and kept without a hold until the
@@ -634,8 +637,11 @@ says so.
        releases between them, miss table full of waiting entries", "D54
        thirteen lines of one set with L2 answering late, miss table full of
        entries without a way", "D54 four slices each with a load without a
-       way and a load behind it" and "D54 three slices each with a load
-       without a way, and misses of a fourth slice"
+       way and a load behind it", "D54 three slices each with a load
+       without a way, and misses of a fourth slice" and "an access without
+       a way at every depth of the miss table, and hits of the other
+       slices", in which every hit of the other three slices returns at
+       a + 7
    * - D55
      - Port 0 loads full rows of slice 1 in every cycle, and port 1 loads an
        absent line of slice 2 whose L2 read takes 30 cycles. One busy flag

@@ -2893,6 +2893,9 @@ module l1d_tb;
     review_d54_three_slices();
     review_d55();
     review_d56();
+    review_m17();
+    review_m8();
+    review_m27();
     review_d6();
   endtask
 

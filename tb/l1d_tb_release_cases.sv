@@ -826,3 +826,149 @@
     $display("%0d %0d lone load misses under a walk returned within %0d cycles", cycle, probes, worst);
     expect_true(probes >= 12, $sformatf("D56: only %0d lone loads were made during the walks", probes));
   endtask
+
+  // an access that found every way of its set pinned waits in the miss table at each depth,
+  // and only its own slice is withheld from the ports: hits of port 0 into the other three
+  // slices must return at a + 7. long misses of its slice fill the entries below it. for a
+  // depth below four a store that evicts a dirty line holds the entry that it then takes, since
+  // it needs no L2 read and so does not wait behind the responses of the long misses.
+  task automatic review_m17();
+    logic [47:0] rows [6];
+    logic [47:0] pinned [4];
+    logic [47:0] victims [4];
+    l1d_tb_request loads [$];
+    l1d_tb_request hole;
+    l1d_tb_request waiting;
+    int slice;
+    int below;
+    int late;
+    int reads;
+    announce("an access without a way at every depth of the miss table, and hits of the other slices");
+    empty_cache();
+    for (int depth = 0; depth < 8; depth++) begin
+      slice = depth % 4;
+      for (int k = 0; k < 3; k++) begin
+        rows[2 * k] = line_address((slice + 1 + k) % 4, 31, fresh_tag());
+        rows[2 * k + 1] = rows[2 * k] | 48'd64;
+        write_line(k % 2, rows[2 * k], 0);
+      end
+      wait_idle();
+
+      if (depth < 4)
+        dirty_set(slice, 24 + depth, 3, victims);
+      below = (depth < 4) ? depth : depth - 4;
+      reads = l2.read_addresses.size();
+      l2.planned_latency.delete();
+      for (int k = 0; k < below; k++) begin
+        l2.planned_latency.push_back(200);
+        void'(load(1, line_address(slice, 16 + k, fresh_tag(), k % 2), random.byte_enables()));
+      end
+      if (depth < 4)
+        hole = store(1, line_address(slice, 24 + depth, fresh_tag()), random.row(), ALL_BYTES, 3);
+      for (int way = 0; way < 4; way++) begin
+        l2.planned_latency.push_back(200);
+        pinned[way] = line_address(slice, depth, fresh_tag(), way % 2);
+        void'(load(1, pinned[way], random.byte_enables()));
+      end
+      wait_reads(reads + below + 4, "no-way depth");
+      if (depth < 4)
+        wait_returned(hole, 100, "no-way depth");
+
+      waiting = load(1, line_address(slice, depth, fresh_tag()), random.byte_enables());
+      while (waiting.accepted < 0)
+        step(1);
+      step(12);
+      loads.delete();
+      for (int i = 0; i < 48; i++)
+        loads.push_back(load(0, rows[i % 6], random.byte_enables()));
+      wait_returned(loads[$], 200, "no-way depth");
+      expect_true(waiting.returned < 0,
+                  $sformatf("the access without a way at depth %0d returned before its set was unpinned", depth));
+
+      late = 0;
+      foreach (loads[i])
+        if (loads[i].returned < 0 || loads[i].returned - loads[i].accepted != HIT_LATENCY)
+          late++;
+      expect_true(late == 0, $sformatf("%0d of %0d hits of slices other than %0d did not return at a + 7 while its access without a way waited at depth %0d",
+                                       late, loads.size(), slice, depth));
+      wait_idle();
+    end
+  endtask
+
+  // a store that joins a pending line enters the miss table while L2 answers six reads in
+  // consecutive cycles. the store's data takes the entry write port and the response waits in
+  // the hold register, so l2_rsp_ready may fall, but for one cycle only. each round moves the
+  // store one cycle later against the responses.
+  task automatic review_m8();
+    logic [47:0] lines [6];
+    longint due;
+    int run;
+    int low;
+    int longest;
+    int rounds_low;
+    announce("a store entering the miss table while L2 answers reads back to back");
+    empty_cache();
+    longest = 0;
+    rounds_low = 0;
+    for (int round = 0; round < 16; round++) begin
+      due = cycle + 30;
+      for (int k = 0; k < 6; k++) begin
+        lines[k] = line_address(k % 4, round, fresh_tag(), k % 2);
+        l2.planned_edge.push_back(due);
+        void'(load(k % 2, lines[k], random.byte_enables()));
+      end
+      wait_until_edge(due - 15 + round);
+      void'(store(0, lines[0], random.row(), random.byte_enables(), 0));
+      run = 0;
+      low = 0;
+      while (cycle < due + 30) begin
+        @(negedge clk);
+        if (l2_rsp_ready !== 1'b1) begin
+          run++;
+          low++;
+        end else begin
+          run = 0;
+        end
+        if (run > longest)
+          longest = run;
+      end
+      if (low > 0)
+        rounds_low++;
+      wait_idle();
+      l2.planned_edge.delete();
+    end
+    $display("%0d l2_rsp_ready fell in %0d of 16 rounds, for at most %0d cycles", cycle, rounds_low, longest);
+    expect_true(longest <= 1, $sformatf("l2_rsp_ready stayed low for %0d cycles behind one store", longest));
+    expect_true(rounds_low > 0, "no round had the store meet a response");
+  endtask
+
+  // half of the lines of a release are listed twice in its log, with a line of the same slice
+  // between, because a release of another scope cleaned them and a store logged them again.
+  // the second entry comes while both held lines of its slice are being drained, and the
+  // walker passes over it at once, so the release keeps the rate of lines spread over the
+  // slices.
+  task automatic review_m27();
+    logic [47:0] first;
+    logic [47:0] second;
+    real rate;
+    int rows;
+    announce("a release whose log lists half of its lines twice");
+    empty_cache();
+    for (int k = 0; k < 8; k++) begin
+      first = line_address(k % 4, k, fresh_tag());
+      second = line_address(k % 4, k + 8, fresh_tag());
+      write_line(0, first, 1);
+      write_line(0, first, 2);
+      wait_idle();
+      void'(release_scope(0, 2));
+      wait_idle();
+      write_line(0, second, 1);
+      write_line(0, first, 1);
+      wait_idle();
+    end
+    step(10);
+    release_rate(0, 1, rate, rows);
+    $display("%0d the release of 16 lines listed 24 times drained %0d rows at %0.3f rows per cycle", cycle, rows, rate);
+    expect_true(rows == 32, $sformatf("the release of 16 dirty lines drained %0d rows", rows));
+    expect_true(rate >= 0.9, $sformatf("the release whose log lists half of its lines twice drained %0.3f rows per cycle", rate));
+  endtask
