@@ -25,6 +25,79 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30
 
+# stray sinks
+# The tree builder can leave a flop on a net that also feeds leaf buffers, or in a cluster whose
+# leaf buffer is far away (one flop of r3_data 111 um from its leaf). Each such flop moves to the
+# nearest leaf net that has the same clock source, since its wire breaks the clock slew limit.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set leaf_nets {}
+set stray {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver NULL
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDF* $master]} {
+      lappend flops $iterm
+    } elseif {[string match BUF* $master] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+      incr buffers
+    }
+  }
+  if {$driver eq "NULL" || ![llength $flops]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set kept 0
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$buffers > 1 || abs($x - $driver_x) + abs($y - $driver_y) > 40000} {
+      lappend stray $iterm
+    } else {
+      incr kept
+    }
+  }
+  if {$kept && $buffers <= 1} {
+    dict lappend leaf_nets [[clock_source $net] getName] [list $net $driver_x $driver_y]
+  }
+}
+foreach iterm $stray {
+  set source [[clock_source [$iterm getNet]] getName]
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest NULL
+  set best 1e12
+  foreach leaf [dict get $leaf_nets $source] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "no leaf net of $source for [[$iterm getInst] getName]"
+  }
+  puts "[[$iterm getInst] getName] moved from [[$iterm getNet] getName] to [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
+  $iterm disconnect
+  $iterm connect $nearest
+}
+
 # SRAMs on the register tree
 # Each SRAM gets a buffer of its own, driven from the net that feeds the leaf buffer nearest its
 # clock pin, so that it is clocked at the flops' depth of the tree. The clock pin takes 25 fF, so
