@@ -177,3 +177,8 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-24,l1d_release,rtl-mends-early-reference,eco,12.1,0.0,2.0,,0,7296.5,0.8,3bf69c1,same layout with the SDC read before the parasitics; the ECO's hold swap to RVT on 21 cells of scan links
 2026-12-24,l1d_slice,rtl-mends,final,-3.3,-7.1,3.0,,0,6102.9,4.5,424abc7,"the ECO with the SDC read after the parasitics: -37.7 ps (TNS -2.87 ns) before it, 1,195 cells to SLVT and 2 to RVT for hold"
 2026-12-24,l1d_release,rtl-mends,final,4.1,0.0,2.0,,0,7296.5,0.8,424abc7,"the ECO with the SDC read after the parasitics: -19.9 ps before it; 49 cells swapped, one port end point left to the repair before it"
+2026-12-25,l1d_top,present-partitions,place,-3.4,-7.5,1.6,,,6740.8,2.4,c8e07bf,"the top RTL before the four-slice rule, on the views of both partitions' finals of run rtl-mends; 1270 s on 6 threads"
+2026-12-25,l1d_top,present-partitions,cts,-34.0,-468.7,1.5,,,7747.3,4.8,c8e07bf,"same run; before repair -357.2 ps and hold -228.5 ps; insertion 671.4 ps and skew 367.1 ps at SS; 1039 s on 6 threads"
+2026-12-25,l1d_top,present-partitions,grt,-145.0,-71304.3,2.2,0,,8112.2,7.2,c8e07bf,"same run; zero overflow; before repair -258.6 ps and hold -46.7 ps; 75 electrical violations left (79 before); insertion 728.3 ps and skew 422.4 ps at SS; worst path u_queue1.entry0_n[278] into u_slice1/cmd_data[206], its launching flop clocked at 758.1 ps against 381.3 ps at the slice's clock pin; 971 s for the timing session"
+2026-12-25,l1d_top,present-partitions-first-route,route,,,,,,,,c8e07bf,"detailed route on 12 threads beside two scratch slice routes of 16 and 15 GB; killed by the kernel's out-of-memory handler in its 9th pass (292 violations, 21.4 GB) after two hours; started again alone"
+2026-12-25,l1d_slice,stray-sinks,final,-3.1,-4.1,2.6,,0,6065.1,4.6,8224a91,"scratch: the placement of run rtl-mends with the tree stage's move of stray flops (8 moved); tree stage skew at SS 66.5 ps against 119.1 ps, final 71.9 ps against 115.8 ps; no clock pin over 55 ps at TT in a session on the final's own extraction (82.4 ps before); setup misses are the inputs into R2 as before"

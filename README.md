@@ -31,31 +31,41 @@ the present RTL, drawn the same way, are in `doc/l1d_slice.png` and
 `runs/2026-12-24_rtl_mends.rst`).
 
 **The design is not signed off.** The RTL changed after the freeze for
-four faults found by driving the top at its ports with legal input
+five faults found by driving the top at its ports with legal input
 (design-review rows D53 to D56): a store that allocated an invalid way held
 by a walk was never written back, the miss table could fill with entries
-that wait for events still queued behind it and hang the miss path, load
-hits returned at a + 8 while a miss of another slice waited, and a lone
-miss could wait for nearly a whole release walk. Each has a case in the
-bench's review run that fails on the RTL before its mend.
+that wait for events still queued behind it and hang the miss path (with
+one slice, and with four slices at once), load hits returned at a + 8 while
+a miss of another slice waited, and a lone miss could wait for nearly a
+whole release walk. Each has a case in the bench's review run that fails
+on the RTL before its mend. The four-slice case was mended last, in the
+top's RTL alone (e9521b9), so that both partitions kept their RTL and
+layouts.
 
-Both partitions were laid out again from an empty build folder on that
-RTL (run `rtl-mends`, flow of 424abc7, record
+Both partitions were laid out on their present RTL from an empty build
+folder (run `rtl-mends`, flow of 424abc7, record
 `runs/2026-12-24_rtl_mends.rst`). The slice's final layout reads -3.3 ps of
 setup at SS on 3 end points (its inputs into R2) and +3.0 ps of hold at FF,
-and the release partition's +4.1 ps and +2.0 ps. Their whole sign-off runs,
-started by `make signoff`, read the same setup. The slice's run
-(`l1d_slice_full`) is SIGNOFF FAIL on slack and on clock slew (82.4 ps at
-TT on 7 clock pins, against 60 ps), with its 25 other checks passed,
-gatesim, mutants and drc among them (figures in `runs/signoff.csv`). The
-release partition's run (`l1d_release_full`) is SIGNOFF FAIL on mutants
-alone (25 of 30 caught, against 85%; the control mutants pass), with its
-26 other checks passed, slack among them. Scan shift and the reset
-simulation pass on both partitions. The top's flow on these partitions was started by the
-same command and was in its placement stage when this was written.
-Every figure of the top below is of its layouts of the earlier RTL (runs
-`strip-blockages`, 61a4e07, and `grt-estimate`, 9f91af1), and is marked
-as such.
+and its whole sign-off run (`l1d_slice_full` of that run) is SIGNOFF FAIL
+on slack and on clock slew (82.4 ps at TT on 7 clock pins, against 60 ps),
+with its 25 other checks passed. The release partition's final reads +4.1
+ps and +2.0 ps. Its whole sign-off run with the bench's cases for three of
+its surviving mutants caught 28 of 30 mutants (16 of 20 in control logic)
+at 933da09 and failed only on the pending row of that check, which is now
+removed; its 26 other checks passed, slack among them. Scan shift and the
+reset simulation pass on both partitions.
+
+The top was laid out on both partitions' finals, with its RTL before the
+four-slice rule (run `present-partitions`, c8e07bf, record
+`runs/2026-12-25_four_slices.rst`). Its global route reads -145.0 ps of
+setup at SS (TNS -71.3 ns) and +2.2 ps of hold after repair, with zero
+overflow and 75 electrical violations left. Its first detailed route was
+stopped by the machine's memory limit beside two scratch routes of the
+slice, and the second was still running when this was written, so the top
+has no final layout of the present partitions and no sign-off run, flat
+timing, scan or reset check on them. The top's other figures below are of
+its layouts of the earlier RTL (runs `strip-blockages`, 61a4e07, and
+`grt-estimate`, 9f91af1), and are marked as such.
 
 ## Targets and measured figures
 
@@ -66,10 +76,10 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.3 ps at SS on 3 end points (TNS -7.1 ps, `cmd_data[10]` into `r2_data[10]`) and hold +3.0 ps at FF; release partition final layout +4.1 ps and +2.0 ps; sign-off reads the same setup on both. Top: no layout of the present RTL. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps; top tree stage of run make-signoff (c1142ae) -62.1 ps setup after repair | runs.csv rows rtl-mends (424abc7) and whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run rtl-mends (runs/signoff.csv); `l1d_top_full` on 61a4e07; runs.csv row make-signoff cts |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.3 ps at SS on 3 end points (TNS -7.1 ps, `cmd_data[10]` into `r2_data[10]`) and hold +3.0 ps at FF; release partition final layout +4.1 ps and +2.0 ps; sign-off reads the same setup on both. Top on the present partitions, its RTL before the four-slice rule: global route -145.0 ps of setup at SS (TNS -71.3 ns) and +2.2 ps of hold after repair; no final layout yet. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows rtl-mends (424abc7) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run rtl-mends (runs/signoff.csv); runs.csv row present-partitions grt; `l1d_top_full` on 61a4e07 |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
-| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (doc/plan.rst 'Port budgets'): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
+| Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
 | Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it). On final netlists so far only on the earlier RTL: 7 with each partition's netlist in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | `make test` and CI's sign-off run (149ead3); sign-off `gatesim` in runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d and 9f91af1) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
@@ -81,8 +91,8 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV), on 0fc5ea1 and again on the empty build; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.89% in all with the worst partition by `make check-targets`; 1.36% and 1.25% on the final of run grt-estimate, 2.35% in all (3.45% and 4.45% on the earlier grid of 5d0893d) | `l1d_slice_full` (505e213 and f6851a4), `l1d_release_full` (0fc5ea1 and f6851a4), `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages); `make check-targets` on those three runs and again with the strip-blockages run |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 34,710 (10,383 flops), top 22,943 (6,437 flops); limits 46,000, 36,000, 26,000 | synthesis of the present RTL, run `rtl-mends` |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D56) in about 3 s, with the port checker of the bubble request bound (worst wait 2 edges over 6,645 requests) | `make test` on the present RTL, run `rtl-mends` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, release partition 25 (under the bar) and 16, top 28 and 17. Earlier RTL: release partition 26 and 17 | `l1d_slice_full` and `l1d_release_full` of run rtl-mends; CI's sign-off run of the top (149ead3); record `runs/2026-12-22_mutant_survivors.rst` |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D56, the four-slice miss-table case and the cases of three mutants of the release partition) in about 4 s, with the port checker of the bubble request bound | `make test` at e9521b9 and 33634e3 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, release partition 28 and 16, top 28 and 17. Before the release partition's new cases: 25 and 16 | `l1d_slice_full` of run rtl-mends; `l1d_release_full` at 933da09 (its check failed only on the stale pending row); the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`); record `runs/2026-12-25_four_slices.rst` |
 | Coverage | 90% of lines and branches | present RTL: the top's run reads 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters), and the slice's coverage check passes | CI's sign-off run of the top (149ead3); `l1d_slice_full` and `l1d_release_full` of run rtl-mends |
 
 ## Closed and open
@@ -93,8 +103,8 @@ interfaces and the design-review table (D1 to D56); both Murphi models
 `make lint`; the self-checking testbench with its reference model, a
 directed case for every design-review row that a bench can reach and a
 port checker of the bubble request bound, passing all 12 runs; the
-coverage bar at every level and the mutant bar at the top and the slice
-on the present RTL (the release partition misses it, see Open); the constraints of every level in both
+coverage bar at every level and the mutant bar at every level on the
+present RTL (the release partition's with bench cases for three survivors of its earlier run); the constraints of every level in both
 modes, with minimum input delays at the partitions; both partitions'
 final layouts and GDS of the present RTL (run `rtl-mends`), on which
 sign-off's setup now equals the flow's; the partitions' ECO stage, which swaps cells in place on the routed layout,
@@ -107,56 +117,56 @@ the targets `make handoff` and `make signoff`.
 RTL freeze was declared at commit c9098d9. The RTL changed after it only
 for the faults of rows D53 to D56 (slice victim choice, the miss table and
 walk, the release partition's command choice and slot requests, and the
-top's grant stop and arbiters), each with a bench case that fails without
-its mend. A later RTL change needs a reason from a report, a review or a
+top's grant stop, arbiters and the asks of its event logic), each with a
+bench case that fails without its mend. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Open:
-- the top on the present RTL: no layout of it exists yet (see the status
-  above), so the top's figures below are of the earlier RTL, and so are
-  those of flat timing and of the hit latency on the top's netlist;
-- the top's timing on its layouts of the earlier RTL. The final of run
-  `strip-blockages` reads -176.6 ps of setup at SS (1,603 end points) and
-  -32.0 ps of hold at SS and -27.5 ps at FF in its whole sign-off run
-  (`l1d_top_full`); its misses end at the slices' command inputs, launched
-  by top registers that the tree clocks with the partitions' flops, and in
-  the R6 registers, whose clock arrivals spread from 615.7 to 916.6 ps at
-  SS. The top's routed ECO stage repaired that layout to -76.1 ps and
-  +2.7 ps by its own timing, and its detailed route of the whole top ended
-  with 27 violations, 19 of them on one line at x = 352 um at the east edge
-  of the command multiplexer regions of `u_slice1` and `u_slice3`; since
-  c1142ae the stage keeps such a layout so that sign-off measures it, and
-  that has not run yet (records `runs/2026-12-23_l1d_top_eco.rst` and
-  `runs/2026-12-24_make_signoff.rst`);
-- the top's clock slew: 84.6 ps at TT on 20 clock pins against 60 ps on
-  the final of run `strip-blockages`, all below the far leaves of the R6
-  trees, which the ECO stage now buffers;
-- the top's global route: about 20 nets in the crossbar channel above
-  `u_slice3` are routed three to five times their half perimeter, which
-  the repair cannot shorten (sign-off's electrical check fails on them: 67
-  pins over the slew limit at SS on run `strip-blockages`);
-- flat timing: its figures (func -187.6 ps of setup and -37.4 ps of hold at
-  SS, shift hold -39.3 ps at SS and -23.8 ps at FF) are of run
-  `strip-blockages`, and those of shift mode covered only the flops on
-  ungated clocks; since 8a93a06 the script moves the `scan_en` constant to
-  the scan flops' SE pins and fails unless every SI pin is timed, and it
-  has not run on a top layout since;
+- the top's layout: no final layout of the top on the present partitions yet (its
+  detailed route was running when this was written), so the top's sign-off,
+  flat timing, scan and reset figures below are of its layouts of the
+  earlier RTL. On the final of run `strip-blockages` (61a4e07) its whole
+  sign-off run read -176.6 ps of setup at SS (1,603 end points), -32.0 ps
+  of hold at SS and -27.5 ps at FF, 84.6 ps of clock slew at TT on 20 pins
+  and 67 pins over the slew limit at SS, and flat timing read -187.6 ps and
+  -37.4 ps at SS in func mode. The top's layout does not include the
+  four-slice rule of its event logic either;
+- the top's ECO stage was not run on this layout, for the time it takes
+  (it routes the whole top again after its repair, because an ECO route of
+  the changed nets alone stopped on pins without access point (DRT-1231)
+  at flops that it had not touched), and on the earlier RTL its route
+  ended with 27 violations (record `runs/2026-12-23_l1d_top_eco.rst`);
+- the top's clock tree: at its global route the worst path's launching
+  queue register is clocked 758 ps after the clock port at SS, and the
+  slice that captures it 381 ps at its clock pin plus about 290 ps inside,
+  so the top's paths into the slices' command inputs lose about 90 ps
+  (insertion 728 ps and skew 422 ps at SS);
+- the top's global route: nets in the crossbar channel above `u_slice3`
+  are routed three to five times their half perimeter (record
+  `runs/2026-12-23_l1d_top_strip_blockages.rst`), which the repair cannot
+  shorten;
+- the slice's setup (-3.3 ps on 3 inputs into R2) and clock slew (82.4 ps
+  at TT on 7 pins): the tree stage since 8224a91 moves the stray flops that
+  caused the slew, and a scratch build of it read -3.1 ps and no clock pin
+  over 55 ps at TT, but it is not the slice of record, so `make` now
+  builds a slice other than the one whose figures stand here. The inputs
+  into R2 keep hold buffers that the routed layout no longer needs (record
+  `runs/2026-12-25_four_slices.rst`);
+- the top's event logic holds the whole queue of a third slice while two
+  slices wait for a way, so that slice's misses and fences return later,
+  and while two asks are in flight a third slice waits three to four
+  cycles even when no slice waits for a way. No bench figure changed, but
+  no run measures the miss rate under that load. The rule is argued in the
+  specification (Miss table) and asserted in simulation; neither Murphi
+  model covers more than one slice, and the count still assumes that an
+  entry waits for no other queued event;
 - the partition port budgets: the placed top needs more than every
   partition budget (910 to 928 ps before a slice input against 820, 599
   and 606 ps at the release partition's L2 ports against 570). The top
   closes against the partitions' real delays, but a partition that used
   its whole budget would leave the top up to 263 ps short;
-- `make signoff` has not run to its end: the top's flow takes longer than
-  a working session;
-- the top's ECO stage routes the whole top again after its repair, because
-  an ECO route of the changed nets alone stopped on pins without access
-  point (DRT-1231) at flops that it had not touched;
-- the top's RTL keeps at most two slices at once with accesses in the miss
-  table that wait for a way, so that four slices can no longer fill the
-  table with them while the joins that pin their ways wait in the miss
-  queues, and the review run of `make test` covers that case. The
-  partitions are unchanged, but the top's layout does not yet include this
-  rule;
+- `make signoff` has not run to its end: the top's flow and its sign-off
+  run take longer than a working session;
 - while the release partition has work for a slice but sends it nothing
   (a walked line waiting for its drain results, for example), its unused
   slot promises can still hold up to four of that slice's five tag write
@@ -169,12 +179,16 @@ Open:
   wait behind a stream of evictions in its set;
 - synthesized cell counts are 38% to 93% above the planned figures, within
   the sign-off size limits;
-- mutants that survive: on the RTL before the mends 2 of 30 and 2 of 20 in
-  control logic at the top, 2 and 2 in the slice's run, 4 and 3 in the
-  release partition's (record `runs/2026-12-22_mutant_survivors.rst`); on
-  the present RTL the top's CI run reads 28 of 30 and 17 of 20 and the
-  slice's run 28 and 18, and the release partition's run 25 of 30, under
-  the 85% bar (survivors in `signoff/pending`; no better test yet);
+- mutants that survive on the present RTL: the top's run at e9521b9 reads
+  28 of 30 and 17 of 20, the slice's run 28 and 18, and the release
+  partition's run 28 of 30 and 16 of 20. Of the release partition's survivors, 13 sets
+  a bit of a command order register that is already set whenever no slice
+  is chosen, since the top raises `slot_ok_smb` only with `slot_ok`, and 2
+  lets one walk slot's clean pass a pending fill of one entry, after which
+  the fill writes the same bytes; no specified outcome tells either apart
+  (record `runs/2026-12-25_four_slices.rst`). The release rate for logs
+  that list lines twice (0.9 rows a cycle) was set from the 0.970 that the
+  bench measures;
 - the bubble request checker runs only under `make test`, since the
   sign-off bench may not reach inside the design, and five of the twelve
   runs never offer a port command while a bubble request is held;
@@ -197,7 +211,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench RUN=workload` | one bench run, with its figures |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI, about five minutes) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | the flow's stages for `l1d_slice`, `l1d_release` or `l1d_top` |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `fill-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: clock tree, global and detailed routing, fill, the ECO that swaps cells of slow paths to SLVT and of short ones to RVT in place on the routed partitions, and the final database, netlist, GDS and extracted parasitics (from the ECO stage for the partitions; `ECO=0` or `ECO=1` decides for every level) |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `fill-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the later stages: clock tree, global and detailed routing, fill, the ECO that swaps cells of slow paths to SLVT and of short ones to RVT in place on the routed partitions, and the final database, netlist, GDS and extracted parasitics (from the ECO stage for the partitions; `ECO=0` or `ECO=1` decides for every level, `ECO.l1d_top=0` for one) |
 | `make scan-shift-LEVEL` | a pattern shifted through every chain of the final netlist |
 | `make views-l1d_slice`, `views-l1d_release` | partition abstracts and timing models for the top |
 | `signoff run signoff/LEVEL.toml --out build/signoff/NAME` | the sign-off of one level |
