@@ -77,19 +77,25 @@ foreach net [[ord::get_db_block] getNets] {
     dict lappend leaf_nets [[clock_source $net] getName] [list $net $driver_x $driver_y]
   }
 }
+# the candidate nearest to a point, and its distance, from a list of {item x y}
+proc nearest {x y candidates} {
+  set nearest NULL
+  set best 1e12
+  foreach candidate $candidates {
+    lassign $candidate item item_x item_y
+    set distance [expr {abs($x - $item_x) + abs($y - $item_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $item
+    }
+  }
+  return [list $nearest $best]
+}
+
 foreach iterm $stray {
   set source [[clock_source [$iterm getNet]] getName]
   lassign [[$iterm getInst] getLocation] x y
-  set nearest NULL
-  set best 1e12
-  foreach leaf [dict get $leaf_nets $source] {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
-    }
-  }
+  lassign [nearest $x $y [dict get $leaf_nets $source]] nearest best
   if {$nearest eq "NULL"} {
     error "no leaf net of $source for [[$iterm getInst] getName]"
   }
@@ -132,16 +138,7 @@ while {[llength $nets]} {
 foreach inst $sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest NULL
-  set best 1e12
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
+  lassign [nearest $pin_x $pin_y [lmap leaf $leaves {list $leaf {*}[$leaf getLocation]}]] nearest best
   if {$nearest eq "NULL"} {
     error "no leaf of the register tree for [$inst getName]"
   }
