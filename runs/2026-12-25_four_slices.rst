@@ -87,7 +87,14 @@ changes, and no case catches it.
 The whole sign-off run of the release partition at 933da09 (same layout,
 bench with the three cases) caught 28 of 30 and 16 of 20 in control logic
 and failed only because the pending row of the mutant check was still
-listed. The row is gone.
+listed. The row is gone. The run again at c1da0cd, whose bench holds the
+top with the four-slice rule, is SIGNOFF PASS with 26 checks passed and the
+same mutant figures (``--record``, figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2149 s
+   SIGNOFF PASS l1d_release: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
 Slice clock slew and the inputs into R2
 ---------------------------------------

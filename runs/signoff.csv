@@ -10,7 +10,7 @@ l1d_release,excepted_endpoints,0
 l1d_release,exceptions,2
 l1d_release,hold_slack_ns,0.001994
 l1d_release,period_ns,1
-l1d_release,power_mw,32.8991
+l1d_release,power_mw,32.901
 l1d_release,setup_slack_ns,0.004218
 l1d_release,synth_cells,34710
 l1d_release,timed_endpoints,44668

@@ -49,11 +49,11 @@ setup at SS on 3 end points (its inputs into R2) and +3.0 ps of hold at FF,
 and its whole sign-off run (`l1d_slice_full` of that run) is SIGNOFF FAIL
 on slack and on clock slew (82.4 ps at TT on 7 clock pins, against 60 ps),
 with its 25 other checks passed. The release partition's final reads +4.1
-ps and +2.0 ps. Its whole sign-off run with the bench's cases for three of
-its surviving mutants caught 28 of 30 mutants (16 of 20 in control logic)
-at 933da09 and failed only on the pending row of that check, which is now
-removed; its 26 other checks passed, slack among them. Scan shift and the
-reset simulation pass on both partitions.
+ps and +2.0 ps, and its whole sign-off run (`l1d_release_full` at c1da0cd,
+whose bench has cases for three of the mutants that its earlier run left
+alive) is SIGNOFF PASS, with 26 checks passed, mutants 28 of 30 and 16 of
+20 in control logic among them. Scan shift and the reset simulation pass on
+both partitions.
 
 The top was laid out on both partitions' finals, with its RTL before the
 four-slice rule (run `present-partitions`, c8e07bf, record
@@ -92,7 +92,7 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 34,710 (10,383 flops), top 22,943 (6,437 flops); limits 46,000, 36,000, 26,000 | synthesis of the present RTL, run `rtl-mends` |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D56, the four-slice miss-table case and the cases of three mutants of the release partition) in about 4 s, with the port checker of the bubble request bound | `make test` at e9521b9 and 33634e3 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, release partition 28 and 16, top 28 and 17. Before the release partition's new cases: 25 and 16 | `l1d_slice_full` of run rtl-mends; `l1d_release_full` at 933da09 (its check failed only on the stale pending row); the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`); record `runs/2026-12-25_four_slices.rst` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, release partition 28 and 16, top 28 and 17. Before the release partition's new cases: 25 and 16 | `l1d_slice_full` of run rtl-mends; `l1d_release_full` at c1da0cd; the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`); record `runs/2026-12-25_four_slices.rst` |
 | Coverage | 90% of lines and branches | present RTL: the top's run reads 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters), and the slice's coverage check passes | CI's sign-off run of the top (149ead3); `l1d_slice_full` and `l1d_release_full` of run rtl-mends |
 
 ## Closed and open
@@ -104,8 +104,9 @@ interfaces and the design-review table (D1 to D56); both Murphi models
 directed case for every design-review row that a bench can reach and a
 port checker of the bubble request bound, passing all 12 runs; the
 coverage bar at every level and the mutant bar at every level on the
-present RTL (the release partition's with bench cases for three survivors of its earlier run); the constraints of every level in both
-modes, with minimum input delays at the partitions; both partitions'
+present RTL (the release partition's with bench cases for three survivors of its earlier run); the release partition's whole sign-off run
+(SIGNOFF PASS, `l1d_release_full` at c1da0cd); the constraints of every
+level in both modes, with minimum input delays at the partitions; both partitions'
 final layouts and GDS of the present RTL (run `rtl-mends`), on which
 sign-off's setup now equals the flow's; the partitions' ECO stage, which swaps cells in place on the routed layout,
 to SLVT for setup and to RVT for hold; the scan chains of all three levels;
