@@ -153,6 +153,10 @@ tree            -357.2 ps and -228.5 ps before repair, -34.0 ps and +1.5 ps
 global route    zero overflow; -258.6 ps and -46.7 ps before repair, -145.0 ps
                 (TNS -71.3 ns) and +2.2 ps after it; 75 electrical violations
                 left; insertion 728.3 ps and skew 422.4 ps at SS
+detailed route  0 violations after the second run, started alone
+final           from the filled layout: -225.8 ps of setup at SS (TNS
+                -103.9 ns), -9.8 ps of hold at SS and -15.6 ps at FF, 160
+                electrical violations, 57,028 cells, 7.2% SLVT
 ==============  ===============================================================
 
 The worst path at the global route runs from the input queue register
@@ -173,7 +177,5 @@ pass, with 292 violations left, after two hours:
 The scratch routes had outlived the ``make`` that started them. The route
 was started again alone, with the final stage set to take the filled
 layout (``make final-l1d_top ECO.l1d_top=0``), since the top's ECO stage
-routes the whole top again and does not fit in the session. It was still
-running when this record was written, so the top has no final layout of
-the present partitions, and no sign-off run, flat timing, scan or reset
-check on them.
+routes the whole top again and does not fit in the session. No sign-off
+run, flat timing, scan or reset check has run on this final yet.

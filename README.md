@@ -20,15 +20,14 @@ reset pipeline.
 
 ![Final top layout: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band, each partition drawn from its own GDS](doc/l1d_top.png)
 
-The picture is the top's final GDS of run `strip-blockages` (commit
-61a4e07), drawn by its final stage (`flow/lib/picture.py`) and scaled to
-700 pixels and 32 colours with ImageMagick `convert`. It is a layout of
-the RTL before the mends of design-review rows D53 to D56, which the top
-has not been laid out with. The rows of L2 port buffers lie between the
-release partition and the north edge. The partitions' final layouts of
-the present RTL, drawn the same way, are in `doc/l1d_slice.png` and
-`doc/l1d_release.png` (run `rtl-mends`, record
-`runs/2026-12-24_rtl_mends.rst`).
+The picture is the top's final GDS of run `present-partitions` (commit
+c8e07bf), drawn by its final stage (`flow/lib/picture.py`) and scaled to
+700 pixels and 32 colours with ImageMagick `convert`. It holds the
+partitions' final layouts of the present RTL and the top's RTL before the
+four-slice rule of its event logic. The rows of L2 port buffers lie between
+the release partition and the north edge. The partitions' final layouts,
+drawn the same way, are in `doc/l1d_slice.png` and `doc/l1d_release.png`
+(run `rtl-mends`, record `runs/2026-12-24_rtl_mends.rst`).
 
 **The design is not signed off.** The RTL changed after the freeze for
 five faults found by driving the top at its ports with legal input
@@ -57,15 +56,14 @@ both partitions.
 
 The top was laid out on both partitions' finals, with its RTL before the
 four-slice rule (run `present-partitions`, c8e07bf, record
-`runs/2026-12-25_four_slices.rst`). Its global route reads -145.0 ps of
-setup at SS (TNS -71.3 ns) and +2.2 ps of hold after repair, with zero
-overflow and 75 electrical violations left. Its first detailed route was
-stopped by the machine's memory limit beside two scratch routes of the
-slice, and the second was still running when this was written, so the top
-has no final layout of the present partitions and no sign-off run, flat
-timing, scan or reset check on them. The top's other figures below are of
-its layouts of the earlier RTL (runs `strip-blockages`, 61a4e07, and
-`grt-estimate`, 9f91af1), and are marked as such.
+`runs/2026-12-25_four_slices.rst`), to a final layout from its filled
+layout, without its ECO stage. Its detailed route ended with 0 router
+violations, and the final stage reads -225.8 ps of setup at SS (TNS -103.9
+ns), -9.8 ps of hold at SS and -15.6 ps at FF on its own extraction, with
+160 electrical violations. No sign-off run, flat timing, scan or reset
+check has run on it yet. The top's other figures below are of its layouts
+of the earlier RTL (runs `strip-blockages`, 61a4e07, and `grt-estimate`,
+9f91af1), and are marked as such.
 
 ## Targets and measured figures
 
@@ -76,7 +74,7 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.3 ps at SS on 3 end points (TNS -7.1 ps, `cmd_data[10]` into `r2_data[10]`) and hold +3.0 ps at FF; release partition final layout +4.1 ps and +2.0 ps; sign-off reads the same setup on both. Top on the present partitions, its RTL before the four-slice rule: global route -145.0 ps of setup at SS (TNS -71.3 ns) and +2.2 ps of hold after repair; no final layout yet. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows rtl-mends (424abc7) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run rtl-mends (runs/signoff.csv); runs.csv row present-partitions grt; `l1d_top_full` on 61a4e07 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.3 ps at SS on 3 end points (TNS -7.1 ps, `cmd_data[10]` into `r2_data[10]`) and hold +3.0 ps at FF; release partition final layout +4.1 ps and +2.0 ps; sign-off reads the same setup on both. Top on the present partitions, its RTL before the four-slice rule: global route -145.0 ps of setup at SS (TNS -71.3 ns) and +2.2 ps of hold after repair; final layout from the filled layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows rtl-mends (424abc7) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run rtl-mends (runs/signoff.csv); runs.csv row present-partitions grt; `l1d_top_full` on 61a4e07 |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
@@ -123,15 +121,15 @@ bench case that fails without its mend. A later RTL change needs a reason from a
 failing test.
 
 Open:
-- the top's layout: no final layout of the top on the present partitions yet (its
-  detailed route was running when this was written), so the top's sign-off,
-  flat timing, scan and reset figures below are of its layouts of the
-  earlier RTL. On the final of run `strip-blockages` (61a4e07) its whole
-  sign-off run read -176.6 ps of setup at SS (1,603 end points), -32.0 ps
-  of hold at SS and -27.5 ps at FF, 84.6 ps of clock slew at TT on 20 pins
-  and 67 pins over the slew limit at SS, and flat timing read -187.6 ps and
-  -37.4 ps at SS in func mode. The top's layout does not include the
-  four-slice rule of its event logic either;
+- the top's layout: no sign-off run of the top's final layout of the
+  present partitions yet (it reads -225.8 ps of setup at SS on the flow's
+  extraction), so the top's sign-off, flat timing, scan and reset figures
+  below are of its layouts of the earlier RTL. On the final of run `strip-
+  blockages` (61a4e07) its whole sign-off run read -176.6 ps of setup at SS
+  (1,603 end points), -32.0 ps of hold at SS and -27.5 ps at FF, 84.6 ps of
+  clock slew at TT on 20 pins and 67 pins over the slew limit at SS, and
+  flat timing read -187.6 ps and -37.4 ps at SS in func mode. The top's
+  layout does not include the four-slice rule of its event logic either;
 - the top's ECO stage was not run on this layout, for the time it takes
   (it routes the whole top again after its repair, because an ECO route of
   the changed nets alone stopped on pins without access point (DRT-1231)
