@@ -124,12 +124,13 @@ Open:
 - the top's layout: no sign-off run of the top's final layout of the
   present partitions yet (it reads -225.8 ps of setup at SS on the flow's
   extraction), so the top's sign-off, flat timing, scan and reset figures
-  below are of its layouts of the earlier RTL. On the final of run `strip-
-  blockages` (61a4e07) its whole sign-off run read -176.6 ps of setup at SS
-  (1,603 end points), -32.0 ps of hold at SS and -27.5 ps at FF, 84.6 ps of
-  clock slew at TT on 20 pins and 67 pins over the slew limit at SS, and
-  flat timing read -187.6 ps and -37.4 ps at SS in func mode. The top's
-  layout does not include the four-slice rule of its event logic either;
+  below are of its layouts of the earlier RTL. On the final of run
+  `strip-blockages` (61a4e07) its whole sign-off run read -176.6 ps of
+  setup at SS (1,603 end points), -32.0 ps of hold at SS and -27.5 ps at
+  FF, 84.6 ps of clock slew at TT on 20 pins and 67 pins over the slew
+  limit at SS, and flat timing read -187.6 ps and -37.4 ps at SS in func
+  mode. The top's layout does not include the four-slice rule of its event
+  logic either;
 - the top's ECO stage was not run on this layout, for the time it takes
   (it routes the whole top again after its repair, because an ECO route of
   the changed nets alone stopped on pins without access point (DRT-1231)
