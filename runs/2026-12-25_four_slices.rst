@@ -178,4 +178,16 @@ The scratch routes had outlived the ``make`` that started them. The route
 was started again alone, with the final stage set to take the filled
 layout (``make final-l1d_top ECO.l1d_top=0``), since the top's ECO stage
 routes the whole top again and does not fit in the session. No sign-off
-run, flat timing, scan or reset check has run on this final yet.
+run has run on this final yet. Its scan shift and reset simulation pass
+(``make check-scan-l1d_top check-reset-l1d_top``). Flat timing with the
+partitions' finals fails at every corner on hold and at SS on setup:
+
+.. code-block:: text
+
+   FLAT FAIL func slow: setup WNS -245.1 ps, hold WNS -30.0 ps
+   FLAT FAIL func fast: setup WNS 123.1 ps, hold WNS -25.0 ps
+   FLAT FAIL shift slow: setup WNS 5997.2 ps, hold WNS -34.7 ps
+   FLAT FAIL shift fast: setup WNS 7112.6 ps, hold WNS -23.6 ps
+
+In shift mode the script timed all 49,140 scan inputs, the first top
+layout that its new check has read.

@@ -182,3 +182,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-25,l1d_top,present-partitions,grt,-145.0,-71304.3,2.2,0,,8112.2,7.2,c8e07bf,"same run; zero overflow; before repair -258.6 ps and hold -46.7 ps; 75 electrical violations left (79 before); insertion 728.3 ps and skew 422.4 ps at SS; worst path u_queue1.entry0_n[278] into u_slice1/cmd_data[206], its launching flop clocked at 758.1 ps against 381.3 ps at the slice's clock pin; 971 s for the timing session"
 2026-12-25,l1d_top,present-partitions-first-route,route,,,,,,,,c8e07bf,"detailed route on 12 threads beside two scratch slice routes of 16 and 15 GB; killed by the kernel's out-of-memory handler in its 9th pass (292 violations, 21.4 GB) after two hours; started again alone"
 2026-12-25,l1d_slice,stray-sinks,final,-3.1,-4.1,2.6,,0,6065.1,4.6,8224a91,"scratch: the placement of run rtl-mends with the tree stage's move of stray flops (8 moved); tree stage skew at SS 66.5 ps against 119.1 ps, final 71.9 ps against 115.8 ps; no clock pin over 55 ps at TT in a session on the final's own extraction (82.4 ps before); setup misses are the inputs into R2 as before"
+2026-12-25,l1d_top,present-partitions,final,-225.8,-103935.7,-15.6,,0,8112.2,7.2,c8e07bf,"second detailed route alone on 12 threads, 6622 s, 0 violations; final stage from the filled layout without the ECO stage (ECO.l1d_top=0); hold -9.8 ps at SS; 160 electrical violations; insertion 676.6 ps and skew 433.2 ps at SS; flat func at SS -245.1 ps and -30.0 ps, shift hold -34.7 ps at SS and -23.6 ps at FF with all 49,140 scan inputs timed; scan shift and reset simulation pass; no sign-off run"

@@ -60,10 +60,15 @@ four-slice rule (run `present-partitions`, c8e07bf, record
 layout, without its ECO stage. Its detailed route ended with 0 router
 violations, and the final stage reads -225.8 ps of setup at SS (TNS -103.9
 ns), -9.8 ps of hold at SS and -15.6 ps at FF on its own extraction, with
-160 electrical violations. No sign-off run, flat timing, scan or reset
-check has run on it yet. The top's other figures below are of its layouts
-of the earlier RTL (runs `strip-blockages`, 61a4e07, and `grt-estimate`,
-9f91af1), and are marked as such.
+160 electrical violations. Its scan shift (16 chains through the
+partitions' chains) and reset simulation pass. Flat timing with the
+partitions' finals fails: func -245.1 ps of setup and -30.0 ps of hold at
+SS (from `u_queue1.entry0_n[256]` into `u_slice1/r2_data[184]`), -25.0 ps
+of hold at FF, and shift mode, which now times all 49,140 scan inputs,
+-34.7 ps of hold at SS and -23.6 ps at FF. No sign-off run has run on it
+yet. The top's other figures below are of its layouts of the earlier RTL
+(runs `strip-blockages`, 61a4e07, and `grt-estimate`, 9f91af1), and are
+marked as such.
 
 ## Targets and measured figures
 
@@ -123,14 +128,14 @@ failing test.
 Open:
 - the top's layout: no sign-off run of the top's final layout of the
   present partitions yet (it reads -225.8 ps of setup at SS on the flow's
-  extraction), so the top's sign-off, flat timing, scan and reset figures
-  below are of its layouts of the earlier RTL. On the final of run
-  `strip-blockages` (61a4e07) its whole sign-off run read -176.6 ps of
-  setup at SS (1,603 end points), -32.0 ps of hold at SS and -27.5 ps at
-  FF, 84.6 ps of clock slew at TT on 20 pins and 67 pins over the slew
-  limit at SS, and flat timing read -187.6 ps and -37.4 ps at SS in func
-  mode. The top's layout does not include the four-slice rule of its event
-  logic either;
+  extraction), so the top's sign-off figures below are of its layouts of
+  the earlier RTL (flat timing, scan and reset on it are in the status
+  above). On the final of run `strip-blockages` (61a4e07) its whole
+  sign-off run read -176.6 ps of setup at SS (1,603 end points), -32.0 ps
+  of hold at SS and -27.5 ps at FF, 84.6 ps of clock slew at TT on 20 pins
+  and 67 pins over the slew limit at SS, and flat timing read -187.6 ps and
+  -37.4 ps at SS in func mode. The top's layout does not include the
+  four-slice rule of its event logic either;
 - the top's ECO stage was not run on this layout, for the time it takes
   (it routes the whole top again after its repair, because an ECO route of
   the changed nets alone stopped on pins without access point (DRT-1231)
