@@ -10,7 +10,7 @@ the partition interfaces, D39 to D43 are counterexamples of the message
 model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
 that raised the release rate, and D52 from the top's placement timing. D53
-to D56 came from driving the top, and for D53 a slice as well, at their
+to D57 came from driving the top, and for D53 a slice as well, at their
 ports with legal input. The protocol models are described in the
 specification.
 
@@ -683,3 +683,18 @@ says so.
        walk, and L2 holding requests behind a response during a walk".
        Each checks the return against the bound in the interface
        specification, Latency. The longest wait as run is 78 cycles.
+   * - D57
+     - A spread release whose log listed 32 of its 64 lines twice, as x, y,
+       x for each pair of lines x and y of one slice, drained 0.853 rows per
+       cycle. The walker asked for the next log word only once its buffer of
+       four entries was empty, and a slice whose held lines had all been
+       cleaned stopped asking for slots until its next line was placed, so
+       that line's first drain waited for a promise made four edges later.
+     - medium
+     - The next log word is read into a second buffer while the walker
+       takes the entries of the first, and ``cmd_slot_request`` is also
+       raised for the slices of the buffered entries.
+     - bench run ``test=review``, cases "D57 a release of 64 lines whose
+       log lists 32 of them twice" (0.970 rows per cycle) and "a release
+       whose log lists half of its lines twice" (16 lines, 0.941), each
+       against the figure in the specification, Release rate

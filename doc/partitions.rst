@@ -395,8 +395,9 @@ its command flops at edge ``e + 2``. The top loads the command into its own
 release command register at edge ``e + 3`` and registers it into slice s at
 edge ``e + 4``. The top raises ``slot_ok[s]`` only while its registered copy
 of ``cmd_slot_request[s]`` or ``cmd_smb_request[s]`` is high. ``u_release``
-loads ``cmd_slot_request[s]`` high while the walk holds a line of slice s or
-has a drain or a clean ready for it, and while the miss table holds an entry
+loads ``cmd_slot_request[s]`` high while the walk holds a line of slice s,
+has a drain or a clean ready for it or has a log entry of slice s in its two
+word buffers, and while the miss table holds an entry
 of slice s with victim rows to drain, a fill to write or a replay to send.
 A replay waiting behind an access of its line whose row is still being read
 from L2 does not count, and neither does an ``EV_NO_WAY`` entry waiting for

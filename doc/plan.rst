@@ -663,11 +663,17 @@ bench's workload run in the landing checks at commit ``3702fa5`` measures
 
 A line is listed twice in its log when the clean of a release of another
 scope has cleared its logged bit and a store has logged it again. It is
-walked once. The walker passes over the second entry in one cycle, also
-while both held lines of its slice are still being drained, so a spread
-release keeps at least 0.9 rows per cycle when half of its lines are listed
+walked once. The walker takes one entry a cycle from the first of two log
+word buffers while the next word is read into the second, and passes over
+the second entry of a line in one cycle, also while both held lines of its
+slice are still being drained. The release partition asks for slots for the
+slices of the buffered entries before their lines are placed. A spread
+release keeps at least 0.94 rows per cycle when half of its lines are listed
 twice with a line of the same slice between the two entries. The bench's
-review run measures 0.970 for such a release of 16 lines.
+review run measures 0.941 for such a release of 16 lines and 0.970 for one
+of 64 lines. What is lost is the walker waiting at an entry whose slice
+holds two lines still being drained while the entries behind it are of
+other slices.
 
 A release whose lines all sit in one slice is bounded by that slice. The
 slice holds at most two lines at a time, and a held line is freed only by

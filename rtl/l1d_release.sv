@@ -234,6 +234,7 @@ module l1d_release
   logic [3:0] log_clear;
   logic [3:0] log_read;
   logic [8:0] log_limit;
+  logic [3:0] slice_ahead;
 
   for (genvar scope = 0; scope < 4; scope++) begin : g_log
     logic [1:0] append_valid;
@@ -431,6 +432,7 @@ module l1d_release
     .log_clear(log_clear),
     .log_read(log_read),
     .log_limit(log_limit),
+    .slice_ahead(slice_ahead),
     .slot_holding(slot_holding),
     .slot_set(slot_set),
     .slot_way(slot_way),
@@ -727,9 +729,10 @@ module l1d_release
     cmd_data <= miss_data;
   end
 
-  // slices with a miss-table entry or a walked line that still needs a
-  // command. the top promises slots only to these, so that a slice that the
-  // release partition does not use keeps every credit for its ports.
+  // slices with a miss-table entry, a walked line that still needs a command
+  // or a log entry about to be walked. the top promises slots only to these,
+  // so that a slice that the release partition does not use keeps every
+  // credit for its ports.
   logic [3:0] walk_holding;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_holding
@@ -740,7 +743,7 @@ module l1d_release
     if (reset) begin
       cmd_slot_request <= 4'd0;
     end else begin
-      cmd_slot_request <= miss_need | drain_ready | clean_ready | walk_holding;
+      cmd_slot_request <= miss_need | drain_ready | clean_ready | walk_holding | slice_ahead;
     end
   end
 

@@ -26,6 +26,7 @@ module l1d_release_walk
   output logic [3:0] log_clear,
   output logic [3:0] log_read,
   output logic [8:0] log_limit,
+  output logic [3:0] slice_ahead,
 
   // lines being walked, two for each slice
   output logic [7:0] slot_holding,
@@ -215,9 +216,14 @@ module l1d_release_walk
 
   assign slot_freed = clean_sent;
 
-  // next line to walk, from the log or from the counter of a full walk
+  // next line to walk, from the log or from the counter of a full walk. The walk takes one entry a
+  // cycle from the first of two word buffers; the next log word is read into the second as soon as
+  // that is empty, so that it is there before the first runs out
   logic [3:0] buffer_valid;
   logic [3:0][8:0] buffer_entry;
+  logic [3:0] buffer_left;
+  logic [3:0] spare_valid;
+  logic [3:0][8:0] spare_entry;
   logic read_pending;
   logic [1:0] buffer_index;
   logic line_valid;
@@ -259,33 +265,72 @@ module l1d_release_walk
   assign place = take_line & !duplicate;
   assign place_upper = !room[0];
 
-  assign log_end = log_head[release_scope] == limit & buffer_valid == 4'd0 & !read_pending;
+  assign log_end = log_head[release_scope] == limit & buffer_valid == 4'd0 & spare_valid == 4'd0 & !read_pending;
   assign walk_end = phase == WALK & (full_mode ? walk_count[9] : log_end);
 
   always_comb begin
     for (int scope = 0; scope < 4; scope++) begin
-      log_read[scope] = phase == WALK & !full_mode & release_scope == 2'(scope) & buffer_valid == 4'd0 &
+      log_read[scope] = phase == WALK & !full_mode & release_scope == 2'(scope) & spare_valid == 4'd0 &
                         !read_pending & log_head[scope] != limit;
     end
   end
 
+  // a word read arrives while the spare buffer is empty, since a read waits for that; it goes to
+  // the first buffer when that runs out in the same cycle, and to the spare otherwise
+  assign buffer_left = buffer_valid & ~(take_line & !full_mode ? 4'b0001 << buffer_index : 4'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_valid <= 4'd0;
+      spare_valid <= 4'd0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= log_read != 4'd0;
-      if (read_pending) begin
+      if (buffer_left != 4'd0) begin
+        buffer_valid <= buffer_left;
+        if (read_pending) begin
+          spare_valid <= log_valid[release_scope];
+        end
+      end else if (read_pending) begin
         buffer_valid <= log_valid[release_scope];
-      end else if (take_line & !full_mode) begin
-        buffer_valid[buffer_index] <= 1'b0;
+      end else begin
+        buffer_valid <= spare_valid;
+        spare_valid <= 4'd0;
       end
     end
   end
 
+  // slices of the entries in both buffers, for which the top is asked for slots before their lines
+  // are placed, so that a slice whose slots were all free has a slot when its line arrives
+  always_comb begin
+    slice_ahead = 4'd0;
+    for (int index = 0; index < 4; index++) begin
+      if (buffer_valid[index]) begin
+        slice_ahead[buffer_entry[index][8:7]] = 1'b1;
+      end
+      if (spare_valid[index]) begin
+        slice_ahead[spare_entry[index][8:7]] = 1'b1;
+      end
+    end
+    if (phase != WALK | full_mode) begin
+      slice_ahead = 4'd0;
+    end
+  end
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      buffer_entry <= log_entries[release_scope];
+    if (!reset) begin
+      assert (!read_pending | spare_valid == 4'd0);
+    end
+  end
+`endif
+
+  always_ff @(posedge clk) begin
+    if (buffer_left == 4'd0) begin
+      buffer_entry <= read_pending ? log_entries[release_scope] : spare_entry;
+    end
+    if (read_pending & buffer_left != 4'd0) begin
+      spare_entry <= log_entries[release_scope];
     end
   end
 

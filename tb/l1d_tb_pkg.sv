@@ -3,6 +3,8 @@ package l1d_tb_pkg;
   // bench limits
   localparam int HIT_LATENCY = 7;
   localparam int WALK_MISS_RETURN = 80;
+  // specification, Release rate: a spread release whose log lists half of its lines twice
+  localparam real DUPLICATE_LOG_RATE = 0.94;
   localparam int STATUS_BITS = 32'h0001_01ff;
   localparam int REQUEST_TIMEOUT = 10000;
   localparam int MAX_ERRORS = 20;

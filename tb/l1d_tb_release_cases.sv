@@ -947,6 +947,45 @@
   // the second entry comes while both held lines of its slice are being drained, and the
   // walker passes over it at once, so the release keeps the rate of lines spread over the
   // slices.
+  // 64 consecutive lines, so spread over the four slices, of which 32 are listed twice: for each
+  // pair of lines x and y of one slice, x is stored in scope 1, stored again in scope 2 beside y
+  // in scope 1, cleaned by the release of scope 2 and stored in scope 1 once more, so that the log
+  // of scope 1 lists x, y, x. Its release must keep the rate that the specification gives (Release
+  // rate) for logs that list lines twice.
+  task automatic review_d57();
+    logic [47:0] lines [64];
+    logic [47:0] x;
+    logic [47:0] y;
+    longint tag;
+    real rate;
+    int rows;
+    announce("D57 a release of 64 lines whose log lists 32 of them twice");
+    empty_cache();
+    tag = fresh_tag();
+    for (int n = 0; n < 64; n++)
+      lines[n] = line_address(n % 4, n / 4, tag);
+    for (int i = 0; i < 64; i += 8) begin
+      for (int k = 0; k < 4; k++) begin
+        x = lines[i + k];
+        y = lines[i + k + 4];
+        write_line(0, x, 1);
+        wait_idle();
+        void'(store(0, x, random.row(), ALL_BYTES, 2));
+        write_line(0, y, 1);
+        wait_idle();
+        void'(release_scope(0, 2));
+        wait_idle();
+        write_line(0, x, 1);
+        wait_idle();
+      end
+    end
+    step(10);
+    release_rate(0, 1, rate, rows);
+    $display("%0d the release of 64 lines listed 96 times drained %0d rows at %0.3f rows per cycle", cycle, rows, rate);
+    expect_true(rows == 128, $sformatf("the release of 64 dirty lines drained %0d rows", rows));
+    expect_true(rate >= DUPLICATE_LOG_RATE, $sformatf("the release whose log lists 32 of its 64 lines twice drained %0.3f rows per cycle", rate));
+  endtask
+
   task automatic review_m27();
     logic [47:0] first;
     logic [47:0] second;
@@ -970,5 +1009,5 @@
     release_rate(0, 1, rate, rows);
     $display("%0d the release of 16 lines listed 24 times drained %0d rows at %0.3f rows per cycle", cycle, rows, rate);
     expect_true(rows == 32, $sformatf("the release of 16 dirty lines drained %0d rows", rows));
-    expect_true(rate >= 0.9, $sformatf("the release whose log lists half of its lines twice drained %0.3f rows per cycle", rate));
+    expect_true(rate >= DUPLICATE_LOG_RATE, $sformatf("the release whose log lists half of its lines twice drained %0.3f rows per cycle", rate));
   endtask
