@@ -118,11 +118,13 @@ because it allocates without fetch.
 
 A request meets contention, and is returned whole cycles later, when an
 older request of its port is still queued, when the other port wins its
-slice in the round-robin, when its slice lacks a credit or takes an empty
-cycle that it asks for to write back its store-merge buffer or its tag write
-buffer, when a release command takes its slice, when its port's return
-slot is taken, or while an access to its slice that found every way of its
-set in use waits in the miss table. The release partition takes at most
+slice in the round-robin or has a release granted, when its slice lacks a
+credit or takes an empty cycle that it asks for to write back its
+store-merge buffer or its tag write buffer, or that the top makes to take a
+miss or a fence from the slice's miss queue (one cycle, at most one in every
+eight while the queue holds an event), when a release command takes its
+slice, when its port's return slot is taken, or while an access to its slice
+that found every way of its set in use waits in the miss table. The release partition takes at most
 four consecutive slots of a slice while a port request waits for it.
 
 A load that misses while a release walk runs, with no other miss
