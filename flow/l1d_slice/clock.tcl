@@ -94,11 +94,11 @@ proc nearest {x y candidates} {
 
 foreach iterm $stray {
   set source [[clock_source [$iterm getNet]] getName]
-  lassign [[$iterm getInst] getLocation] x y
-  lassign [nearest $x $y [dict get $leaf_nets $source]] nearest best
-  if {$nearest eq "NULL"} {
+  if {![dict exists $leaf_nets $source]} {
     error "no leaf net of $source for [[$iterm getInst] getName]"
   }
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [nearest $x $y [dict get $leaf_nets $source]] nearest best
   puts "[[$iterm getInst] getName] moved from [[$iterm getNet] getName] to [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
   $iterm disconnect
   $iterm connect $nearest
