@@ -682,7 +682,7 @@ says so.
        drains every slice", and the misses of case "D36 misses during a
        walk, and L2 holding requests behind a response during a walk".
        Each checks the return against the bound in the interface
-       specification, Latency. The longest wait as run is 78 cycles.
+       specification, Latency. The longest wait as run is 79 cycles.
    * - D57
      - A spread release whose log listed 32 of its 64 lines twice, as x, y,
        x for each pair of lines x and y of one slice, drained 0.853 rows per

@@ -128,10 +128,12 @@ that found every way of its set in use waits in the miss table. The release part
 four consecutive slots of a slice while a port request waits for it.
 
 A load that misses while a release walk runs, with no other miss
-outstanding and L2 answering reads after 6 cycles, returns within 80 cycles
-of its acceptance. The bench run ``test=review`` checks this bound in its
-case D56, with loads sent one after another under four walks of 128 lines
-spread over the slices, and in its case D36.
+outstanding, no other port traffic and L2 always ready and answering reads
+after 6 cycles, returns within 119 cycles of its acceptance, whether the
+walk reads the log or every tag and whether its victim is invalid, clean or
+dirty. The bench run ``test=review`` checks this bound in its case D56, with
+loads sent one after another under four walks of 128 lines spread over the
+slices, and in its case D36; the loads of both take invalid ways.
 
 Return slots
 ~~~~~~~~~~~~

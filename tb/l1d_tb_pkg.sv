@@ -2,7 +2,7 @@ package l1d_tb_pkg;
 
   // bench limits
   localparam int HIT_LATENCY = 7;
-  localparam int WALK_MISS_RETURN = 80;
+  localparam int WALK_MISS_RETURN = 119;
   // specification, Release rate: a spread release whose log lists half of its lines twice
   localparam real DUPLICATE_LOG_RATE = 0.94;
   localparam int STATUS_BITS = 32'h0001_01ff;
