@@ -183,3 +183,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-25,l1d_top,present-partitions-first-route,route,,,,,,,,c8e07bf,"detailed route on 12 threads beside two scratch slice routes of 16 and 15 GB; killed by the kernel's out-of-memory handler in its 9th pass (292 violations, 21.4 GB) after two hours; started again alone"
 2026-12-25,l1d_slice,stray-sinks,final,-3.1,-4.1,2.6,,0,6065.1,4.6,8224a91,"scratch: the placement of run rtl-mends with the tree stage's move of stray flops (8 moved); tree stage skew at SS 66.5 ps against 119.1 ps, final 71.9 ps against 115.8 ps; no clock pin over 55 ps at TT in a session on the final's own extraction (82.4 ps before); setup misses are the inputs into R2 as before"
 2026-12-25,l1d_top,present-partitions,final,-225.8,-103935.7,-15.6,,0,8112.2,7.2,c8e07bf,"second detailed route alone on 12 threads, 6622 s, 0 violations; final stage from the filled layout without the ECO stage (ECO.l1d_top=0); hold -9.8 ps at SS; 160 electrical violations; insertion 676.6 ps and skew 433.2 ps at SS; flat func at SS -245.1 ps and -30.0 ps, shift hold -34.7 ps at SS and -23.6 ps at FF with all 49,140 scan inputs timed; scan shift and reset simulation pass; no sign-off run"
+2026-12-25,l1d_release,log-path,grt,5.2,0.0,5.0,0,,7328.5,1.1,ad1f254,"release partition RTL with the walker's second log word buffer and slot requests for buffered entries (D57), from synthesis; 34,886 cells synthesized; 962 s"
+2026-12-25,l1d_release,log-path,final,13.5,0.0,2.0,,0,7328.5,1.1,ad1f254,"route 2532 s on 8 threads beside the slice's flow; 47,120 cells; whole sign-off run l1d_release_full SIGNOFF PASS, 27 checks, mutants 28 of 30 and 16 of 20 (control survivors 91, 97, 99 and 105)"
+2026-12-25,l1d_slice,hold-margin-5,final,-3.1,-4.4,-3.8,,0,5997.6,5.2,80ae5a1,"scratch of record only: hold repair margin 5 ps after the tree, from synthesis; the worst inputs into R2 kept three hold buffers and the same setup; global route inserted 1,270 hold buffers (1,020 in the pass that may cost setup); hold -3.8 ps at SS on the scan link into r3_data[187]/SI, which the ECO's RVT swaps could not mend; +0.1 ps at FF; reverted in ec65e01"

@@ -3,18 +3,18 @@ l1d_release,bench_hit_latency_cycles,7
 l1d_release,bench_load_hits_per_cycle,2
 l1d_release,bench_release_rows_per_cycle,1
 l1d_release,bench_release_rows_per_cycle_one_slice,0.311
-l1d_release,cell_area_um2,7296.47
-l1d_release,core_area_um2,12690.4
-l1d_release,die_area_um2,13716.9
+l1d_release,cell_area_um2,7328.49
+l1d_release,core_area_um2,13007.7
+l1d_release,die_area_um2,14043.5
 l1d_release,excepted_endpoints,0
 l1d_release,exceptions,2
-l1d_release,hold_slack_ns,0.001994
+l1d_release,hold_slack_ns,0.001982
 l1d_release,period_ns,1
-l1d_release,power_mw,32.901
-l1d_release,setup_slack_ns,0.004218
-l1d_release,synth_cells,34710
-l1d_release,timed_endpoints,44668
-l1d_release,wire_length_um,358186
+l1d_release,power_mw,32.9568
+l1d_release,setup_slack_ns,0.013455
+l1d_release,synth_cells,34886
+l1d_release,timed_endpoints,44828
+l1d_release,wire_length_um,359881
 l1d_slice,bench_hit_latency_cycles,7
 l1d_slice,bench_load_hits_per_cycle,2
 l1d_slice,bench_release_rows_per_cycle,1
