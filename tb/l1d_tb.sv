@@ -2896,6 +2896,7 @@ module l1d_tb;
     review_m17();
     review_m8();
     review_m27();
+    review_m99();
     review_d57();
     review_d6();
   endtask
