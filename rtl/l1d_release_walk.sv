@@ -317,9 +317,15 @@ module l1d_release_walk
     end
   end
 
+  // the check waits for four edges of reset, since a simulation from random state can show a
+  // short false one in the reset pipeline before the real one
 `ifndef SYNTHESIS
+  bit [2:0] reset_edges;
+  initial reset_edges = '0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_edges <= reset_edges == 3'd4 ? reset_edges : reset_edges + 3'd1;
+    end else if (reset_edges == 3'd4) begin
       assert (!read_pending | spare_valid == 4'd0);
     end
   end
