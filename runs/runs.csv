@@ -186,3 +186,7 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-25,l1d_release,log-path,grt,5.2,0.0,5.0,0,,7328.5,1.1,ad1f254,"release partition RTL with the walker's second log word buffer and slot requests for buffered entries (D57), from synthesis; 34,886 cells synthesized; 962 s"
 2026-12-25,l1d_release,log-path,final,13.5,0.0,2.0,,0,7328.5,1.1,ad1f254,"route 2532 s on 8 threads beside the slice's flow; 47,120 cells; whole sign-off run l1d_release_full SIGNOFF PASS, 27 checks, mutants 28 of 30 and 16 of 20 (control survivors 91, 97, 99 and 105)"
 2026-12-25,l1d_slice,hold-margin-5,final,-3.1,-4.4,-3.8,,0,5997.6,5.2,80ae5a1,"scratch of record only: hold repair margin 5 ps after the tree, from synthesis; the worst inputs into R2 kept three hold buffers and the same setup; global route inserted 1,270 hold buffers (1,020 in the pass that may cost setup); hold -3.8 ps at SS on the scan link into r3_data[187]/SI, which the ECO's RVT swaps could not mend; +0.1 ps at FF; reverted in ec65e01"
+2026-12-25,l1d_slice,log-path,final,-3.1,-4.1,2.6,,0,6065.1,4.6,ec65e01,"slice of record, built from synthesis with the flow of ec65e01 (hold margin 10 ps, the tree stage's move of stray flops); final database byte-identical to that of a build from the tree stage of 65b1700 (same figures as run stray-sinks); whole sign-off run l1d_slice_full: setup -3.0 ps at SS on 2 end points (cmd_data[449] into r2_data[449]), clocks pass, gate-level simulation failed on the walker's assertion from random state (mended in c372b74, netlists unchanged), 24 checks passed, mutants 28 and 18"
+2026-12-25,l1d_top,log-path,place,-3.2,-8.6,-20.0,,,6730.6,3.6,ad1f254,"top RTL with the four-slice rule (e9521b9), on the views of both partitions' finals of run log-path; 23,017 cells synthesized; 798 s on 6 threads"
+2026-12-25,l1d_top,log-path,cts,-57.8,-159.9,2.1,,,7830.2,,ad1f254,"same run; before repair -408.1 ps and hold -214.3 ps; insertion 736.9 ps and skew 343.5 ps at SS; 859 s on 6 threads"
+2026-12-25,l1d_top,log-path,grt,-171.9,-52217.4,-45.0,0,,8205.3,8.3,ba2f0f1,"same run; before repair -295.8 ps and hold -76.8 ps, after it -63.2 ps and +3.2 ps on the written parasitics; the incremental route after the repair left no routes (ANT-0008) and every net was routed again (11 min), whose estimate reads the figures given; 157 electrical violations; insertion 796.3 ps and skew 439.6 ps at SS; timing session 1571 s"

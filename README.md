@@ -23,52 +23,55 @@ reset pipeline.
 The picture is the top's final GDS of run `present-partitions` (commit
 c8e07bf), drawn by its final stage (`flow/lib/picture.py`) and scaled to
 700 pixels and 32 colours with ImageMagick `convert`. It holds the
-partitions' final layouts of the present RTL and the top's RTL before the
-four-slice rule of its event logic. The rows of L2 port buffers lie between
-the release partition and the north edge. The partitions' final layouts,
-drawn the same way, are in `doc/l1d_slice.png` and `doc/l1d_release.png`
-(run `rtl-mends`, record `runs/2026-12-24_rtl_mends.rst`).
+partitions' final layouts of run `rtl-mends`, before the walker's mend of
+D57, and the top's RTL before the four-slice rule of its event logic. The
+rows of L2 port buffers lie between the release partition and the north
+edge. The partitions' final layouts of the present RTL, drawn the same way,
+are in `doc/l1d_slice.png` and `doc/l1d_release.png` (run `log-path`,
+record `runs/2026-12-25_log_path.rst`).
 
 **The design is not signed off.** The RTL changed after the freeze for
-five faults found by driving the top at its ports with legal input
-(design-review rows D53 to D56): a store that allocated an invalid way held
+six faults found by driving the top at its ports with legal input
+(design-review rows D53 to D57): a store that allocated an invalid way held
 by a walk was never written back, the miss table could fill with entries
 that wait for events still queued behind it and hang the miss path (with
 one slice, and with four slices at once), load hits returned at a + 8 while
-a miss of another slice waited, and a lone miss could wait for nearly a
-whole release walk. Each has a case in the bench's review run that fails
-on the RTL before its mend. The four-slice case was mended last, in the
-top's RTL alone (e9521b9), so that both partitions kept their RTL and
-layouts.
+a miss of another slice waited, a lone miss could wait for nearly a whole
+release walk, and a release whose log listed half of its lines twice
+drained 0.853 rows a cycle. Each has a case in the bench's review run that
+fails on the RTL before its mend. The last mend (ad1f254) is in the release
+partition's walker, which now reads the next log word ahead and asks for
+slots for the slices of the entries that it holds.
 
-Both partitions were laid out on their present RTL from an empty build
-folder (run `rtl-mends`, flow of 424abc7, record
-`runs/2026-12-24_rtl_mends.rst`). The slice's final layout reads -3.3 ps of
-setup at SS on 3 end points (its inputs into R2) and +3.0 ps of hold at FF,
-and its whole sign-off run (`l1d_slice_full` of that run) is SIGNOFF FAIL
-on slack and on clock slew (82.4 ps at TT on 7 clock pins, against 60 ps),
-with its 25 other checks passed. The release partition's final reads +4.1
-ps and +2.0 ps, and its whole sign-off run (`l1d_release_full` at c1da0cd,
-whose bench has cases for three of the mutants that its earlier run left
-alive) is SIGNOFF PASS, with 26 checks passed, mutants 28 of 30 and 16 of
-20 in control logic among them. Scan shift and the reset simulation pass on
-both partitions.
+Both partitions were laid out on their present RTL (run `log-path`,
+record `runs/2026-12-25_log_path.rst`). The release partition's final
+layout (RTL of ad1f254) reads +13.5 ps of setup at SS and +2.0 ps of hold
+at FF, and its whole sign-off run (`l1d_release_full`) is SIGNOFF PASS with
+27 checks passed, mutants 28 of 30 and 16 of 20 in control logic among
+them. The slice's final layout (flow of ec65e01) reads -3.1 ps of setup at
+SS on its inputs into R2 and +2.6 ps of hold at FF. Its whole sign-off run
+(`l1d_slice_full`) passed clock slew (51.8 ps at TT against 60 ps) and 24
+checks, and is SIGNOFF FAIL on slack (-3.0 ps at SS on 2 end points, a
+pending row) and on its gate-level simulation, where the walker's new
+assertion fired from random state before reset; that check now waits for
+reset (c372b74), which changes neither partition's netlist, and the
+gate-level simulation alone passes again (below). The partitions' scan
+shift and reset simulation results are in the table.
 
-The top was laid out on both partitions' finals, with its RTL before the
-four-slice rule (run `present-partitions`, c8e07bf, record
-`runs/2026-12-25_four_slices.rst`), to a final layout from its filled
-layout, without its ECO stage. Its detailed route ended with 0 router
-violations, and the final stage reads -225.8 ps of setup at SS (TNS -103.9
-ns), -9.8 ps of hold at SS and -15.6 ps at FF on its own extraction, with
-160 electrical violations. Its scan shift (16 chains through the
-partitions' chains) and reset simulation pass. Flat timing with the
-partitions' finals fails: func -245.1 ps of setup and -30.0 ps of hold at
-SS (from `u_queue1.entry0_n[256]` into `u_slice1/r2_data[184]`), -25.0 ps
-of hold at FF, and shift mode, which now times all 49,140 scan inputs,
--34.7 ps of hold at SS and -23.6 ps at FF. No sign-off run has run on it
-yet. The top's other figures below are of its layouts of the earlier RTL
-(runs `strip-blockages`, 61a4e07, and `grt-estimate`, 9f91af1), and are
-marked as such.
+The top has no layout of its present RTL yet. Its flow on the partitions
+of run `log-path` reached global route (run `log-path`): zero overflow,
+-171.9 ps of setup at SS and -45.0 ps of hold at FF on the route's
+estimate, with 157 electrical violations, after the timing session had to
+route every net again (ba2f0f1); its detailed route had not ended when
+these figures were written. Its last final layout is of the top's RTL
+before the four-slice rule (run `present-partitions`, c8e07bf, record
+`runs/2026-12-25_four_slices.rst`): -225.8 ps of setup at SS and -15.6 ps
+of hold at FF on its own extraction, 160 electrical violations, scan shift
+and reset simulation passed, and flat timing failed (func -245.1 ps and
+-30.0 ps at SS; shift -34.7 ps of hold at SS). No sign-off run has run on a
+top of the present partitions. The top's other figures below are of its
+layouts of the earlier RTL (runs `strip-blockages`, 61a4e07, and
+`grt-estimate`, 9f91af1), and are marked as such.
 
 ## Targets and measured figures
 
@@ -79,7 +82,7 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.3 ps at SS on 3 end points (TNS -7.1 ps, `cmd_data[10]` into `r2_data[10]`) and hold +3.0 ps at FF; release partition final layout +4.1 ps and +2.0 ps; sign-off reads the same setup on both. Top on the present partitions, its RTL before the four-slice rule: global route -145.0 ps of setup at SS (TNS -71.3 ns) and +2.2 ps of hold after repair; final layout from the filled layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows rtl-mends (424abc7) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run rtl-mends (runs/signoff.csv); runs.csv row present-partitions grt; `l1d_top_full` on 61a4e07 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.1 ps at SS (sign-off -3.0 ps on 2 end points, `cmd_data[449]` into `r2_data[449]`) and hold +2.6 ps at FF; release partition final layout +13.5 ps and +2.0 ps, sign-off passes. Top of the present RTL on these partitions, global route only: -171.9 ps of setup at SS (TNS -52.2 ns) and -45.0 ps of hold at FF on the route's estimate. Top's RTL before the four-slice rule on the partitions of run rtl-mends: final layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows log-path (ad1f254, ec65e01, ba2f0f1) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run log-path (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
@@ -87,31 +90,32 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
-| Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.3% final); release partition 55.5% at the floorplan (65.3% final) | floorplan and final stage metrics of run rtl-mends |
+| Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.1% final); release partition 54.3% at the floorplan (63.9% final) | floorplan and final stage metrics of run log-path |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages) |
-| SLVT share | at most 32% of cells at every level | present RTL: slice 4.5% (of 42,528 cells), release partition 0.8% (of 46,897). Earlier RTL: top 6.4% final (57,321 cells) | runs.csv rows rtl-mends (424abc7); strip-blockages final (61a4e07) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | slice 0.61% (4.28 mV); release partition 0.99% (6.94 mV), on 0fc5ea1 and again on the empty build; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.89% in all with the worst partition by `make check-targets`; 1.36% and 1.25% on the final of run grt-estimate, 2.35% in all (3.45% and 4.45% on the earlier grid of 5d0893d) | `l1d_slice_full` (505e213 and f6851a4), `l1d_release_full` (0fc5ea1 and f6851a4), `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages); `make check-targets` on those three runs and again with the strip-blockages run |
-| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 34,710 (10,383 flops), top 22,943 (6,437 flops); limits 46,000, 36,000, 26,000 | synthesis of the present RTL, run `rtl-mends` |
+| SLVT share | at most 32% of cells at every level | present RTL: slice 4.6% (of 42,151 cells), release partition 1.1% (of 47,120), top 8.3% at global route (58,294 cells). Earlier RTL: top 6.4% final (57,321 cells) | runs.csv rows log-path; strip-blockages final (61a4e07) |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition 0.99% (6.92 mV on VDD, 0.96% on VSS), whose 1.0% share is nearly used; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.89% in all with the worst partition by `make check-targets`; 1.36% and 1.25% on the final of run grt-estimate, 2.35% in all (3.45% and 4.45% on the earlier grid of 5d0893d) | `l1d_slice_full` and `l1d_release_full` of run log-path, `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages); `make check-targets` on those three runs and again with the strip-blockages run |
+| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 34,886, top 23,017 (6,441 flops); limits 46,000, 36,000, 26,000 | synthesis of the present RTL, run `log-path` |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D56, the four-slice miss-table case and the cases of three mutants of the release partition) in about 4 s, with the port checker of the bubble request bound | `make test` at e9521b9 and 33634e3 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 and 18, release partition 28 and 16, top 28 and 17. Before the release partition's new cases: 25 and 16 | `l1d_slice_full` of run rtl-mends; `l1d_release_full` at c1da0cd; the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`); record `runs/2026-12-25_four_slices.rst` |
-| Coverage | 90% of lines and branches | present RTL: the top's run reads 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters), and the slice's coverage check passes | CI's sign-off run of the top (149ead3); `l1d_slice_full` and `l1d_release_full` of run rtl-mends |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D57, the four-slice miss-table case and the cases of four mutants of the release partition) in about 4 s, with the port checker of the bubble request bound | `make test` at c372b74 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 27 of 30 (one set aside by rule) and 18 of 20, release partition 28 of 30 and 16 of 20, top 28 and 17 (at e9521b9) | `l1d_slice_full` and `l1d_release_full` of run log-path (the latter with the bench of 4ad537f); the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`) |
+| Coverage | 90% of lines and branches | present RTL: slice and release partition 100% of lines and branches; the top's run at 149ead3 read 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters) | `l1d_slice_full` and `l1d_release_full` of run log-path; CI's sign-off run of the top (149ead3) |
 
 ## Closed and open
 
 Closed: the specification, the interface specification, the partition
-interfaces and the design-review table (D1 to D56); both Murphi models
+interfaces and the design-review table (D1 to D57); both Murphi models
 (`make model`); the RTL of all three levels at full size, clean under
 `make lint`; the self-checking testbench with its reference model, a
 directed case for every design-review row that a bench can reach and a
 port checker of the bubble request bound, passing all 12 runs; the
 coverage bar at every level and the mutant bar at every level on the
-present RTL (the release partition's with bench cases for three survivors of its earlier run); the release partition's whole sign-off run
-(SIGNOFF PASS, `l1d_release_full` at c1da0cd); the constraints of every
-level in both modes, with minimum input delays at the partitions; both partitions'
-final layouts and GDS of the present RTL (run `rtl-mends`), on which
-sign-off's setup now equals the flow's; the partitions' ECO stage, which swaps cells in place on the routed layout,
+present RTL; the release partition's whole sign-off run (SIGNOFF PASS,
+`l1d_release_full` of run `log-path`); the slice's clock slew, which its
+tree stage's move of stray flops brought to 51.8 ps at TT; the constraints
+of every level in both modes, with minimum input delays at the partitions;
+both partitions' final layouts and GDS of the present RTL (run `log-path`),
+on which sign-off's setup equals the flow's; the partitions' ECO stage, which swaps cells in place on the routed layout,
 to SLVT for setup and to RVT for hold; the scan chains of all three levels;
 the project's own checks, each seen to fail on its bad inputs in
 `tests/cases`, flat timing among them, which in shift mode now fails unless
@@ -119,44 +123,53 @@ every chain link is timed;
 the targets `make handoff` and `make signoff`.
 
 RTL freeze was declared at commit c9098d9. The RTL changed after it only
-for the faults of rows D53 to D56 (slice victim choice, the miss table and
-walk, the release partition's command choice and slot requests, and the
-top's grant stop, arbiters and the asks of its event logic), each with a
-bench case that fails without its mend. A later RTL change needs a reason from a report, a review or a
+for the faults of rows D53 to D57 (slice victim choice, the miss table and
+walk, the release partition's command choice and slot requests, the top's
+grant stop, arbiters and the asks of its event logic, and the walker's log
+path), each with a bench case that fails without its mend. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Open:
-- the top's layout: no sign-off run of the top's final layout of the
-  present partitions yet (it reads -225.8 ps of setup at SS on the flow's
-  extraction), so the top's sign-off figures below are of its layouts of
-  the earlier RTL (flat timing, scan and reset on it are in the status
-  above). On the final of run `strip-blockages` (61a4e07) its whole
-  sign-off run read -176.6 ps of setup at SS (1,603 end points), -32.0 ps
-  of hold at SS and -27.5 ps at FF, 84.6 ps of clock slew at TT on 20 pins
-  and 67 pins over the slew limit at SS, and flat timing read -187.6 ps and
-  -37.4 ps at SS in func mode. The top's layout does not include the
-  four-slice rule of its event logic either;
-- the top's ECO stage was not run on this layout, for the time it takes
-  (it routes the whole top again after its repair, because an ECO route of
-  the changed nets alone stopped on pins without access point (DRT-1231)
-  at flops that it had not touched), and on the earlier RTL its route
-  ended with 27 violations (record `runs/2026-12-23_l1d_top_eco.rst`);
-- the top's clock tree: at its global route the worst path's launching
-  queue register is clocked 758 ps after the clock port at SS, and the
-  slice that captures it 381 ps at its clock pin plus about 290 ps inside,
-  so the top's paths into the slices' command inputs lose about 90 ps
-  (insertion 728 ps and skew 422 ps at SS);
+- the top's layout: no final layout of the top's present RTL yet and no
+  sign-off run of any top of the present partitions. Run `log-path` reached
+  global route with -171.9 ps of setup and -45.0 ps of hold (status above).
+  The top's sign-off figures below are of its layouts of the earlier RTL.
+  On the final of run `strip-blockages` (61a4e07) its whole sign-off run
+  read -176.6 ps of setup at SS (1,603 end points), -32.0 ps of hold at SS
+  and -27.5 ps at FF, 84.6 ps of clock slew at TT on 20 pins and 67 pins
+  over the slew limit at SS, and flat timing read -187.6 ps and -37.4 ps at
+  SS in func mode;
+- the top's global route: after the repair on the written parasitics its
+  incremental route left the router without routes (ANT-0008), so the
+  timing session routes every net again (ba2f0f1), and the repair's own
+  route, and with it its timing of -63.2 ps, is lost; the cause was not
+  found;
+- the top's ECO stage was not run on any layout of the present partitions,
+  for the time it takes (it routes the whole top again after its repair,
+  because an ECO route of the changed nets alone stopped on pins without
+  access point (DRT-1231) at flops that it had not touched), and on the
+  earlier RTL its route ended with 27 violations (record
+  `runs/2026-12-23_l1d_top_eco.rst`);
+- the top's paths into the slices' command inputs: on the final of run
+  `present-partitions` the worst one runs from a queue register clocked at
+  699.6 ps over seven buffers and a command multiplexer whose input wire
+  alone, with the cell, takes 291.7 ps; the like net at global route has
+  its guides on M2 and M3 over most of its length. At global route the
+  top's registers read about 54 ps later than the placement estimate and
+  the final extraction, while the slices' clock pins move by about 3 ps,
+  so that stage's repair works on late launching clocks (record
+  `runs/2026-12-25_log_path.rst`);
 - the top's global route: nets in the crossbar channel above `u_slice3`
   are routed three to five times their half perimeter (record
   `runs/2026-12-23_l1d_top_strip_blockages.rst`), which the repair cannot
   shorten;
-- the slice's setup (-3.3 ps on 3 inputs into R2) and clock slew (82.4 ps
-  at TT on 7 pins): the tree stage since 8224a91 moves the stray flops that
-  caused the slew, and a scratch build of it read -3.1 ps and no clock pin
-  over 55 ps at TT, but it is not the slice of record, so `make` now
-  builds a slice other than the one whose figures stand here. The inputs
-  into R2 keep hold buffers that the routed layout no longer needs (record
-  `runs/2026-12-25_four_slices.rst`);
+- the slice's setup (-3.1 ps at SS, sign-off -3.0 ps on 2 inputs into R2):
+  each such input passes three BUFx2 hold buffers, one from the tree stage
+  and two from the global route, whose estimate reads hold on these paths
+  about 10 ps worse than the routed layout; the routed hold at FF keeps up
+  to +29.6 ps. A 5 ps hold margin (80ae5a1) left the three buffers and
+  broke hold on scan links, and was taken back (record
+  `runs/2026-12-25_log_path.rst`);
 - the top's event logic holds the whole queue of a third slice while two
   slices wait for a way, so that slice's misses and fences return later,
   and while two asks are in flight a third slice waits three to four
@@ -176,8 +189,15 @@ Open:
   (a walked line waiting for its drain results, for example), its unused
   slot promises can still hold up to four of that slice's five tag write
   credits, so hits into that slice can return late;
-- the D56 case returns lone misses within 78 cycles against the specified
-  80, a small margin for later changes;
+- the lone-miss bound of the interface specification (Latency, 119
+  cycles) counts the cycles in which a slice has no promised slot only as
+  measured in a scratch run, and the bench's cases D56 (79 cycles) and D36
+  take invalid ways only, so no bench case checks it with a clean or dirty
+  victim. A fill can lose its merging slot to its own slice's walk drain (4
+  cycles), and a port can wait up to 5 cycles with no release command in
+  its slot while promises hold its slice's tag write credits, which the
+  hit-latency claim of row D36 has not been measured against (record
+  `runs/2026-12-25_log_path.rst`);
 - a release can wait behind a stream of later stores that miss in one
   slice (5,860 cycles in one bench experiment), because no rule bounds how
   long a fence waits for a miss-table credit, and a walk slot can likewise
@@ -185,15 +205,27 @@ Open:
 - synthesized cell counts are 38% to 93% above the planned figures, within
   the sign-off size limits;
 - mutants that survive on the present RTL: the top's run at e9521b9 reads
-  28 of 30 and 17 of 20, the slice's run 28 and 18, and the release
-  partition's run 28 of 30 and 16 of 20. Of the release partition's survivors, 13 sets
+  28 of 30 and 17 of 20, the slice's run of run `log-path` 27 of 30 and 18
+  of 20 (survivors 16, 21 and 26, and 92 and 98 in control logic, for which
+  no case was written), and the release partition's run 28 of 30 and 16 of
+  20. The release partition's control survivors 91, 97 and 105 change no
+  outcome at its ports, as argued in the commit of 4ad537f (a drain result
+  never carries the fence kind, the log word registers are read only after
+  a read, and a replayed store withheld or sent early by entry 3 only moves
+  its own return). Under sign-off's mutant 99 the review run's releases
+  whose logs list lines twice read 0.941 to 0.962 rows a cycle, within the
+  specified 0.94, so it survives although case m99 kills the like change
+  made by hand (0.914). Of the release partition's other survivors, 13 sets
   a bit of a command order register that is already set whenever no slice
   is chosen, since the top raises `slot_ok_smb` only with `slot_ok`, and 2
   lets one walk slot's clean pass a pending fill of one entry, after which
   the fill writes the same bytes; no specified outcome tells either apart
-  (record `runs/2026-12-25_four_slices.rst`). The release rate for logs
-  that list lines twice (0.9 rows a cycle) was set from the 0.970 that the
-  bench measures;
+  (record `runs/2026-12-25_four_slices.rst`);
+- a spread release whose log lists half of its lines twice keeps 0.94 rows
+  a cycle (0.941 for 16 lines and 0.970 for 64 in the review run), not the
+  one row a cycle of the requirements, because the walker waits at an entry
+  whose slice holds two lines still being drained while the entries behind
+  it are of other slices;
 - the bubble request checker runs only under `make test`, since the
   sign-off bench may not reach inside the design, and five of the twelve
   runs never offer a port command while a bubble request is held;
