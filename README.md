@@ -55,8 +55,9 @@ checks, and is SIGNOFF FAIL on slack (-3.0 ps at SS on 2 end points, a
 pending row) and on its gate-level simulation, where the walker's new
 assertion fired from random state before reset; that check now waits for
 reset (c372b74), which changes neither partition's netlist, and the
-gate-level simulation alone passes again (below). The partitions' scan
-shift and reset simulation results are in the table.
+slice's gate-level simulation alone then passes, 24 of 24 (`signoff run
+--only gatesim` at c372b74). Scan shift and the reset simulation pass on
+both partitions' finals of run `log-path`.
 
 The top has no layout of its present RTL yet. Its flow on the partitions
 of run `log-path` reached global route (run `log-path`): zero overflow,
@@ -83,10 +84,10 @@ commit of its figures. Figures of runs and commits before run `rtl-mends`
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.1 ps at SS (sign-off -3.0 ps on 2 end points, `cmd_data[449]` into `r2_data[449]`) and hold +2.6 ps at FF; release partition final layout +13.5 ps and +2.0 ps, sign-off passes. Top of the present RTL on these partitions, global route only: -171.9 ps of setup at SS (TNS -52.2 ns) and -45.0 ps of hold at FF on the route's estimate. Top's RTL before the four-slice rule on the partitions of run rtl-mends: final layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows log-path (ad1f254, ec65e01, ba2f0f1) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run log-path (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
-| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,589, top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,605 to 2,606 (2,589 before D57), top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make check-scan-LEVEL` on both partitions' finals of run log-path (c372b74), `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it). On final netlists so far only on the earlier RTL: 7 with each partition's netlist in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | `make test` and CI's sign-off run (149ead3); sign-off `gatesim` in runs `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d and 9f91af1) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it), and in every gate-level run of both partitions' sign-off runs of run log-path, each partition's netlist in place of its RTL (the slice's runs at c372b74). On the earlier RTL also: 7 with each partition's netlist in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | `make test` and CI's sign-off run (149ead3); sign-off `gatesim` in `l1d_release_full` of run log-path and `signoff run --only gatesim` of the slice at c372b74; earlier in `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d and 9f91af1) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000; lines all in one slice: 0.311 (0.336 before the top's release command register) | same run |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
