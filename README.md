@@ -79,7 +79,8 @@ layouts of the earlier RTL (runs `strip-blockages`, 61a4e07, and
 Timing figures rest on the typical-only views of the SRAM and register-file
 macros with a 10% derate, so they are estimates. Each row names the run and
 commit of its figures. Figures of runs and commits before run `rtl-mends`
-(424abc7) are of the RTL before the mends of D53 to D56.
+(424abc7) are of the RTL before the mends of D53 to D56, and those before
+run `log-path` (ad1f254) of the release partition's RTL before D57.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -261,7 +262,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 | `make check-strip-blockages` | the top's blockages over the partitions' open edges on a small abstract in `tests/cases`: a good one gets its strips, one with a pin in an open strip is rejected |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit c046fd2 (12 of 12 steps, about 9 minutes on an idle machine), and before on 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
+`.ci/run` passed with an empty HOME on a fresh clone of commit 311835a (12 of 12 steps, about 14 minutes beside the top's detailed route on 12 threads), and before on c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
