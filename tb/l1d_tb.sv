@@ -2897,6 +2897,7 @@ module l1d_tb;
     review_m8();
     review_m27();
     review_m99();
+    review_s16();
     review_d57();
     review_d6();
   endtask

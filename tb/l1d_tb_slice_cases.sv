@@ -284,3 +284,52 @@
                   $sformatf("a lone load to slice %0d under a walk took %0d cycles", slice, worst));
     end
   endtask
+
+  // a logged dirty line V is evicted by a load into the eleventh entry of its slice's pending
+  // table, just behind the fence of V's release. the miss table is full, so the load's event
+  // waits in the miss queue while the walk drains V's way, and only the slice's own record of
+  // V's owed rows keeps the release from returning ahead of them. twelve logged lines of the
+  // other slices come first in the log, so that the walk reaches V's way after the eviction.
+  // the second round uses the same entry again after the first round's victim drains.
+  task automatic review_s16();
+    logic [47:0] victim;
+    l1d_tb_request request;
+    int slice;
+    int set;
+    int writes;
+    int reads;
+    announce("a release beside an eviction into the eleventh pending entry of its slice");
+    slice = 1;
+    for (int round = 0; round < 2; round++) begin
+      empty_cache();
+      set = 5 + round;
+      for (int k = 0; k < 12; k++)
+        write_line(k % 2, line_address((slice + 1 + k % 3) % 4, 20 + k, fresh_tag()), 1);
+      victim = line_address(slice, set, fresh_tag());
+      write_line(0, victim, 1);
+      wait_idle();
+      writes = l2.write_addresses.size();
+      reads = l2.read_addresses.size();
+
+      // seven pending lines, three of them in V's set, hold seven miss-table entries
+      l2.planned_latency = {400, 400, 400, 400, 400, 400, 400, 400};
+      for (int way = 0; way < 3; way++)
+        void'(load(1, line_address(slice, set, fresh_tag(), way % 2), random.byte_enables()));
+      for (int k = 0; k < 4; k++)
+        void'(load(1, line_address(slice, 8 + k, fresh_tag(), k % 2), random.byte_enables()));
+      wait_reads(reads + 7, "eviction into the eleventh pending entry");
+
+      // the first load behind the fence takes the last entry, so the next three events wait
+      request = release_scope(0, 1);
+      for (int k = 0; k < 3; k++)
+        void'(load(0, line_address(slice, 12 + k, fresh_tag()), random.byte_enables()));
+      void'(load(0, line_address(slice, set, fresh_tag(), round), random.byte_enables()));
+
+      wait_returned(request, 2000, "eviction into the eleventh pending entry");
+      for (int row = 0; row < 2; row++)
+        expect_true(l2_first_write_edge(victim | 48'(64 * row), writes) < request.returned,
+                    $sformatf("the release returned at edge %0d before row %0d of the evicted line %012h reached L2",
+                              request.returned, row, victim));
+      wait_idle();
+    end
+  endtask
