@@ -99,8 +99,8 @@ run `log-path` (ad1f254) of the release partition's RTL before D57.
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition 0.99% (6.92 mV on VDD, 0.96% on VSS), whose 1.0% share is nearly used; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.89% in all with the worst partition by `make check-targets`; 1.36% and 1.25% on the final of run grt-estimate, 2.35% in all (3.45% and 4.45% on the earlier grid of 5d0893d) | `l1d_slice_full` and `l1d_release_full` of run log-path, `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages); `make check-targets` on those three runs and again with the strip-blockages run |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 34,886, top 23,017 (6,441 flops); limits 46,000, 36,000, 26,000 | synthesis of the present RTL, run `log-path` |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D57, the four-slice miss-table case and the cases of four mutants of the release partition) in about 4 s, with the port checker of the bubble request bound | `make test` at c372b74 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 27 of 30 (one set aside by rule) and 18 of 20, release partition 28 of 30 and 16 of 20, top 28 and 17 (at e9521b9) | `l1d_slice_full` and `l1d_release_full` of run log-path (the latter with the bench of 4ad537f); the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`) |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 runs pass in about 13 s, the longest (review, with the cases of D53 to D57, the four-slice miss-table case, the cases of four mutants of the release partition and one of the slice) in about 4 s, with the port checker of the bubble request bound | `make test` at c372b74 and on the branch of 1bb7d51; CI at a706533 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 of 30 (one set aside by rule) and 18 of 20, release partition 28 of 30 and 16 of 20, top 28 and 17 (at e9521b9) | the slice's `signoff run --only lock,design,bench,mutants` at a706533 (27 of 30 in `l1d_slice_full` of run log-path, before case s16); `l1d_release_full` of run log-path with the bench of 4ad537f; the top's function checks at e9521b9 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | Coverage | 90% of lines and branches | present RTL: slice and release partition 100% of lines and branches; the top's run at 149ead3 read 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters) | `l1d_slice_full` and `l1d_release_full` of run log-path; CI's sign-off run of the top (149ead3) |
 
 ## Closed and open
@@ -207,10 +207,15 @@ Open:
 - synthesized cell counts are 38% to 93% above the planned figures, within
   the sign-off size limits;
 - mutants that survive on the present RTL: the top's run at e9521b9 reads
-  28 of 30 and 17 of 20, the slice's run of run `log-path` 27 of 30 and 18
-  of 20 (survivors 16, 21 and 26, and 92 and 98 in control logic, for which
-  no case was written), and the release partition's run 28 of 30 and 16 of
-  20. The release partition's control survivors 91, 97 and 105 change no
+  28 of 30 and 17 of 20, the slice's 28 of 30 and 18 of 20 (`signoff run
+  --only lock,design,bench,mutants` at a706533, whose case s16 kills the
+  whole run's survivor 16), and the release partition's run 28 of 30 and 16
+  of 20. The slice's survivors 21, 26, 92 and 98 change no outcome at the
+  top's ports, as argued in the commit of 1bb7d51 (the pending table's way
+  reaches only a join's replay, which the slice ignores; a load missing
+  bytes of its row is reported as a line miss, which the miss table treats
+  alike; `res_set` differs only while `res_valid` is low; the merge buffer's
+  data flops are read only behind their reset valid bit). The release partition's control survivors 91, 97 and 105 change no
   outcome at its ports, as argued in the commit of 4ad537f (a drain result
   never carries the fence kind, the log word registers are read only after
   a read, and a replayed store withheld or sent early by entry 3 only moves
@@ -262,7 +267,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-scripts-bad` | each bad input in `tests/cases` must fail the project's own checks |
 | `make check-strip-blockages` | the top's blockages over the partitions' open edges on a small abstract in `tests/cases`: a good one gets its strips, one with a pin in an open strip is rejected |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit 311835a (12 of 12 steps, about 14 minutes beside the top's detailed route on 12 threads), and before on c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
+`.ci/run` passed with an empty HOME on a fresh clone of commit a706533 (12 of 12 steps, about 12 minutes beside the top's detailed route on 12 threads), and before on 311835a (about 14 minutes, the same), c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
