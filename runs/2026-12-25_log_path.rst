@@ -196,3 +196,40 @@ repair's changes are what leave the router without routes; why was not
 found. The timing session of ba2f0f1 routes every net again in that case,
 and was run by hand on the first session's database, with the stage's
 stamp written first, so that make takes its result as the stage's.
+
+The detailed route ended with 0 violations after 5,335 s on 12 threads
+(peak 29.7 GB), and the final stage ran from the filled layout without the
+ECO stage (``make final-l1d_top ECO.l1d_top=0``):
+
+==============  ===============================================================
+Stage           Figures
+==============  ===============================================================
+final           -250.4 ps of setup at SS (TNS -62.7 ns) from
+                ``u_queue1.entry0_n[359]`` into ``u_slice1``; -25.0 ps of hold
+                at SS and -51.3 ps at FF from ``u_slice1`` into
+                ``u_return1.r6_data[350]``; 430 electrical violations;
+                insertion 754.1 ps and skew 437.8 ps at SS; 58,294 cells,
+                8.3% SLVT
+==============  ===============================================================
+
+No sign-off run, scan shift, reset simulation or flat timing ran on it.
+
+Mutants of the slice
+--------------------
+
+The slice's whole sign-off run of run ``log-path`` caught 27 of 30 mutants
+and 18 of 20 in control logic. Its survivors were run against the check's
+own mutated netlist (``+signoff_mutant=N``) in a bench compiled with the
+check's own commands. Case s16 (1bb7d51) kills mutant 16: a release must
+not return before the victim rows of a line evicted into pending entry 10
+reach L2, while the miss table is full and the eviction's event still waits
+in the slice's miss queue.
+
+.. code-block:: text
+
+   ERROR at edge 166989: the release returned at edge 166989 before row 0 of the evicted line b4f3848f8a80 reached L2
+   BENCH FAIL (8 errors)
+
+``signoff run --only lock,design,bench,mutants`` at a706533 then caught 28
+of 30 and 18 of 20. Mutants 21, 26, 92 and 98 change no outcome at the
+top's ports; the argument for each is in the commit of 1bb7d51.

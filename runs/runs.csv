@@ -190,3 +190,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-25,l1d_top,log-path,place,-3.2,-8.6,-20.0,,,6730.6,3.6,ad1f254,"top RTL with the four-slice rule (e9521b9), on the views of both partitions' finals of run log-path; 23,017 cells synthesized; 798 s on 6 threads"
 2026-12-25,l1d_top,log-path,cts,-57.8,-159.9,2.1,,,7830.2,,ad1f254,"same run; before repair -408.1 ps and hold -214.3 ps; insertion 736.9 ps and skew 343.5 ps at SS; 859 s on 6 threads"
 2026-12-25,l1d_top,log-path,grt,-171.9,-52217.4,-45.0,0,,8205.3,8.3,ba2f0f1,"same run; before repair -295.8 ps and hold -76.8 ps, after it -63.2 ps and +3.2 ps on the written parasitics; the incremental route after the repair left no routes (ANT-0008) and every net was routed again (11 min), whose estimate reads the figures given; 157 electrical violations; insertion 796.3 ps and skew 439.6 ps at SS; timing session 1571 s"
+2026-12-25,l1d_top,log-path,route,,,,,0,,,ba2f0f1,"12 threads beside the partitions' sign-off checks and .ci/run; 0 violations after the 11th stubborn-tiles pass; 5335 s; peak 29.7 GB; fill 751 s"
+2026-12-25,l1d_top,log-path,final,-250.4,-62689.0,-51.3,,0,8205.3,8.3,ba2f0f1,"top RTL of e9521b9 on both partitions of run log-path; final stage from the filled layout without the ECO stage (ECO.l1d_top=0), on the flow's extraction: hold -25.0 ps at SS; 430 electrical violations; insertion 754.1 ps and skew 437.8 ps at SS; 58,294 cells; no sign-off run, scan shift, reset simulation or flat timing"

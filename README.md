@@ -20,15 +20,14 @@ reset pipeline.
 
 ![Final top layout: slices 0 and 1 and the release partition on the north band, the crossbar channel with the input queues and command multiplexers, slices 2 and 3 on the south band, each partition drawn from its own GDS](doc/l1d_top.png)
 
-The picture is the top's final GDS of run `present-partitions` (commit
-c8e07bf), drawn by its final stage (`flow/lib/picture.py`) and scaled to
-700 pixels and 32 colours with ImageMagick `convert`. It holds the
-partitions' final layouts of run `rtl-mends`, before the walker's mend of
-D57, and the top's RTL before the four-slice rule of its event logic. The
-rows of L2 port buffers lie between the release partition and the north
-edge. The partitions' final layouts of the present RTL, drawn the same way,
-are in `doc/l1d_slice.png` and `doc/l1d_release.png` (run `log-path`,
-record `runs/2026-12-25_log_path.rst`).
+The picture is the top's final GDS of run `log-path` (top RTL of
+e9521b9, flow of ba2f0f1), drawn by its final stage (`flow/lib/picture.py`)
+and scaled to 700 pixels and 32 colours with ImageMagick `convert`. It holds
+both partitions' final layouts of the present RTL (run `log-path`). The rows
+of L2 port buffers lie between the release partition and the north edge.
+The partitions' final layouts, drawn the same way, are in
+`doc/l1d_slice.png` and `doc/l1d_release.png` (record
+`runs/2026-12-25_log_path.rst`).
 
 **The design is not signed off.** The RTL changed after the freeze for
 six faults found by driving the top at its ports with legal input
@@ -59,20 +58,20 @@ slice's gate-level simulation alone then passes, 24 of 24 (`signoff run
 --only gatesim` at c372b74). Scan shift and the reset simulation pass on
 both partitions' finals of run `log-path`.
 
-The top has no layout of its present RTL yet. Its flow on the partitions
-of run `log-path` reached global route (run `log-path`): zero overflow,
--171.9 ps of setup at SS and -45.0 ps of hold at FF on the route's
-estimate, with 157 electrical violations, after the timing session had to
-route every net again (ba2f0f1); its detailed route had not ended when
-these figures were written. Its last final layout is of the top's RTL
-before the four-slice rule (run `present-partitions`, c8e07bf, record
-`runs/2026-12-25_four_slices.rst`): -225.8 ps of setup at SS and -15.6 ps
-of hold at FF on its own extraction, 160 electrical violations, scan shift
-and reset simulation passed, and flat timing failed (func -245.1 ps and
--30.0 ps at SS; shift -34.7 ps of hold at SS). No sign-off run has run on a
-top of the present partitions. The top's other figures below are of its
-layouts of the earlier RTL (runs `strip-blockages`, 61a4e07, and
-`grt-estimate`, 9f91af1), and are marked as such.
+The top was laid out on its present RTL and both partitions of run
+`log-path` to a final layout from its filled layout, without its ECO
+stage (`make final-l1d_top ECO.l1d_top=0`). Its global route's timing
+session had to route every net again after the repair (ba2f0f1), and read
+-171.9 ps of setup and -45.0 ps of hold at FF. The detailed route ended
+with 0 violations in 5,335 s on 12 threads, and the final stage reads
+-250.4 ps of setup at SS (TNS -62.7 ns, from `u_queue1.entry0_n[359]`
+into `u_slice1`), -25.0 ps of hold at SS and -51.3 ps at FF (from
+`u_slice1` into `u_return1.r6_data[350]`) on its own extraction, with 430
+electrical violations. No sign-off run, scan shift, reset simulation or
+flat timing has run on it. The top's other figures below are of its
+layouts of earlier RTL (runs `present-partitions`, c8e07bf,
+`strip-blockages`, 61a4e07, and `grt-estimate`, 9f91af1), and are marked
+as such.
 
 ## Targets and measured figures
 
@@ -84,7 +83,7 @@ run `log-path` (ad1f254) of the release partition's RTL before D57.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.1 ps at SS (sign-off -3.0 ps on 2 end points, `cmd_data[449]` into `r2_data[449]`) and hold +2.6 ps at FF; release partition final layout +13.5 ps and +2.0 ps, sign-off passes. Top of the present RTL on these partitions, global route only: -171.9 ps of setup at SS (TNS -52.2 ns) and -45.0 ps of hold at FF on the route's estimate. Top's RTL before the four-slice rule on the partitions of run rtl-mends: final layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows log-path (ad1f254, ec65e01, ba2f0f1) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run log-path (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout, extracted, setup -3.1 ps at SS (sign-off -3.0 ps on 2 end points, `cmd_data[449]` into `r2_data[449]`) and hold +2.6 ps at FF; release partition final layout +13.5 ps and +2.0 ps, sign-off passes. Top of the present RTL on these partitions: global route -171.9 ps of setup at SS (TNS -52.2 ns) and -45.0 ps of hold at FF on the route's estimate; final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF on the flow's extraction, without sign-off. Top's RTL before the four-slice rule on the partitions of run rtl-mends: final layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows log-path (ad1f254, ec65e01, ba2f0f1) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` and `l1d_release_full` of run log-path (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,605 to 2,606 (2,589 before D57), top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make check-scan-LEVEL` on both partitions' finals of run log-path (c372b74), `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
@@ -132,10 +131,11 @@ path), each with a bench case that fails without its mend. A later RTL change ne
 failing test.
 
 Open:
-- the top's layout: no final layout of the top's present RTL yet and no
-  sign-off run of any top of the present partitions. Run `log-path` reached
-  global route with -171.9 ps of setup and -45.0 ps of hold (status above).
-  The top's sign-off figures below are of its layouts of the earlier RTL.
+- the top's layout: its final layout of the present RTL (run `log-path`)
+  misses setup by 250.4 ps at SS and hold by 51.3 ps at FF on the flow's
+  extraction, with 430 electrical violations, and no sign-off run, scan
+  shift, reset simulation or flat timing has run on it. The top's sign-off
+  figures below are of its layouts of the earlier RTL.
   On the final of run `strip-blockages` (61a4e07) its whole sign-off run
   read -176.6 ps of setup at SS (1,603 end points), -32.0 ps of hold at SS
   and -27.5 ps at FF, 84.6 ps of clock slew at TT on 20 pins and 67 pins
