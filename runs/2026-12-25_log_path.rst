@@ -173,7 +173,10 @@ The top of the present RTL
 --------------------------
 
 The top's flow ran on the views of both partitions' finals of run
-``log-path`` (placement 798 s and tree stage 859 s on 6 threads):
+``log-path`` (placement 798 s and tree stage 859 s on 6 threads). It
+started while the slice was being built again, on views made from a copy
+of the slice's final of the same flow; the views made afterwards from the
+rebuilt finals are byte-identical, so make's stamps of the top hold.
 
 ==============  ===============================================================
 Stage           Figures
