@@ -952,22 +952,19 @@
   // in scope 1, cleaned by the release of scope 2 and stored in scope 1 once more, so that the log
   // of scope 1 lists x, y, x. Its release must keep the rate that the specification gives (Release
   // rate) for logs that list lines twice.
-  task automatic review_d57();
+  task automatic duplicate_log_release(int order [4], output real rate, output int rows);
     logic [47:0] lines [64];
     logic [47:0] x;
     logic [47:0] y;
     longint tag;
-    real rate;
-    int rows;
-    announce("D57 a release of 64 lines whose log lists 32 of them twice");
     empty_cache();
     tag = fresh_tag();
     for (int n = 0; n < 64; n++)
       lines[n] = line_address(n % 4, n / 4, tag);
-    for (int i = 0; i < 64; i += 8) begin
-      for (int k = 0; k < 4; k++) begin
-        x = lines[i + k];
-        y = lines[i + k + 4];
+    for (int i = 0; i < 64; i += 8)
+      foreach (order[k]) begin
+        x = lines[i + order[k]];
+        y = lines[i + order[k] + 4];
         write_line(0, x, 1);
         wait_idle();
         void'(store(0, x, random.row(), ALL_BYTES, 2));
@@ -978,9 +975,15 @@
         write_line(0, x, 1);
         wait_idle();
       end
-    end
     step(10);
     release_rate(0, 1, rate, rows);
+  endtask
+
+  task automatic review_d57();
+    real rate;
+    int rows;
+    announce("D57 a release of 64 lines whose log lists 32 of them twice");
+    duplicate_log_release('{0, 1, 2, 3}, rate, rows);
     $display("%0d the release of 64 lines listed 96 times drained %0d rows at %0.3f rows per cycle", cycle, rows, rate);
     expect_true(rows == 128, $sformatf("the release of 64 dirty lines drained %0d rows", rows));
     expect_true(rate >= DUPLICATE_LOG_RATE, $sformatf("the release whose log lists 32 of its 64 lines twice drained %0.3f rows per cycle", rate));
@@ -1016,34 +1019,10 @@
   // the walker reaches the entries of slice 1 while both of its lines are still held. it waits
   // there for a clean, which comes soonest when the older line is drained first.
   task automatic review_m99();
-    logic [47:0] lines [64];
-    logic [47:0] x;
-    logic [47:0] y;
-    int order [4] = '{2, 3, 0, 1};
-    longint tag;
     real rate;
     int rows;
     announce("a release of 64 lines listed twice in half, slices 2 and 3 first in each group");
-    empty_cache();
-    tag = fresh_tag();
-    for (int n = 0; n < 64; n++)
-      lines[n] = line_address(n % 4, n / 4, tag);
-    for (int i = 0; i < 64; i += 8)
-      foreach (order[k]) begin
-        x = lines[i + order[k]];
-        y = lines[i + order[k] + 4];
-        write_line(0, x, 1);
-        wait_idle();
-        void'(store(0, x, random.row(), ALL_BYTES, 2));
-        write_line(0, y, 1);
-        wait_idle();
-        void'(release_scope(0, 2));
-        wait_idle();
-        write_line(0, x, 1);
-        wait_idle();
-      end
-    step(10);
-    release_rate(0, 1, rate, rows);
+    duplicate_log_release('{2, 3, 0, 1}, rate, rows);
     $display("%0d the release of 64 lines listed 96 times, slices 2 and 3 first, drained %0d rows at %0.3f rows per cycle",
              cycle, rows, rate);
     expect_true(rows == 128, $sformatf("the release of 64 dirty lines drained %0d rows", rows));
