@@ -942,11 +942,6 @@
     expect_true(rounds_low > 0, "no round had the store meet a response");
   endtask
 
-  // half of the lines of a release are listed twice in its log, with a line of the same slice
-  // between, because a release of another scope cleaned them and a store logged them again.
-  // the second entry comes while both held lines of its slice are being drained, and the
-  // walker passes over it at once, so the release keeps the rate of lines spread over the
-  // slices.
   // 64 consecutive lines, so spread over the four slices, of which 32 are listed twice: for each
   // pair of lines x and y of one slice, x is stored in scope 1, stored again in scope 2 beside y
   // in scope 1, cleaned by the release of scope 2 and stored in scope 1 once more, so that the log
@@ -989,6 +984,11 @@
     expect_true(rate >= DUPLICATE_LOG_RATE, $sformatf("the release whose log lists 32 of its 64 lines twice drained %0.3f rows per cycle", rate));
   endtask
 
+  // half of the lines of a release are listed twice in its log, with a line of the same slice
+  // between, because a release of another scope cleaned them and a store logged them again.
+  // the second entry comes while both held lines of its slice are being drained, and the
+  // walker passes over it at once, so the release keeps the rate of lines spread over the
+  // slices.
   task automatic review_m27();
     logic [47:0] first;
     logic [47:0] second;
