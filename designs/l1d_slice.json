@@ -63,7 +63,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=19 +narrow",
-      "+test=workload"
+      "+test=workload",
+      "+test=release-order"
     ]
   },
   "spec": "doc/plan.rst",

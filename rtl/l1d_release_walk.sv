@@ -216,101 +216,245 @@ module l1d_release_walk
 
   assign slot_freed = clean_sent;
 
-  // next line to walk, from the log or from the counter of a full walk. The walk takes one entry a
-  // cycle from the first of two word buffers; the next log word is read into the second as soon as
-  // that is empty, so that it is there before the first runs out
-  logic [3:0] buffer_valid;
-  logic [3:0][8:0] buffer_entry;
-  logic [3:0] buffer_left;
-  logic [3:0] spare_valid;
-  logic [3:0][8:0] spare_entry;
+  // next line to walk, from the log or from the counter of a full walk. Log words are read one at a
+  // time and their entries sorted by slice into four queues. Each cycle one line whose slice has a
+  // free slot is chosen, from the queue heads or from the counter, into the line register, and
+  // placed in the next cycle; the order of the walk is free, so a slice whose two slots are busy
+  // holds up only its own entries. Every line chosen by this release is marked in a map of the
+  // 512 ways, and a queue head whose line is marked is dropped without taking a cycle: the first
+  // walk after the snapshot drains every row that the release covers.
+  localparam int SLICE_QUEUE_DEPTH = 16;
+  localparam int QUEUE_W = $clog2(SLICE_QUEUE_DEPTH);
+
   logic read_pending;
-  logic [1:0] buffer_index;
+  logic [3:0] word_valid;
+  logic [3:0][8:0] word_entry;
+  logic [3:0] word_move;
+  logic [3:0][2:0] word_need;
+  logic [3:0][3:0][1:0] word_rank;
+  logic [3:0] slice_queue_fits;
+  logic [3:0][SLICE_QUEUE_DEPTH-1:0][6:0] slice_queue_entry;
+  logic [3:0][QUEUE_W-1:0] slice_queue_head;
+  logic [3:0][QUEUE_W-1:0] slice_queue_tail;
+  logic [3:0][QUEUE_W:0] slice_queue_count;
+  logic [3:0][127:0] walked;
+  logic [3:0][6:0] head_entry;
+  logic [3:0] head_known;
+  logic [7:0] slot_room;
+  logic [3:0] slice_room;
+  logic [3:0] eligible;
+  logic [3:0] pick;
+  logic [3:0] pop;
+  logic count_pick;
+  logic chosen_valid;
+  logic [8:0] chosen;
   logic line_valid;
   logic [8:0] line;
   logic [1:0] line_way;
-  logic [7:0] line_match;
-  logic duplicate;
   logic [1:0] room;
-  logic take_line;
   logic place;
   logic place_upper;
   logic log_end;
   logic walk_end;
 
+  // a slot can take a line when it is empty or freed this cycle; the line register's line takes
+  // one of its slice's slots in this cycle
+  assign slot_room = ~slot_valid | slot_free;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_room
+    logic placing;
+    assign placing = line_valid & line[8:7] == 2'(slice);
+    assign slice_room[slice] = placing ? &slot_room[2 * slice +: 2] : |slot_room[2 * slice +: 2];
+  end
+
+  // the incoming word: the entries of one slice move into their queue together once it has room
+  // for all of them
   always_comb begin
-    buffer_index = 2'd3;
-    for (int index = 3; index >= 0; index--) begin
-      if (buffer_valid[index]) begin
-        buffer_index = 2'(index);
+    word_need = '0;
+    word_rank = '0;
+    for (int index = 0; index < 4; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        word_rank[index][slice] = word_need[slice][1:0];
+      end
+      if (word_valid[index]) begin
+        word_need[word_entry[index][8:7]] = word_need[word_entry[index][8:7]] + 3'd1;
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_queue_fits[slice] = (QUEUE_W + 1)'(word_need[slice]) <=
+                                (QUEUE_W + 1)'(SLICE_QUEUE_DEPTH) - slice_queue_count[slice];
+    end
+    for (int index = 0; index < 4; index++) begin
+      word_move[index] = word_valid[index] & slice_queue_fits[word_entry[index][8:7]];
+    end
+  end
+
+  // queue heads: a head whose line was chosen before is dropped, and of the heads whose slice has
+  // room the lowest slice is chosen, unless a full walk chooses from its counter
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      head_entry[slice] = slice_queue_entry[slice][slice_queue_head[slice]];
+      head_known[slice] = slice_queue_count[slice] != '0 & walked[slice][head_entry[slice]];
+      eligible[slice] = phase == WALK & !full_mode & slice_queue_count[slice] != '0 & !head_known[slice] &
+                        slice_room[slice];
+    end
+    pick = eligible & -eligible;
+    pop = pick | head_known;
+  end
+
+  assign count_pick = phase == WALK & full_mode & !walk_count[9] & slice_room[walk_count[1:0]];
+  assign chosen_valid = count_pick | pick != 4'd0;
+
+  always_comb begin
+    chosen = {walk_count[1:0], walk_count[8:4], walk_count[3:2]};
+    for (int slice = 0; slice < 4; slice++) begin
+      if (pick[slice]) begin
+        chosen = {2'(slice), head_entry[slice]};
       end
     end
   end
 
-  assign line_valid = phase == WALK & (full_mode ? !walk_count[9] : buffer_valid != 4'd0);
-  assign line = full_mode ? walk_count[8:0] : buffer_entry[buffer_index];
-  assign line_slice = full_mode ? line[1:0] : line[8:7];
-  assign line_set = full_mode ? line[8:4] : line[6:2];
-  assign line_way = full_mode ? line[3:2] : line[1:0];
-
-  for (genvar slot = 0; slot < 8; slot++) begin : g_line_match
-    assign line_match[slot] = slot_valid[slot] & line_slice == 2'(slot / 2) & slot_set[slot] == line_set &
-                              slot_way[slot] == line_way;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_valid <= 1'b0;
+    end else begin
+      line_valid <= chosen_valid;
+    end
   end
 
-  // a line listed twice is walked once
-  assign duplicate = line_match != 8'd0;
-  assign room = ~slot_valid[2 * line_slice +: 2] | slot_free[2 * line_slice +: 2];
-  assign take_line = line_valid & (duplicate | room != 2'b00);
-  assign place = take_line & !duplicate;
+  always_ff @(posedge clk) begin
+    if (chosen_valid) begin
+      line <= chosen;
+    end
+  end
+
+  // the map is cleared by the snapshot, before the walk reads it
+  logic [3:0] mark_slice;
+  logic [127:0] mark_way;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_mark_slice
+    assign mark_slice[slice] = chosen_valid & chosen[8:7] == 2'(slice);
+  end
+
+  for (genvar way = 0; way < 128; way++) begin : g_mark_way
+    assign mark_way[way] = chosen[6:0] == 7'(way);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int way = 0; way < 128; way++) begin
+        walked[slice][way] <= !snapshot & (walked[slice][way] | mark_slice[slice] & mark_way[way]);
+      end
+    end
+  end
+
+  assign line_slice = line[8:7];
+  assign line_set = line[6:2];
+  assign line_way = line[1:0];
+
+  assign room = slot_room[2 * line_slice +: 2];
+  assign place = line_valid;
   assign place_upper = !room[0];
 
-  assign log_end = log_head[release_scope] == limit & buffer_valid == 4'd0 & spare_valid == 4'd0 & !read_pending;
-  assign walk_end = phase == WALK & (full_mode ? walk_count[9] : log_end);
+  always_comb begin
+    log_end = log_head[release_scope] == limit & word_valid == 4'd0 & !read_pending;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_queue_count[slice] != '0) begin
+        log_end = 1'b0;
+      end
+    end
+  end
+
+  assign walk_end = phase == WALK & !line_valid & (full_mode ? walk_count[9] : log_end);
 
   always_comb begin
     for (int scope = 0; scope < 4; scope++) begin
-      log_read[scope] = phase == WALK & !full_mode & release_scope == 2'(scope) & spare_valid == 4'd0 &
+      log_read[scope] = phase == WALK & !full_mode & release_scope == 2'(scope) & word_valid == 4'd0 &
                         !read_pending & log_head[scope] != limit;
     end
   end
 
-  // a word read arrives while the spare buffer is empty, since a read waits for that; it goes to
-  // the first buffer when that runs out in the same cycle, and to the spare otherwise
-  assign buffer_left = buffer_valid & ~(take_line & !full_mode ? 4'b0001 << buffer_index : 4'd0);
-
+  // a word is read only while the incoming word is empty, so it arrives into an empty one
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_valid <= 4'd0;
-      spare_valid <= 4'd0;
+      word_valid <= 4'd0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= log_read != 4'd0;
-      if (buffer_left != 4'd0) begin
-        buffer_valid <= buffer_left;
-        if (read_pending) begin
-          spare_valid <= log_valid[release_scope];
+      word_valid <= read_pending ? log_valid[release_scope] : word_valid & ~word_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      word_entry <= log_entries[release_scope];
+    end
+  end
+
+  // the entries of a slice that enter its queue take the positions from its tail on, in word order:
+  // position p takes the entry of rank p - tail when that is below the number added
+  for (genvar slice = 0; slice < 4; slice++) begin : g_queue
+    logic [3:0][6:0] ranked;
+    logic [3:0][6:0] lane;
+    logic [QUEUE_W:0] added;
+
+    always_comb begin
+      ranked = '0;
+      for (int index = 0; index < 4; index++) begin
+        if (word_valid[index] & word_entry[index][8:7] == 2'(slice)) begin
+          ranked[word_rank[index][slice]] = word_entry[index][6:0];
         end
-      end else if (read_pending) begin
-        buffer_valid <= log_valid[release_scope];
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        lane[bank] = ranked[2'(bank) - slice_queue_tail[slice][1:0]];
+      end
+    end
+
+    assign added = slice_queue_fits[slice] ? (QUEUE_W + 1)'(word_need[slice]) : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slice_queue_head[slice] <= '0;
+        slice_queue_tail[slice] <= '0;
+        slice_queue_count[slice] <= '0;
       end else begin
-        buffer_valid <= spare_valid;
-        spare_valid <= 4'd0;
+        if (pop[slice]) begin
+          slice_queue_head[slice] <= slice_queue_head[slice] + 1'b1;
+        end
+        slice_queue_tail[slice] <= slice_queue_tail[slice] + added[QUEUE_W-1:0];
+        slice_queue_count[slice] <= slice_queue_count[slice] + added - (QUEUE_W + 1)'(pop[slice]);
+      end
+    end
+
+    for (genvar position = 0; position < SLICE_QUEUE_DEPTH; position++) begin : g_position
+      logic [QUEUE_W-1:0] offset;
+
+      assign offset = QUEUE_W'(position) - slice_queue_tail[slice];
+
+      always_ff @(posedge clk) begin
+        if ((QUEUE_W + 1)'(offset) < added) begin
+          slice_queue_entry[slice][position] <= lane[position % 4];
+        end
       end
     end
   end
 
-  // slices of the entries in both buffers, for which the top is asked for slots before their lines
+  // slices of queued and chosen entries, for which the top is asked for slots before their lines
   // are placed, so that a slice whose slots were all free has a slot when its line arrives
   always_comb begin
     slice_ahead = 4'd0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_queue_count[slice] != '0) begin
+        slice_ahead[slice] = 1'b1;
+      end
+    end
     for (int index = 0; index < 4; index++) begin
-      if (buffer_valid[index]) begin
-        slice_ahead[buffer_entry[index][8:7]] = 1'b1;
+      if (word_valid[index]) begin
+        slice_ahead[word_entry[index][8:7]] = 1'b1;
       end
-      if (spare_valid[index]) begin
-        slice_ahead[spare_entry[index][8:7]] = 1'b1;
-      end
+    end
+    if (line_valid) begin
+      slice_ahead[line[8:7]] = 1'b1;
     end
     if (phase != WALK | full_mode) begin
       slice_ahead = 4'd0;
@@ -326,24 +470,16 @@ module l1d_release_walk
     if (reset) begin
       reset_edges <= reset_edges == 3'd4 ? reset_edges : reset_edges + 3'd1;
     end else if (reset_edges == 3'd4) begin
-      assert (!read_pending | spare_valid == 4'd0);
+      assert (!read_pending | word_valid == 4'd0);
+      assert (!line_valid | slot_room[2 * line_slice +: 2] != 2'b00);
     end
   end
 `endif
 
   always_ff @(posedge clk) begin
-    if (buffer_left == 4'd0) begin
-      buffer_entry <= read_pending ? log_entries[release_scope] : spare_entry;
-    end
-    if (read_pending & buffer_left != 4'd0) begin
-      spare_entry <= log_entries[release_scope];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (snapshot) begin
       walk_count <= 10'd0;
-    end else if (take_line & full_mode) begin
+    end else if (count_pick) begin
       walk_count <= walk_count + 10'd1;
     end
   end

@@ -3084,7 +3084,7 @@ module l1d_tb;
       "review": run_review();
       "random": run_random();
       "workload": run_workload();
-      "log-order": log_order_slice0_first();
+      "release-order": release_orders();
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();

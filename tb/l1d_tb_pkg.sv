@@ -3,7 +3,9 @@ package l1d_tb_pkg;
   // bench limits
   localparam int HIT_LATENCY = 7;
   localparam int WALK_MISS_RETURN = 119;
-  // specification, Release rate: a spread release whose log lists half of its lines twice
+  // specification, Release rate: a release of lines spread over the slices, logged in any order,
+  // and one whose log lists half of its lines twice
+  localparam real SPREAD_ORDER_RATE = 0.97;
   localparam real DUPLICATE_LOG_RATE = 0.94;
   localparam int STATUS_BITS = 32'h0001_01ff;
   localparam int REQUEST_TIMEOUT = 10000;

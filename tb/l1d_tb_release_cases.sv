@@ -1032,40 +1032,139 @@
                           rate));
   endtask
 
-  // the lines of D57 logged so that every entry of slice 0 opens a log word: each group of eight
-  // lines is listed as x0 x1 y1 x1, y0 x2 y2 x2, x0 x3 y3 x3, every x twice with the y of its slice
-  // between. The design drains it at 0.914 rows a cycle, under the specified figure, so the run
-  // stays out of make test and sign-off's bench as a known miss.
-  task automatic log_order_slice0_first();
-    logic [47:0] x [4];
-    logic [47:0] y [4];
-    real rate;
-    int rows;
-    announce("a release of 64 lines listed twice in half, every entry of slice 0 first in its log word");
+  // releases of 64 consecutive lines, L(n) in slice n mod 4, stored in scope 1 in a given order.
+  // A line named a second time in the order is stored in scope 2 and cleaned by a release of that
+  // scope first, which clears its logged bit of scope 1, so that the log of scope 1 lists it again.
+  // The order of the walk is free, so every such release must keep the rate that the
+  // specification gives (Release rate) for lines spread over the slices.
+  task automatic release_in_order(int order [$], output real rate, output int rows);
+    logic [47:0] lines [64];
+    bit logged [64];
+    longint tag;
     empty_cache();
-    for (int group = 0; group < 8; group++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        x[slice] = line_address(slice, 2 * group, fresh_tag());
-        y[slice] = line_address(slice, 2 * group + 1, fresh_tag());
-      end
-      write_line(0, x[0], 1);
-      wait_idle();
-      void'(store(0, x[0], random.row(), ALL_BYTES, 2));
-      for (int slice = 1; slice < 4; slice++) begin
-        if (slice == 2)
-          write_line(0, y[0], 1);
-        if (slice == 3)
-          write_line(0, x[0], 1);
+    tag = fresh_tag();
+    for (int n = 0; n < 64; n++) begin
+      lines[n] = line_address(n % 4, n / 4, tag);
+      logged[n] = 0;
+    end
+    foreach (order[i]) begin
+      if (logged[order[i]]) begin
+        void'(store(0, lines[order[i]], random.row(), ALL_BYTES, 2));
         wait_idle();
-        log_line_twice(x[slice], y[slice]);
+        void'(release_scope(0, 2));
+        wait_idle();
       end
+      write_line(0, lines[order[i]], 1);
+      wait_idle();
+      logged[order[i]] = 1;
     end
     step(10);
     release_rate(0, 1, rate, rows);
-    $display("%0d the release of 64 lines listed 96 times, slice 0 first in every word, drained %0d rows at %0.3f rows per cycle",
-             cycle, rows, rate);
-    expect_true(rows == 128, $sformatf("the release of 64 dirty lines drained %0d rows", rows));
-    expect_true(rate >= DUPLICATE_LOG_RATE,
-                $sformatf("the release whose log lists 32 of its 64 lines twice, slice 0 first in every word, drained %0.3f rows per cycle",
-                          rate));
+  endtask
+
+  task automatic expect_order_rate(string what, int order [$], real figure);
+    real rate;
+    int rows;
+    release_in_order(order, rate, rows);
+    $display("%0d the release of 64 lines logged %0s, %0d entries, drained %0d rows at %0.3f rows per cycle",
+             cycle, what, order.size(), rows, rate);
+    expect_true(rows == 128, $sformatf("the release of 64 dirty lines logged %0s drained %0d rows", what, rows));
+    expect_true(rate >= figure, $sformatf("the release of 64 lines logged %0s drained %0.3f rows per cycle, under %0.2f",
+                                          what, rate, figure));
+  endtask
+
+  // a random merge of four lists that keeps the order within each
+  task automatic merge_lists(int lists [4][$], output int order [$]);
+    int left;
+    int pick;
+    order.delete();
+    left = 0;
+    foreach (lists[k])
+      left += lists[k].size();
+    while (left > 0) begin
+      pick = random.below(left);
+      foreach (lists[k]) begin
+        if (pick >= 0 && pick < lists[k].size()) begin
+          order.push_back(lists[k].pop_front());
+          pick = -1;
+        end else if (pick >= 0) begin
+          pick -= lists[k].size();
+        end
+      end
+      left--;
+    end
+  endtask
+
+  task automatic shuffle(inout int list [$]);
+    int other;
+    int value;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      other = random.below(i + 1);
+      value = list[i];
+      list[i] = list[other];
+      list[other] = value;
+    end
+  endtask
+
+  // the entries of one slice: its 16 lines once and eight of them a second time, in a random
+  // order in which another line of the slice stands between the two entries of each
+  task automatic slice_entries_twice(int slice, output int entries [$]);
+    int twice [$];
+    int first [64];
+    bit apart;
+    for (int j = 0; j < 16; j++)
+      twice.push_back(slice + 4 * j);
+    shuffle(twice);
+    twice = twice[0:7];
+    do begin
+      entries.delete();
+      for (int j = 0; j < 16; j++)
+        entries.push_back(slice + 4 * j);
+      foreach (twice[j])
+        entries.push_back(twice[j]);
+      shuffle(entries);
+      apart = 1;
+      foreach (first[n])
+        first[n] = -1;
+      foreach (entries[i]) begin
+        if (first[entries[i]] < 0)
+          first[entries[i]] = i;
+        else if (first[entries[i]] == i - 1)
+          apart = 0;
+      end
+    end while (!apart);
+  endtask
+
+  // the release rate of lines spread over the slices, whatever the order of their log:
+  // A, each block of 16 lines logged slice by slice; random orders of the 64 lines; C, every log
+  // word opening with an entry of slice 0 and 32 lines listed twice (x0 x1 y1 x1, y0 x2 y2 x2,
+  // x0 x3 y3 x3 for each group of eight, xk = L(i+k), yk = L(i+k+4)); and random orders in which
+  // eight lines of each slice are listed twice, each with a line of its slice between.
+  task automatic release_orders();
+    int order [$];
+    int lists [4][$];
+    announce("releases of 64 spread lines logged in other orders");
+    order.delete();
+    for (int block = 0; block < 64; block += 16)
+      for (int slice = 0; slice < 4; slice++)
+        for (int j = 0; j < 4; j++)
+          order.push_back(block + slice + 4 * j);
+    expect_order_rate("slice by slice", order, SPREAD_ORDER_RATE);
+    for (int round = 0; round < 6; round++) begin
+      order.delete();
+      for (int n = 0; n < 64; n++)
+        order.push_back(n);
+      shuffle(order);
+      expect_order_rate($sformatf("in random order %0d", round), order, SPREAD_ORDER_RATE);
+    end
+    order.delete();
+    for (int i = 0; i < 64; i += 8)
+      order = {order, i, i + 1, i + 5, i + 1, i + 4, i + 2, i + 6, i + 2, i, i + 3, i + 7, i + 3};
+    expect_order_rate("with slice 0 first in every word and 32 lines twice", order, DUPLICATE_LOG_RATE);
+    for (int round = 0; round < 6; round++) begin
+      for (int slice = 0; slice < 4; slice++)
+        slice_entries_twice(slice, lists[slice]);
+      merge_lists(lists, order);
+      expect_order_rate($sformatf("with 32 lines twice in random order %0d", round), order, DUPLICATE_LOG_RATE);
+    end
   endtask
