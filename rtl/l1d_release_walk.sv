@@ -220,9 +220,9 @@ module l1d_release_walk
   // time and their entries sorted by slice into four queues. Each cycle one line whose slice has a
   // free slot is chosen, from the queue heads or from the counter, into the line register, and
   // placed in the next cycle; the order of the walk is free, so a slice whose two slots are busy
-  // holds up only its own entries. Every line chosen by this release is marked in a map of the
-  // 512 ways, and a queue head whose line is marked is dropped without taking a cycle: the first
-  // walk after the snapshot drains every row that the release covers.
+  // holds up only its own entries. Every line placed by this release is marked in a map of the
+  // 512 ways, and a queue head whose line is marked or in the line register is dropped without
+  // taking a cycle: the first walk after the snapshot drains every row that the release covers.
   localparam int SLICE_QUEUE_DEPTH = 16;
   localparam int QUEUE_W = $clog2(SLICE_QUEUE_DEPTH);
 
@@ -294,7 +294,8 @@ module l1d_release_walk
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       head_entry[slice] = slice_queue_entry[slice][slice_queue_head[slice]];
-      head_known[slice] = slice_queue_count[slice] != '0 & walked[slice][head_entry[slice]];
+      head_known[slice] = slice_queue_count[slice] != '0 &
+                          (walked[slice][head_entry[slice]] | line_valid & line == {2'(slice), head_entry[slice]});
       eligible[slice] = phase == WALK & !full_mode & slice_queue_count[slice] != '0 & !head_known[slice] &
                         slice_room[slice];
     end
@@ -328,16 +329,17 @@ module l1d_release_walk
     end
   end
 
-  // the map is cleared by the snapshot, before the walk reads it
+  // the line register's line is marked as it is placed; the snapshot clears the map before the
+  // walk reads it
   logic [3:0] mark_slice;
   logic [127:0] mark_way;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_mark_slice
-    assign mark_slice[slice] = chosen_valid & chosen[8:7] == 2'(slice);
+    assign mark_slice[slice] = line_valid & line[8:7] == 2'(slice);
   end
 
   for (genvar way = 0; way < 128; way++) begin : g_mark_way
-    assign mark_way[way] = chosen[6:0] == 7'(way);
+    assign mark_way[way] = line[6:0] == 7'(way);
   end
 
   always_ff @(posedge clk) begin
