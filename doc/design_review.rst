@@ -684,19 +684,28 @@ says so.
        Each checks the return against the bound in the interface
        specification, Latency. The longest wait as run is 79 cycles.
    * - D57
-     - A spread release whose log listed 32 of its 64 lines twice, as x, y,
-       x for each pair of lines x and y of one slice, drained 0.853 rows per
-       cycle. The walker asked for the next log word only once its buffer of
-       four entries was empty, and a slice whose held lines had all been
-       cleaned stopped asking for slots until its next line was placed, so
-       that line's first drain waited for a promise made four edges later.
+     - Spread releases drained well under one row per cycle: 0.853 when the
+       log listed 32 of 64 lines twice as x, y, x for each pair of lines of
+       one slice, 0.444 for 64 lines stored slice by slice, 0.64 to 0.69
+       for random store orders and 0.43 to 0.51 for random logs listing 32
+       lines twice. The walker took only the oldest buffered entry and
+       waited until its slice had a free slot, although entries of other
+       slices were buffered; it read the next log word only once its buffer
+       was empty; a second entry of a line was passed over only while the
+       line was still held; and a slice whose held lines had all been
+       cleaned stopped asking for slots until its next line was placed.
      - medium
-     - The next log word is read into a second buffer while the walker
-       takes the entries of the first, and ``cmd_slot_request`` is also
-       raised for the slices of the buffered entries.
-     - bench run ``test=review``, cases "D57 a release of 64 lines whose
-       log lists 32 of them twice" (0.970 rows per cycle) and "a release
-       whose log lists half of its lines twice" (16 lines, 0.941), each
-       against the figure in the specification, Release rate. Bench run
-       ``test=log-order``, the same 64 lines with every log word opening
-       with an entry of slice 0, fails at 0.914 and is a known miss
+     - Log entries are sorted by slice into four queues of 16, and each
+       cycle a line of any slice with a free slot is chosen into a line
+       register and placed in the next cycle. A map of the 512 ways marks
+       every line that the release has placed, and a queue head whose line
+       is marked or in the line register is dropped at once. ``cmd_slot_request`` is raised for the
+       slices of the entries not yet placed.
+     - bench run ``test=release-order``: 64 lines stored slice by slice
+       (0.992 rows per cycle), six random store orders, the log whose every
+       word opens with an entry of slice 0 (1.000) and six random logs that
+       list eight lines of each slice twice, each against the figures in
+       the specification, Release rate; it fails on the walker before the
+       mend with 14 errors. Bench run ``test=review``, cases "D57 a release
+       of 64 lines whose log lists 32 of them twice" and "a release whose
+       log lists half of its lines twice" (16 lines), both 1.000

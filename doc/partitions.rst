@@ -396,8 +396,9 @@ release command register at edge ``e + 3`` and registers it into slice s at
 edge ``e + 4``. The top raises ``slot_ok[s]`` only while its registered copy
 of ``cmd_slot_request[s]`` or ``cmd_smb_request[s]`` is high. ``u_release``
 loads ``cmd_slot_request[s]`` high while the walk holds a line of slice s,
-has a drain or a clean ready for it or has a log entry of slice s in its two
-word buffers, and while the miss table holds an entry
+has a drain or a clean ready for it or holds a log entry of slice s not yet
+placed (in its incoming log word, its queue of slice s or its line
+register), and while the miss table holds an entry
 of slice s with victim rows to drain, a fill to write or a replay to send.
 A replay waiting behind an access of its line whose row is still being read
 from L2 does not count, and neither does an ``EV_NO_WAY`` entry waiting for

@@ -480,9 +480,9 @@ Walker and release queue
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Releases wait in a queue of ``RELQ_DEPTH`` (4) entries and are served one at
-a time in arrival order. For each log entry up to the snapshot, the walker
-drains both rows of the line at {slice, set, way}, the first drain with
-``cmd_hold``. It works on one line at a time in each way, and it starts no
+a time in arrival order. For each line listed in the log up to the
+snapshot, however often, the walker drains both rows of the line at
+{slice, set, way} once, the first drain with ``cmd_hold``. It works on one line at a time in each way, and it starts no
 line in a way whose earlier clean has not yet been sent. A walk drain of an
 invalid way holds that way as well, so that no line is allocated in it before
 its clean, which would clear the dirty and logged bits of that line. Once the
@@ -658,36 +658,46 @@ has a target of one row per cycle. The release partition sends one command
 per cycle. A clean goes in a cycle that carries no operation for its slice,
 so it runs at once, and a slot promise holds a store-merge buffer credit only
 when the release partition asks for one for a fill or a replayed store. The
-bench's workload run in the landing checks at commit ``3702fa5`` measures
-1.000 rows per cycle (``FIGURE release_rows_per_cycle``).
+bench's workload run at commit ``91f4ad0`` measures 1.000 rows per cycle
+(``FIGURE release_rows_per_cycle``).
+
+The walker reads the log one word at a time and sorts its entries by slice
+into four queues of 16 entries. Each cycle it chooses one line whose slice
+has a free slot, from the queue heads, lowest slice first, into a line
+register, and places it in the next cycle; the order of the walk follows the
+free slots, not the log, so a slice whose two held lines are still being
+drained holds up only its own entries. The release partition asks for slots
+for the slices of the queued entries before their lines are placed.
 
 A line is listed twice in its log when the clean of a release of another
 scope has cleared its logged bit and a store has logged it again. It is
-walked once. The walker takes one entry a cycle from the first of two log
-word buffers while the next word is read into the second, and passes over
-the second entry of a line in one cycle, also while both held lines of its
-slice are still being drained. The release partition asks for slots for the
-slices of the buffered entries before their lines are placed. A spread
-release must keep at least 0.94 rows per cycle when half of its lines are
-listed twice with a line of the same slice between the two entries. The
-bench's review run measures 0.941 for such a release of 16 lines and 0.970
-for one of 64 lines. The design misses the figure when every log word opens
-with an entry of slice 0: bench run ``test=log-order`` drains such a log of
-64 lines at 0.914 rows per cycle. What is lost is the walker waiting at an
-entry whose slice holds two lines still being drained while the entries
-behind it are of other slices.
+walked once: each line that the release places is marked in a map of the
+512 ways, which the snapshot clears, and a queue head whose line is marked
+or waits in the line register is dropped in the cycle in which it reaches
+the head, however far apart the two entries stand.
+
+A spread release keeps at least 0.97 rows per cycle in whatever order its
+lines were stored, and at least 0.94 rows per cycle when half of its lines
+are listed twice with a line of the same slice between the two entries.
+Bench run ``test=release-order`` at commit ``91f4ad0`` measures 0.992 for
+64 lines stored slice by slice, 1.000 for 64 lines listed 96 times with
+every log word opening with an entry of slice 0, and 1.000 for each of its
+six random store orders and six random logs that list eight lines of each
+slice twice; over seeds 1 to 40 the lowest of 240 random store orders is
+0.977 and the lowest of 240 such random logs 0.955. The review run's
+releases whose logs list lines twice measure 1.000.
 
 A release whose lines all sit in one slice is bounded by that slice. The
 slice holds at most two lines at a time, and a held line is freed only by
-its clean. A hold lasts about 12 to 13 cycles: two drains, eight cycles from
+its clean. A hold lasts about 13 to 14 cycles: two drains, eight cycles from
 the last drain until its clean can go (through the slice's result register,
 the top's event register and the release partition's input and completion
-registers), one cycle to free the slot, one to issue the next line's
-first drain and one more for the top's release command register. Two lines per 12 cycles give at most 4 rows in 12 cycles (0.333).
-The workload run at commit ``3f88ee2`` measures 0.311 rows per cycle
-(``FIGURE release_rows_per_cycle_one_slice``), and measured 0.336 before
-that register was added. A third held line per slice,
-or a shorter loop, would raise it.
+registers), one cycle to free the slot, one in the walker's line register,
+one to issue the next line's first drain and one more for the top's release
+command register. Two lines per 13 cycles give at most 4 rows in 13 cycles
+(0.308). The workload run at commit ``91f4ad0`` measures 0.296 rows per
+cycle (``FIGURE release_rows_per_cycle_one_slice``). A third held line per
+slice, or a shorter loop, would raise it.
 
 Reset sequence
 --------------
