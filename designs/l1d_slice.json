@@ -63,8 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=19 +narrow",
-      "+test=workload",
-      "+test=release-order"
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1060,6 +1060,7 @@ module l1d_tb;
     evicted_behind_pending_lines(1, 3, 5);
     release_beside_a_later_read();
     owed_rows_at_low_depths();
+    release_orders();
   endtask
 
   // configuration
@@ -3084,7 +3085,6 @@ module l1d_tb;
       "review": run_review();
       "random": run_random();
       "workload": run_workload();
-      "release-order": release_orders();
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();

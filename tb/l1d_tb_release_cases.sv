@@ -1140,9 +1140,31 @@
   // word opening with an entry of slice 0 and 32 lines listed twice (x0 x1 y1 x1, y0 x2 y2 x2,
   // x0 x3 y3 x3 for each group of eight, xk = L(i+k), yk = L(i+k+4)); and random orders in which
   // eight lines of each slice are listed twice, each with a line of its slice between.
+  // 32 lines of one slice: the slice holds two lines at a time, and the rate is bounded by the
+  // hold loop that the specification gives (Release rate), in which the older line drains first
+  task automatic one_slice_release(int slice);
+    real rate;
+    int rows;
+    longint tag;
+    empty_cache();
+    tag = fresh_tag();
+    for (int set = 0; set < 32; set++)
+      write_line(set % 2, line_address(slice, set, tag), 1);
+    wait_idle();
+    step(10);
+    release_rate(0, 1, rate, rows);
+    $display("%0d the release of 32 lines of slice %0d drained %0d rows at %0.3f rows per cycle", cycle, slice, rows, rate);
+    expect_true(rows == 64, $sformatf("the release of 32 dirty lines of slice %0d drained %0d rows", slice, rows));
+    expect_true(rate >= ONE_SLICE_RATE, $sformatf("the release of 32 lines of slice %0d drained %0.3f rows per cycle, under %0.2f",
+                                                  slice, rate, ONE_SLICE_RATE));
+  endtask
+
   task automatic release_orders();
     int order [$];
     int lists [4][$];
+    announce("releases of 32 lines of one slice");
+    for (int slice = 0; slice < 4; slice++)
+      one_slice_release(slice);
     announce("releases of 64 spread lines logged in other orders");
     order.delete();
     for (int block = 0; block < 64; block += 16)
