@@ -90,6 +90,13 @@ probe-grt-estimate-%:
 	$(stage_env) OUT=$(BUILD)/probes/$* STEP=read ESTIMATE=placement $(OPENROAD) flow/probes/grt_estimate.tcl > $(BUILD)/probes/$*/placement.log 2>&1
 	grep -B1 "GRT ESTIMATE PASS" $(BUILD)/probes/$*/placement.log
 
+# the worst setup paths of a level's global route, timed on its routes and on the placement
+# estimate, and the routed and Steiner wire of each net on them
+probe-net-detours-%:
+	@mkdir -p $(BUILD)/probes/$*
+	$(stage_env) OUT=$(BUILD)/probes/$* $(OPENROAD) flow/probes/net_detours.tcl > $(BUILD)/probes/$*/net_detours.log 2>&1
+	@grep -E '^(END|NET) ' $(BUILD)/probes/$*/net_detours.log
+
 # the top's setup misses after the tree, by kind and by partition input bus. The probes name no
 # database as a prerequisite, so that one started beside a top run never builds its stages.
 probe-top-paths:

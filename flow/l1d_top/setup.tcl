@@ -118,5 +118,5 @@ set route_gate 0
 # partition's four; the partition chain lengths are those of the partitions' own stitching
 set scan_chains 16
 set scan_partitions {u_slice0 3 u_slice1 3 u_slice2 3 u_slice3 3 u_release 4}
-set partition_chain_length {l1d_slice 2694 l1d_release 2589}
+set partition_chain_length {l1d_slice 2694 l1d_release 2852}
 set scan_last_excluded {rst_n_q1*}

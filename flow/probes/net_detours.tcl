@@ -1,0 +1,58 @@
+# Probe of the routes that a level's global route gives its worst setup paths (make
+# probe-net-detours-LEVEL): the worst 40 end points at SS, each with its slack on the global
+# route's parasitics and on the placement estimate of the same database, and the wire capacitance
+# of each net that the paths' cells drive, routed and as a Steiner tree. A net whose routed wire
+# is several times its Steiner tree's has been routed round something.
+source flow/lib/common.tcl
+
+proc wire_cap {net} {
+  set file $::env(OUT)/net.rpt
+  report_net -corner slow -digits 3 $net > $file
+  set channel [open $file]
+  set report [read $channel]
+  close $channel
+  if {![regexp -line {^\s*Wire capacitance:\s*([-\d.]+)} $report -> cap]} {
+    error "no wire capacitance in the report of $net"
+  }
+  return $cap
+}
+
+proc slack_ps {path} {
+  return [format %.1f [expr {[get_property $path slack] * 1e12}]]
+}
+
+read_views
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+set_wire_parasitics
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+set ends {}
+set nets {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  lappend ends [list [get_full_name [get_property $path endpoint]] [slack_ps $path]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $nets $net]} {
+      dict set nets $net [wire_cap $net]
+    }
+  }
+}
+if {![llength $ends]} {
+  error "no setup path to probe"
+}
+
+estimate_parasitics -placement
+foreach end $ends {
+  lassign $end name routed
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner slow] 0]
+  puts "END $name routed_ps $routed estimate_ps [slack_ps $path]"
+}
+dict for {net routed} $nets {
+  set steiner [wire_cap $net]
+  puts "NET $net routed_fF $routed steiner_fF $steiner ratio [format %.2f [expr {$routed / max($steiner, 0.001)}]]"
+}
