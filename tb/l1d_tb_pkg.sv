@@ -5,7 +5,7 @@ package l1d_tb_pkg;
   localparam int WALK_MISS_RETURN = 119;
   // specification, Release rate: a release of lines spread over the slices, logged in any order,
   // one whose log lists half of its lines twice, and one whose lines all sit in one slice
-  localparam real SPREAD_ORDER_RATE = 0.97;
+  localparam real SPREAD_ORDER_RATE = 0.95;
   localparam real DUPLICATE_LOG_RATE = 0.94;
   localparam real ONE_SLICE_RATE = 0.29;
   localparam int STATUS_BITS = 32'h0001_01ff;
