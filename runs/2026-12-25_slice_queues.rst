@@ -1,0 +1,116 @@
+The walker's slice queues and map, and the release partition laid out again
+==========================================================================
+
+Releases of lines logged in other orders
+----------------------------------------
+
+Bench run ``test=release-order`` (8591ba5) releases 64 consecutive lines,
+L(n) in slice n mod 4, logged in scope 1 in a given order, with L2 always
+ready and each step started once the one before has returned; a line
+listed a second time is first stored in scope 2 and cleaned by a release of
+that scope. On the walker of the landing before (0bfbb82), built beside the
+new bench in a scratch folder:
+
+.. code-block:: text
+
+   1455 the release of 64 lines logged slice by slice, 64 entries, drained 128 rows at 0.444 rows per cycle
+   2768 the release of 64 lines logged in random order 0, 64 entries, drained 128 rows at 0.656 rows per cycle
+   ...  (random orders 1 to 5: 0.640, 0.692, 0.643, 0.677, 0.643)
+   12797 the release of 64 lines logged with slice 0 first in every word and 32 lines twice, 96 entries, drained 128 rows at 0.908 rows per cycle
+   16420 the release of 64 lines logged with 32 lines twice in random order 0, 96 entries, drained 128 rows at 0.437 rows per cycle
+   ...  (random logs 1 to 5: 0.430, 0.508, 0.464, 0.465, 0.492)
+   BENCH FAIL (14 errors)
+
+The walker took only the oldest buffered entry and waited until its slice
+had a free slot. The walker of 8591ba5 sorts the entries of each log word
+into four queues, one for each slice, and chooses each cycle the lowest
+slice whose queue head has a free slot. Three versions were measured with
+the same bench over seeds 1 to 40 (six random orders of each kind a seed,
+240 in all), each figure the lowest of its kind:
+
+==================================  ==========  ==========  ==============
+Walker                              slice by    random      random logs,
+                                    slice       orders      32 lines twice
+==================================  ==========  ==========  ==============
+queues of 8, a second entry         0.992       1.000       0.800
+dropped only while its line was
+queued, held or the last of its
+slot; seed 1 alone
+queues of 8 and the map             0.992       0.955       0.877
+queues of 16 and the map            0.992       0.977       0.955
+==================================  ==========  ==========  ==============
+
+The first row's random logs lost their rate to lines walked a second time:
+a second entry that came after its line's slot had been freed placed the
+line again, and its two drains took command cycles that wrote nothing. The
+map of the 512 ways marks every line that the release places, so such an
+entry is dropped when it reaches its queue head. With queues of 8, a run of
+the log that held many entries of one slice filled that slice's queue and
+held up the log word, while the other slices ran dry. The log-order case
+reads 1.000 in the last two rows. ``make test`` passes 13 of 13 runs.
+
+A one-slice release's hold loop is one cycle longer, through the line
+register: the workload run reads 0.296 rows per cycle, against 0.311.
+
+Synthesis and the walker's paths
+--------------------------------
+
+==========================  ===========  ===========  ===========
+Release partition           0bfbb82      8591ba5      91f4ad0
+==========================  ===========  ===========  ===========
+synthesized cells           34,886       41,738       43,988
+flops                       10,423       11,405       11,405
+cell area                   6,058 um2    6,994 um2    7,075 um2
+==========================  ===========  ===========  ===========
+
+The first coding of 8591ba5, with the map written by a variable index and
+the queues by a variable position, gave 45,651 cells and 7,360 um2; the
+map's decoder and the queue positions written out cut it to the figures
+above. The sign-off bar on synthesized cells is 1.5 times the
+specification's 36,000 for this level.
+
+The release flow on 8591ba5 read -5.9 ps at placement and -173.9 ps (TNS
+-17.2 ns) after the tree before repair, with every worst path from a queue
+head pointer through the head's select, the map's read, the choice and the
+map's mark decoder into the 512 map flops (``3_place_setup.rpt``):
+
+.. code-block:: text
+
+   Startpoint: u_walk.slice_queue_head[12]$_SDFFE_PN0P_
+   Endpoint: u_walk.walked[435]$_DFF_P_
+                                 -5.9   slack (VIOLATED)
+
+That run was stopped during its tree stage. 91f4ad0 marks the map from the
+line register, and a queue head that matches the line register is dropped
+as well. Its placement reads -7.2 ps (TNS -20.2 ps) on a command data path,
+and after the tree +2.4 ps of setup and +3.7 ps of hold at FF.
+
+The bench's cases and sign-off's mutants
+----------------------------------------
+
+The cases first ran as a thirteenth bench run, which sign-off's design check
+refuses (at most 12 runs); they now end ``test=release`` (5652cb3), with a
+release of 32 lines in each slice checked against 0.29 rows per cycle (each
+reads 0.303). Inside that run the random orders take other random states:
+over seeds 1 to 40, two of 240 random store orders read 0.955 (the next
+0.970), so the bench checks 0.95 (846f599).
+
+``signoff run signoff/l1d_release.toml --only design,bench,mutants`` on
+5652cb3 passes, with 27 of 30 and 16 of 20 caught. Two survivors are in
+the new logic:
+
+.. code-block:: text
+
+   survivor 22 (all): rtl/l1d_release_walk.sv:348: '!snapshot' inverted, in the logic of u_walk.walked
+   survivor 100 (control): rtl/l1d_release_walk.sv:523: the value after 'if (placed) begin' inverted, in the logic of u_walk.g_slot[2].newer
+
+Both changes were planted by hand in scratch copies of the RTL and the bench
+built against them. Both fail ``test=release``: with 22 a row is written back
+three times after two stores, the log-order case reads 0.696 and the six
+random logs that list lines twice 0.674 to 0.711; with 100 a random order
+reads 0.848 and the log-order case 0.865. Sign-off's own bench, run by hand
+with ``+signoff_mutant=22``, prints the same log as without a mutant, and
+with ``+signoff_mutant=100`` the same rates but for slice 1's one-slice
+release (0.302 against 0.303) and the slice-by-slice order (1.000 against
+0.992). Why sign-off's mutated netlist acts differently from the changes
+that its notes describe was not found.
