@@ -259,7 +259,7 @@ Chains    Partition      Partition flops in each chain
 3 to 5    ``u_slice1``   2,693 to 2,694
 6 to 8    ``u_slice2``   2,693 to 2,694
 9 to 11   ``u_slice3``   2,693 to 2,694
-12 to 15  ``u_release``  2,589
+12 to 15  ``u_release``  2,851 to 2,852
 ========  =============  ==================================
 
 Each partition stitches its chains by location after global placement, and

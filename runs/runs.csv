@@ -201,3 +201,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,slvt_pct,commit
 2026-12-25,l1d_top,resistance-aware,place,-2.3,-6.8,-23.5,,,6804.9,3.0,e8bcc82,"top RTL of e9521b9 on the views of the slice's final of run unbuffer and the release partition's of run log-path; 47,594 cells; 1177 s on 6 threads beside two sign-off runs"
 2026-12-25,l1d_top,resistance-aware,cts,-51.2,-482.6,1.9,,,7966.8,5.3,e8bcc82,"same run; before repair -388.6 ps and hold -214.0 ps; insertion 733.9 ps and skew 340.9 ps at SS; 958 s on 6 threads"
 2026-12-25,l1d_top,resistance-aware,grt,-132.3,-442.7,1.8,0,,8146.1,5.3,e8bcc82,"same run, every global route resistance-aware on the critical tenth; first session (route 40 min, 791 slew violations repaired) about 44 min; timing session: -163.9 ps (TNS -1.0 ns) and -16.7 ps before repair, -42.8 ps (TNS -70.6 ps) and +5.0 ps after it on the written parasitics; the incremental route kept its routes (no ANT-0008); -132.3 ps and +1.8 ps once re-estimated, 4 electrical violations; insertion 712.1 ps and skew 337.5 ps at SS; 472 s for the timing session"
+2026-12-25,l1d_release,slice-queues,place,-7.2,-20.2,-1.7,,,7640.2,0.4,91f4ad0,"walker with slice queues and the map marked from the line register (D57), from synthesis; 43,988 cells synthesized, 48,998 placed; 264 s on 4 threads"
+2026-12-25,l1d_release,slice-queues,grt,-76.6,-79.1,4.2,0,,8621.7,1.3,956b8e0,"one end point under +3.8 ps, the L2 input l2_rsp_data[392] behind four BUFx2 hold stages (an earlier global route of the same placement read -67.0 ps); 5,354 hold buffers at the tree stage (the worst and the last end point repaired were scan inputs); 804 s"
+2026-12-25,l1d_release,slice-queues,final,5.0,0.0,2.1,,0,8621.7,1.3,2f9d430,"route 2553 s on 8 threads, -111.5 ps before the ECO; the ECO swapped the hold stages of four L2 inputs and one slew driver to SLVT and one flop to RVT; 0 electrical violations; 58,661 cells; 151.2 x 103.68 um (was 92.88 um high)"

@@ -264,7 +264,14 @@ Open:
   runs never offer a port command while a bubble request is held (counted
   before the release run took the cases of other log orders);
 - the release partition's clock script still adds BUFx2 input stages up to
-  a 15 ps hold target, which the minimum input delay may no longer need.
+  a 15 ps hold target at placement. In run `slice-queues` the four stages
+  of `l2_rsp_data[392]` were legalized 27 um apart, so that input read
+  -76.6 ps at global route and -111.5 ps once routed, with 160 ps of hold
+  at FF, and only the ECO's swap of its stages to SLVT closed it (+25.8
+  ps). The route gate of that level now allows -100 ps at global route;
+- the slice's survivor 23 of its run on the present bench (a tag bit
+  inverted in the tag buffer's lookup for one entry and way) has no case
+  yet.
 
 ## Using the repository
 
