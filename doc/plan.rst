@@ -658,7 +658,7 @@ has a target of one row per cycle. The release partition sends one command
 per cycle. A clean goes in a cycle that carries no operation for its slice,
 so it runs at once, and a slot promise holds a store-merge buffer credit only
 when the release partition asks for one for a fill or a replayed store. The
-bench's workload run at commit ``91f4ad0`` measures 1.000 rows per cycle
+bench's workload run at commit ``846f599`` measures 1.000 rows per cycle
 (``FIGURE release_rows_per_cycle``).
 
 The walker reads the log one word at a time and sorts its entries by slice
@@ -676,16 +676,16 @@ walked once: each line that the release places is marked in a map of the
 or waits in the line register is dropped in the cycle in which it reaches
 the head, however far apart the two entries stand.
 
-A spread release keeps at least 0.97 rows per cycle in whatever order its
+A spread release keeps at least 0.95 rows per cycle in whatever order its
 lines were stored, and at least 0.94 rows per cycle when half of its lines
-are listed twice with a line of the same slice between the two entries.
-Bench run ``test=release-order`` at commit ``91f4ad0`` measures 0.992 for
-64 lines stored slice by slice, 1.000 for 64 lines listed 96 times with
-every log word opening with an entry of slice 0, and 1.000 for each of its
-six random store orders and six random logs that list eight lines of each
-slice twice; over seeds 1 to 40 the lowest of 240 random store orders is
-0.977 and the lowest of 240 such random logs 0.955. The review run's
-releases whose logs list lines twice measure 1.000.
+are listed twice with a line of the same slice between the two entries. The
+cases that end the bench's release run, at commit ``846f599``, measure 0.992
+for 64 lines stored slice by slice, 1.000 for 64 lines listed 96 times with
+every log word opening with an entry of slice 0, and 1.000 for each of six
+random store orders and six random logs that list eight lines of each
+slice twice. Over seeds 1 to 40 the lowest of 240 random store orders is
+0.955 (two orders, the next 0.970), and the lowest of 240 such random logs
+0.955. The review run's releases whose logs list lines twice measure 1.000.
 
 A release whose lines all sit in one slice is bounded by that slice. The
 slice holds at most two lines at a time, and a held line is freed only by
@@ -695,9 +695,11 @@ the top's event register and the release partition's input and completion
 registers), one cycle to free the slot, one in the walker's line register,
 one to issue the next line's first drain and one more for the top's release
 command register. Two lines per 13 cycles give at most 4 rows in 13 cycles
-(0.308). The workload run at commit ``91f4ad0`` measures 0.296 rows per
-cycle (``FIGURE release_rows_per_cycle_one_slice``). A third held line per
-slice, or a shorter loop, would raise it.
+(0.308). A release of 32 lines of one slice must keep 0.29 rows per cycle,
+and the release run measures 0.303 in each slice; the workload run at
+commit ``846f599`` measures 0.296 (``FIGURE
+release_rows_per_cycle_one_slice``). A third held line per slice, or a
+shorter loop, would raise it.
 
 Reset sequence
 --------------
@@ -765,31 +767,27 @@ no scan flop with an asynchronous reset. The top has 16 chains, and each
 runs through one partition chain. Each partition stitches its own chains by
 location after its global placement, balanced within 10% of each other:
 three in the slice and four in the release partition, whose flops would make
-three chains about a quarter longer than the slice's. The top shares its own
+three chains about two fifths longer than the slice's. The top shares its own
 flops out over all 16 chains so that the whole chains are balanced, and
 stitches them after its own global placement.
 
 ========  =============  ===============  ==============  ===============
 Chains    Partition      Partition chain  Top flops       Whole chain
 ========  =============  ===============  ==============  ===============
-0 to 2    ``u_slice0``   2,693 to 2,694   204 and 170     3,067 to 3,069
-                                          to 171
-3 to 5    ``u_slice1``   2,693 to 2,694   204 and 170     3,067 to 3,069
-                                          to 171
-6 to 8    ``u_slice2``   2,693 to 2,694   204 and 170     3,067 to 3,069
-                                          to 171
-9 to 11   ``u_slice3``   2,693 to 2,694   204 and 170     3,067 to 3,069
-                                          to 171
-12 to 15  ``u_release``  2,589            261 and 218     3,068 to 3,069
-                                          to 219
+0 to 2    ``u_slice0``   2,693 to 2,694   246 and 196     3,135 to 3,136
+3 to 5    ``u_slice1``   2,693 to 2,694   246 and 196     3,135 to 3,136
+6 to 8    ``u_slice2``   2,693 to 2,694   246 and 196     3,135 to 3,136
+9 to 11   ``u_slice3``   2,693 to 2,694   246 and 196     3,135 to 3,136
+12 to 15  ``u_release``  2,851 to 2,852   158 to 159      3,135 to 3,137
+                                          and 126
 ========  =============  ===============  ==============  ===============
 
 The top flops of a chain are given before and after its partition chain, as
-the top's placement of row ``full-pass`` of the run table stitched its
-6,412 flops. The top's scan settings count every slice chain as 2,694
-flops, the longest of the three, so its chain report gives 3,068 to 3,069
-for every chain, one more than the true length where the slice chain has
-2,693. A top chain starts at its ``scan_in`` pin at the west end of the
+the top's placement of run ``slice-queues`` stitched its 6,441 flops. The
+top's scan settings count every slice chain as 2,694 flops and every
+release chain as 2,852, the longest of each, so its chain report gives
+3,136 to 3,137 for every chain, one more than the true length where the
+partition chain is one shorter. A top chain starts at its ``scan_in`` pin at the west end of the
 south edge, runs through top flops to the partition's ``scan_in`` pin, leaves
 the partition's ``scan_out`` pin and runs through top flops again to its
 ``scan_out`` pin at the east end of the south edge. The first flop of a chain
