@@ -23,11 +23,12 @@ reset pipeline.
 The picture is the top's final GDS of run `log-path` (top RTL of
 e9521b9, flow of ba2f0f1), drawn by its final stage (`flow/lib/picture.py`)
 and scaled to 700 pixels and 32 colours with ImageMagick `convert`. It holds
-both partitions' final layouts of the present RTL (run `log-path`). The rows
-of L2 port buffers lie between the release partition and the north edge.
-The partitions' final layouts, drawn the same way, are in
-`doc/l1d_slice.png` and `doc/l1d_release.png` (record
-`runs/2026-12-25_log_path.rst`).
+the partitions' final layouts of run `log-path`, the release partition's
+before the walker's mend. The rows of L2 port buffers lie between the
+release partition and the north edge. The partitions' final layouts of the
+present RTL, drawn the same way, are in `doc/l1d_slice.png` (run `log-path`,
+record `runs/2026-12-25_log_path.rst`; run `unbuffer` changed only its
+buffers) and `doc/l1d_release.png` (run `slice-queues`).
 
 **The design is not signed off.** The RTL changed after the freeze for
 six faults found by driving the top at its ports with legal input
@@ -45,37 +46,41 @@ walks a line of any slice that has a free slot, and walks each line once
 however often its log lists it (the cases that end bench run `release`, record
 `runs/2026-12-25_slice_queues.rst`).
 
-Both partitions are laid out on their present RTL and pass their whole
-sign-off runs. The release partition's final layout (run `log-path`, RTL
-of ad1f254, record `runs/2026-12-25_log_path.rst`) reads +13.5 ps of setup
-at SS and +2.0 ps of hold at FF, and its whole sign-off run
-(`l1d_release_full`) is SIGNOFF PASS with 27 checks passed, mutants 28 of
-30 and 16 of 20 in control logic among them. The slice's final layout (run
-`unbuffer`, flow of 7bd2dac, record `runs/2026-12-25_resistance_aware.rst`)
-takes 12 hold buffers out of its inputs into R2 after the ECO, where the
-routed hold kept more than a buffer's delay, and reads +3.0 ps of setup at
-SS and +2.6 ps of hold at FF. Its whole sign-off run (`l1d_slice_full`, at
-8bdff04) is SIGNOFF PASS with 27 checks passed: setup +2.9 ps at SS, hold
-+2.6 ps at FF, mutants 28 of 30 and 18 of 20 in control logic, gate-level
-simulation 24 of 24. Scan shift and the reset simulation pass on the
-release partition's final of run `log-path` and the slice's of run
-`unbuffer`.
+The release partition is laid out on the present RTL (run
+`slice-queues`, RTL of 91f4ad0, flow of 2f9d430, record
+`runs/2026-12-25_slice_queues.rst`). It is 151.2 by 103.68 um, 10.8 um
+higher than before for the walker's 982 new flops, and reads +5.0 ps of
+setup at SS and +2.1 ps of hold at FF with no electrical violation. Its
+whole sign-off run (`l1d_release_full`, at 2f9d430) is **SIGNOFF FAIL** on
+one item: static drop on VDD is 1.0029% against the partition's share of
+1.0% (7.02 mV at a log register file, with 34.96 mW against 32.96 mW
+before). Its 26 other checks pass, among them setup +6.9 ps at SS, hold
++2.1 ps at FF, gate-level simulation 24 of 24 and mutants 27 of 30 and 16
+of 20, and scan shift (four chains of 2,851 and 2,852 flops) and the reset
+simulation pass on this final. The item stands in `signoff/pending`
+(`l1d_release:ir`), so the next run reads OPEN, not PASS. The slice's RTL
+did not change. Its final layout (run `unbuffer`, flow of 7bd2dac) reads
++3.0 ps of setup at SS and +2.6 ps of hold at FF, and its whole sign-off
+run on the present RTL and bench (`l1d_slice_full`, at 3f88d9a) is SIGNOFF
+PASS with 27 checks passed: setup +2.9 ps, hold +2.6 ps, gate-level
+simulation 24 of 24, mutants 27 of 30 and 18 of 20.
 
-The top's final layout of its present RTL is that of run `log-path` (flow
-of ba2f0f1, from its filled layout without the ECO stage, on the slice of
-that run). It reads -250.4 ps of setup at SS (TNS -62.7 ns, from
+The top has no final layout on the present RTL. Its flow was started again
+on the release partition of run `slice-queues` and had passed its tree
+stage when this was written; its global route, detailed route and whole
+sign-off run are still to come. Its last final layout, of run `log-path`
+(flow of ba2f0f1, on the release partition before the walker's mend),
+reads -250.4 ps of setup at SS (TNS -62.7 ns, from
 `u_queue1.entry0_n[359]` into `u_slice1`) and -51.3 ps of hold at FF (scan
 links from `u_slice1` into `u_return1`), and sign-off read the same
 figures and 430 pins over the slew limit at SS in a run that the
 out-of-memory handler stopped during `drc` (record
-`runs/2026-12-25_resistance_aware.rst`). Its worst wires lay on M2 and M3.
-The top's global route now puts the tenth of its nets with the least slack
-on the layers of least resistance (e8bcc82). The top's run
-`resistance-aware` on the slice of run `unbuffer` reads -132.3 ps of setup
-at SS with a TNS of only -0.44 ns at global route (-171.9 ps and -52.2 ns
-in run `log-path`) and +1.8 ps of hold at FF (-45.0 ps). Its detailed route
-was still running at 84 violations after its twelfth pass when this was
-written, so it has no final layout yet. The top's other figures below are
+`runs/2026-12-25_resistance_aware.rst`). The top's global route puts the
+tenth of its nets with the least slack on the layers of least resistance
+(e8bcc82). Its run `resistance-aware` read -132.3 ps of setup at SS with a
+TNS of only -0.44 ns at global route and +1.8 ps of hold at FF; its
+detailed route had 74 violations after its fourteenth pass when the end of
+a working session stopped it, and it has no final layout. The top's other figures below are
 of its layouts of earlier RTL (runs `present-partitions`, c8e07bf,
 `strip-blockages`, 61a4e07, and `grt-estimate`, 9f91af1), and are marked
 as such.
@@ -90,24 +95,24 @@ run `log-path` (ad1f254) of the release partition's RTL before D57.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout (run unbuffer) +3.0 ps of setup at SS and +2.6 ps of hold at FF, sign-off +2.9 ps and +2.6 ps, passes; release partition final layout +13.5 ps and +2.0 ps, sign-off passes. Top of the present RTL: run resistance-aware, global route -132.3 ps of setup at SS (TNS -0.44 ns) and +1.8 ps of hold at FF on the route's estimate, detailed route unfinished; run log-path, final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF, sign-off the same (run stopped in drc). Top's RTL before the four-slice rule on the partitions of run rtl-mends: final layout -225.8 ps of setup at SS and -15.6 ps of hold at FF on the flow's extraction, without sign-off. Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows unbuffer (7bd2dac), resistance-aware (e8bcc82), log-path (ad1f254, ba2f0f1) and present-partitions (c8e07bf); whole sign-off runs `l1d_slice_full` of run unbuffer (8bdff04) and `l1d_release_full` of run log-path (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
-| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,605 to 2,606 (2,589 before D57), top 16 chains of 3,067 to 3,069 flops through the partitions' chains; a pattern shifted through every chain passes on all three final netlists | `make check-scan-LEVEL` on the slice's final of run unbuffer (8bdff04) and the release partition's of run log-path (c372b74), `make scan-shift-LEVEL` on the finals of 505e213, 0fc5ea1 and 5d0893d (top), `scripts/scan_shift.tcl` on the top's finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07), and `make check-scan-LEVEL` on both partitions' empty build (f6851a4) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout (run unbuffer) +3.0 ps of setup at SS and +2.6 ps of hold at FF, sign-off +2.9 ps and +2.6 ps, passes; release partition final layout (run slice-queues) +5.0 ps and +2.1 ps, sign-off +6.9 ps and +2.1 ps, passes. Top: no final layout on the present RTL. On the release partition before the walker's mend: run resistance-aware, global route -132.3 ps of setup at SS (TNS -0.44 ns) and +1.8 ps of hold at FF on the route's estimate, detailed route stopped unfinished; run log-path, final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF, sign-off the same (run stopped in drc). Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows unbuffer (7bd2dac), slice-queues (2f9d430), resistance-aware (e8bcc82) and log-path (ba2f0f1); whole sign-off runs `l1d_slice_full` at 3f88d9a and `l1d_release_full` at 2f9d430 (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,851 to 2,852, top 16 chains of 3,135 to 3,137 flops through the partitions' chains at its placement; a pattern shifted through every chain passes on both partitions' present finals, and passed on the top's earlier finals | `make check-scan-LEVEL` on the slice's final of run unbuffer (8bdff04) and the release partition's of run slice-queues (2f9d430); the top's chain report of run slice-queues; `make scan-shift-LEVEL` on the top's final of 5d0893d and `scripts/scan_shift.tcl` on its finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it), and in every gate-level run of both partitions' sign-off runs of run log-path, each partition's netlist in place of its RTL (the slice's runs at c372b74). On the earlier RTL also: 7 with each partition's netlist in place of its RTL in all four slice places, and the top's final netlist with its partitions, in every gate-level run from zeros, three random starts and all ones | `make test` and CI's sign-off run (149ead3); sign-off `gatesim` in `l1d_release_full` of run log-path and `signoff run --only gatesim` of the slice at c372b74; earlier in `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) and `l1d_top_full` (5d0893d and 9f91af1) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it), and in every gate-level run of both partitions' present sign-off runs, each partition's netlist in place of its RTL. On earlier RTL also with the top's final netlist and its partitions, in every gate-level run from zeros, three random starts and all ones | `make test`; sign-off `gatesim` in `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); earlier in `l1d_top_full` (5d0893d and 9f91af1) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000 in the workload run; 64 lines stored slice by slice 0.992, 240 random store orders 0.955 at least, 240 random logs listing 32 of 64 lines twice 0.955 at least, the log-order case 1.000; 32 lines all in one slice: 0.303 in the release run, 0.296 in the workload run (0.311 before the walker's line register) | workload run, and release run over seeds 1 to 40, 846f599 |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
-| Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.1% final); release partition 54.3% at the floorplan (63.9% final) | floorplan and final stage metrics of run log-path |
+| Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.1% final); release partition 55.4% at the floorplan (65.9% final) | floorplan and final stage metrics of runs log-path (slice) and slice-queues (release partition) |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages) |
-| SLVT share | at most 32% of cells at every level | present RTL: slice 4.6% (of 42,139 cells), release partition 1.1% (of 47,120), top 8.3% at global route (58,294 cells). Earlier RTL: top 6.4% final (57,321 cells) | runs.csv rows unbuffer (slice) and log-path; strip-blockages final (61a4e07) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition 0.99% (6.92 mV on VDD, 0.96% on VSS), whose 1.0% share is nearly used; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.89% in all with the worst partition by `make check-targets`; 1.36% and 1.25% on the final of run grt-estimate, 2.35% in all (3.45% and 4.45% on the earlier grid of 5d0893d) | `l1d_slice_full` and `l1d_release_full` of run log-path, `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages); `make check-targets` on those three runs and again with the strip-blockages run |
+| SLVT share | at most 32% of cells at every level | present RTL: slice 4.6% (of 42,139 cells), release partition 1.3% (of 58,661). Earlier RTL: top 8.3% at global route (58,294 cells), 6.4% final (57,321 cells) | runs.csv rows unbuffer (slice) and slice-queues (release partition); log-path grt and strip-blockages final (61a4e07) |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition **1.0029% on VDD** (7.02 mV), over its 1.0% share, and 0.93% on VSS; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.36% and 1.25% on the final of run grt-estimate (earlier RTL) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430), `l1d_top_full` (9f91af1 and 61a4e07) |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 43,988 (11,405 flops), top 23,017 (6,441 flops); sign-off allows 1.5 times the levels' settings of 46,000, 36,000 and 26,000 | synthesis of the present RTL: runs `log-path` (slice, top) and `slice-queues` (release partition, 91f4ad0) |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
 | Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 9 s, the longest (review, with the cases of D53 to D57, the four-slice miss-table case, the cases of four mutants of the release partition and one of the slice) in about 3 s, with the port checker of the bubble request bound | `make test` at 846f599 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 of 30 (one set aside by rule) and 18 of 20 (`l1d_slice_full` of run unbuffer), release partition 27 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | `l1d_slice_full` of run unbuffer (8bdff04); `signoff run --only design,bench,mutants` of the release partition and the top on the RTL and bench of 5652cb3 (record `runs/2026-12-25_slice_queues.rst`) |
-| Coverage | 90% of lines and branches | present RTL: slice and release partition 100% of lines and branches; the top's run at 149ead3 read 100% of lines and 99.7% of branches (the two missed are the else branches of the assertions' reset counters) | `l1d_slice_full` and `l1d_release_full` of run log-path; CI's sign-off run of the top (149ead3) |
+| Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top's run at 149ead3 read 100% of lines and 99.7% of branches (the same kind of branch) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); CI's sign-off run of the top (149ead3) |
 
 ## Closed and open
 
@@ -118,13 +123,12 @@ interfaces and the design-review table (D1 to D57); both Murphi models
 directed case for every design-review row that a bench can reach and a
 port checker of the bubble request bound, passing all 12 runs; the
 coverage bar at every level and the mutant bar at every level on the
-present RTL; both partitions' whole sign-off runs (SIGNOFF PASS,
-`l1d_release_full` of run `log-path` and `l1d_slice_full` of run
-`unbuffer`); the slice's clock slew, which its tree stage's move of stray
+present RTL; the slice's whole sign-off run on the present RTL
+(SIGNOFF PASS, `l1d_slice_full` at 3f88d9a); the slice's clock slew, which its tree stage's move of stray
 flops brought to 51.8 ps at TT; the constraints
 of every level in both modes, with minimum input delays at the partitions;
-both partitions' final layouts and GDS of the present RTL (runs `log-path`
-and `unbuffer`), on which sign-off's setup is within 0.2 ps of the flow's;
+both partitions' final layouts and GDS of the present RTL (runs
+`unbuffer` and `slice-queues`);
 the partitions' ECO stage, which swaps cells in place on the routed layout,
 to SLVT for setup and to RVT for hold, and the slice's stage after it that
 takes hold buffers out of paths that miss setup where the routed hold
@@ -138,20 +142,24 @@ RTL freeze was declared at commit c9098d9. The RTL changed after it only
 for the faults of rows D53 to D57 (slice victim choice, the miss table and
 walk, the release partition's command choice and slot requests, the top's
 grant stop, arbiters and the asks of its event logic, and the walker's log
-path), each with a bench case that fails without its mend. A later RTL change needs a reason from a report, a review or a
+path, slice queues and map of placed lines), each with a bench case that
+fails without its mend. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Open:
-- the top's layout: its final layout of the present RTL (run `log-path`)
-  misses setup by 250.4 ps at SS and hold by 51.3 ps at FF, with 430 pins
-  over the slew limit at SS, in sign-off as in the flow; that sign-off run
-  was stopped during `drc` and has no verdict, and no scan shift, reset
-  simulation or flat timing has run on that layout. The layout of run
-  `resistance-aware` had not finished its detailed route when this was
-  written. On the final of run `strip-blockages` (61a4e07, earlier RTL) the
-  whole sign-off run read -176.6 ps of setup at SS, -32.0 ps of hold at SS
-  and -27.5 ps at FF, and flat timing -187.6 ps and -37.4 ps at SS in func
-  mode;
+- the release partition's whole sign-off run fails only on static IR drop
+  on VDD, 1.0029% against its 1.0% share (pending row `l1d_release:ir`);
+- the top's layout: it has no final layout on the present RTL, and its
+  flow on the release partition of run `slice-queues` had not reached its
+  global route when this was written. Its final of run `log-path`, on the
+  release partition before the walker's mend, misses setup by 250.4 ps at
+  SS and hold by 51.3 ps at FF, with 430 pins over the slew limit at SS, in
+  sign-off as in the flow; that sign-off run was stopped during `drc` and
+  has no verdict, and no scan shift, reset simulation or flat timing has
+  run on that layout. On the final of run `strip-blockages` (61a4e07,
+  earlier RTL) the whole sign-off run read -176.6 ps of setup at SS, -32.0
+  ps of hold at SS and -27.5 ps at FF, and flat timing -187.6 ps and -37.4
+  ps at SS in func mode;
 - the top's setup at global route in run `resistance-aware`: -42.8 ps
   (TNS -70.6 ps) after the repair on the written parasitics read -132.3 ps
   (TNS -0.44 ns) once the changed nets were routed and the whole layout
