@@ -160,3 +160,25 @@ final has no electrical violation. The final has 58,661 cells, 1.3% SLVT.
 
 Not done: the input hold stages were not changed at placement, where the
 cause lies, since the clock script's change would have cost another run.
+
+The top on the new release partition
+------------------------------------
+
+The top's flow started again from synthesis on the views of the release
+partition's final of this run and the slice's of run ``unbuffer``, with the
+scan settings counting a release chain as 2,852 flops. The floorplan took
+the taller partition without change.
+
+==========================  ============  ============  ============
+Stage                       setup at SS   TNS           hold at FF
+==========================  ============  ============  ============
+placement                   -1.4 ps       -1.4 ps       -19.6 ps
+tree, before repair         -351.7 ps     -107.7 ns     -231.0 ps
+tree, after repair          -117.4 ps     -1.17 ns      +2.0 ps
+==========================  ============  ============  ============
+
+After the tree the worst paths run inside the top, from
+``u_queue0.entry0_n[584]`` into ``u_config.data0[0]``, against -51.2 ps
+(TNS -482.6 ps) at the same stage of run ``resistance-aware``; the cause
+was not read. Its global route, detailed route, ECO and sign-off had not
+run when this record was written.
