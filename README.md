@@ -91,7 +91,8 @@ Timing figures rest on the typical-only views of the SRAM and register-file
 macros with a 10% derate, so they are estimates. Each row names the run and
 commit of its figures. Figures of runs and commits before run `rtl-mends`
 (424abc7) are of the RTL before the mends of D53 to D56, and those before
-run `log-path` (ad1f254) of the release partition's RTL before D57.
+run `slice-queues` (91f4ad0) of the release partition's RTL before the
+walker's slice queues (D57).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
