@@ -701,11 +701,12 @@ says so.
        every line that the release has placed, and a queue head whose line
        is marked or in the line register is dropped at once. ``cmd_slot_request`` is raised for the
        slices of the entries not yet placed.
-     - bench run ``test=release-order``: 64 lines stored slice by slice
-       (0.992 rows per cycle), six random store orders, the log whose every
-       word opens with an entry of slice 0 (1.000) and six random logs that
-       list eight lines of each slice twice, each against the figures in
-       the specification, Release rate; it fails on the walker before the
-       mend with 14 errors. Bench run ``test=review``, cases "D57 a release
+     - bench run ``test=release``, cases "releases of 64 spread lines
+       logged in other orders": 64 lines stored slice by slice (0.992 rows
+       per cycle), six random store orders, the log whose every word opens
+       with an entry of slice 0 (1.000) and six random logs that list eight
+       lines of each slice twice, each against the figures in the
+       specification, Release rate; on the walker before the mend 14 of
+       them fail. Bench run ``test=review``, cases "D57 a release
        of 64 lines whose log lists 32 of them twice" and "a release whose
        log lists half of its lines twice" (16 lines), both 1.000
