@@ -180,5 +180,9 @@ tree, after repair          -117.4 ps     -1.17 ns      +2.0 ps
 After the tree the worst paths run inside the top, from
 ``u_queue0.entry0_n[584]`` into ``u_config.data0[0]``, against -51.2 ps
 (TNS -482.6 ps) at the same stage of run ``resistance-aware``; the cause
-was not read. Its global route, detailed route, ECO and sign-off had not
-run when this record was written.
+was not read. The global route (37 min, no overflow) read -60.2 ps of
+setup at SS and -30.5 ps of hold at FF on its written parasitics before the
+repair, and -12.8 ps (TNS -53.4 ps) and +1.4 ps after it (run
+``resistance-aware``: -163.9 ps before and -42.8 ps after). The stage's
+figures once the repaired nets are routed, the detailed route, the ECO and
+sign-off had not come when this record was written.

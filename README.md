@@ -66,9 +66,11 @@ PASS with 27 checks passed: setup +2.9 ps, hold +2.6 ps, gate-level
 simulation 24 of 24, mutants 27 of 30 and 18 of 20.
 
 The top has no final layout on the present RTL. Its flow was started again
-on the release partition of run `slice-queues` and had passed its tree
-stage when this was written; its global route, detailed route and whole
-sign-off run are still to come. Its last final layout, of run `log-path`
+on the release partition of run `slice-queues`. Its global route read
+-12.8 ps of setup at SS after the repair on its written parasitics (-42.8
+ps in run `resistance-aware`); the figures once the repaired nets are
+routed, its detailed route and its whole sign-off run had not come when
+this was written. Its last final layout, of run `log-path`
 (flow of ba2f0f1, on the release partition before the walker's mend),
 reads -250.4 ps of setup at SS (TNS -62.7 ns, from
 `u_queue1.entry0_n[359]` into `u_slice1`) and -51.3 ps of hold at FF (scan
@@ -151,8 +153,8 @@ Open:
 - the release partition's whole sign-off run fails only on static IR drop
   on VDD, 1.0029% against its 1.0% share (pending row `l1d_release:ir`);
 - the top's layout: it has no final layout on the present RTL, and its
-  flow on the release partition of run `slice-queues` had not reached its
-  global route when this was written. Its final of run `log-path`, on the
+  flow on the release partition of run `slice-queues` was in its global
+  route when this was written. Its final of run `log-path`, on the
   release partition before the walker's mend, misses setup by 250.4 ps at
   SS and hold by 51.3 ps at FF, with 430 pins over the slew limit at SS, in
   sign-off as in the flow; that sign-off run was stopped during `drc` and
