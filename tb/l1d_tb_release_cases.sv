@@ -1135,11 +1135,6 @@
     end while (!apart);
   endtask
 
-  // the release rate of lines spread over the slices, whatever the order of their log:
-  // A, each block of 16 lines logged slice by slice; random orders of the 64 lines; C, every log
-  // word opening with an entry of slice 0 and 32 lines listed twice (x0 x1 y1 x1, y0 x2 y2 x2,
-  // x0 x3 y3 x3 for each group of eight, xk = L(i+k), yk = L(i+k+4)); and random orders in which
-  // eight lines of each slice are listed twice, each with a line of its slice between.
   // 32 lines of one slice: the slice holds two lines at a time, and the rate is bounded by the
   // hold loop that the specification gives (Release rate), in which the older line drains first
   task automatic one_slice_release(int slice);
@@ -1159,6 +1154,12 @@
                                                   slice, rate, ONE_SLICE_RATE));
   endtask
 
+  // releases of 32 lines of each slice, then the release rate of lines spread over the slices,
+  // whatever the order of their log:
+  // A, each block of 16 lines logged slice by slice; random orders of the 64 lines; C, every log
+  // word opening with an entry of slice 0 and 32 lines listed twice (x0 x1 y1 x1, y0 x2 y2 x2,
+  // x0 x3 y3 x3 for each group of eight, xk = L(i+k), yk = L(i+k+4)); and random orders in which
+  // eight lines of each slice are listed twice, each with a line of its slice between.
   task automatic release_orders();
     int order [$];
     int lists [4][$];
