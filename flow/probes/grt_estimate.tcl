@@ -6,18 +6,7 @@
 # untouched one. PASS needs wire on the new net and the SPEF's figure on the untouched net;
 # ESTIMATE=none is the bad input, on which the probe must fail.
 source flow/lib/common.tcl
-
-proc wire_cap {net} {
-  set file $::env(OUT)/net.rpt
-  report_net -corner slow -digits 3 $net > $file
-  set channel [open $file]
-  set report [read $channel]
-  close $channel
-  if {![regexp -line {^\s*Wire capacitance:\s*([-\d.]+)} $report -> cap]} {
-    error "no wire capacitance in the report of $net"
-  }
-  return $cap
-}
+source flow/probes/wire_cap.tcl
 
 read_views
 read_db $build/5_1_grt.odb

@@ -4,21 +4,17 @@
 # of each net that the paths' cells drive, routed and as a Steiner tree. A net whose routed wire
 # is several times its Steiner tree's has been routed round something.
 source flow/lib/common.tcl
+source flow/probes/wire_cap.tcl
 
-proc wire_cap {net} {
-  set file $::env(OUT)/net.rpt
-  report_net -corner slow -digits 3 $net > $file
-  set channel [open $file]
-  set report [read $channel]
-  close $channel
-  if {![regexp -line {^\s*Wire capacitance:\s*([-\d.]+)} $report -> cap]} {
-    error "no wire capacitance in the report of $net"
-  }
-  return $cap
+# the larger figure of a range
+proc wire_cap_ff {net} {
+  set figures [split [wire_cap $net] -]
+  return [tcl::mathfunc::max {*}$figures]
 }
 
+# slack in the SDC's ps
 proc slack_ps {path} {
-  return [format %.1f [expr {[get_property $path slack] * 1e12}]]
+  return [format %.1f [get_property $path slack]]
 }
 
 read_views
@@ -38,7 +34,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 4
     if {[get_property $pin direction] ne "output"} continue
     set net [get_full_name [get_nets -of_objects $pin]]
     if {![dict exists $nets $net]} {
-      dict set nets $net [wire_cap $net]
+      dict set nets $net [wire_cap_ff $net]
     }
   }
 }
@@ -53,6 +49,6 @@ foreach end $ends {
   puts "END $name routed_ps $routed estimate_ps [slack_ps $path]"
 }
 dict for {net routed} $nets {
-  set steiner [wire_cap $net]
+  set steiner [wire_cap_ff $net]
   puts "NET $net routed_fF $routed steiner_fF $steiner ratio [format %.2f [expr {$routed / max($steiner, 0.001)}]]"
 }
