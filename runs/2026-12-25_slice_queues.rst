@@ -183,6 +183,11 @@ After the tree the worst paths run inside the top, from
 was not read. The global route (37 min, no overflow) read -60.2 ps of
 setup at SS and -30.5 ps of hold at FF on its written parasitics before the
 repair, and -12.8 ps (TNS -53.4 ps) and +1.4 ps after it (run
-``resistance-aware``: -163.9 ps before and -42.8 ps after). The stage's
-figures once the repaired nets are routed, the detailed route, the ECO and
+``resistance-aware``: -163.9 ps before and -42.8 ps after). Once the
+repaired nets were routed again the stage reads -49.3 ps (TNS -1.86 ns)
+and +0.6 ps of hold at FF, with 4 electrical violations (run
+``resistance-aware``: -132.3 ps, TNS -0.44 ns). ``make
+probe-net-detours-l1d_top`` on it (45af412) puts the worst end points
+into ``u_slice0/cmd_data``, -49.3 ps on the routes against +12.6 ps on the
+placement estimate of the same database. The detailed route, the ECO and
 sign-off had not come when this record was written.

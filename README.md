@@ -66,11 +66,11 @@ PASS with 27 checks passed: setup +2.9 ps, hold +2.6 ps, gate-level
 simulation 24 of 24, mutants 27 of 30 and 18 of 20.
 
 The top has no final layout on the present RTL. Its flow was started again
-on the release partition of run `slice-queues`. Its global route read
--12.8 ps of setup at SS after the repair on its written parasitics (-42.8
-ps in run `resistance-aware`); the figures once the repaired nets are
-routed, its detailed route and its whole sign-off run had not come when
-this was written. Its last final layout, of run `log-path`
+on the release partition of run `slice-queues`. Its global route reads
+-49.3 ps of setup at SS (TNS -1.86 ns) and +0.6 ps of hold at FF, with 4
+electrical violations and no overflow (run `resistance-aware`: -132.3 ps,
+TNS -0.44 ns); its detailed route was running and its whole sign-off run
+had not run when this was written. Its last final layout, of run `log-path`
 (flow of ba2f0f1, on the release partition before the walker's mend),
 reads -250.4 ps of setup at SS (TNS -62.7 ns, from
 `u_queue1.entry0_n[359]` into `u_slice1`) and -51.3 ps of hold at FF (scan
@@ -98,7 +98,7 @@ walker's slice queues (D57).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout (run unbuffer) +3.0 ps of setup at SS and +2.6 ps of hold at FF, sign-off +2.9 ps and +2.6 ps, passes; release partition final layout (run slice-queues) +5.0 ps and +2.1 ps, sign-off +6.9 ps and +2.1 ps, passes. Top: no final layout on the present RTL. On the release partition before the walker's mend: run resistance-aware, global route -132.3 ps of setup at SS (TNS -0.44 ns) and +1.8 ps of hold at FF on the route's estimate, detailed route stopped unfinished; run log-path, final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF, sign-off the same (run stopped in drc). Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows unbuffer (7bd2dac), slice-queues (2f9d430), resistance-aware (e8bcc82) and log-path (ba2f0f1); whole sign-off runs `l1d_slice_full` at 3f88d9a and `l1d_release_full` at 2f9d430 (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout (run unbuffer) +3.0 ps of setup at SS and +2.6 ps of hold at FF, sign-off +2.9 ps and +2.6 ps, passes; release partition final layout (run slice-queues) +5.0 ps and +2.1 ps, sign-off +6.9 ps and +2.1 ps, passes. Top: no final layout on the present RTL; run slice-queues at global route -49.3 ps of setup at SS (TNS -1.86 ns) and +0.6 ps of hold at FF. On the release partition before the walker's mend: run resistance-aware, global route -132.3 ps of setup at SS (TNS -0.44 ns) and +1.8 ps of hold at FF on the route's estimate, detailed route stopped unfinished; run log-path, final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF, sign-off the same (run stopped in drc). Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows unbuffer (7bd2dac), slice-queues (2f9d430 and, for the top, 79e76a0), resistance-aware (e8bcc82) and log-path (ba2f0f1); whole sign-off runs `l1d_slice_full` at 3f88d9a and `l1d_release_full` at 2f9d430 (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
 | Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,851 to 2,852, top 16 chains of 3,135 to 3,137 flops through the partitions' chains at its placement; a pattern shifted through every chain passes on both partitions' present finals, and passed on the top's earlier finals | `make check-scan-LEVEL` on the slice's final of run unbuffer (8bdff04) and the release partition's of run slice-queues (2f9d430); the top's chain report of run slice-queues; `make scan-shift-LEVEL` on the top's final of 5d0893d and `scripts/scan_shift.tcl` on its finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
@@ -153,7 +153,7 @@ Open:
 - the release partition's whole sign-off run fails only on static IR drop
   on VDD, 1.0029% against its 1.0% share (pending row `l1d_release:ir`);
 - the top's layout: it has no final layout on the present RTL, and its
-  flow on the release partition of run `slice-queues` was in its global
+  flow on the release partition of run `slice-queues` was in its detailed
   route when this was written. Its final of run `log-path`, on the
   release partition before the walker's mend, misses setup by 250.4 ps at
   SS and hold by 51.3 ps at FF, with 430 pins over the slew limit at SS, in
