@@ -230,6 +230,12 @@ these hold:
   are in it or had ``evq_send`` loaded at one of the edges ``e - 4`` to
   ``e - 1``, and no slice outside the state is held back by such asks alone.
 
+Of the slices that these rules allow at an edge, the top asks the first in
+the order of its ask pointer (s, s + 1, s + 2, s + 3, modulo four, from
+pointer s). The pointer then moves to the slice after the one asked, and
+reset sets it to slice 0, so when two slices' heads first wait in the same
+cycle after a reset, the lower slice is asked first.
+
 The top forwards the head to ``u_release`` at edge ``e + 3``. If the queue
 was empty the slice loads nothing and the top restores the credit. A fence
 takes no miss-table entry: ``u_release`` returns its credit through

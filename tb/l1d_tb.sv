@@ -1316,6 +1316,30 @@ module l1d_tb;
                           first.accepted - reset_edge, second.accepted - reset_edge, RESET_TO_READY));
   endtask
 
+  // loads that miss in slices 3 and 0 are accepted together at the first ready edge, so both
+  // queue heads wait from the same cycle. The top asks slice 0 first, because reset points its
+  // ask order at slice 0 (partition interfaces, Miss queue and the release path), and the
+  // release partition reads the two lines from L2 in the order of the asks.
+  task automatic first_misses_in_order();
+    l1d_tb_request late;
+    l1d_tb_request early;
+    int mark;
+    mark = l2.read_addresses.size();
+    late = load(0, line_address(3, 11, fresh_tag()));
+    early = load(1, line_address(0, 11, fresh_tag()));
+    wait_idle();
+    expect_true(late.accepted == reset_edge + RESET_TO_READY && early.accepted == reset_edge + RESET_TO_READY,
+                $sformatf("the loads after reset were accepted at edges %0d and %0d, not %0d",
+                          late.accepted - reset_edge, early.accepted - reset_edge, RESET_TO_READY));
+    if (l2.read_addresses.size() != mark + 2)
+      fail($sformatf("the two loads after reset made %0d L2 reads, not 2", l2.read_addresses.size() - mark));
+    else
+      expect_true(row_of(l2.read_addresses[mark]) == row_of(early.address) &&
+                  row_of(l2.read_addresses[mark + 1]) == row_of(late.address),
+                  $sformatf("after reset L2 read %012h first, not the line of slice 0 (%012h)",
+                            l2.read_addresses[mark], early.address));
+  endtask
+
   task automatic run_reset();
     logic [47:0] lines [8];
     int mark;
@@ -1366,6 +1390,11 @@ module l1d_tb;
     probe_in_reset = 0;
     first_accesses(lines[5]);
     random_traffic(150, 0);
+
+    announce("first asks after a reset");
+    apply_reset(MIN_RESET_EDGES);
+    wait_reset_done();
+    first_misses_in_order();
   endtask
 
   // design review findings
