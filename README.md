@@ -113,7 +113,7 @@ walker's slice queues (D57).
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition **1.0029% on VDD** (7.02 mV), over its 1.0% share, and 0.93% on VSS; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.36% and 1.25% on the final of run grt-estimate (earlier RTL) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430), `l1d_top_full` (9f91af1 and 61a4e07) |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 43,988 (11,405 flops), top 23,017 (6,441 flops); sign-off allows 1.5 times the levels' settings of 46,000, 36,000 and 26,000 | synthesis of the present RTL: runs `log-path` (slice, top) and `slice-queues` (release partition, 91f4ad0) |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
-| Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 9 s, the longest (review, with the cases of D53 to D57, the four-slice miss-table case, the cases of four mutants of the release partition and one of the slice) in about 3 s, with the port checker of the bubble request bound | `make test` at 846f599 |
+| Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 12 s, the longest (release, with the cases of other store and log orders) in 3.1 s, with the port checker of the bubble request bound; the reset run ends with two loads that miss in slices 3 and 0 at the first ready edge and checks that L2 reads slice 0's line first | `make test` at 094c76b |
 | Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 of 30 (one set aside by rule) and 18 of 20 (`l1d_slice_full` of run unbuffer), release partition 27 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | `l1d_slice_full` of run unbuffer (8bdff04); `signoff run --only design,bench,mutants` of the release partition and the top on the RTL and bench of 5652cb3 (record `runs/2026-12-25_slice_queues.rst`) |
 | Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top's run at 149ead3 read 100% of lines and 99.7% of branches (the same kind of branch) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); CI's sign-off run of the top (149ead3) |
 
