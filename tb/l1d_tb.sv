@@ -1305,15 +1305,20 @@ module l1d_tb;
   endtask
 
   // reset
+  // both requests were accepted at the first ready edge after the last reset
+  function automatic void expect_ready_edge(l1d_tb_request a, l1d_tb_request b, string what);
+    expect_true(a.accepted == reset_edge + RESET_TO_READY && b.accepted == reset_edge + RESET_TO_READY,
+                $sformatf("%s after reset were accepted at edges %0d and %0d, not %0d", what,
+                          a.accepted - reset_edge, b.accepted - reset_edge, RESET_TO_READY));
+  endfunction
+
   task automatic first_accesses(logic [47:0] address);
     l1d_tb_request first;
     l1d_tb_request second;
     first = load(0, address);
     second = store(1, address | 48'd64, random.row(), random.byte_enables(), 0);
     wait_idle();
-    expect_true(first.accepted == reset_edge + RESET_TO_READY && second.accepted == reset_edge + RESET_TO_READY,
-                $sformatf("first accesses after reset were accepted at edges %0d and %0d, not %0d",
-                          first.accepted - reset_edge, second.accepted - reset_edge, RESET_TO_READY));
+    expect_ready_edge(first, second, "first accesses");
   endtask
 
   // loads that miss in slices 3 and 0 are accepted together at the first ready edge, so both
@@ -1328,9 +1333,7 @@ module l1d_tb;
     late = load(0, line_address(3, 11, fresh_tag()));
     early = load(1, line_address(0, 11, fresh_tag()));
     wait_idle();
-    expect_true(late.accepted == reset_edge + RESET_TO_READY && early.accepted == reset_edge + RESET_TO_READY,
-                $sformatf("the loads after reset were accepted at edges %0d and %0d, not %0d",
-                          late.accepted - reset_edge, early.accepted - reset_edge, RESET_TO_READY));
+    expect_ready_edge(late, early, "the loads");
     if (l2.read_addresses.size() != mark + 2)
       fail($sformatf("the two loads after reset made %0d L2 reads, not 2", l2.read_addresses.size() - mark));
     else

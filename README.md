@@ -71,8 +71,8 @@ on the release partition of run `slice-queues`. Its global route reads
 electrical violations and no overflow (run `resistance-aware`: -132.3 ps,
 TNS -0.44 ns). Its detailed route was stopped unfinished with the session
 that started it, and no database of that run is kept, so the top's flow
-starts again from synthesis; its whole sign-off run has not run. Its last final layout, of run `log-path`
-(flow of ba2f0f1, on the release partition before the walker's mend),
+starts again from synthesis; its whole sign-off run has not run. Its last
+final layout, of run `log-path` (flow of ba2f0f1, on the release partition before the walker's mend),
 reads -250.4 ps of setup at SS (TNS -62.7 ns, from
 `u_queue1.entry0_n[359]` into `u_slice1`) and -51.3 ps of hold at FF (scan
 links from `u_slice1` into `u_return1`), and sign-off read the same
