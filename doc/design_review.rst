@@ -88,8 +88,9 @@ says so.
      - Each slice clears its 32 sets after reset while the ports stay not
        ready, and reset is part of every clock-gate enable.
      - bench run ``test=review``, case "D6 reset clears tags and logged
-       bits", and every case of ``test=reset``. The four-state reset
-       simulation is not written yet.
+       bits", and every case of ``test=reset``; the hand-off check
+       ``check-reset-LEVEL`` (four-state simulation of each level's
+       netlist: its control outputs are known at every edge after reset).
    * - D7
      - With a log's tail at 3 modulo 4, both ports append to the same scope
        in one cycle. The entries fall in two regfile words, the regfile has
