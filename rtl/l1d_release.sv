@@ -233,6 +233,8 @@ module l1d_release
   logic [3:0][3:0] log_valid;
   logic [3:0] log_clear;
   logic [3:0] log_read;
+  logic [8:0] log_scan;
+  logic [3:0] log_done;
   logic [8:0] log_limit;
   logic [3:0] slice_ahead;
 
@@ -249,7 +251,9 @@ module l1d_release
       .append_entry(app_entry_q),
       .clear(log_clear[scope]),
       .read(log_read[scope]),
+      .read_addr(log_scan),
       .read_limit(log_limit),
+      .done(log_done[scope]),
       .head(log_head[scope]),
       .tail(log_tail[scope]),
       .read_entries(log_entries[scope]),
@@ -390,6 +394,7 @@ module l1d_release
   logic [1:0] fence_position;
   logic [1:0] release_scope;
   logic release_done;
+  logic walk_start;
   logic early_store;
   logic [7:0] slot_holding;
   logic [7:0][SET_W-1:0] slot_set;
@@ -422,6 +427,7 @@ module l1d_release
     .fence_position(fence_position),
     .release_scope(release_scope),
     .release_done(release_done),
+    .walk_start(walk_start),
     .early_store(early_store),
     .force_walk(force_walk_q),
     .log_overflow(log_overflow),
@@ -431,6 +437,8 @@ module l1d_release
     .log_valid(log_valid),
     .log_clear(log_clear),
     .log_read(log_read),
+    .log_scan(log_scan),
+    .log_done(log_done),
     .log_limit(log_limit),
     .slice_ahead(slice_ahead),
     .slot_holding(slot_holding),
@@ -590,7 +598,39 @@ module l1d_release
   // which spreads the commands of each slice over time. a fill or replayed
   // store goes ahead of both in a slot that carries a store-merge buffer
   // entry, because its slice gets such slots only now and then.
-  assign candidates = (merging != 4'd0) ? merging : (finishing != 4'd0) ? finishing : operation;
+  // among the rest, a slice whose walk has drained fewer rows than another slice's goes first,
+  // so that the slices of a spread release finish together
+  logic [3:0][9:0] walk_drains;
+  logic [9:0] walk_drains_most;
+  logic [3:0] walk_behind;
+  logic [3:0] behind_operation;
+
+  always_comb begin
+    walk_drains_most = walk_drains[0];
+    for (int slice = 1; slice < 4; slice++) begin
+      if (walk_drains[slice] > walk_drains_most) begin
+        walk_drains_most = walk_drains[slice];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_walk_drains
+    always_ff @(posedge clk) begin
+      if (reset | walk_start) begin
+        walk_drains[slice] <= '0;
+        walk_behind[slice] <= 1'b0;
+      end else begin
+        if (walk_pick[slice]) begin
+          walk_drains[slice] <= walk_drains[slice] + 10'd1;
+        end
+        walk_behind[slice] <= walk_drains_most - walk_drains[slice] >= 10'd2;
+      end
+    end
+  end
+
+  assign behind_operation = operation & walk_behind;
+  assign candidates = (merging != 4'd0) ? merging : (finishing != 4'd0) ? finishing :
+                      (behind_operation != 4'd0) ? behind_operation : operation;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_choice
     assign chosen[slice] = candidates[slice] & (candidates & ~served_before[slice]) == 4'd0;

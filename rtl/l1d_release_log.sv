@@ -8,10 +8,13 @@ module l1d_release_log
   input  logic [1:0] append_valid,
   input  logic [17:0] append_entry,
 
-  // snapshot and walk
+  // snapshot and walk: the walk reads the words from its snapshot's head up to its limit, as
+  // often as it needs, and the head moves to the limit once the walk is done
   input  logic clear,
   input  logic read,
+  input  logic [8:0] read_addr,
   input  logic [8:0] read_limit,
+  input  logic done,
   output logic [8:0] head,
   output logic [8:0] tail,
   output logic [35:0] read_entries,
@@ -88,20 +91,20 @@ module l1d_release_log
   logic [3:0][8:0] word_q;
   logic [63:0] file_data;
 
-  assign same_word = head[8:2] == tail[8:2];
-  assign last_word = head[8:2] == read_limit[8:2];
+  assign same_word = read_addr[8:2] == tail[8:2];
+  assign last_word = read_addr[8:2] == read_limit[8:2];
   assign file_read = read & !same_word;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      span[slot] = 2'(slot) >= head[1:0] & (!last_word | 2'(slot) < read_limit[1:0]);
+      span[slot] = 2'(slot) >= read_addr[1:0] & (!last_word | 2'(slot) < read_limit[1:0]);
     end
   end
 
   l1d_regfile_64x64 u_file (
     .clk(clk),
     .read(file_read),
-    .read_addr(head[7:2]),
+    .read_addr(read_addr[7:2]),
     .read_data(file_data),
     .write(word_full),
     .write_addr(tail[7:2]),
@@ -136,8 +139,8 @@ module l1d_release_log
     head_next = head;
     if (clear) begin
       head_next = tail;
-    end else if (read) begin
-      head_next = last_word ? read_limit : {head[8:2] + 7'd1, 2'd0};
+    end else if (done) begin
+      head_next = read_limit;
     end
   end
 

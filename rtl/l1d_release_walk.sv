@@ -14,6 +14,7 @@ module l1d_release_walk
   output logic [1:0] fence_position,
   output logic [1:0] release_scope,
   output logic release_done,
+  output logic walk_start,
   input  logic early_store,
 
   // logs
@@ -25,6 +26,8 @@ module l1d_release_walk
   input  logic [3:0][3:0] log_valid,
   output logic [3:0] log_clear,
   output logic [3:0] log_read,
+  output logic [8:0] log_scan,
+  output logic [3:0] log_done,
   output logic [8:0] log_limit,
   output logic [3:0] slice_ahead,
 
@@ -145,6 +148,7 @@ module l1d_release_walk
   logic [9:0] walk_count;
 
   assign snapshot = phase == FENCE & fenced & !early_store;
+  assign walk_start = snapshot;
   assign full_walk = log_overflow[release_scope] | force_walk[release_scope];
 
   always_comb begin
@@ -216,20 +220,45 @@ module l1d_release_walk
 
   assign slot_freed = clean_sent;
 
-  // next line to walk, from the log or from the counter of a full walk. Log words are read one at a
-  // time and their entries sorted by slice into four queues. Each cycle one line whose slice has a
-  // free slot is chosen, from the queue heads or from the counter, into the line register, and
-  // placed in the next cycle; the order of the walk is free, so a slice whose two slots are busy
-  // holds up only its own entries. Every line placed by this release is marked in a map of the
-  // 512 ways, and a queue head whose line is marked or in the line register is dropped without
-  // taking a cycle: the first walk after the snapshot drains every row that the release covers.
+  // next line to walk, from the log or from the counter of a full walk.
+  //
+  // The log is read one word a cycle, from the position of the snapshot's log head up to the
+  // limit, and the entries of each word are sorted by slice into four queues. A slice takes the
+  // entries of a word together when its queue has room for all of them; otherwise it passes over
+  // them and every later entry of its own in that pass, and notes the word. Once a pass has read
+  // the limit, the next pass starts at the first word that any slice passed over, and each slice
+  // takes entries only from the word that it noted, so every entry is queued once. The log keeps
+  // the release's entries until its walk ends. A slice whose queue is full thus holds up none of
+  // the other slices.
+  //
+  // Each slice moves the line at its queue head into its own stage register when that is empty or
+  // placed in this cycle, and drops a head whose line is marked in the map of placed ways or
+  // waits in its stage register. Each cycle the lowest slice whose stage holds a line and that has
+  // a free slot places it. Every staged line is marked in the map, so a line listed twice in the
+  // log is walked once.
   localparam int SLICE_QUEUE_DEPTH = 16;
   localparam int QUEUE_W = $clog2(SLICE_QUEUE_DEPTH);
 
+  logic [8:0] scan;
+  logic [8:0] start;
+  logic scan_last;
   logic read_pending;
+  logic [8:0] read_position;
   logic [3:0] word_valid;
   logic [3:0][8:0] word_entry;
+  logic [8:0] word_position;
+  logic [6:0] word_index;
+  logic [3:0] wanted;
+  logic [3:0][6:0] take_from;
+  logic [3:0] passed;
+  logic [3:0][6:0] passed_at;
+  logic any_passed;
+  logic [8:0] pass_restart;
+  logic pass_end;
+  logic [3:0] slice_takes;
+  logic [3:0] word_slices;
   logic [3:0] word_move;
+  logic [3:0] slice_passes;
   logic [3:0][2:0] word_need;
   logic [3:0][3:0][1:0] word_rank;
   logic [3:0] slice_queue_fits;
@@ -240,15 +269,17 @@ module l1d_release_walk
   logic [3:0][127:0] walked;
   logic [3:0][6:0] head_entry;
   logic [3:0] head_known;
+  logic [3:0] stage_valid;
+  logic [3:0][6:0] stage_entry;
+  logic [3:0] stage_free;
+  logic [3:0] stage_load;
   logic [7:0] slot_room;
-  logic [3:0] slice_room;
-  logic [3:0] eligible;
-  logic [3:0] pick;
+  logic [3:0] placeable;
+  logic [3:0] place_pick;
   logic [3:0] pop;
-  logic count_pick;
-  logic chosen_valid;
-  logic [8:0] chosen;
-  logic line_valid;
+  logic count_load;
+  logic [1:0] count_slice;
+  logic [6:0] count_entry;
   logic [8:0] line;
   logic [1:0] line_way;
   logic [1:0] room;
@@ -257,95 +288,22 @@ module l1d_release_walk
   logic log_end;
   logic walk_end;
 
-  // a slot can take a line when it is empty or freed this cycle; the line register's line takes
-  // one of its slice's slots in this cycle
+  // a slot can take a line when it is empty or freed this cycle
   assign slot_room = ~slot_valid | slot_free;
 
+  // placing: the lowest slice whose stage holds a line and that has a free slot
   for (genvar slice = 0; slice < 4; slice++) begin : g_room
-    logic placing;
-    assign placing = line_valid & line[8:7] == 2'(slice);
-    assign slice_room[slice] = placing ? &slot_room[2 * slice +: 2] : |slot_room[2 * slice +: 2];
+    assign placeable[slice] = stage_valid[slice] & |slot_room[2 * slice +: 2];
   end
 
-  // the incoming word: the entries of one slice move into their queue together once it has room
-  // for all of them
-  always_comb begin
-    word_need = '0;
-    word_rank = '0;
-    for (int index = 0; index < 4; index++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        word_rank[index][slice] = word_need[slice][1:0];
-      end
-      if (word_valid[index]) begin
-        word_need[word_entry[index][8:7]] = word_need[word_entry[index][8:7]] + 3'd1;
-      end
-    end
-    for (int slice = 0; slice < 4; slice++) begin
-      slice_queue_fits[slice] = (QUEUE_W + 1)'(word_need[slice]) <=
-                                (QUEUE_W + 1)'(SLICE_QUEUE_DEPTH) - slice_queue_count[slice];
-    end
-    for (int index = 0; index < 4; index++) begin
-      word_move[index] = word_valid[index] & slice_queue_fits[word_entry[index][8:7]];
-    end
-  end
-
-  // queue heads: a head whose line was chosen before is dropped, and of the heads whose slice has
-  // room the lowest slice is chosen, unless a full walk chooses from its counter
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      head_entry[slice] = slice_queue_entry[slice][slice_queue_head[slice]];
-      head_known[slice] = slice_queue_count[slice] != '0 &
-                          (walked[slice][head_entry[slice]] | line_valid & line == {2'(slice), head_entry[slice]});
-      eligible[slice] = phase == WALK & !full_mode & slice_queue_count[slice] != '0 & !head_known[slice] &
-                        slice_room[slice];
-    end
-    pick = eligible & -eligible;
-    pop = pick | head_known;
-  end
-
-  assign count_pick = phase == WALK & full_mode & !walk_count[9] & slice_room[walk_count[1:0]];
-  assign chosen_valid = count_pick | pick != 4'd0;
+  assign place_pick = placeable & -placeable;
+  assign place = placeable != 4'd0;
 
   always_comb begin
-    chosen = {walk_count[1:0], walk_count[8:4], walk_count[3:2]};
-    for (int slice = 0; slice < 4; slice++) begin
-      if (pick[slice]) begin
-        chosen = {2'(slice), head_entry[slice]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      line_valid <= 1'b0;
-    end else begin
-      line_valid <= chosen_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (chosen_valid) begin
-      line <= chosen;
-    end
-  end
-
-  // the line register's line is marked as it is placed; the snapshot clears the map before the
-  // walk reads it
-  logic [3:0] mark_slice;
-  logic [127:0] mark_way;
-
-  for (genvar slice = 0; slice < 4; slice++) begin : g_mark_slice
-    assign mark_slice[slice] = line_valid & line[8:7] == 2'(slice);
-  end
-
-  for (genvar way = 0; way < 128; way++) begin : g_mark_way
-    assign mark_way[way] = line[6:0] == 7'(way);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int way = 0; way < 128; way++) begin
-        walked[slice][way] <= !snapshot & (walked[slice][way] | mark_slice[slice] & mark_way[way]);
+    line = {2'd0, stage_entry[0]};
+    for (int slice = 1; slice < 4; slice++) begin
+      if (place_pick[slice]) begin
+        line = {2'(slice), stage_entry[slice]};
       end
     end
   end
@@ -355,11 +313,151 @@ module l1d_release_walk
   assign line_way = line[1:0];
 
   assign room = slot_room[2 * line_slice +: 2];
-  assign place = line_valid;
   assign place_upper = !room[0];
 
+  // the scan of the log: one word a cycle from the snapshot's log head to the limit
+  assign scan_last = scan[8:2] == limit[8:2];
+
   always_comb begin
-    log_end = log_head[release_scope] == limit & word_valid == 4'd0 & !read_pending;
+    for (int scope = 0; scope < 4; scope++) begin
+      log_read[scope] = phase == WALK & !full_mode & release_scope == 2'(scope) & scan != limit;
+    end
+  end
+
+  assign log_scan = scan;
+
+  // the incoming word, consumed in the cycle in which it arrives
+  assign word_index = word_position[8:2] - start[8:2];
+
+  always_comb begin
+    word_need = '0;
+    word_rank = '0;
+    word_slices = '0;
+    for (int index = 0; index < 4; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        word_rank[index][slice] = word_need[slice][1:0];
+      end
+      if (word_valid[index]) begin
+        word_need[word_entry[index][8:7]] = word_need[word_entry[index][8:7]] + 3'd1;
+        word_slices[word_entry[index][8:7]] = 1'b1;
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_takes[slice] = wanted[slice] & !passed[slice] & word_index >= take_from[slice];
+      slice_queue_fits[slice] = slice_takes[slice] &
+                                (QUEUE_W + 1)'(word_need[slice]) <=
+                                (QUEUE_W + 1)'(SLICE_QUEUE_DEPTH) - slice_queue_count[slice];
+      slice_passes[slice] = word_slices[slice] & slice_takes[slice] & !slice_queue_fits[slice];
+    end
+    for (int index = 0; index < 4; index++) begin
+      word_move[index] = word_valid[index] & slice_queue_fits[word_entry[index][8:7]];
+    end
+  end
+
+  // a pass after which a slice still has entries to take ends once it has read the limit and its
+  // last word has been taken
+  assign pass_end = phase == WALK & !full_mode & scan == limit & !read_pending & word_valid == 4'd0 & any_passed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      word_valid <= 4'd0;
+    end else begin
+      read_pending <= log_read != 4'd0;
+      word_valid <= read_pending ? log_valid[release_scope] : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_position <= scan;
+    if (read_pending) begin
+      word_entry <= log_entries[release_scope];
+      word_position <= read_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      scan <= log_head[release_scope];
+      start <= log_head[release_scope];
+      wanted <= 4'hf;
+      take_from <= '0;
+      passed <= 4'd0;
+      any_passed <= 1'b0;
+    end else if (pass_end) begin
+      scan <= pass_restart;
+      wanted <= passed;
+      take_from <= passed_at;
+      passed <= 4'd0;
+      any_passed <= 1'b0;
+    end else begin
+      if (log_read != 4'd0) begin
+        scan <= scan_last ? limit : {scan[8:2] + 7'd1, 2'd0};
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (slice_passes[slice]) begin
+          passed[slice] <= 1'b1;
+          passed_at[slice] <= word_index;
+        end
+      end
+      if (slice_passes != 4'd0 & !any_passed) begin
+        any_passed <= 1'b1;
+        pass_restart <= word_position;
+      end
+    end
+  end
+
+  // queue heads: a head whose line was marked or waits in its stage register is dropped, and
+  // the next one moves into the stage register when that is free in the next cycle
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      head_entry[slice] = slice_queue_entry[slice][slice_queue_head[slice]];
+      head_known[slice] = slice_queue_count[slice] != '0 &
+                          (walked[slice][head_entry[slice]] | stage_valid[slice] & stage_entry[slice] == head_entry[slice]);
+      stage_free[slice] = !stage_valid[slice] | place_pick[slice];
+      stage_load[slice] = phase == WALK & !full_mode & slice_queue_count[slice] != '0 & !head_known[slice] &
+                          stage_free[slice];
+    end
+    pop = stage_load | head_known;
+  end
+
+  // a full walk stages the ways in the order of its counter
+  assign count_slice = walk_count[1:0];
+  assign count_entry = {walk_count[8:4], walk_count[3:2]};
+  assign count_load = phase == WALK & full_mode & !walk_count[9] & stage_free[count_slice];
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_stage
+    logic count_here;
+
+    assign count_here = count_load & count_slice == 2'(slice);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stage_valid[slice] <= 1'b0;
+      end else begin
+        stage_valid[slice] <= stage_load[slice] | count_here | stage_valid[slice] & !place_pick[slice];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_load[slice]) begin
+        stage_entry[slice] <= head_entry[slice];
+      end else if (count_here) begin
+        stage_entry[slice] <= count_entry;
+      end
+    end
+
+    // a staged line is marked in its slice's map; the snapshot clears the map before the walk
+    // reads it
+    always_ff @(posedge clk) begin
+      for (int way = 0; way < 128; way++) begin
+        walked[slice][way] <= !snapshot & (walked[slice][way] | stage_valid[slice] & stage_entry[slice] == 7'(way));
+      end
+    end
+  end
+
+  always_comb begin
+    log_end = scan == limit & !read_pending & word_valid == 4'd0 & !any_passed & stage_valid == 4'd0;
     for (int slice = 0; slice < 4; slice++) begin
       if (slice_queue_count[slice] != '0) begin
         log_end = 1'b0;
@@ -367,29 +465,12 @@ module l1d_release_walk
     end
   end
 
-  assign walk_end = phase == WALK & !line_valid & (full_mode ? walk_count[9] : log_end);
+  assign walk_end = phase == WALK & (full_mode ? walk_count[9] & stage_valid == 4'd0 : log_end);
 
+  // the log's head moves to the limit once the walk has ended
   always_comb begin
     for (int scope = 0; scope < 4; scope++) begin
-      log_read[scope] = phase == WALK & !full_mode & release_scope == 2'(scope) & word_valid == 4'd0 &
-                        !read_pending & log_head[scope] != limit;
-    end
-  end
-
-  // a word is read only while the incoming word is empty, so it arrives into an empty one
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      word_valid <= 4'd0;
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= log_read != 4'd0;
-      word_valid <= read_pending ? log_valid[release_scope] : word_valid & ~word_move;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      word_entry <= log_entries[release_scope];
+      log_done[scope] = walk_end & !full_mode & release_scope == 2'(scope);
     end
   end
 
@@ -441,10 +522,11 @@ module l1d_release_walk
     end
   end
 
-  // slices of queued and chosen entries, for which the top is asked for slots before their lines
-  // are placed, so that a slice whose slots were all free has a slot when its line arrives
+  // slices of queued, incoming and staged entries, for which the top is asked for slots before
+  // their lines are placed, so that a slice whose slots were all free has a slot when its line
+  // arrives
   always_comb begin
-    slice_ahead = 4'd0;
+    slice_ahead = stage_valid;
     for (int slice = 0; slice < 4; slice++) begin
       if (slice_queue_count[slice] != '0) begin
         slice_ahead[slice] = 1'b1;
@@ -454,9 +536,6 @@ module l1d_release_walk
       if (word_valid[index]) begin
         slice_ahead[word_entry[index][8:7]] = 1'b1;
       end
-    end
-    if (line_valid) begin
-      slice_ahead[line[8:7]] = 1'b1;
     end
     if (phase != WALK | full_mode) begin
       slice_ahead = 4'd0;
@@ -472,8 +551,7 @@ module l1d_release_walk
     if (reset) begin
       reset_edges <= reset_edges == 3'd4 ? reset_edges : reset_edges + 3'd1;
     end else if (reset_edges == 3'd4) begin
-      assert (!read_pending | word_valid == 4'd0);
-      assert (!line_valid | slot_room[2 * line_slice +: 2] != 2'b00);
+      assert (!place | room != 2'b00);
     end
   end
 `endif
@@ -481,7 +559,7 @@ module l1d_release_walk
   always_ff @(posedge clk) begin
     if (snapshot) begin
       walk_count <= 10'd0;
-    end else if (count_pick) begin
+    end else if (count_load) begin
       walk_count <= walk_count + 10'd1;
     end
   end

@@ -7,7 +7,7 @@ package l1d_tb_pkg;
   // one whose log lists half of its lines twice, and one whose lines all sit in one slice
   localparam real SPREAD_ORDER_RATE = 0.95;
   localparam real DUPLICATE_LOG_RATE = 0.94;
-  localparam real ONE_SLICE_RATE = 0.29;
+  localparam real ONE_SLICE_RATE = 0.311;
   localparam int STATUS_BITS = 32'h0001_01ff;
   localparam int REQUEST_TIMEOUT = 10000;
   localparam int MAX_ERRORS = 20;

@@ -1032,19 +1032,20 @@
                           rate));
   endtask
 
-  // releases of 64 consecutive lines, L(n) in slice n mod 4, stored in scope 1 in a given order.
-  // A line named a second time in the order is stored in scope 2 and cleaned by a release of that
-  // scope first, which clears its logged bit of scope 1, so that the log of scope 1 lists it again.
-  // The order of the walk is free, so every such release must keep the rate that the
-  // specification gives (Release rate) for lines spread over the slices.
-  task automatic release_in_order(int order [$], output real rate, output int rows);
-    logic [47:0] lines [64];
-    bit logged [64];
+  // releases of consecutive lines from a line of slice 0, set 0, so that L(n) lies in slice n mod 4,
+  // stored in scope 1 in a given order. A line named a second time in the order is stored in scope
+  // 2 and cleaned by a release of that scope first, which clears its logged bit of scope 1, so that
+  // the log of scope 1 lists it again. With split set, row 0 of each line is stored on port 0 and
+  // row 1 on port 1. The order of the walk is free, so every such release must keep the rate that
+  // the specification gives (Release rate) for lines spread over the slices.
+  task automatic release_in_order(int order [$], int count, bit split, output real rate, output int rows);
+    logic [47:0] lines [256];
+    bit logged [256];
     longint tag;
     empty_cache();
     tag = fresh_tag();
-    for (int n = 0; n < 64; n++) begin
-      lines[n] = line_address(n % 4, n / 4, tag);
+    for (int n = 0; n < count; n++) begin
+      lines[n] = line_address(n % 4, (n / 4) % 32, tag + n / 128);
       logged[n] = 0;
     end
     foreach (order[i]) begin
@@ -1054,7 +1055,12 @@
         void'(release_scope(0, 2));
         wait_idle();
       end
-      write_line(0, lines[order[i]], 1);
+      if (split) begin
+        void'(store(0, {lines[order[i]][47:7], 7'd0}, random.row(), ALL_BYTES, 1));
+        void'(store(1, {lines[order[i]][47:7], 7'd64}, random.row(), ALL_BYTES, 1));
+      end else begin
+        write_line(0, lines[order[i]], 1);
+      end
       wait_idle();
       logged[order[i]] = 1;
     end
@@ -1062,16 +1068,26 @@
     release_rate(0, 1, rate, rows);
   endtask
 
-  task automatic expect_order_rate(string what, int order [$], real figure);
+  task automatic expect_order_rate(string what, int order [$], real figure, int count = 64, bit split = 0);
     real rate;
     int rows;
-    release_in_order(order, rate, rows);
-    $display("%0d the release of 64 lines logged %0s, %0d entries, drained %0d rows at %0.3f rows per cycle",
-             cycle, what, order.size(), rows, rate);
-    expect_true(rows == 128, $sformatf("the release of 64 dirty lines logged %0s drained %0d rows", what, rows));
-    expect_true(rate >= figure, $sformatf("the release of 64 lines logged %0s drained %0.3f rows per cycle, under %0.2f",
-                                          what, rate, figure));
+    release_in_order(order, count, split, rate, rows);
+    $display("%0d the release of %0d lines logged %0s, %0d entries, drained %0d rows at %0.3f rows per cycle",
+             cycle, count, what, order.size(), rows, rate);
+    expect_true(rows == 2 * count, $sformatf("the release of %0d dirty lines logged %0s drained %0d rows", count, what, rows));
+    expect_true(rate >= figure, $sformatf("the release of %0d lines logged %0s drained %0.3f rows per cycle, under %0.3f",
+                                          count, what, rate, figure));
   endtask
+
+  // the lines of a release of count consecutive lines, in runs of run lines of one slice: for each
+  // group of 4 * run lines from b, the lines of slice 0 of the group, then of slice 1, 2 and 3
+  function automatic void slice_runs(int count, int run, output int order [$]);
+    order.delete();
+    for (int base = 0; base < count; base += 4 * run)
+      for (int slice = 0; slice < 4; slice++)
+        for (int j = 0; j < run; j++)
+          order.push_back(base + slice + 4 * j);
+  endfunction
 
   // a random merge of four lists that keeps the order within each
   task automatic merge_lists(int lists [4][$], output int order [$]);
@@ -1150,7 +1166,34 @@
     release_rate(0, 1, rate, rows);
     $display("%0d the release of 32 lines of slice %0d drained %0d rows at %0.3f rows per cycle", cycle, slice, rows, rate);
     expect_true(rows == 64, $sformatf("the release of 32 dirty lines of slice %0d drained %0d rows", slice, rows));
-    expect_true(rate >= ONE_SLICE_RATE, $sformatf("the release of 32 lines of slice %0d drained %0.3f rows per cycle, under %0.2f",
+    expect_true(rate >= ONE_SLICE_RATE, $sformatf("the release of 32 lines of slice %0d drained %0.3f rows per cycle, under %0.3f",
+                                                  slice, rate, ONE_SLICE_RATE));
+  endtask
+
+  // 64 lines of one slice, two in each set: tag t1 in each of its 32 sets, then tag t2 in each,
+  // both rows of each line stored on ports 0 and 1 in that order. The slice holds two lines at a
+  // time, so the rate is bounded by the hold loop as above.
+  task automatic one_slice_two_tags(int slice);
+    real rate;
+    int rows;
+    longint tags [2];
+    logic [47:0] address;
+    empty_cache();
+    tags[0] = fresh_tag();
+    tags[1] = fresh_tag();
+    foreach (tags[t])
+      for (int set = 0; set < 32; set++) begin
+        address = line_address(slice, set, tags[t]);
+        void'(store(0, address, random.row(), ALL_BYTES, 1));
+        void'(store(1, address | 48'd64, random.row(), ALL_BYTES, 1));
+        wait_idle();
+      end
+    step(10);
+    release_rate(0, 1, rate, rows);
+    $display("%0d the release of 64 lines of slice %0d, two tags in each set, drained %0d rows at %0.3f rows per cycle",
+             cycle, slice, rows, rate);
+    expect_true(rows == 128, $sformatf("the release of 64 dirty lines of slice %0d drained %0d rows", slice, rows));
+    expect_true(rate >= ONE_SLICE_RATE, $sformatf("the release of 64 lines of slice %0d, two tags in each set, drained %0.3f rows per cycle, under %0.3f",
                                                   slice, rate, ONE_SLICE_RATE));
   endtask
 
@@ -1166,13 +1209,19 @@
     announce("releases of 32 lines of one slice");
     for (int slice = 0; slice < 4; slice++)
       one_slice_release(slice);
+    announce("releases of 64 lines of one slice, two tags in each set");
+    one_slice_two_tags(0);
+    one_slice_two_tags(3);
     announce("releases of 64 spread lines logged in other orders");
-    order.delete();
-    for (int block = 0; block < 64; block += 16)
-      for (int slice = 0; slice < 4; slice++)
-        for (int j = 0; j < 4; j++)
-          order.push_back(block + slice + 4 * j);
-    expect_order_rate("slice by slice", order, SPREAD_ORDER_RATE);
+    slice_runs(64, 4, order);
+    expect_order_rate("in blocks of 16 slice by slice", order, SPREAD_ORDER_RATE);
+    announce("releases of 128 and 256 spread lines logged slice by slice");
+    slice_runs(128, 32, order);
+    expect_order_rate("slice by slice", order, SPREAD_ORDER_RATE, 128, 1);
+    slice_runs(256, 64, order);
+    expect_order_rate("slice by slice", order, SPREAD_ORDER_RATE, 256, 1);
+    slice_runs(256, 32, order);
+    expect_order_rate("in runs of 32 lines of one slice", order, SPREAD_ORDER_RATE, 256, 1);
     for (int round = 0; round < 6; round++) begin
       order.delete();
       for (int n = 0; n < 64; n++)
