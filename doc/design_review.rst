@@ -11,7 +11,8 @@ model and D44 to D49 counterexamples of the pipeline model. D50 and D51
 came from long random runs and from reading the design after the changes
 that raised the release rate, and D52 from the top's placement timing. D53
 to D57 came from driving the top, and for D53 a slice as well, at their
-ports with legal input. The protocol models are described in the
+ports with legal input, and D58 and D59 from the release rates of other
+store orders after the fix of D57. The protocol models are described in the
 specification.
 
 Each row gives the failing case, its severity, the fix, and the bench case
@@ -697,17 +698,52 @@ says so.
        cleaned stopped asking for slots until its next line was placed.
      - medium
      - Log entries are sorted by slice into four queues of 16, and each
-       cycle a line of any slice with a free slot is chosen into a line
-       register and placed in the next cycle. A map of the 512 ways marks
-       every line that the release has placed, and a queue head whose line
-       is marked or in the line register is dropped at once. ``cmd_slot_request`` is raised for the
-       slices of the entries not yet placed.
+       cycle a staged line of any slice with a free slot is placed (rows
+       D58 and D59). A map of the 512 ways marks every line that the
+       release has staged, and a queue head whose line is marked or staged
+       is dropped at once. ``cmd_slot_request`` is raised for the slices of
+       the entries not yet placed.
      - bench run ``test=release``, cases "releases of 64 spread lines
-       logged in other orders": 64 lines stored slice by slice (0.992 rows
-       per cycle), six random store orders, the log whose every word opens
+       logged in other orders": 64 lines stored in blocks of 16 slice by
+       slice (1.000 rows per cycle), six random store orders, the log whose every word opens
        with an entry of slice 0 (1.000) and six random logs that list eight
        lines of each slice twice, each against the figures in the
        specification, Release rate; on the walker before the mend 14 of
        them fail. Bench run ``test=review``, cases "D57 a release
        of 64 lines whose log lists 32 of them twice" and "a release whose
        log lists half of its lines twice" (16 lines), both 1.000
+   * - D58
+     - A spread release drained 0.365 rows per cycle for 256 lines stored
+       slice by slice, 0.483 for 128 lines and 0.534 for 256 lines in runs
+       of 32 lines of one slice. A log word was read only once the last
+       one's entries had entered their queues, and a slice's entries
+       entered only when its queue had room for all of them, so a slice
+       with more than 16 lines ahead in the log held up the others while
+       it drained two held lines at a time.
+     - medium
+     - The walker reads a log word every cycle. A slice whose queue cannot
+       take its entries of a word passes over them and over its later
+       entries in that pass, and the next pass starts at the first word
+       passed over; the log keeps the release's entries until the walk
+       ends. A slice whose walk has drained fewer rows than another's gets
+       the first turn among operations, so that the slices finish
+       together.
+     - bench run ``test=release``, cases "releases of 128 and 256 spread
+       lines logged slice by slice": 128 lines slice by slice (0.977), 256
+       lines slice by slice (0.966) and 256 lines in runs of 32 (0.988),
+       each against the figure in the specification, Release rate; on the
+       walker before the mend all three fail
+   * - D59
+     - A release of lines all in one slice drained 0.299 rows per cycle for
+       64 lines stored as two tags in each set, and 0.303 for 32 lines,
+       under the 0.311 that the specification gave before the slice
+       queues: the walker placed a chosen line from a line register a
+       cycle after choosing it, which made every hold a cycle longer.
+     - low
+     - Each slice stages its next line ahead of any free slot, and a
+       staged line is placed in the cycle in which its slice's slot is
+       freed.
+     - bench run ``test=release``, cases "releases of 32 lines of one
+       slice" (0.320 in each slice) and "releases of 64 lines of one slice,
+       two tags in each set" (0.314 in slices 0 and 3), against 0.311; on
+       the walker before the mend all six fail

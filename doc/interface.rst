@@ -259,8 +259,9 @@ Register             addr[7:0]  Bits         Access      Reset  Meaning
 ===================  =========  ===========  ==========  =====  ===================================================
 
 The overflow bit is set when an append finds 256 entries in the log, and it
-is cleared when the next release of that scope takes its snapshot. The walk
-of a release lowers the entry count as it reads the entries.
+is cleared when the next release of that scope takes its snapshot. The
+entries that a release walks are counted, and take room in the log, until
+its walk has ended; the count then drops by their number.
 
 A configuration access returns ``STATUS_OK`` with the register's value after
 the access in ``data[31:0]`` and zeros in ``data[511:32]``. It returns

@@ -403,7 +403,7 @@ edge ``e + 4``. The top raises ``slot_ok[s]`` only while its registered copy
 of ``cmd_slot_request[s]`` or ``cmd_smb_request[s]`` is high. ``u_release``
 loads ``cmd_slot_request[s]`` high while the walk holds a line of slice s,
 has a drain or a clean ready for it or holds a log entry of slice s not yet
-placed (in its incoming log word, its queue of slice s or its line
+placed (in its incoming log word, its queue of slice s or its stage
 register), and while the miss table holds an entry
 of slice s with victim rows to drain, a fill to write or a replay to send.
 A replay waiting behind an access of its line whose row is still being read

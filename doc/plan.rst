@@ -384,7 +384,9 @@ regfile one whole word at a time. The walker reads the tail word from the
 flops.
 
 A log whose 256 entries are in use sets its overflow bit and drops further
-appends. The snapshot of a release of that scope empties the log and clears
+appends. The entries of a release stay in use until its walk ends, since the
+walker may read them more than once, and the log's head then moves to the
+snapshot's limit. The snapshot of a release of that scope empties the log and clears
 its overflow bit, and the release then walks every tag. A release whose
 force-walk bit is set does the same. Appends after the snapshot are kept, so
 a line dirtied during that walk is either drained by the walk or logged
@@ -658,48 +660,62 @@ has a target of one row per cycle. The release partition sends one command
 per cycle. A clean goes in a cycle that carries no operation for its slice,
 so it runs at once, and a slot promise holds a store-merge buffer credit only
 when the release partition asks for one for a fill or a replayed store. The
-bench's workload run at commit ``846f599`` measures 1.000 rows per cycle
+bench's workload run at commit ``f84e8aa`` measures 1.000 rows per cycle
 (``FIGURE release_rows_per_cycle``).
 
-The walker reads the log one word at a time and sorts its entries by slice
-into four queues of 16 entries. Each cycle it chooses one line whose slice
-has a free slot, from the queue heads, lowest slice first, into a line
-register, and places it in the next cycle; the order of the walk follows the
-free slots, not the log, so a slice whose two held lines are still being
-drained holds up only its own entries. The release partition asks for slots
-for the slices of the queued entries before their lines are placed.
+The walker reads the log one word a cycle, from the snapshot's head to its
+limit, and sorts the entries by slice into four queues of 16 entries. A
+slice takes its entries of a word together when its queue has room for all
+of them. Otherwise it passes over them and over its later entries in that
+pass and notes the word; once a pass has read the limit, the next one starts
+at the first noted word, and each slice takes entries only from the word it
+noted on, so each entry is queued once. A slice whose queue is full
+therefore holds up none of the others. Each slice moves its queue head into
+a stage register of its own, and each cycle the lowest slice whose stage
+holds a line and that has a free slot places that line. The order of the
+walk follows the free slots, not the log, so a slice whose two held lines
+are still being drained holds up only its own entries. The release
+partition asks for slots for the slices of the queued, incoming and staged
+entries before their lines are placed. Among the slices offered an
+operation, after fills or replayed stores in a merging slot and second rows,
+a slice whose walk has drained at least two rows fewer than another slice's
+goes first, so that the slices of a spread release finish together.
 
 A line is listed twice in its log when the clean of a release of another
 scope has cleared its logged bit and a store has logged it again. It is
-walked once: each line that the release places is marked in a map of the
+walked once: each line that the release stages is marked in a map of the
 512 ways, which the snapshot clears, and a queue head whose line is marked
-or waits in the line register is dropped in the cycle in which it reaches
-the head, however far apart the two entries stand.
+or waits in its slice's stage register is dropped in the cycle in which it
+reaches the head, however far apart the two entries stand.
 
 A spread release keeps at least 0.95 rows per cycle in whatever order its
 lines were stored, and at least 0.94 rows per cycle when half of its lines
-are listed twice with a line of the same slice between the two entries. The
-cases that end the bench's release run, at commit ``846f599``, measure 0.992
-for 64 lines stored slice by slice, 1.000 for 64 lines listed 96 times with
-every log word opening with an entry of slice 0, and 1.000 for each of six
-random store orders and six random logs that list eight lines of each
-slice twice. Over seeds 1 to 40 the lowest of 240 random store orders is
-0.955 (two orders, the next 0.970), and the lowest of 240 such random logs
-0.955. The review run's releases whose logs list lines twice measure 1.000.
+are listed twice with a line of the same slice between the two entries.
+What it loses is the start of a log whose first words hold the lines of one
+or two slices only, while the walker reads on to the others, at one word a
+cycle. The cases that end the bench's release run, at commit ``f84e8aa``,
+measure 1.000 for 64 lines stored in blocks of 16 slice by slice, 0.977 for
+128 lines stored slice by slice, 0.966 for 256 lines stored slice by slice,
+0.988 for 256 lines stored in runs of 32 lines of one slice, and 1.000 for
+64 lines listed 96 times with every log word opening with an entry of slice
+0, for each of six random store orders and for six random logs that list
+eight lines of each slice twice. Over seeds 1 to 40 every one of the 240
+random store orders and the 240 such random logs measures 1.000. The review
+run's releases whose logs list lines twice measure 1.000.
 
 A release whose lines all sit in one slice is bounded by that slice. The
 slice holds at most two lines at a time, and a held line is freed only by
-its clean. A hold lasts about 13 to 14 cycles: two drains, eight cycles from
+its clean. A hold lasts about 12 to 13 cycles: two drains, eight cycles from
 the last drain until its clean can go (through the slice's result register,
 the top's event register and the release partition's input and completion
-registers), one cycle to free the slot, one in the walker's line register,
-one to issue the next line's first drain and one more for the top's release
-command register. Two lines per 13 cycles give at most 4 rows in 13 cycles
-(0.308). A release of 32 lines of one slice must keep 0.29 rows per cycle,
-and the release run measures 0.303 in each slice; the workload run at
-commit ``846f599`` measures 0.296 (``FIGURE
-release_rows_per_cycle_one_slice``). A third held line per slice, or a
-shorter loop, would raise it.
+registers), one cycle to free the slot and place the staged line, one to
+issue the next line's first drain and one more for the top's release
+command register. Two lines per 12 cycles give at most 4 rows in 12 cycles
+(0.333). Such a release must keep 0.311 rows per cycle. At commit
+``f84e8aa`` the release run measures 0.320 for 32 lines in each slice and
+0.314 for 64 lines of slice 0 or slice 3 stored as two tags in each set, and
+the workload run 0.311 (``FIGURE release_rows_per_cycle_one_slice``). A
+third held line per slice, or a shorter loop, would raise it.
 
 Reset sequence
 --------------

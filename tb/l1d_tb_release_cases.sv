@@ -1197,12 +1197,14 @@
                                                   slice, rate, ONE_SLICE_RATE));
   endtask
 
-  // releases of 32 lines of each slice, then the release rate of lines spread over the slices,
-  // whatever the order of their log:
-  // A, each block of 16 lines logged slice by slice; random orders of the 64 lines; C, every log
-  // word opening with an entry of slice 0 and 32 lines listed twice (x0 x1 y1 x1, y0 x2 y2 x2,
-  // x0 x3 y3 x3 for each group of eight, xk = L(i+k), yk = L(i+k+4)); and random orders in which
-  // eight lines of each slice are listed twice, each with a line of its slice between.
+  // releases of 32 lines of each slice and of 64 lines of one slice, then the release rate of lines
+  // spread over the slices, whatever the order of their log: 64 lines in blocks of 16 logged slice
+  // by slice; 128 and 256 lines logged slice by slice, and 256 in runs of 32 lines of one slice
+  // (more lines of one slice ahead in the log than its walk queue holds); random orders of 64
+  // lines; every log word opening with an entry of slice 0 and 32 lines listed twice (x0 x1 y1 x1,
+  // y0 x2 y2 x2, x0 x3 y3 x3 for each group of eight, xk = L(i+k), yk = L(i+k+4)); and random
+  // orders in which eight lines of each slice are listed twice, each with a line of its slice
+  // between.
   task automatic release_orders();
     int order [$];
     int lists [4][$];

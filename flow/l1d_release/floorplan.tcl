@@ -114,7 +114,10 @@ puts "south input band: [dict size $band_flops] registers in [format %.1f $band_
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
-# power grid: followpins on M1 and M2, straps on M5 and M6, M6 as the partition's supply pins
+# power grid: followpins on M1 and M2, straps on M5 and M6, M6 as the partition's supply pins.
+# The partition is fed over its M6 pins, so the drop lies mostly in the rails between M5 straps:
+# with M5 at the M6 pitch of 5.4 um the static drop read 1.0029% of the supply against a share of
+# 1.0%, and the M5 straps stand at half that pitch
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -122,7 +125,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
