@@ -1221,6 +1221,24 @@ module l1d_tb;
     wait_idle();
     l2.ready_percent = 100;
 
+    // a release of three lines of one slice: the third waits in the walker for a slot of its slice
+    // after every entry has been read, and the release may return only once L2 has taken that
+    // line's rows too. L2 takes the first lines' rows at once and then holds from a given edge after
+    // the release for 60 edges, from 0 to 40 edges in steps of 2, so that in some round it holds
+    // the third line's rows while that line's clean frees its slot.
+    announce("releases of three lines of one slice, L2 held from a later edge in each round");
+    for (int offset = 0; offset <= 40; offset += 2) begin
+      for (int k = 0; k < 3; k++)
+        write_line(k % 2, line_address(2, 4 + k, fresh_tag()), 1);
+      wait_idle();
+      void'(release_scope(0, 1));
+      step(offset);
+      l2.hold = 1;
+      step(60);
+      l2.hold = 0;
+      wait_idle();
+    end
+
     announce("L2 holds requests while its response waits");
     l2.block_on_response = 1;
     dirty_set(1, 28, 3, lines);
