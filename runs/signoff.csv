@@ -18,7 +18,7 @@ l1d_release,wire_length_um,463097
 l1d_slice,bench_hit_latency_cycles,7
 l1d_slice,bench_load_hits_per_cycle,2
 l1d_slice,bench_release_rows_per_cycle,1
-l1d_slice,bench_release_rows_per_cycle_one_slice,0.296
+l1d_slice,bench_release_rows_per_cycle_one_slice,0.311
 l1d_slice,cell_area_um2,6064.27
 l1d_slice,core_area_um2,21216.3
 l1d_slice,die_area_um2,22530.2
@@ -26,7 +26,7 @@ l1d_slice,excepted_endpoints,0
 l1d_slice,exceptions,2
 l1d_slice,hold_slack_ns,0.002553
 l1d_slice,period_ns,1
-l1d_slice,power_mw,56.1541
+l1d_slice,power_mw,56.1463
 l1d_slice,setup_slack_ns,0.002883
 l1d_slice,synth_cells,31649
 l1d_slice,timed_endpoints,35422

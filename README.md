@@ -31,20 +31,26 @@ record `runs/2026-12-25_log_path.rst`; run `unbuffer` changed only its
 buffers) and `doc/l1d_release.png` (run `slice-queues`).
 
 **The design is not signed off.** The RTL changed after the freeze for
-six faults found by driving the top at its ports with legal input
-(design-review rows D53 to D57): a store that allocated an invalid way held
-by a walk was never written back, the miss table could fill with entries
-that wait for events still queued behind it and hang the miss path (with
-one slice, and with four slices at once), load hits returned at a + 8 while
-a miss of another slice waited, a lone miss could wait for nearly a whole
-release walk, and spread releases drained well under one row a cycle (0.444
-for lines stored slice by slice, 0.853 and 0.908 for logs listing half of
-their lines twice). Each has a case in the bench that fails on the RTL
-before its mend. The last mend (8591ba5 and 91f4ad0) is in the release
-partition's walker, which now sorts log entries by slice into four queues,
-walks a line of any slice that has a free slot, and walks each line once
-however often its log lists it (the cases that end bench run `release`, record
-`runs/2026-12-25_slice_queues.rst`).
+faults found by driving the top at its ports with legal input and by
+measuring release rates of other store orders (design-review rows D53 to
+D59): a store that allocated an invalid way held by a walk was never
+written back, the miss table could fill with entries that wait for events
+still queued behind it and hang the miss path (with one slice, and with
+four slices at once), load hits returned at a + 8 while a miss of another
+slice waited, a lone miss could wait for nearly a whole release walk,
+spread releases drained well under one row a cycle (0.444 for lines stored
+slice by slice, 0.853 and 0.908 for logs listing half of their lines twice,
+and, with the walker's slice queues, 0.365 for 256 lines stored slice by
+slice), and a release of lines all in one slice had slowed to 0.299. Each
+has a case in the bench that fails on the RTL before its mend. The last
+mend (f84e8aa) is in the release partition's walker. It reads one log word
+a cycle and sorts the entries into four slice queues; a slice whose queue
+is full passes over its entries and takes them in a later pass over the
+log; each slice stages its next line and places it in the cycle in which
+one of its slots frees; each line is walked once however often its log
+lists it; and a slice whose walk has drained fewer rows than another's gets
+the first turn (the cases that end bench run `release`, record
+`runs/2026-12-27_walker_passes.rst`).
 
 The release partition is laid out on the present RTL (run
 `slice-queues`, RTL of 91f4ad0, flow of 2f9d430, record
@@ -105,7 +111,7 @@ walker's slice queues (D57).
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
 | Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it), and in every gate-level run of both partitions' present sign-off runs, each partition's netlist in place of its RTL. On earlier RTL also with the top's final netlist and its partitions, in every gate-level run from zeros, three random starts and all ones | `make test`; sign-off `gatesim` in `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); earlier in `l1d_top_full` (5d0893d and 9f91af1) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
-| Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000 in the workload run; 64 lines stored slice by slice 0.992, 240 random store orders 0.955 at least, 240 random logs listing 32 of 64 lines twice 0.955 at least, the log-order case 1.000; 32 lines all in one slice: 0.303 in the release run, 0.296 in the workload run (0.311 before the walker's line register) | workload run, and release run over seeds 1 to 40, 846f599 |
+| Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000 in the workload run; stored slice by slice: 64 lines in blocks of 16 1.000, 128 lines 0.977, 256 lines 0.966, 256 lines in runs of 32 of one slice 0.988; every one of 240 random store orders and 240 random logs listing 32 of 64 lines twice 1.000, the log-order case 1.000. Lines all in one slice (bounded by the slice, specification figure 0.311): 32 lines 0.320 in each slice, 64 lines as two tags a set 0.314, 0.311 in the workload run | workload run, and release run over seeds 1 to 40, f84e8aa |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
 | Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.1% final); release partition 55.4% at the floorplan (65.9% final) | floorplan and final stage metrics of runs log-path (slice) and slice-queues (release partition) |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
@@ -114,14 +120,14 @@ walker's slice queues (D57).
 | Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition **1.0029% on VDD** (7.02 mV), over its 1.0% share, and 0.93% on VSS; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.36% and 1.25% on the final of run grt-estimate (earlier RTL) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430), `l1d_top_full` (9f91af1 and 61a4e07) |
 | Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 43,988 (11,405 flops), top 23,017 (6,441 flops); sign-off allows 1.5 times the levels' settings of 46,000, 36,000 and 26,000 | synthesis of the present RTL: runs `log-path` (slice, top) and `slice-queues` (release partition, 91f4ad0) |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
-| Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 12 s, the longest (release, with the cases of other store and log orders) in 3.1 s, with the port checker of the bubble request bound; the reset run ends with two loads that miss in slices 3 and 0 at the first ready edge and checks that L2 reads slice 0's line first | `make test` at 094c76b |
+| Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 15 s, the longest (review) in 4.3 s and release, with the cases of other store and log orders, in 4.2 s, with the port checker of the bubble request bound; the reset run ends with two loads that miss in slices 3 and 0 at the first ready edge and checks that L2 reads slice 0's line first | `make test` at 1ec4ed7 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 of 30 (one set aside by rule) and 18 of 20 (`l1d_slice_full` of run unbuffer), release partition 27 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | `l1d_slice_full` of run unbuffer (8bdff04); `signoff run --only design,bench,mutants` of the release partition and the top on the RTL and bench of 5652cb3 (record `runs/2026-12-25_slice_queues.rst`) |
 | Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top's run at 149ead3 read 100% of lines and 99.7% of branches (the same kind of branch) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); CI's sign-off run of the top (149ead3) |
 
 ## Closed and open
 
 Closed: the specification, the interface specification, the partition
-interfaces and the design-review table (D1 to D57); both Murphi models
+interfaces and the design-review table (D1 to D59); both Murphi models
 (`make model`); the RTL of all three levels at full size, clean under
 `make lint`; the self-checking testbench with its reference model, a
 directed case for every design-review row that a bench can reach and a
@@ -143,11 +149,11 @@ every chain link is timed;
 the targets `make handoff` and `make signoff`.
 
 RTL freeze was declared at commit c9098d9. The RTL changed after it only
-for the faults of rows D53 to D57 (slice victim choice, the miss table and
+for the faults of rows D53 to D59 (slice victim choice, the miss table and
 walk, the release partition's command choice and slot requests, the top's
 grant stop, arbiters and the asks of its event logic, and the walker's log
-path, slice queues and map of placed lines), each with a bench case that
-fails without its mend. A later RTL change needs a reason from a report, a review or a
+path, slice queues, log passes, stage registers and map of placed lines),
+each with a bench case that fails without its mend. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Open:
@@ -265,12 +271,11 @@ Open:
   `runs/2026-12-25_slice_queues.rst`);
 - spread releases keep at least 0.95 rows a cycle in any store order and
   0.94 when half of their lines are listed twice, not always the one row a
-  cycle of the requirements. The release run reads 0.992 for lines stored
-  slice by slice and as little as 0.955 among 240 random orders of each
-  kind. Where those cycles are lost was not traced, and random orders are
-  samples, not a bound. A release
-  whose lines all sit in one slice drains 0.296 rows a cycle, one cycle
-  of its hold loop longer than before the walker's line register (0.311);
+  cycle of the requirements: 256 lines stored slice by slice read 0.966,
+  since at one log word a cycle the walker reads 16 words of one slice's
+  lines before it reaches the next slice's. The orders of the bench are
+  cases and random samples, not a bound. A release whose lines all sit in
+  one slice is bounded by that slice's two held lines (0.311 to 0.320);
 - the bubble request checker runs only under `make test`, since the
   sign-off bench may not reach inside the design, and five of the twelve
   runs never offer a port command while a bubble request is held (counted
