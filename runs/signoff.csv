@@ -2,19 +2,19 @@ name,figure,value
 l1d_release,bench_hit_latency_cycles,7
 l1d_release,bench_load_hits_per_cycle,2
 l1d_release,bench_release_rows_per_cycle,1
-l1d_release,bench_release_rows_per_cycle_one_slice,0.296
-l1d_release,cell_area_um2,8621.74
+l1d_release,bench_release_rows_per_cycle_one_slice,0.311
+l1d_release,cell_area_um2,8467.22
 l1d_release,core_area_um2,14594
 l1d_release,die_area_um2,15676.4
 l1d_release,excepted_endpoints,0
 l1d_release,exceptions,2
-l1d_release,hold_slack_ns,0.002076
+l1d_release,hold_slack_ns,0.002
 l1d_release,period_ns,1
-l1d_release,power_mw,34.958
-l1d_release,setup_slack_ns,0.006899
-l1d_release,synth_cells,43988
-l1d_release,timed_endpoints,48756
-l1d_release,wire_length_um,463097
+l1d_release,power_mw,35.5608
+l1d_release,setup_slack_ns,0.010018
+l1d_release,synth_cells,41606
+l1d_release,timed_endpoints,49452
+l1d_release,wire_length_um,423540
 l1d_slice,bench_hit_latency_cycles,7
 l1d_slice,bench_load_hits_per_cycle,2
 l1d_slice,bench_release_rows_per_cycle,1
