@@ -55,3 +55,105 @@ l2hold case written for it (three lines of one slice, L2 held from 0 to 40
 edges after the release): the older held line's clean frees a slot, and the
 staged line is placed, before the newer line's last row is done, so the walk
 does not end with a line staged in these inputs.
+
+Synthesis
+---------
+
+==========================  ===========  ===========
+Release partition           91f4ad0      f84e8aa
+==========================  ===========  ===========
+synthesized cells           43,988       41,606
+flops                       11,405       11,579
+cell area                   7,075 um2    6,954 um2
+==========================  ===========  ===========
+
+The line register, the pick among the queue heads and the mark decoder of
+the chosen line gave way to four stage registers and a placement choice by
+free slot; the pass state, the walk drain counters and the read pipeline
+added the flops.
+
+Release partition layout (run walker-passes)
+--------------------------------------------
+
+Flow of ef328f7 from synthesis, on 4 threads and 8 to route, beside the
+slice's rebuild. The outline is 151.2 by 103.68 um, as in run
+``slice-queues``. The one flow change is the M5 power straps at 2.7 um in
+place of 5.4 um: the last layout's static drop, 1.0029% on VDD at a log
+register file, lay in the M1 and M2 rails and the M5 straps between the M6
+supply pins.
+
+=====================  ===========  ============  ===========  ============
+Stage                  setup (ps)   hold (ps)     cells        time (s)
+=====================  ===========  ============  ===========  ============
+placement              -7.4         (ideal)       47,440       1,215
+clock tree             +4.6         +4.0          55,825       1,160
+global route           +4.2         +4.7          56,152       1,608
+detailed route         (not timed)                56,152       5,391
+ECO                    +9.3         +2.0          56,152       273
+final                  +9.3         +2.0          56,152       247
+=====================  ===========  ============  ===========  ============
+
+Setup at SS, hold at FF. At placement the worst path runs from a walk queue
+head pointer through the head select, the map's read and the drop into a
+queue count (-7.4 ps); the next ones from the incoming word's position
+through the pass compare. Before the repair at global route the worst end
+point was ``walk_behind[0]`` (-43.5 ps), the registered compare of the walk
+drain counters, which the repair closed. The detailed route took 90 minutes
+against 43 in run ``slice-queues``: 23,583 violations after its first pass,
+most of them on M2 to M4, where the twice as many M2-to-M5 via stacks of
+the denser M5 straps stand, and none after its fourth. Before the ECO the
+layout read -6.9 ps of setup at SS, -1.7 ps of hold at FF and 3 electrical
+violations; the ECO swapped 60 cells.
+
+Whole sign-off run ``l1d_release_full`` at c37dc3c: SIGNOFF PASS, 27 checks
+passed and 7 with nothing to judge, 46 minutes at -j 4. Setup +10.0 ps at
+SS (``l2_req_ready`` into the write-back buffer's clock gate enable), hold
++2.0 ps, static drop 0.670% on VDD (4.69 mV at ``g_log[2].u_log.u_file``)
+and 0.621% on VSS, power 35.56 mW, mutants 27 of 30 and 15 of 20. The run
+before it, on the same layout and RTL, failed only on its pending row ``l1d_release:ir``,
+under which nothing failed any more. ``make check-scan-l1d_release``
+(four chains of 2,895 flops) and ``make check-reset-l1d_release`` pass.
+
+Slice rebuild
+-------------
+
+The build folder was empty at the start, so the slice was rebuilt from
+synthesis with the flow of run ``unbuffer`` (141 minutes on 6 threads).
+Every stage reads that run's figures: global route -17.1 ps, ECO -3.1 ps
+(1,290 cells swapped), unbuffer +3.2 ps, final +3.0 ps of setup at SS and
++2.6 ps of hold at FF, 42,139 cells. Its whole sign-off run
+``l1d_slice_full`` on the RTL and bench of 1ec4ed7 is SIGNOFF PASS (27
+checks, 39 minutes at -j 4): setup +2.9 ps, hold +2.6 ps, static drop 0.62%,
+mutants 27 of 30 (one set aside) and 18 of 20; the recorded one-slice
+release figure is now 0.311 (was 0.296). Scan shift and the reset
+simulation pass.
+
+Top (run walker-passes)
+-----------------------
+
+Top RTL unchanged (23,017 cells synthesized), on the views of both
+partitions' finals above, with ``VIEW_STAGE=6_final ECO.l1d_top=0``.
+Placement read -3.4 ps (TNS -8.1 ps) with 47,152 cells in 1,322 s. After
+the tree and its repair it read -114.6 ps of setup at SS (TNS -1.37 ns),
++2.1 ps of hold at FF, 55,935 cells, insertion 764.8 ps and skew 330.4 ps
+at SS (run slice-queues: -117.4 ps). The worst path
+(``4_cts_setup.rpt``) runs from ``u_queue0.entry0_n[587]``, whose clock
+arrives at 814.7 ps, through about 900 ps of logic and buffered wire into
+``u_config.data0[0][2]``, whose clock arrives at 644.6 ps: 170 ps of the
+tree's skew lie against it. The next is the port ``req1_addr[12]`` (400 ps
+of input delay after a clock at 812.9 ps) into the arbiter's
+``same_row`` register, clocked at 711.1 ps.
+
+Global route (``5_1_grt.metrics``, 57,238 cells, no overflow): on its own
+written parasitics -114.8 ps of setup and -18.9 ps of hold before repair;
+once re-estimated after the repair -80.8 ps at SS (TNS -0.67 ns) and +1.9
+ps of hold at FF, with 7 pins over the slew limit, the worst the scan
+enable pin of ``u_return0.u_r6_gate`` at 698.8 ps against 320 ps. The worst
+setup path runs from ``u_queue1.entry0_n[18]`` through nine buffers across
+the crossbar channel into ``u_slice3/cmd_be[10]``; the next ones are the
+port ``l2_req_ready`` into ``u_release`` (-58.6 ps) and ``req1_opcode[3]``
+into ``u_queue0.older1[0]`` (-45.0 ps). Run ``slice-queues`` read -49.3 ps
+at the same stage. The route gate's setup floor is -50 ps, and the top
+routes with its misses printed (``route_gate 0``). Its detailed route
+started at the end of this record on 12 threads, and had no result when
+the record was written.

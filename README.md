@@ -28,7 +28,7 @@ before the walker's mend. The rows of L2 port buffers lie between the
 release partition and the north edge. The partitions' final layouts of the
 present RTL, drawn the same way, are in `doc/l1d_slice.png` (run `log-path`,
 record `runs/2026-12-25_log_path.rst`; run `unbuffer` changed only its
-buffers) and `doc/l1d_release.png` (run `slice-queues`).
+buffers) and `doc/l1d_release.png` (run `walker-passes`).
 
 **The design is not signed off.** The RTL changed after the freeze for
 faults found by driving the top at its ports with legal input and by
@@ -53,33 +53,40 @@ the first turn (the cases that end bench run `release`, record
 `runs/2026-12-27_walker_passes.rst`).
 
 The release partition is laid out on the present RTL (run
-`slice-queues`, RTL of 91f4ad0, flow of 2f9d430, record
-`runs/2026-12-25_slice_queues.rst`). It is 151.2 by 103.68 um, 10.8 um
-higher than before for the walker's 982 new flops, and reads +5.0 ps of
-setup at SS and +2.1 ps of hold at FF with no electrical violation. Its
-whole sign-off run (`l1d_release_full`, at 2f9d430) is **SIGNOFF FAIL** on
-one item: static drop on VDD is 1.0029% against the partition's share of
-1.0% (7.02 mV at a log register file, with 34.96 mW against 32.96 mW
-before). Its 26 other checks pass, among them setup +6.9 ps at SS, hold
-+2.1 ps at FF, gate-level simulation 24 of 24 and mutants 27 of 30 and 16
-of 20, and scan shift (four chains of 2,851 and 2,852 flops) and the reset
-simulation pass on this final. The item stands in `signoff/pending`
-(`l1d_release:ir`), so the next run reads OPEN, not PASS. The slice's RTL
-did not change. Its final layout (run `unbuffer`, flow of 7bd2dac) reads
-+3.0 ps of setup at SS and +2.6 ps of hold at FF, and its whole sign-off
-run on the present RTL and bench (`l1d_slice_full`, at 3f88d9a) is SIGNOFF
-PASS with 27 checks passed: setup +2.9 ps, hold +2.6 ps, gate-level
-simulation 24 of 24, mutants 27 of 30 and 18 of 20.
+`walker-passes`, RTL of f84e8aa, flow of ef328f7, record
+`runs/2026-12-27_walker_passes.rst`). It is 151.2 by 103.68 um, as before,
+with its M5 power straps at 2.7 um in place of 5.4 um, and reads +9.3 ps of
+setup at SS and +2.0 ps of hold at FF with no electrical violation. Its
+static drop is 0.670% on VDD and 0.621% on VSS against the partition's
+share of 1.0% (1.0029% on the layout before, run `slice-queues`). Its
+whole sign-off run (`l1d_release_full`, at c37dc3c) is **SIGNOFF PASS**
+with 27 checks passed: setup +10.0 ps at SS, hold +2.0 ps at FF, gate-level
+simulation from three random starts and all ones, mutants 27 of 30 and 15
+of 20, power 35.56 mW. Scan shift (four chains of 2,895 flops) and the reset
+simulation pass on this final. The slice's RTL did not change. Its final
+layout was rebuilt from synthesis in an empty build folder and reads the
+figures of run `unbuffer` at every stage (+3.0 ps of setup at SS and +2.6
+ps of hold at FF), and its whole sign-off run on the present RTL and bench
+(`l1d_slice_full`, at 1ec4ed7) is SIGNOFF PASS with 27 checks passed:
+setup +2.9 ps, hold +2.6 ps, gate-level simulation from three random
+starts and all ones, mutants 27 of 30 and 18 of 20, static drop 0.62%;
+scan shift and the reset simulation pass.
 
-The top has no final layout on the present RTL. Its flow was started again
-on the release partition of run `slice-queues`. Its global route reads
--49.3 ps of setup at SS (TNS -1.86 ns) and +0.6 ps of hold at FF, with 4
-electrical violations and no overflow (run `resistance-aware`: -132.3 ps,
-TNS -0.44 ns). Its detailed route was stopped unfinished with the session
-that started it, and no database of that run is kept, so the top's flow
-starts again from synthesis; its whole sign-off run has not run. Its last
-final layout, of run `log-path` (flow of ba2f0f1, on the release partition before the walker's mend),
-reads -250.4 ps of setup at SS (TNS -62.7 ns, from
+The top has no final layout on the present RTL, and its whole sign-off
+run and flat timing have not run on it. Its flow (run `walker-passes`)
+started from synthesis on the views of both partitions' finals above. It
+read -3.4 ps of setup at placement and -114.6 ps at SS (TNS -1.37 ns) with
++2.1 ps of hold at FF after the tree and its repair; the worst path meets
+the tree's skew, from an input queue register clocked at 814.7 ps into a
+configuration register clocked at 644.6 ps. At global route, with no
+overflow, it reads -80.8 ps of setup at SS (TNS -0.67 ns, from
+`u_queue1.entry0_n[18]` into `u_slice3`) and +1.9 ps of hold at FF, with 7
+pins over the slew limit (the worst, 698.8 ps against 320 ps, the scan
+enable pin of a return register's clock gate). Its detailed route, about
+three hours on 12 threads, had started when this was written and has no
+result. Its last final layout,
+of run `log-path` (flow of ba2f0f1, on the release partition before the
+walker's slice queues), reads -250.4 ps of setup at SS (TNS -62.7 ns, from
 `u_queue1.entry0_n[359]` into `u_slice1`) and -51.3 ps of hold at FF (scan
 links from `u_slice1` into `u_return1`), and sign-off read the same
 figures and 430 pins over the slew limit at SS in a run that the
@@ -99,30 +106,32 @@ as such.
 Timing figures rest on the typical-only views of the SRAM and register-file
 macros with a 10% derate, so they are estimates. Each row names the run and
 commit of its figures. Figures of runs and commits before run `rtl-mends`
-(424abc7) are of the RTL before the mends of D53 to D56, and those before
-run `slice-queues` (91f4ad0) of the release partition's RTL before the
-walker's slice queues (D57).
+(424abc7) are of the RTL before the mends of D53 to D56, those before run
+`slice-queues` (91f4ad0) of the release partition's RTL before the
+walker's slice queues (D57), and those before run `walker-passes`
+(f84e8aa) of the release partition's RTL before its log passes and stage
+registers (D58 and D59).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout (run unbuffer) +3.0 ps of setup at SS and +2.6 ps of hold at FF, sign-off +2.9 ps and +2.6 ps, passes; release partition final layout (run slice-queues) +5.0 ps and +2.1 ps, sign-off +6.9 ps and +2.1 ps, passes. Top: no final layout on the present RTL; run slice-queues at global route -49.3 ps of setup at SS (TNS -1.86 ns) and +0.6 ps of hold at FF. On the release partition before the walker's mend: run resistance-aware, global route -132.3 ps of setup at SS (TNS -0.44 ns) and +1.8 ps of hold at FF on the route's estimate, detailed route stopped unfinished; run log-path, final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF, sign-off the same (run stopped in drc). Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows unbuffer (7bd2dac), slice-queues (2f9d430 and, for the top, 79e76a0), resistance-aware (e8bcc82) and log-path (ba2f0f1); whole sign-off runs `l1d_slice_full` at 3f88d9a and `l1d_release_full` at 2f9d430 (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
-| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,851 to 2,852, top 16 chains of 3,135 to 3,137 flops through the partitions' chains at its placement; a pattern shifted through every chain passes on both partitions' present finals, and passed on the top's earlier finals | `make check-scan-LEVEL` on the slice's final of run unbuffer (8bdff04) and the release partition's of run slice-queues (2f9d430); the top's chain report of run slice-queues; `make scan-shift-LEVEL` on the top's final of 5d0893d and `scripts/scan_shift.tcl` on its finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | present RTL: slice final layout (run walker-passes, figures of run unbuffer) +3.0 ps of setup at SS and +2.6 ps of hold at FF, sign-off +2.9 ps and +2.6 ps, passes; release partition final layout (run walker-passes) +9.3 ps and +2.0 ps, sign-off +10.0 ps and +2.0 ps, passes. Top: no final layout on the present RTL; run walker-passes after the tree -114.6 ps of setup at SS (TNS -1.37 ns) and +2.1 ps of hold at FF; at global route -80.8 ps (TNS -0.67 ns) and +1.9 ps with 7 pins over the slew limit, detailed route unfinished. On the release partition before the walker's mend: run log-path, final layout from the filled layout -250.4 ps of setup at SS (TNS -62.7 ns) and -51.3 ps of hold at FF, sign-off the same (run stopped in drc). Earlier RTL: top final layout of run strip-blockages (61a4e07) -176.6 ps setup at SS (1,603 end points), -32.0 ps hold at SS and -27.5 ps at FF in sign-off, flat func at SS -187.6 ps and -37.4 ps | runs.csv rows walker-passes (ef328f7), log-path (ba2f0f1); whole sign-off runs `l1d_slice_full` at 1ec4ed7 and `l1d_release_full` at c37dc3c (runs/signoff.csv); `l1d_top_full` on 61a4e07 |
+| Scan shift | 100 MHz, full scan | slice 3 chains of 2,693 to 2,694 flops, release partition 4 chains of 2,895 flops, top 16 chains of 3,136 to 3,137 flops through the partitions' chains at its placement of run walker-passes; a pattern shifted through every chain passes on both partitions' present finals, and passed on the top's earlier finals | `make check-scan-LEVEL` on the slice's final rebuilt at ef328f7 and the release partition's of run walker-passes (ef328f7); `make scan-shift-LEVEL` on the top's final of 5d0893d and `scripts/scan_shift.tcl` on its finals of runs grt-estimate (9f91af1) and strip-blockages (61a4e07) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every SDC; sign-off `sdc` passes on both partitions' finals | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1) |
 | Port budgets | 400 ps at requests, 450 ps at returns, 550 ps each way at L2 | top ports as specified. Partition budgets (specification, Port budgets): inputs from the top keep a minimum of 30 ps, scan_in 20 ps. The placed top needs 910 to 928 ps before a slice input (budget 820), 678 to 763 ps after a slice output (500), 901 ps before a release input (780), 654 ps after a release output (600), and 599 and 606 ps at the release partition's L2 inputs and outputs (570), which now pass a port buffer. No path crosses the top from one partition to another | `make budgets-l1d_top` on port-buffers (5d0893d) |
-| Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it), and in every gate-level run of both partitions' present sign-off runs, each partition's netlist in place of its RTL. On earlier RTL also with the top's final netlist and its partitions, in every gate-level run from zeros, three random starts and all ones | `make test`; sign-off `gatesim` in `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); earlier in `l1d_top_full` (5d0893d and 9f91af1) |
+| Hit latency | exactly 7 cycles from every slice, both ports | 7 on the present RTL (every bench run checks it), and in every gate-level run of both partitions' present sign-off runs, each partition's netlist in place of its RTL. On earlier RTL also with the top's final netlist and its partitions, in every gate-level run from zeros, three random starts and all ones | `make test`; sign-off `gatesim` in `l1d_slice_full` (1ec4ed7) and `l1d_release_full` (c37dc3c); earlier in `l1d_top_full` (5d0893d and 9f91af1) |
 | Load hits | 2 a cycle, both ports on different slices | 2.000 | bench workload run, 3f88ee2 |
 | Release drain | 1 dirty row a cycle, lines spread over the slices | 1.000 in the workload run; stored slice by slice: 64 lines in blocks of 16 1.000, 128 lines 0.977, 256 lines 0.966, 256 lines in runs of 32 of one slice 0.988; every one of 240 random store orders and 240 random logs listing 32 of 64 lines twice 1.000, the log-order case 1.000. Lines all in one slice (bounded by the slice, specification figure 0.311): 32 lines 0.320 in each slice, 64 lines as two tags a set 0.314, 0.311 in the workload run | workload run, and release run over seeds 1 to 40, f84e8aa |
 | Outline | rectangle about 3:2, wide west to east | 544.3 x 362.9 um (1.500), on the top's floorplan | `scripts/check_targets.tcl` on the top's floorplan, record runs/2026-12-21_scripts.rst (27b9b52) |
-| Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.1% final); release partition 55.4% at the floorplan (65.9% final) | floorplan and final stage metrics of runs log-path (slice) and slice-queues (release partition) |
+| Utilization | 54% slice, 55% release partition | present RTL: slice 54.7% at the floorplan (60.1% final); release partition 54.6% at the floorplan (64.8% final) | floorplan and final stage metrics of run walker-passes |
 | Plain channels | at most 12 um | slice 3.9 um (between tag macros); release partition 0.3 um; top 10.4 um (between slices 2 and 3) | `scripts/check_targets.tcl` on the partitions' finals (505e213, 0fc5ea1) and on the top's floorplan (27b9b52) |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power only | both partitions routed on M2 to M6 and the top on M2 to M7, each with 0 router violations; sign-off `routing` passes on all three | `l1d_slice_full` (505e213), `l1d_release_full` (0fc5ea1), `l1d_top_full` (9f91af1, run grt-estimate, and 61a4e07, run strip-blockages) |
-| SLVT share | at most 32% of cells at every level | present RTL: slice 4.6% (of 42,139 cells), release partition 1.3% (of 58,661). Earlier RTL: top 8.3% at global route (58,294 cells), 6.4% final (57,321 cells) | runs.csv rows unbuffer (slice) and slice-queues (release partition); log-path grt and strip-blockages final (61a4e07) |
-| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition **1.0029% on VDD** (7.02 mV), over its 1.0% share, and 0.93% on VSS; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, `l1d_top_full`), 1.36% and 1.25% on the final of run grt-estimate (earlier RTL) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430), `l1d_top_full` (9f91af1 and 61a4e07) |
-| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 43,988 (11,405 flops), top 23,017 (6,441 flops); sign-off allows 1.5 times the levels' settings of 46,000, 36,000 and 26,000 | synthesis of the present RTL: runs `log-path` (slice, top) and `slice-queues` (release partition, 91f4ad0) |
+| SLVT share | at most 32% of cells at every level | present RTL: slice 4.6% (of 42,139 cells), release partition 3.6% (of 56,152). Earlier RTL: top 8.3% at global route (58,294 cells), 6.4% final (57,321 cells) | runs.csv rows walker-passes (slice and release partition); log-path grt and strip-blockages final (61a4e07) |
+| Static IR drop | at most 3%, shared 1.0% per partition and 2.0% at the top | present RTL: slice 0.62% (4.32 mV on VSS, 0.59% on VDD); release partition 0.670% on VDD (4.69 mV at a log register file) and 0.621% on VSS; top 0.90% on VDD and 0.81% on VSS on the final of run strip-blockages (61a4e07, earlier RTL), 1.36% and 1.25% on the final of run grt-estimate (earlier RTL) | `l1d_slice_full` (1ec4ed7) and `l1d_release_full` (c37dc3c), `l1d_top_full` (9f91af1 and 61a4e07) |
+| Synthesized cells | slice about 23,000, release 18,000, top 13,000 | slice 31,649 (8,080 flops), release partition 41,606 (11,579 flops), top 23,017 (6,441 flops); sign-off allows 1.5 times the levels' settings of 46,000, 36,000 and 26,000 | synthesis of the present RTL: runs `walker-passes` (slice, release partition, f84e8aa) and of the top at ef328f7 |
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
 | Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 15 s, the longest (review) in 4.3 s and release, with the cases of other store and log orders, in 4.2 s, with the port checker of the bubble request bound; the reset run ends with two loads that miss in slices 3 and 0 at the first ready edge and checks that L2 reads slice 0's line first | `make test` at 1ec4ed7 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 28 of 30 (one set aside by rule) and 18 of 20 (`l1d_slice_full` of run unbuffer), release partition 27 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | `l1d_slice_full` of run unbuffer (8bdff04); `signoff run --only design,bench,mutants` of the release partition and the top on the RTL and bench of 5652cb3 (record `runs/2026-12-25_slice_queues.rst`) |
-| Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top's run at 149ead3 read 100% of lines and 99.7% of branches (the same kind of branch) | `l1d_slice_full` (3f88d9a) and `l1d_release_full` (2f9d430); CI's sign-off run of the top (149ead3) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 27 of 30 (one set aside by rule) and 18 of 20, release partition 27 of 30 and 15 of 20 (one proved equivalent), top 28 of 30 (one proved equivalent, one set aside by rule) and 17 of 20 | `l1d_slice_full` (1ec4ed7), `l1d_release_full` (c37dc3c); the top's in the sign-off function step of `.ci/run` on a fresh clone of c37dc3c |
+| Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top's run at 149ead3 read 100% of lines and 99.7% of branches (the same kind of branch) | `l1d_slice_full` (1ec4ed7) and `l1d_release_full` (c37dc3c); CI's sign-off run of the top (149ead3) |
 
 ## Closed and open
 
@@ -134,11 +143,13 @@ directed case for every design-review row that a bench can reach and a
 port checker of the bubble request bound, passing all 12 runs; the
 coverage bar at every level and the mutant bar at every level on the
 present RTL; the slice's whole sign-off run on the present RTL
-(SIGNOFF PASS, `l1d_slice_full` at 3f88d9a); the slice's clock slew, which its tree stage's move of stray
+(SIGNOFF PASS, `l1d_slice_full` at 1ec4ed7); the release partition's
+whole sign-off run on the present RTL, with its static drop within its
+share (SIGNOFF PASS, `l1d_release_full` at c37dc3c); the slice's clock slew, which its tree stage's move of stray
 flops brought to 51.8 ps at TT; the constraints
 of every level in both modes, with minimum input delays at the partitions;
-both partitions' final layouts and GDS of the present RTL (runs
-`unbuffer` and `slice-queues`);
+both partitions' final layouts and GDS of the present RTL (run
+`walker-passes`);
 the partitions' ECO stage, which swaps cells in place on the routed layout,
 to SLVT for setup and to RVT for hold, and the slice's stage after it that
 takes hold buffers out of paths that miss setup where the routed hold
@@ -157,19 +168,21 @@ each with a bench case that fails without its mend. A later RTL change needs a r
 failing test.
 
 Open:
-- the release partition's whole sign-off run fails only on static IR drop
-  on VDD, 1.0029% against its 1.0% share (pending row `l1d_release:ir`);
-- the top's layout: it has no final layout on the present RTL, and its
-  flow on the release partition of run `slice-queues` was in its detailed
-  route when this was written. Its final of run `log-path`, on the
-  release partition before the walker's mend, misses setup by 250.4 ps at
-  SS and hold by 51.3 ps at FF, with 430 pins over the slew limit at SS, in
-  sign-off as in the flow; that sign-off run was stopped during `drc` and
-  has no verdict, and no scan shift, reset simulation or flat timing has
-  run on that layout. On the final of run `strip-blockages` (61a4e07,
-  earlier RTL) the whole sign-off run read -176.6 ps of setup at SS, -32.0
-  ps of hold at SS and -27.5 ps at FF, and flat timing -187.6 ps and -37.4
-  ps at SS in func mode;
+- the top's layout: it has no final layout on the present RTL, so it has
+  no whole sign-off run, scan shift, reset simulation or flat timing on
+  the present partitions; its flow of run `walker-passes` reached global route (-80.8 ps of
+  setup at SS, +1.9 ps of hold at FF, 7 pins over the slew limit), and its
+  detailed route had not finished when this was written. After
+  the tree it reads -114.6 ps of setup at SS, against -176.6 ps that the
+  whole sign-off run read on the final of run `strip-blockages`
+  (61a4e07, earlier RTL), together with -32.0 ps of hold at SS and -27.5 ps
+  at FF and flat timing of -187.6 ps and -37.4 ps at SS in func mode; its
+  final of run `log-path`, on the release partition before the walker's
+  slice queues, misses setup by 250.4 ps at SS and hold by 51.3 ps at FF,
+  with 430 pins over the slew limit at SS, in sign-off as in the flow
+  (that sign-off run was stopped during `drc`). The tree's skew lies
+  against the worst paths after the tree: the configuration registers are
+  clocked about 170 ps before the input queue registers that feed them;
 - the top's setup at global route in run `resistance-aware`: -42.8 ps
   (TNS -70.6 ps) after the repair on the written parasitics read -132.3 ps
   (TNS -0.44 ns) once the changed nets were routed and the whole layout
@@ -231,14 +244,16 @@ Open:
   wait behind a stream of evictions in its set;
 - synthesized cell counts are 38% to 93% above the planned figures, within
   the sign-off size limits;
-- mutants that survive on the present RTL: the top's run on the RTL of
-  5652cb3 (`signoff run --only design,bench,mutants`) reads 29 of 30 and
-  17 of 20, the slice's 28 of 30 and 18 of 20, and the release partition's
-  run 27 of 30 and 16 of 20. The top's survivor 27 has no case: it drops
-  the set from entry 7's check for an older entry of its slice and set
-  before its L2 read, so a reload could read L2 ahead of the victim's
+- mutants that survive on the present RTL: the top's (sign-off function
+  step of `.ci/run` at c37dc3c) reads 28 of 30 and 17 of 20, the slice's whole run (`l1d_slice_full`, 1ec4ed7) 27 of 30 and
+  18 of 20, and the release partition's whole run (`l1d_release_full`,
+  c37dc3c) 27 of 30 and 15 of 20. The top's survivor 23, new in this draw,
+  holds the bubble register of arbiter 1 at 0 in its next promise, and has
+  no case yet. The top's survivor 27 has no case: it
+  drops the set from entry 7's check for an older entry of its slice and
+  set before its L2 read, so a reload could read L2 ahead of the victim's
   write-back, but no input was found that frees the victim's way while it
-  drains. The top's 94, 96 and 101 are argued from the RTL to move only a
+  drains. The top's 94, 96 and 103 are argued from the RTL to move only a
   replayed store's retry, a register file's read enable while the flop copy
   is read, and a release's snapshot behind a later store of its scope, which
   the interface allows (each planted by hand passed the review and release
@@ -248,27 +263,29 @@ Open:
   reaches only a join's replay, which the slice ignores; a load missing
   bytes of its row is reported as a line miss, which the miss table treats
   alike; `res_set` differs only while `res_valid` is low; the merge buffer's
-  data flops are read only behind their reset valid bit). The release partition's run on the RTL of 5652cb3 (`signoff run --only
-  design,bench,mutants`) reads 27 of 30 and 16 of 20. Its survivors 91, 97
-  and 106 change no outcome at its ports, as argued in the commit of
-  dfa0d84, where they are numbered 91, 97 and 105 (a drain result never
-  carries the fence kind, the log word registers are read only after a
-  read, and a replayed store withheld or sent early by entry 3 only moves
-  its own return). Survivor 12 sets a bit of a command order register that
-  is already set whenever no slice is chosen, since the top raises
-  `slot_ok_smb` only with `slot_ok`, and 2 lets one walk slot's clean pass
-  a pending fill of one entry, after which the fill writes the same bytes
-  (record `runs/2026-12-25_four_slices.rst`, where 12 is numbered 13).
-  Survivors 22 and 100 are in the walker: 22 inverts the snapshot's clear
-  of the map of placed lines, and 100 inverts walk slot 2's newer bit when
-  a line is placed. Planted by hand in the RTL, each fails the release run
-  (22 with a row written back three times after two stores and logs that
-  list lines twice at 0.674 to 0.711 rows a cycle, 100 with a random order
-  at 0.848 and the log-order case at 0.865), but sign-off's mutant 22 gives
-  the release run the same output as the design, and its mutant 100 the
-  same rates but 0.302 for slice 1's one-slice release (0.303). Why
-  sign-off's mutants act differently was not found (record
-  `runs/2026-12-25_slice_queues.rst`);
+  data flops are read only behind their reset valid bit). The release
+  partition's survivors 91, 99 and 109 change no outcome at its ports, as
+  argued in the commit of dfa0d84, where they are numbered 91, 97 and 105
+  (a drain result never carries the fence kind, the log word registers are
+  read only after a read, and a replayed store withheld or sent early by
+  entry 3 only moves its own return). Survivor 13 sets a bit of a command
+  order register that is already set whenever no slice is chosen, since the
+  top raises `slot_ok_smb` only with `slot_ok`, and 2 lets one walk slot's
+  clean pass a pending fill of one entry, after which the fill writes the
+  same bytes (record `runs/2026-12-25_four_slices.rst`, where 13 is numbered
+  12). Survivors 23 and 102 are in the walker: 23 inverts the snapshot's
+  clear of the map of placed lines, and 102 inverts walk slot 2's newer bit
+  when a line is placed; on the walker before the log passes, where they
+  were numbered 22 and 100, each planted by hand in the RTL failed the
+  release run, while sign-off's mutants gave the release run the design's
+  output, and why was not found (record `runs/2026-12-25_slice_queues.rst`).
+  Survivor 98 drops the stage term from the walker's end of the log walk:
+  planted by hand it passes `make test`, also with the l2hold case of
+  three lines of one slice with L2 held from 0 to 40 edges after the
+  release, because in those inputs the older held line's clean frees a slot
+  for the staged line before the newer line's last row is done; an input
+  that delays that clean past the newer line's rows was not found (record
+  `runs/2026-12-27_walker_passes.rst`);
 - spread releases keep at least 0.95 rows a cycle in any store order and
   0.94 when half of their lines are listed twice, not always the one row a
   cycle of the requirements: 256 lines stored slice by slice read 0.966,
@@ -319,7 +336,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-unbuffer-bad` | the slice's unbuffer stage with every hold buffer of its paths taken out must fail its own hold check (about 25 minutes) |
 | `make check-strip-blockages` | the top's blockages over the partitions' open edges on a small abstract in `tests/cases`: a good one gets its strips, one with a pin in an open strip is rejected |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit 5ef8667 (12 of 12 steps, about 11 minutes on an idle machine), and before on c48f648 (about 12 minutes on an idle machine), cabad24 (about 12 minutes beside the top's detailed route on 12 threads), 2977251 (about 8 minutes beside the release partition's sign-off run and the top's flow), 7ef5f96 (about 8 minutes beside the top's detailed route on 12 threads), 7281367 (about 11 minutes, the same), d3f9493 (about 10 minutes on an idle machine), a706533 (about 12 minutes beside the top's detailed route on 12 threads), 311835a (about 14 minutes, the same), c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
+`.ci/run` passed with an empty HOME on a fresh clone of commit c37dc3c (12 of 12 steps, about 12 minutes beside the top's clock tree stage and the release partition's sign-off run), and before on 5ef8667 (about 11 minutes on an idle machine), c48f648 (about 12 minutes on an idle machine), cabad24 (about 12 minutes beside the top's detailed route on 12 threads), 2977251 (about 8 minutes beside the release partition's sign-off run and the top's flow), 7ef5f96 (about 8 minutes beside the top's detailed route on 12 threads), 7281367 (about 11 minutes, the same), d3f9493 (about 10 minutes on an idle machine), a706533 (about 12 minutes beside the top's detailed route on 12 threads), 311835a (about 14 minutes, the same), c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
