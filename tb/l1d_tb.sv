@@ -1060,6 +1060,7 @@ module l1d_tb;
     evicted_behind_pending_lines(1, 3, 5);
     release_beside_a_later_read();
     owed_rows_at_low_depths();
+    log_count_during_walk();
     release_orders();
   endtask
 

@@ -1089,6 +1089,35 @@
           order.push_back(base + slice + 4 * j);
   endfunction
 
+  // the log status of a scope while its release walks: the entries that the walk reads stay
+  // counted until the walk ends (interface specification, Configuration registers), and the count
+  // is zero once the release has returned
+  task automatic log_count_during_walk();
+    l1d_tb_request walk;
+    l1d_tb_request status;
+    longint tag;
+    announce("log status of a scope while its release walks");
+    empty_cache();
+    tag = fresh_tag();
+    for (int n = 0; n < 64; n++)
+      write_line(n % 2, line_address(n % 4, n / 4, tag), 2);
+    wait_idle();
+    status = config_read(0, CFG_LOG_STATUS2);
+    expect_config(status, 32'd64, 32'h0001_01ff);
+    wait_idle();
+    walk = release_scope(1, 2);
+    step(60);
+    status = config_read(0, CFG_LOG_STATUS2);
+    expect_config(status, 32'd64, 32'h0001_01ff);
+    wait_returned(status, 100, "the log status read during a walk");
+    expect_true(walk.returned < 0 || walk.returned > status.returned,
+                "the release of 64 lines returned before the log status read that was sent during its walk");
+    wait_idle();
+    status = config_read(0, CFG_LOG_STATUS2);
+    expect_config(status, 32'd0, 32'h0001_01ff);
+    wait_idle();
+  endtask
+
   // a random merge of four lists that keeps the order within each
   task automatic merge_lists(int lists [4][$], output int order [$]);
     int left;
