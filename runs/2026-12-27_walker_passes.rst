@@ -42,6 +42,12 @@ slice 1's lines.
 The workload run reads 1.000 rows per cycle spread and 0.311 in one slice
 (was 0.296).
 
+The log keeps a release's entries until its walk ends, so the log status
+of its scope counts them until then. The case "log status of a scope while
+its release walks" (9394920) reads ``CFG_LOG_STATUS2`` 60 edges after the
+release of 64 lines of scope 2: 64 on the present RTL, 8 on the RTL of
+283870d, where the walk's reads moved the head.
+
 Sign-off's mutants
 ------------------
 
