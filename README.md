@@ -336,7 +336,7 @@ Icarus Verilog; KLayout; and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-unbuffer-bad` | the slice's unbuffer stage with every hold buffer of its paths taken out must fail its own hold check (about 25 minutes) |
 | `make check-strip-blockages` | the top's blockages over the partitions' open edges on a small abstract in `tests/cases`: a good one gets its strips, one with a pin in an open strip is rejected |
 
-`.ci/run` passed with an empty HOME on a fresh clone of commit c37dc3c (12 of 12 steps, about 12 minutes beside the top's clock tree stage and the release partition's sign-off run), and before on 5ef8667 (about 11 minutes on an idle machine), c48f648 (about 12 minutes on an idle machine), cabad24 (about 12 minutes beside the top's detailed route on 12 threads), 2977251 (about 8 minutes beside the release partition's sign-off run and the top's flow), 7ef5f96 (about 8 minutes beside the top's detailed route on 12 threads), 7281367 (about 11 minutes, the same), d3f9493 (about 10 minutes on an idle machine), a706533 (about 12 minutes beside the top's detailed route on 12 threads), 311835a (about 14 minutes, the same), c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
+`.ci/run` passed with an empty HOME on a fresh clone of commit bd9244b (12 of 12 steps, about 15 minutes beside the top's detailed route on 12 threads), and before on c37dc3c (about 12 minutes beside the top's clock tree stage and the release partition's sign-off run), 5ef8667 (about 11 minutes on an idle machine), c48f648 (about 12 minutes on an idle machine), cabad24 (about 12 minutes beside the top's detailed route on 12 threads), 2977251 (about 8 minutes beside the release partition's sign-off run and the top's flow), 7ef5f96 (about 8 minutes beside the top's detailed route on 12 threads), 7281367 (about 11 minutes, the same), d3f9493 (about 10 minutes on an idle machine), a706533 (about 12 minutes beside the top's detailed route on 12 threads), 311835a (about 14 minutes, the same), c046fd2 (about 9 minutes on an idle machine), 149ead3 (about 14 minutes, beside both partitions' sign-off runs and the top's flow), 99e2d71, 6f85c82 (about 24 minutes, the same), c1142ae (about 18 minutes, beside both partitions' flows), 0ee4f21 (about 11 minutes) and 46e2ad6 (about 8 minutes, beside the top's ECO route on 12 threads).
 
 `build/` holds every result and is never committed; `make` rebuilds each
 result from the committed files.
