@@ -131,7 +131,7 @@ registers (D58 and D59).
 | Protocol models | model-checked before the release RTL | message model 7,770,158 states, pipeline model 7,392,188 states, no error | message model at 1c4d337, pipeline model at 7c567ed (its victim choice skips held ways, as the slice's does) |
 | Bench | self-checking, 12 runs, each under 40 s | 12 of 12 runs pass in about 15 s, the longest (release, with the cases of other store and log orders and the log status during a walk) in 4.5 s, with the port checker of the bubble request bound; the reset run ends with two loads that miss in slices 3 and 0 at the first ready edge and checks that L2 reads slice 0's line first | `make test` at 9394920 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | present RTL: slice 27 of 30 (one set aside by rule) and 18 of 20, release partition 27 of 30 and 15 of 20 (one proved equivalent), top 28 of 30 (one proved equivalent, one set aside by rule) and 17 of 20 | `l1d_slice_full` (1ec4ed7), `l1d_release_full` (c37dc3c); the top's in the sign-off function step of `.ci/run` on a fresh clone of c37dc3c |
-| Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top's run at 149ead3 read 100% of lines and 99.7% of branches (the same kind of branch) | `l1d_slice_full` (1ec4ed7) and `l1d_release_full` (c37dc3c); CI's sign-off run of the top (149ead3) |
+| Coverage | 90% of lines and branches | present RTL: slice 100% of lines and branches; release partition 100% of lines and 99.7% of branches (the one missed is the else branch of the walker's assertion reset counter); the top 100% of lines and 99.6% of branches (677 of 680; the three missed are else branches of assertion reset counters in the walker, an arbiter and the event logic) | `l1d_slice_full` (1ec4ed7) and `l1d_release_full` (c37dc3c); the top's in the sign-off function step of `.ci/run` on a fresh clone of c37dc3c |
 
 ## Closed and open
 
